@@ -1,0 +1,38 @@
+{
+  "top": "rob_top",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sram_128x64.sv",
+    "rtl/fastor_pipe.sv",
+    "rtl/ingress_fifo.sv",
+    "rtl/hit_bank.sv",
+    "rtl/crossing_ring.sv",
+    "rtl/trigger_matcher.sv",
+    "rtl/frame_builder.sv",
+    "rtl/axi_regs.sv",
+    "rtl/rob_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.087, "target_ns": 1.087},
+    {"port": "axi_clk", "period_ns": 2.174, "target_ns": 2.174}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "rob_tb",
+    "files": ["model/rob_model.sv", "tb/rob_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/rob_model.sv",
+  "macros": ["fakeram7_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": ["FVTX Readout Electronics Design Details"]}
+}
