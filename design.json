@@ -7,7 +7,9 @@
     "rtl/fastor_pipe.sv",
     "rtl/ingress_fifo.sv",
     "rtl/hit_bank.sv",
+    "rtl/status_counter.sv",
     "rtl/crossing_ring.sv",
+    "rtl/readout_sequencer.sv",
     "rtl/trigger_matcher.sv",
     "rtl/frame_builder.sv",
     "rtl/axi_regs.sv",
@@ -15,24 +17,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.087, "target_ns": 1.087},
-    {"port": "axi_clk", "period_ns": 2.174, "target_ns": 2.174}
+    {
+      "port": "clk",
+      "period_ns": 1.087,
+      "target_ns": 1.087
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 2.174,
+      "target_ns": 2.174
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "rob_tb",
-    "files": ["model/rob_model.sv", "tb/rob_tb.sv"],
+    "files": [
+      "model/rob_model.sv",
+      "tb/rob_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=burst",
+      "+test=ages",
+      "+test=window",
+      "+test=queue",
+      "+test=store_full",
+      "+test=sync",
+      "+test=axi",
+      "+test=clk_reset",
+      "+test=axi_reset",
+      "+test=parity",
+      "+test=occupancy"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/rob_model.sv",
-  "macros": ["fakeram7_128x64"],
+  "macros": [
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": ["FVTX Readout Electronics Design Details"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "FVTX Readout Electronics Design Details"
+    ]
+  }
 }
