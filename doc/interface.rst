@@ -234,7 +234,11 @@ Ports 2\ *b* and 2\ *b* + 1 share hit-store bank *b*. A bank stores one hit
 per cycle while it is not being read out, and at least one every two cycles
 while it is, apart from one cycle in each crossing interval that an expiry
 splice takes. A bank with no free slot stores nothing, and its FIFOs fill
-until ``cd_ready`` falls; no hit is dropped for lack of room.
+until ``cd_ready`` falls. A hit that is still waiting at the head of its FIFO
+for a slot when the crossing count has advanced twice since the hit was taken
+is discarded and counted in ``HITS_DROPPED``, because the bank cannot close
+that crossing, and so cannot free slots by expiry, while the hit waits. At
+average occupancy no hit is discarded this way.
 
 Triggers
 --------
@@ -330,10 +334,14 @@ Expiry
 Crossing *t* expires when the count reaches *t* + *L* + 8, returning its
 hits' slots to the free lists. Expiry waits while a queued or active trigger
 selects the crossing, but no longer than the count *t* + 144, at which it is
-forced. A forced expiry also waits for a readout that is chasing that crossing
-at that moment. A frame whose selected crossing was expired by force before
-its readout reached it omits that crossing's hits and has the truncation flag
-set. Each such frame adds one to ``FRAMES_TRUNCATED``.
+forced, because its ring entry is reused at the next strobe. A forced expiry
+of a crossing that the frame being sent is still reading stops that reading:
+the frame holds the hits of that crossing read so far (for each port, the
+first hits of its newest-first order) and none after them, skips any later
+selected crossing that was also expired by force, and ends with its trailer.
+A queued frame whose selected crossing was expired by force omits that
+crossing's hits. Such frames have the truncation flag set, and each adds one
+to ``FRAMES_TRUNCATED``.
 
 Parity
 ------
@@ -416,7 +424,7 @@ Any other address answers ``SLVERR`` (``2'b10``), and a read of it returns 0.
      - ``HITS_DROPPED``
      - RO
      - 0
-     - hits taken and discarded for their age
+     - hits taken and discarded for their age or for want of a slot
    * - 0x028
      - ``TRIGGERS_ACCEPTED``
      - RO

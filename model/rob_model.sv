@@ -1,0 +1,972 @@
+package rob_model_pkg;
+
+  localparam int PORTS = 8;
+  localparam int BANKS = 4;
+  localparam int SLOTS = 256;
+  localparam int OLDEST_AGE = 16;
+  localparam int FORCED_AGE = 144;
+  localparam int QUEUE_DEPTH = 8;
+  localparam int HISTORY = 1024;
+
+  localparam logic [31:0] ID_VALUE = 32'h524F_4201;
+  localparam logic [6:0] LATENCY_DEFAULT = 7'd64;
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // read windows in clk edges
+  localparam int EVENT_SLACK = 12;
+  localparam int STORE_SLACK = 80;
+  localparam int EXPIRY_SLACK = 40;
+
+  typedef struct {
+    int          serial;
+    int          port;
+    logic [47:0] hit;
+    logic [7:0]  tag;
+    bit          bad;
+    int          taken;
+  } hit_t;
+
+  typedef struct {
+    int edge_taken;
+    bit stored;
+  } recent_t;
+
+  class crossing_record;
+    int          number;
+    logic [7:0]  tag;
+    hit_t        hits[$];
+    bit          ring_bad[2];
+    bit          ring_unsure[2];
+    bit          expiry_unsure;
+    bit          late;
+    bit          freed_early;
+
+    function new(int number, logic [7:0] tag);
+      this.number = number;
+      this.tag = tag;
+      ring_bad = '{0, 0};
+      ring_unsure = '{0, 0};
+      expiry_unsure = 0;
+      late = 0;
+      freed_early = 0;
+    endfunction
+
+    function bit has_bad(int bank);
+      foreach (hits[i])
+        if (hits[i].port / 2 == bank && hits[i].bad)
+          return 1;
+      return 0;
+    endfunction
+
+    function int in_bank(int bank);
+      int total = 0;
+      foreach (hits[i])
+        if (hits[i].port / 2 == bank)
+          total++;
+      return total;
+    endfunction
+  endclass
+
+  class frame_record;
+    int          serial;
+    logic [63:0] header;
+    int          trigger_edge;
+    int          first;
+    int          window;
+    int          ahead;
+    int          previous_trailer;
+    hit_t        lane[32][$];
+    int          expected[16];
+    bit          group_bad[16];
+    bit          started[16];
+    bit          ring_bad[4][2];
+    bit          ring_unsure[4][2];
+    bit          crossing_unsure[4];
+    bit          forced[4];
+    bit          forced_definite[4];
+    logic [7:0]  tags[4];
+
+    int          group;
+    int          hits_seen;
+    logic [31:0] parity_word;
+    bit          receiving;
+    bit          omitted_forced;
+    bit          omitted_ring;
+    bit          cut;
+    bit          maybe;
+    int          cut_edge;
+    int          header_edge;
+    int          first_hit_edge;
+    bit          ready_low;
+    bit          backlog;
+
+    function new();
+      foreach (expected[g]) begin
+        expected[g] = 0;
+        group_bad[g] = 0;
+        started[g] = 0;
+      end
+      foreach (forced[w]) begin
+        ring_bad[w] = '{0, 0};
+        ring_unsure[w] = '{0, 0};
+        crossing_unsure[w] = 0;
+        forced[w] = 0;
+        forced_definite[w] = 0;
+        tags[w] = 0;
+      end
+      group = 0;
+      hits_seen = 0;
+      parity_word = 0;
+      receiving = 0;
+      omitted_forced = 0;
+      omitted_ring = 0;
+      cut = 0;
+      maybe = 0;
+      cut_edge = -1;
+      header_edge = -1;
+      first_hit_edge = -1;
+      ready_low = 0;
+      backlog = 0;
+      ahead = 0;
+    endfunction
+
+    function bit holds(int number);
+      return !cut && !maybe && number >= first && number < first + window;
+    endfunction
+  endclass
+
+  class rob_model;
+
+    // register file
+    logic [6:0]  latency_reg;
+    logic [1:0]  window_reg;
+    logic [4:0]  inject_reg;
+
+    // configuration in force
+    int          latency_force;
+    int          window_force;
+    logic [4:0]  inject_force;
+
+    // crossing count and store
+    bit          synced;
+    logic [7:0]  count;
+    int          now;
+    crossing_record store[int];
+    frame_record frames[$];
+    int          event_counter;
+    int          frame_serial;
+    int          hit_serial;
+    bit          flush_now;
+    bit          strict_force;
+    int          last_hit_edge[BANKS];
+    recent_t     recent[$];
+
+    // counters since the clk reset
+    int          stored_hi, stored_lo, dropped_hi, dropped_lo;
+    int          triggers_taken, triggers_dropped, sync_errors;
+    int          stored_at_oldest, dropped_just_late;
+    int          truncated_seen, truncated_open;
+    int          parity_lo, parity_hi;
+    bit          parity_unbounded;
+    int          added[BANKS], removed_lo[BANKS], removed_hi[BANKS];
+
+    // history for register reads
+    logic [7:0]  h_count[HISTORY];
+    bit          h_synced[HISTORY];
+    int          h_waiting[HISTORY];
+    int          h_stored_lo[HISTORY], h_stored_hi[HISTORY];
+    int          h_dropped_lo[HISTORY], h_dropped_hi[HISTORY];
+    int          h_taken[HISTORY], h_dropped_triggers[HISTORY], h_sync[HISTORY];
+    int          h_trunc_lo[HISTORY], h_trunc_hi[HISTORY];
+    int          h_parity_lo[HISTORY], h_parity_hi[HISTORY];
+    bit          h_parity_open[HISTORY];
+    int          h_added[BANKS][HISTORY], h_removed_lo[BANKS][HISTORY], h_removed_hi[BANKS][HISTORY];
+    logic [31:0] h_latency[HISTORY], h_window[HISTORY], h_inject[HISTORY];
+    int          clk_reset_edge;
+    int          backlog_edge[BANKS];
+    int          release_edge;
+    int          trailer_edge;
+
+    // frame check results
+    int          lost_hits;
+    int          frames_done;
+    int          frames_checked_latency;
+    int          max_header_latency;
+    int          max_first_hit_latency;
+    int          max_overhead;
+    int          frames_overhead;
+    string       notes[$];
+
+    function new();
+      latency_reg = LATENCY_DEFAULT;
+      window_reg = 0;
+      inject_reg = 0;
+      latency_force = effective_latency(LATENCY_DEFAULT, 1);
+      window_force = 1;
+      inject_force = 0;
+      strict_force = 0;
+      event_counter = 0;
+      frame_serial = 0;
+      hit_serial = 0;
+      lost_hits = 0;
+      frames_done = 0;
+      frames_checked_latency = 0;
+      max_header_latency = 0;
+      max_first_hit_latency = 0;
+      max_overhead = 0;
+      frames_overhead = 0;
+      release_edge = 0;
+      trailer_edge = -100;
+      foreach (backlog_edge[b])
+        backlog_edge[b] = -100000;
+      clear_clk_domain(0);
+      for (int i = 0; i < HISTORY; i++)
+        snapshot(i);
+    endfunction
+
+    static function int effective_latency(int programmed, int window);
+      return programmed < window + 17 ? window + 17 : programmed;
+    endfunction
+
+    function void clear_clk_domain(int e);
+      synced = 0;
+      count = 0;
+      now = 0;
+      store.delete();
+      frames.delete();
+      recent.delete();
+      event_counter = 0;
+      flush_now = 0;
+      stored_hi = 0;
+      stored_lo = 0;
+      dropped_hi = 0;
+      dropped_lo = 0;
+      triggers_taken = 0;
+      triggers_dropped = 0;
+      stored_at_oldest = 0;
+      dropped_just_late = 0;
+      sync_errors = 0;
+      truncated_seen = 0;
+      truncated_open = 0;
+      parity_lo = 0;
+      parity_hi = 0;
+      parity_unbounded = 0;
+      foreach (added[b]) begin
+        added[b] = 0;
+        removed_lo[b] = 0;
+        removed_hi[b] = 0;
+        last_hit_edge[b] = -1000;
+      end
+      clk_reset_edge = e;
+    endfunction
+
+    function void clk_reset(int e);
+      clear_clk_domain(e);
+    endfunction
+
+    function void axi_reset(int e);
+      latency_reg = LATENCY_DEFAULT;
+      window_reg = 0;
+      inject_reg = 0;
+    endfunction
+
+    function bit frame_pending();
+      return frames.size() > 0;
+    endfunction
+
+    function int waiting();
+      return frames.size();
+    endfunction
+
+    function int used(int bank);
+      return added[bank] - removed_lo[bank];
+    endfunction
+
+    function void note(string text);
+      notes.push_back(text);
+    endfunction
+
+    function void edge_begin(int e, bit strobe, bit sync);
+      flush_now = synced && strobe && sync && count != 8'd255;
+    endfunction
+
+    function crossing_record get_crossing(int number, logic [7:0] tag);
+      if (!store.exists(number))
+        store[number] = new(number, tag);
+      return store[number];
+    endfunction
+
+    function bit hit(int e, int port, logic [55:0] word);
+      logic [7:0] tag;
+      logic [7:0] age;
+      crossing_record record;
+      hit_t entry;
+      recent_t item;
+      int bank;
+      tag = word[55:48];
+      age = count - tag;
+      bank = port / 2;
+      last_hit_edge[bank] = e;
+      if (flush_now)
+        return 0;
+      item.edge_taken = e;
+      if (age > OLDEST_AGE) begin
+        dropped_just_late += age == OLDEST_AGE + 1;
+        dropped_hi++;
+        dropped_lo++;
+        item.stored = 0;
+        recent.push_back(item);
+        return 0;
+      end
+      entry.serial = hit_serial++;
+      entry.port = port;
+      entry.hit = word[47:0];
+      entry.tag = tag;
+      entry.bad = inject_force[bank];
+      entry.taken = e;
+      record = get_crossing(now - int'(age), tag);
+      record.hits.push_back(entry);
+      added[bank]++;
+      stored_at_oldest += age == OLDEST_AGE;
+      stored_hi++;
+      stored_lo++;
+      item.stored = 1;
+      recent.push_back(item);
+      return 1;
+    endfunction
+
+    function bit trigger(int e, logic [7:0] tag);
+      frame_record frame;
+      logic [7:0] oldest;
+      if (!synced)
+        return 0;
+      if (frames.size() >= QUEUE_DEPTH) begin
+        triggers_dropped++;
+        return 0;
+      end
+      frame = new();
+      frame.serial = frame_serial++;
+      frame.trigger_edge = e;
+      frame.window = window_force;
+      frame.first = now - latency_force;
+      frame.ahead = frames.size();
+      frame.previous_trailer = trailer_edge;
+      oldest = count - 8'(latency_force);
+      frame.header = {event_counter[31:0], 6'd0, 2'(window_force - 1), oldest, count, tag};
+      for (int w = 0; w < frame.window; w++) begin
+        frame.tags[w] = oldest + 8'(w);
+        if (store.exists(frame.first + w))
+          fill_crossing(frame, w, store[frame.first + w]);
+      end
+      frames.push_back(frame);
+      event_counter++;
+      triggers_taken++;
+      return 1;
+    endfunction
+
+    function void fill_crossing(frame_record frame, int w, crossing_record record);
+      hit_t kept[$];
+      int last_bad;
+      int group;
+      frame.crossing_unsure[w] = record.expiry_unsure;
+      for (int k = 0; k < 2; k++) begin
+        frame.ring_bad[w][k] = record.ring_bad[k];
+        frame.ring_unsure[w][k] = record.ring_unsure[k];
+      end
+      for (int bank = 0; bank < BANKS; bank++) begin
+        group = w * BANKS + bank;
+        kept.delete();
+        last_bad = -1;
+        foreach (record.hits[i])
+          if (record.hits[i].port / 2 == bank) begin
+            kept.push_back(record.hits[i]);
+            if (record.hits[i].bad)
+              last_bad = kept.size() - 1;
+          end
+        frame.group_bad[group] = last_bad >= 0;
+        if (record.ring_bad[bank / 2])
+          continue;
+
+        // the readout runs newest first and stops at the newest failed word
+        for (int i = kept.size() - 1; i > last_bad; i--)
+          frame.lane[group * 2 + (kept[i].port % 2)].push_back(kept[i]);
+        frame.expected[group] = kept.size() - 1 - last_bad;
+      end
+    endfunction
+
+    function bit held(int number);
+      foreach (frames[i])
+        if (frames[i].holds(number))
+          return 1;
+      return 0;
+    endfunction
+
+    function void free_early(crossing_record record);
+      if (record.freed_early)
+        return;
+      record.freed_early = 1;
+      for (int bank = 0; bank < BANKS; bank++)
+        if (!record.ring_bad[bank / 2])
+          removed_hi[bank] += record.in_bank(bank);
+    endfunction
+
+    function void release_crossing(int number);
+      crossing_record record = store[number];
+      free_early(record);
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (!record.ring_bad[bank / 2] && !record.ring_unsure[bank / 2])
+          removed_lo[bank] += record.in_bank(bank);
+        if (record.has_bad(bank))
+          parity_unbounded = 1;
+      end
+      if (record.ring_bad[0] || record.ring_bad[1] || record.ring_unsure[0] || record.ring_unsure[1])
+        parity_hi += 2;
+      store.delete(number);
+    endfunction
+
+    // A crossing that becomes due late (lowered latency, finished trigger) may expire at any strobe
+    // up to the forced age, so its slots count as surely free only at that age.
+    function void expire_all();
+      int numbers[$];
+      int age;
+      crossing_record record;
+      foreach (store[n])
+        numbers.push_back(n);
+      foreach (numbers[i]) begin
+        record = store[numbers[i]];
+        age = now - numbers[i];
+        if (record.late) begin
+          if (age >= FORCED_AGE) begin
+            if (held(numbers[i]))
+              force_crossing(numbers[i]);
+            release_crossing(numbers[i]);
+          end
+          continue;
+        end
+        if (age < latency_force + 8)
+          continue;
+        if (!held(numbers[i])) begin
+          if (age == latency_force + 8) begin
+            release_crossing(numbers[i]);
+          end else begin
+            record.late = 1;
+            record.expiry_unsure = 1;
+            free_early(record);
+          end
+        end else if (age >= FORCED_AGE) begin
+          force_crossing(numbers[i]);
+          release_crossing(numbers[i]);
+        end else begin
+          free_early(record);
+        end
+      end
+    endfunction
+
+    function void force_crossing(int number);
+      int w;
+      foreach (frames[i])
+        if (frames[i].holds(number)) begin
+          w = number - frames[i].first;
+          frames[i].forced[w] = 1;
+          if (strict_force && i > 0 && !frames[i].receiving) begin
+            frames[i].forced_definite[w] = 1;
+            for (int bank = 0; bank < BANKS; bank++) begin
+              frames[i].lane[(w * BANKS + bank) * 2].delete();
+              frames[i].lane[(w * BANKS + bank) * 2 + 1].delete();
+            end
+          end
+        end
+    endfunction
+
+    function void take_config();
+      int old_latency = latency_force;
+      window_force = int'(window_reg) + 1;
+      latency_force = effective_latency(int'(latency_reg), window_force);
+      inject_force = inject_reg;
+
+      // The crossing reaching the old expiry age at this strobe may or may not expire.
+      if (latency_force > old_latency)
+        foreach (store[n])
+          if (now - n == old_latency + 8 && !held(n)) begin
+            store[n].expiry_unsure = 1;
+            free_early(store[n]);
+          end
+    endfunction
+
+    function void strobe(int e, bit sync);
+      logic [4:0] inject_before;
+      crossing_record record;
+      int closing;
+      if (!synced) begin
+        if (!sync)
+          return;
+        synced = 1;
+        count = 0;
+        now++;
+        take_config();
+        return;
+      end
+      inject_before = inject_force;
+      if (flush_now) begin
+        flush(e);
+        count = 0;
+        sync_errors++;
+      end else begin
+        count++;
+      end
+      now++;
+      take_config();
+
+      for (int bank = 0; bank < BANKS; bank++)
+        if (inject_force[bank] != inject_before[bank] && last_hit_edge[bank] > e - 12)
+          note($sformatf("a hit of bank %0d was taken %0d edges before the parity injection changed", bank, e - last_hit_edge[bank]));
+
+      closing = now - (OLDEST_AGE + 1);
+      if (inject_force[4] || inject_before[4]) begin
+        record = get_crossing(closing, count - 8'(OLDEST_AGE + 1));
+        for (int k = 0; k < 2; k++) begin
+          record.ring_bad[k] = inject_force[4] && inject_before[4];
+          record.ring_unsure[k] = inject_force[4] != inject_before[4];
+        end
+      end
+      expire_all();
+    endfunction
+
+    function void flush(int e);
+      int numbers[$];
+      foreach (recent[i])
+        if (recent[i].edge_taken > e - STORE_SLACK) begin
+          if (recent[i].stored)
+            stored_lo--;
+          else
+            dropped_lo--;
+        end
+      recent.delete();
+      foreach (store[n])
+        numbers.push_back(n);
+      foreach (numbers[i])
+        store.delete(numbers[i]);
+      foreach (added[b]) begin
+        removed_lo[b] = added[b];
+        removed_hi[b] = added[b];
+      end
+      if (frames.size() > 0) begin
+        if (frames[0].receiving) begin
+          frames[0].cut = 1;
+          frames[0].cut_edge = e;
+          while (frames.size() > 1)
+            void'(frames.pop_back());
+        end else begin
+          frames[0].maybe = 1;
+          frames[0].cut = 1;
+          frames[0].cut_edge = e;
+          while (frames.size() > 1)
+            void'(frames.pop_back());
+        end
+      end
+    endfunction
+
+    function void drop_unsent();
+      if (frames.size() > 0 && frames[0].maybe && !frames[0].receiving)
+        void'(frames.pop_front());
+    endfunction
+
+    function logic [1:0] write(int e, logic [11:0] address, logic [31:0] data, logic [3:0] strobes);
+      logic [31:0] value;
+      case ({address[11:2], 2'b00})
+        12'h004: begin
+          value = merge({25'd0, latency_reg}, data, strobes);
+          latency_reg = value[6:0];
+        end
+        12'h008: begin
+          value = merge({30'd0, window_reg}, data, strobes);
+          window_reg = value[1:0];
+        end
+        12'h00C: begin
+          value = merge({27'd0, inject_reg}, data, strobes);
+          inject_reg = value[4:0];
+        end
+        12'h000, 12'h010, 12'h014, 12'h018, 12'h020, 12'h024, 12'h028, 12'h02C, 12'h030, 12'h034, 12'h038: ;
+        default: return SLVERR;
+      endcase
+      return OKAY;
+    endfunction
+
+    static function logic [31:0] merge(logic [31:0] old, logic [31:0] data, logic [3:0] strobes);
+      logic [31:0] value = old;
+      for (int i = 0; i < 4; i++)
+        if (strobes[i])
+          value[8 * i +: 8] = data[8 * i +: 8];
+      return value;
+    endfunction
+
+    function void cycle_info(int e, bit ready, logic [BANKS-1:0] backlog);
+      foreach (backlog[b])
+        if (backlog[b])
+          backlog_edge[b] = e;
+      foreach (frames[i]) begin
+        if (!ready && (frames[i].first_hit_edge < 0 || frames[i].header_edge < 0))
+          frames[i].ready_low = 1;
+        if (backlog != 0 && frames[i].first_hit_edge < 0)
+          frames[i].backlog = 1;
+      end
+    endfunction
+
+    function void snapshot(int e);
+      int i = e % HISTORY;
+      h_count[i] = count;
+      h_synced[i] = synced;
+      h_waiting[i] = frames.size();
+      h_stored_lo[i] = stored_lo;
+      h_stored_hi[i] = stored_hi;
+      h_dropped_lo[i] = dropped_lo;
+      h_dropped_hi[i] = dropped_hi;
+      h_taken[i] = triggers_taken;
+      h_dropped_triggers[i] = triggers_dropped;
+      h_sync[i] = sync_errors;
+      h_trunc_lo[i] = truncated_seen;
+      h_trunc_hi[i] = truncated_seen + frames.size();
+      h_parity_lo[i] = parity_lo;
+      h_parity_hi[i] = parity_hi + open_parity();
+      h_parity_open[i] = parity_unbounded;
+      h_latency[i] = {25'd0, latency_reg};
+      h_window[i] = {30'd0, window_reg};
+      h_inject[i] = {27'd0, inject_reg};
+      foreach (added[b]) begin
+        h_added[b][i] = added[b];
+        h_removed_lo[b][i] = removed_lo[b];
+        h_removed_hi[b][i] = removed_hi[b];
+      end
+    endfunction
+
+    function int open_parity();
+      int total = 0;
+      foreach (frames[i])
+        for (int g = 0; g < 16; g++)
+          total += frames[i].group_bad[g] + (g % 2 == 0 ? frames[i].ring_bad[g / 4][(g % 4) / 2] + frames[i].ring_unsure[g / 4][(g % 4) / 2] : 0);
+      return total;
+    endfunction
+
+    function void end_edge(int e);
+      while (recent.size() > 0 && recent[0].edge_taken <= e - STORE_SLACK)
+        void'(recent.pop_front());
+      snapshot(e);
+    endfunction
+
+    function string word(int e, logic [63:0] data, bit last);
+      frame_record frame;
+      string problem;
+      if (frames.size() > 0 && !frames[0].receiving)
+        while (frames.size() > 0 && frames[0].maybe && frames[0].header != data)
+          void'(frames.pop_front());
+      if (frames.size() == 0)
+        return $sformatf("word %016h (last %0d) with no frame expected", data, last);
+      frame = frames[0];
+      if (!frame.receiving) begin
+        if (last)
+          return $sformatf("frame %0d: trailer %016h where the header %016h was expected", frame.serial, data, frame.header);
+        if (data != frame.header)
+          return $sformatf("frame %0d: header %016h, expected %016h", frame.serial, data, frame.header);
+        frame.receiving = 1;
+        frame.header_edge = e;
+        return "";
+      end
+      if (!last)
+        return hit_word(e, frame, data);
+      problem = trailer(e, frame, data);
+      trailer_edge = e;
+      void'(frames.pop_front());
+      frames_done++;
+      return problem;
+    endfunction
+
+    function string hit_word(int e, frame_record frame, logic [63:0] data);
+      int port = int'(data[50:48]);
+      int bank = port / 2;
+      int lane;
+      string problem;
+      if (frame.first_hit_edge < 0)
+        frame.first_hit_edge = e;
+      frame.hits_seen++;
+      frame.parity_word ^= data[63:32] ^ data[31:0];
+      if (data[55:51] != 0)
+        return $sformatf("frame %0d: hit word %016h has bits 55:51 set", frame.serial, data);
+      for (int group = frame.group; group < frame.window * BANKS; group++) begin
+        if (group % BANKS != bank)
+          continue;
+        lane = group * 2 + port % 2;
+        if (frame.lane[lane].size() > 0 && frame.lane[lane][0].hit == data[47:0] && frame.lane[lane][0].tag == data[63:56]) begin
+          for (int skipped = frame.group; skipped < group; skipped++) begin
+            problem = leave(frame, skipped);
+            if (problem != "")
+              return problem;
+          end
+          void'(frame.lane[lane].pop_front());
+          frame.started[group] = 1;
+          frame.group = group;
+          return "";
+        end
+      end
+      return $sformatf("frame %0d: hit word %016h (port %0d, tag %02h) is not the next hit of any remaining group; %s",
+                       frame.serial, data, port, data[63:56], next_expected(frame));
+    endfunction
+
+    function string next_expected(frame_record frame);
+      for (int group = frame.group; group < frame.window * BANKS; group++)
+        for (int k = 0; k < 2; k++)
+          if (frame.lane[group * 2 + k].size() > 0)
+            return $sformatf("next expected %02h_%012h from port %0d", frame.lane[group * 2 + k][0].tag,
+                             frame.lane[group * 2 + k][0].hit, frame.lane[group * 2 + k][0].port);
+      return "no hit expected";
+    endfunction
+
+    function string leave(frame_record frame, int group);
+      int w = group / BANKS;
+      int bank = group % BANKS;
+      int left = frame.lane[group * 2].size() + frame.lane[group * 2 + 1].size();
+      if (left == 0)
+        return "";
+      if (!frame.started[group]) begin
+        if (frame.forced[w] || frame.crossing_unsure[w] || frame.ring_unsure[w][bank / 2]) begin
+          if (frame.forced[w])
+            frame.omitted_forced = 1;
+          if (frame.ring_unsure[w][bank / 2])
+            frame.omitted_ring = 1;
+          frame.lane[group * 2].delete();
+          frame.lane[group * 2 + 1].delete();
+          return "";
+        end
+      end
+      if (frame.cut)
+        return "";
+      lost_hits += left;
+      return $sformatf("frame %0d: %0d hits of crossing %02h bank %0d are missing (%s)", frame.serial, left,
+                       frame.tags[w], bank, next_expected(frame));
+    endfunction
+
+    function string trailer(int e, frame_record frame, logic [63:0] data);
+      string problem;
+      int must, may;
+      bit trunc_needed, trunc_allowed;
+      int w, bank;
+      for (int group = frame.group; group < frame.window * BANKS; group++) begin
+        problem = leave(frame, group);
+        if (problem != "")
+          return problem;
+      end
+      if (data[31:18] != 0)
+        return $sformatf("frame %0d: trailer %016h has bits 31:18 set", frame.serial, data);
+      if (int'(data[15:0]) != frame.hits_seen)
+        return $sformatf("frame %0d: trailer counts %0d hits, %0d were sent", frame.serial, data[15:0], frame.hits_seen);
+      if (data[63:32] != frame.parity_word)
+        return $sformatf("frame %0d: trailer parity %08h, expected %08h", frame.serial, data[63:32], frame.parity_word);
+
+      // truncation flag
+      trunc_needed = frame.cut || frame.omitted_forced;
+      trunc_allowed = trunc_needed;
+      foreach (frame.forced[i]) begin
+        if (i >= frame.window)
+          break;
+        trunc_needed |= frame.forced_definite[i];
+        trunc_allowed |= frame.forced[i];
+      end
+      if (data[16] && !trunc_allowed)
+        return $sformatf("frame %0d: truncation flag set, but no selected crossing was expired by force", frame.serial);
+      if (!data[16] && trunc_needed)
+        return $sformatf("frame %0d: truncation flag clear, expected set", frame.serial);
+      truncated_seen += data[16];
+
+      // parity-error flag
+      must = 0;
+      may = 0;
+      for (w = 0; w < frame.window; w++) begin
+        if (frame.forced_definite[w])
+          continue;
+        for (int k = 0; k < 2; k++) begin
+          if (frame.ring_bad[w][k]) begin
+            if (frame.forced[w])
+              may++;
+            else
+              must++;
+          end
+          if (frame.ring_unsure[w][k])
+            may++;
+        end
+        for (bank = 0; bank < BANKS; bank++)
+          if (frame.group_bad[w * BANKS + bank] && !frame.ring_bad[w][bank / 2]) begin
+            if ((!frame.forced[w] && !frame.crossing_unsure[w] && !frame.ring_unsure[w][bank / 2]) || frame.started[w * BANKS + bank])
+              must++;
+            else
+              may++;
+          end
+      end
+      if (frame.omitted_ring)
+        must++;
+      if (frame.cut) begin
+        may += must;
+        must = 0;
+      end
+      if (data[17] && must + may == 0)
+        return $sformatf("frame %0d: parity-error flag set, but no failed word was read", frame.serial);
+      if (!data[17] && must > 0)
+        return $sformatf("frame %0d: parity-error flag clear, expected set", frame.serial);
+      parity_lo += must;
+      parity_hi += must + may;
+
+      if (!frame.cut)
+        return latency_check(e, frame);
+      return "";
+    endfunction
+
+    function string latency_check(int e, frame_record frame);
+      int header_latency, first_latency, overhead;
+      bit contended;
+      contended = frame.ahead > 0 || frame.ready_low || frame.backlog || frame.trigger_edge - release_edge < 4
+                  || frame.trigger_edge - frame.previous_trailer < 3;
+      foreach (backlog_edge[b])
+        if (frame.trigger_edge - backlog_edge[b] < 64)
+          contended = 1;
+      header_latency = frame.header_edge - frame.trigger_edge;
+      first_latency = frame.first_hit_edge - frame.trigger_edge;
+      if (!contended) begin
+        frames_checked_latency++;
+        if (header_latency > max_header_latency)
+          max_header_latency = header_latency;
+        if (frame.first_hit_edge >= 0 && first_latency > max_first_hit_latency)
+          max_first_hit_latency = first_latency;
+        if (header_latency > 7)
+          return $sformatf("frame %0d: header %0d edges after the trigger, at most 7 without contention", frame.serial, header_latency);
+        if (frame.first_hit_edge >= 0 && first_latency > 10)
+          return $sformatf("frame %0d: first hit %0d edges after the trigger, at most 10 without contention", frame.serial, first_latency);
+      end
+      return "";
+    endfunction
+
+    function string overhead_check(int cycles, int hits);
+      int overhead = cycles - hits;
+      frames_overhead++;
+      if (overhead > max_overhead)
+        max_overhead = overhead;
+      if (overhead != 2)
+        return $sformatf("frame of %0d hits took %0d cycles with fr_ready high, expected %0d", hits, cycles, hits + 2);
+      return "";
+    endfunction
+
+    function int older(int e, int slack);
+      int oldest = e - slack;
+      if (oldest < clk_reset_edge + 2)
+        oldest = clk_reset_edge + 2;
+      if (oldest < e - HISTORY + 8)
+        oldest = e - HISTORY + 8;
+      if (oldest > e)
+        oldest = e;
+      return oldest;
+    endfunction
+
+    function string in_range(string name, longint value, longint low, longint high);
+      if (value < low || value > high)
+        return $sformatf("%s reads %0d, expected %0d to %0d", name, value, low, high);
+      return "";
+    endfunction
+
+
+    function bit backlog_near(int e);
+      foreach (backlog_edge[b])
+        if (e - backlog_edge[b] < HISTORY - 16)
+          return 1;
+      return 0;
+    endfunction
+
+    function string free_slots(int bank, int value, int e);
+      int store_slack = backlog_near(e) ? HISTORY : STORE_SLACK;
+      int early = older(e, store_slack) % HISTORY;
+      int late = older(e, EXPIRY_SLACK) % HISTORY;
+      int i = e % HISTORY;
+      int low = SLOTS - (h_added[bank][i] - h_removed_lo[bank][late]);
+      int high = SLOTS - (h_added[bank][early] - h_removed_hi[bank][i]);
+      if (low < 0)
+        low = 0;
+      if (high > SLOTS)
+        high = SLOTS;
+      if (high < low)
+        high = low;
+      return in_range($sformatf("free slots of bank %0d", bank), value, low, high);
+    endfunction
+
+    function string check_read(logic [11:0] address, logic [31:0] data, logic [1:0] response, int e);
+      int i = (e - 1) % HISTORY;
+      int slack = backlog_near(e) ? HISTORY : STORE_SLACK;
+      string problem;
+      logic [11:0] word_address = {address[11:2], 2'b00};
+      if (response != (mapped(word_address) ? OKAY : SLVERR))
+        return $sformatf("read of %03h answers %0d", address, response);
+
+      // Just after a clk reset falls, a read may still return the values from before it.
+      if (word_address >= 12'h010 && word_address <= 12'h038 && clk_reset_edge > 1 && e - clk_reset_edge <= EVENT_SLACK)
+        return "";
+      case (word_address)
+        12'h000: problem = data == ID_VALUE ? "" : $sformatf("ID reads %08h", data);
+        12'h004: problem = data == h_latency[i] ? "" : $sformatf("LATENCY reads %08h, expected %08h", data, h_latency[i]);
+        12'h008: problem = data == h_window[i] ? "" : $sformatf("WINDOW reads %08h, expected %08h", data, h_window[i]);
+        12'h00C: problem = data == h_inject[i] ? "" : $sformatf("PARITY_INJECT reads %08h, expected %08h", data, h_inject[i]);
+        12'h010: problem = status(data, e);
+        12'h014: begin
+          problem = data[15:9] != 0 || data[31:25] != 0 ? $sformatf("FREE_SLOTS_01 reads %08h", data) : free_slots(0, data[8:0], e);
+          if (problem == "")
+            problem = free_slots(1, data[24:16], e);
+        end
+        12'h018: begin
+          problem = data[15:9] != 0 || data[31:25] != 0 ? $sformatf("FREE_SLOTS_23 reads %08h", data) : free_slots(2, data[8:0], e);
+          if (problem == "")
+            problem = free_slots(3, data[24:16], e);
+        end
+        12'h020: problem = in_range("HITS_STORED", data, h_stored_lo[older(e, slack) % HISTORY], h_stored_hi[e % HISTORY]);
+        12'h024: problem = in_range("HITS_DROPPED", data, h_dropped_lo[older(e, slack) % HISTORY], h_dropped_hi[e % HISTORY]);
+        12'h028: problem = in_range("TRIGGERS_ACCEPTED", data, h_taken[older(e, EVENT_SLACK) % HISTORY], h_taken[e % HISTORY]);
+        12'h02C: problem = in_range("TRIGGERS_DROPPED", data, h_dropped_triggers[older(e, EVENT_SLACK) % HISTORY], h_dropped_triggers[e % HISTORY]);
+        12'h030: problem = in_range("FRAMES_TRUNCATED", data, h_trunc_lo[older(e, EVENT_SLACK) % HISTORY], h_trunc_hi[e % HISTORY]);
+        12'h034: begin
+          if (h_parity_open[e % HISTORY])
+            problem = in_range("PARITY_ERRORS", data, h_parity_lo[older(e, EVENT_SLACK) % HISTORY], 32'h7fff_ffff);
+          else
+            problem = in_range("PARITY_ERRORS", data, h_parity_lo[older(e, EVENT_SLACK) % HISTORY], h_parity_hi[e % HISTORY]);
+        end
+        12'h038: problem = in_range("SYNC_ERRORS", data, h_sync[older(e, EVENT_SLACK) % HISTORY], h_sync[e % HISTORY]);
+        default: problem = data == 0 ? "" : $sformatf("unmapped address %03h reads %08h", address, data);
+      endcase
+      return problem;
+    endfunction
+
+    static function bit mapped(logic [11:0] word_address);
+      case (word_address)
+        12'h000, 12'h004, 12'h008, 12'h00C, 12'h010, 12'h014, 12'h018,
+        12'h020, 12'h024, 12'h028, 12'h02C, 12'h030, 12'h034, 12'h038: return 1;
+        default: return 0;
+      endcase
+    endfunction
+
+    function string status(logic [31:0] data, int e);
+      int oldest = older(e, EVENT_SLACK);
+      bit count_seen = 0, sync_seen = 0;
+      int fewest = QUEUE_DEPTH, most = 0;
+      for (int k = oldest; k <= e; k++) begin
+        count_seen |= h_count[k % HISTORY] == data[7:0];
+        sync_seen |= h_synced[k % HISTORY] == data[8];
+        if (h_waiting[k % HISTORY] < fewest)
+          fewest = h_waiting[k % HISTORY];
+        if (h_waiting[k % HISTORY] > most)
+          most = h_waiting[k % HISTORY];
+      end
+      if (data[31:13] != 0)
+        return $sformatf("STATUS reads %08h, bits 31:13 set", data);
+      if (!count_seen)
+        return $sformatf("STATUS crossing count %0d, expected %0d", data[7:0], h_count[e % HISTORY]);
+      if (!sync_seen)
+        return $sformatf("STATUS synchronized bit %0d, expected %0d", data[8], h_synced[e % HISTORY]);
+      return in_range("STATUS triggers waiting", data[12:9], fewest > 0 ? fewest - 1 : 0, most);
+    endfunction
+
+  endclass
+
+endpackage
