@@ -7,7 +7,7 @@ CHECK_NETLIST ?= build/rob_top/5_3_place.odb
 SCAN_NETLIST ?= $(CHECK_NETLIST)
 SLVT_NETLIST ?= $(CHECK_NETLIST)
 
-.PHONY: check-four-state check-scan-shift check-slvt
+.PHONY: check-four-state check-scan-shift check-slvt check-floorplan
 
 # four-state simulation of the rtl
 FOUR_STATE_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))') \
@@ -30,3 +30,8 @@ check-scan-shift:
 # slvt share of the standard cells
 check-slvt:
 	python3 checks/slvt_share.py $(SLVT_NETLIST) $(CHECKS_OUT)/slvt_share
+
+# floorplan, keep-outs, pin sides, macro orientation, grid layers and scan against the plan
+FLOORPLAN_DB ?= build/rob_top/5_3_place.odb
+check-floorplan:
+	CHECK_DB=$(FLOORPLAN_DB) openroad -no_init -no_splash -threads 1 -exit checks/floorplan.tcl
