@@ -255,10 +255,13 @@ counter, and gives exactly one frame. Frames leave in trigger order.
 A readout starts once every selected crossing has closed in all four banks,
 which with *L* of at least *W* + 17 has happened before the trigger unless
 the banks are behind. Without contention (no earlier frame in the queue, the
-banks not behind, ``fr_ready`` high) the header is transferred at most 7
+banks not behind, ``fr_ready`` high, and no change of the effective latency
+since the last strobe) the header is transferred at most 7
 edges after the edge that samples ``trig_valid``, and the first hit word of a
 non-empty frame at most 10 edges after it. With the sampling edge counted as
-edge 0, the header is transferred at edge 7 at the latest.
+edge 0, the header is transferred at edge 7 at the latest. A trigger sampled
+between a write that changes the effective latency and the next strobe may
+take up to 17 edges to its header.
 
 Frames
 ------

@@ -7,6 +7,23 @@ synth = "build/rob_top/1_synth.v"
 odb = "build/rob_top/6_final.odb"
 gds = "build/rob_top/6_final.gds"
 
+# scan ports, clocks and resets, which the specification leaves to the project
+[[timing.port]]
+name = ["scan_*", "clk", "axi_clk", "rst_n", "axi_rst_n"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# scan shift at 100 MHz
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.39]
+output_ns = [0.0, 0.39]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 [[macro]]
 name = "fakeram7_128x64"
 model = ["model/fakeram7_128x64.sv"]

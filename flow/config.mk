@@ -1,0 +1,43 @@
+# tools
+export THREADS ?= 6
+export FLOW_HOME ?= /opt/orfs/flow
+
+# synthesis
+export FIFO_DEPTH ?= 8
+export SYNTH_VT ?= LVT
+export SLVT_SHARE_MAX ?= 0.25
+export ABC_DELAY ?= 1087
+export ABC_DRIVER ?= BUFx2_ASAP7_75t_L
+export ABC_LOAD ?= 4
+export DONT_USE = DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R
+
+# floorplan
+export CORE_UTILIZATION ?= 0.52
+export CORE_ASPECT ?= 2.5
+export CORE_WIDTH ?=
+export CORE_HEIGHT ?=
+export CORE_MARGIN ?= 1.08
+export MACRO_HALO ?= 2.16
+export MACRO_STACK_GAP ?= 4.32
+export MACRO_BAND_FROM_SOUTH ?= 0.22
+export RING_CHANNEL ?= 4.32
+export TAP_DISTANCE ?= 25
+export ROW_MIN_WIDTH ?= 2.16
+export PIN_LAYER_PORTS ?= M5
+export PIN_LAYER_FASTOR ?= M7
+export PIN_LAYER_SIDES ?= M6
+export SOUTH_PIN_PITCH ?= 0.288
+
+# power grid
+export PDN_STRAP_WIDTH ?= 0.32
+export PDN_STRAP_PITCH ?= 5.4
+export PDN_RAM_STRAP_WIDTH ?= 1.6
+export PDN_RAM_STRAP_SPACING ?= 1.6
+export PDN_RAM_STRAP_PITCH ?= 6.4
+export SRAM_POWER_MW ?= 2.5
+
+# scan
+export SCAN_CHAINS_CLK ?= 15
+
+# placement
+export PLACE_DENSITY ?= 0.62
