@@ -1,4 +1,5 @@
 include flow/config.mk
+include checks/checks.mk
 
 DESIGN ?= design.json
 export TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["top"])')
@@ -88,3 +89,21 @@ early: $(PLACE)
 
 clean-flow:
 	rm -rf $(OUT_DIR) $(KIT_DIR)
+
+# continuous integration: function on the RTL, the flow through placement, and the checks on the placed design
+.PHONY: ci ci-function ci-flow model
+CI_OUT = build/ci
+ci:
+	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
+
+ci-function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(CI_OUT)/function -j 6
+	$(MAKE) --no-print-directory check-four-state
+
+ci-flow:
+	$(MAKE) --no-print-directory place
+	signoff run signoff/$(TOP).toml --early $(PLACE) --out $(CI_OUT)/early -j 2
+	$(MAKE) --no-print-directory check-floorplan check-slvt check-scan-shift
+
+model:
+	$(MAKE) -C protocol model
