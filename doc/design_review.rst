@@ -3,12 +3,14 @@ Design review
 
 The plan of the block was reviewed before design work against its requirements.
 Each finding was shown on a concrete case, and the plan was changed before any
-RTL was written. The table keeps the result. A cover is a run of the testbench
-(``+test=NAME``) or a protocol model of the hit store.
+RTL was written. The table keeps the result, with the fix as it stands in the
+RTL. A cover is a run of the testbench (``+test=NAME``) or a protocol model of
+the hit store (``make -C protocol model``, outside CI). Where a cover leaves
+part of its case unexercised, the table says so.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 8 32 20
+   :widths: 5 27 8 30 30
 
    * - ID
      - Failing case
@@ -21,58 +23,79 @@ RTL was written. The table keeps the result. A cover is a run of the testbench
        same slots, and a trigger in the first *L* crossings chases pre-reset
        chains.
      - critical
-     - 128 valid flags in flip-flops, cleared by reset, set when a crossing is
-       written and cleared at expiry. The ring word stores the crossing tag. A
-       clear flag or another tag reads as empty.
-     - ``+test=clk_reset`` (triggers within the first *L* crossings),
-       ``+test=window`` (*L* raised in mid-run)
+     - 128 valid flags in flip-flops, cleared by reset and flush, set when
+       all four banks have written a crossing and cleared by its expiry read.
+       The ring word stores the crossing tag. A clear flag or another tag
+       reads as empty.
+     - ``clk_reset`` (triggers from the first strobe after a reset in
+       mid-traffic, *L* raised from 30 to 60), ``window`` (*L* raised from
+       *W* + 17 to 127), ``sync`` (flushes). The simulated SRAMs start
+       with zero or unknown words and hold no stale chains at power-up, so
+       only resets and flushes are exercised.
    * - R2
      - A hit taken at age 16 just before a strobe loses the round robin or
        waits behind a chase, and the bank sees age 17 and drops it.
      - major
-     - Each FIFO entry carries the count at arrival, and each bank passes a
-       strobe only when its FIFOs hold no earlier hit.
-     - ``+test=ages``, ``+test=workload`` (no lost hit)
+     - The FIFO checks the age at the port and stores the count at arrival.
+       Each bank advances its count only when neither FIFO can still deliver
+       a hit of that count.
+     - ``ages`` (ages 16, 17 and from the future around strobes during a
+       readout of the bank), ``workload`` (no lost hit)
    * - R3
      - A splice and a free-list refill set the free-list head in one cycle,
        so a chain leaks or a slot is given out twice.
      - critical
-     - The head changes at most once per cycle. A splice that meets a refill
-       links its tail to the link that the refill returns.
-     - ``hit_store_ops`` and ``bank_pipeline`` models, ``+test=occupancy``
-       (free and used slots add up to 256)
+     - No refill starts while a splice waits, and the splice write waits
+       until the refill in flight has returned its link, so the head changes
+       at most once per cycle.
+     - ``hit_store_ops`` and ``bank_pipeline`` models, ``occupancy``
+       (2,500 crossings at *L* = 127 and *W* = 4 with continual expiry, all
+       slots free at the end), ``store_full``, an assertion in the bank that
+       free and held slots add up. The models run at a reduced size (see
+       :doc:`hit_store`, section Protocol models). The bench meets a splice
+       with a refill only as the traffic brings it and does not count such
+       meetings.
    * - R4
      - At *W* = 1 and *L* = 17 a trigger one cycle after a strobe reads the
        ring entry before the close of its crossing lands, and gets a crossing
        128 older.
      - critical
-     - *L* starts at *W* + 17, and a readout starts only when every selected
-       crossing has closed in all four banks.
-     - ``+test=window`` (*L* = *W* + 17 for *W* = 1 to 4, triggers right after
-       a strobe)
+     - *L* starts at *W* + 17, and the window buffer fetches only crossings
+       that all four banks have written.
+     - ``window`` (*L* = *W* + 17 for *W* = 1 to 4, triggers one or two edges
+       after a strobe, latency limits checked on frames without contention).
+       No run samples a trigger between a latency change and the next strobe,
+       so the slow path is not exercised, and the bench's latency check does
+       not exempt it.
    * - R5
      - A hit update at age 16 and the shift of the descriptor array meet at
        one edge, and the update overwrites the next crossing.
      - major
-     - The shift is an event in the update pipeline of the bank, and
-       back-to-back updates of one crossing forward the descriptor.
-     - ``bank_pipeline`` model, ``+test=store`` (back-to-back hits of both
-       ports across a strobe)
+     - The bank advances its count only when its update stages are empty, so
+       the shift never meets an update. Back-to-back hits of one crossing take
+       the head forwarded from stage 2.
+     - ``bank_pipeline`` model, ``ages`` (back-to-back hits of one crossing
+       from both ports of a pair across a strobe)
    * - R6
      - After a reset of the clk domain alone the block counts from 0 while the
        matrix goes on, so every hit is dropped for its age.
      - major
      - After the reset ``cd_ready`` stays low and triggers are ignored until a
        strobe with ``bx_sync``, which the integration notes require.
-     - ``+test=clk_reset`` (a hit offered in the first cycle after the reset)
+     - ``clk_reset`` (a hit offered as the reset ends and held until the
+       strobe with ``bx_sync``, then a reset followed by strobes without
+       ``bx_sync``)
    * - R7
      - A port completes a transfer at the edge at which the synchronized reset
        clears its logic, and the transfer is lost.
      - major
      - Every handshake output is gated by the synchronized reset of its
        domain, and the timing of each reset is specified at the ports.
-     - ``+test=clk_reset``, ``+test=axi_reset`` (no handshake during reset,
-       an access in the first cycle after it)
+     - ``clk_reset``, ``axi_reset`` (no handshake output high during a reset,
+       a frame cut by a reset, a write placed just before each axi_clk reset
+       and the first read after it). No write is placed in the first cycle
+       after an axi_clk reset. After a clk reset the first access is the
+       strobe with ``bx_sync``, because the ports stay closed until then.
    * - R8
      - A ``bx_sync`` in mid-run sets the count to 0, so the ring entries no
        longer match their ages and expiry frees crossings before their
@@ -81,18 +104,381 @@ RTL was written. The table keeps the result. A cover is a run of the testbench
      - Only the first ``bx_sync`` after a reset loads the count. A misplaced
        one flushes the store, keeps counters and configuration, and counts a
        sync error.
-     - ``+test=sync`` (at the wrap and away from it)
+     - ``sync`` (``bx_sync`` alone, at the wrap, misplaced during a frame and
+       while idle)
    * - R9
      - Both ports of a pair at peak offer one hit per cycle while a chase
        holds one half, and a 40-hit readout leaves a backlog of about 20 hits
        against 16 FIFO entries.
      - major
      - The bank intake is specified, the fresh-slot counter alternates
-       halves, and ``FIFO_DEPTH`` is sized for the backlog.
-     - ``+test=burst`` (no lost hit, cycles with ``cd_ready`` low)
+       halves, the refill read goes ahead of the hit write while no chase
+       runs, the prefetch set holds 16 slots, and ``FIFO_DEPTH`` is sized for
+       the backlog.
+     - ``burst`` (peak offer into an idle bank with ``cd_ready`` checked high,
+       then into a bank during its own 40-hit readout with no hit lost and
+       the cycles with ``cd_ready`` low reported). During the readout
+       ``fr_ready`` is high half the time, so the chase holds a half in about
+       half the cycles, and the run checks no intake rate. The intake
+       measured in the bank's unit simulation is below the target and stays
+       open (see :doc:`specification`, section Bank intake and FIFO depth).
    * - R10
      - Status counters on ``axi_clk`` count one for drops on two consecutive
        ``clk`` edges.
      - minor
      - The counters are kept in the clk domain and read as synchronous data.
-     - ``+test=registers``
+     - ``axi`` (hits dropped and triggers taken on consecutive edges, read
+       from ``HITS_DROPPED`` and ``TRIGGERS_ACCEPTED``). Only these two
+       counters are driven on consecutive edges on purpose. The others are
+       checked against the model wherever they are read.
+
+Every run checks each frame word and each register read against the
+reference model.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Run
+     - Traffic and checks
+   * - ``workload``
+     - 0.75 hits per port and crossing and a trigger about every 20 crossings
+       for 1,000 crossings at the default latency, printing the figures that
+       the sign-off limits hold
+   * - ``burst``
+     - for each bank, both ports at peak offer into the idle bank, then
+       during its own readout with ``fr_ready`` high half the time
+   * - ``ages``
+     - hits at ages 16 and 17 and from the future around strobes while the
+       bank is read out, back-to-back hits of one crossing across a strobe
+   * - ``window``
+     - *L* = 127 at *W* = 4, then *L* = *W* + 17 for each *W*, *L* raised to
+       127 and *L* written below its floor
+   * - ``queue``
+     - a ninth and tenth trigger with the queue full, then a frame being sent
+       and three queued frames held by ``fr_ready`` until a forced expiry cuts
+       or truncates all four
+   * - ``store_full``
+     - bank 0 filled until ``cd_ready`` falls, a burst into the full bank,
+       then bank 2 filled at peak offer, checked to discard hits for want of
+       a slot and to recover
+   * - ``sync``
+     - ``bx_sync`` without a strobe, at the wrap, misplaced during a frame
+       with hits at the flush edge, and misplaced while idle
+   * - ``axi``
+     - unmapped and read-only addresses, byte strobes, address and data in
+       either order, a write and a read at one edge, a write at a strobe,
+       events on consecutive edges
+   * - ``clk_reset``
+     - resets of the clk domain during a frame, with hits, triggers and
+       register reads around them, and *L* raised in between
+   * - ``axi_reset``
+     - three resets of the axi_clk domain in mid-traffic, each with a write
+       just before it and a read right after it
+   * - ``parity``
+     - wrong hit parity in banks 0 and 2, then 1 and 3, then wrong ring
+       parity
+   * - ``occupancy``
+     - *L* = 127, *W* = 4 and 16-cycle strobes for 2,500 crossings, with the
+       free slots read every 20 crossings
+
+
+Changes after the first review
+------------------------------
+
+The changes made to the plan after the first review were reviewed against the
+requirements and against the Specification, Interface and Hit store chapters
+as they now stand. The changes are the discard of a hit that waits for a slot
+across two strobes, the cut of a frame by a forced expiry, the five-slot window
+buffer with queued frames that start only after the previous trailer, the ring
+word written by each bank for its own half, the refill read placed ahead of the
+hit write while no chase runs, and the exemption from the latency limits of a
+trigger between a latency change and the next strobe. Each finding is shown on
+a concrete case. Edges are counted as in the Interface chapter, with the edge
+that samples ``trig_valid`` as edge 0, and all fetch and frame timing is taken
+from the Specification chapter, section Trigger to header and first hit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 42
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+   * - R11
+     - At *W* = 4 an empty frame that waited in the queue across two strobes
+       moves the window buffer back to its own window. A trigger sampled as
+       that frame leaves the queue meets every contention-free condition of
+       the Interface, but the buffer is still fetching, so its header leaves
+       at edge 9 against the limit of 7.
+     - major
+     - Set up queued frames in separate slots so that the tracking slots stay
+       on the current window, or add a port-visible condition to the
+       contention-free case.
+   * - R12
+     - At *W* = 1 a forced expiry cuts a started frame as its chases are
+       requested, before its header is released. The header waits for a
+       first hit word that the cut drops, and the frame stream stops.
+     - major
+     - The cut removes the crossing from the frame's map of non-empty chains,
+       the header rule uses the updated map, and the trailer of a cut frame
+       waits until every dropped chain has ended.
+   * - R13
+     - ``LATENCY`` written one edge before a strobe is taken at that strobe,
+       but the new window lands in the buffer 6 to 9 edges after it. A
+       trigger sampled in those edges takes the slow path, while the
+       Interface exempts only triggers sampled before the strobe.
+     - minor
+     - Extend the exemption to a derived number of edges after the strobe
+       that takes the value, and give a first-hit figure for exempt
+       triggers.
+   * - R14
+     - A forced expiry meets a frame whose chains of the crossing have ended
+       with their last words still in the front buffers. The Specification
+       drops them and sets the truncation flag, and the Interface keeps the
+       hits read so far and sets no flag.
+     - minor
+     - State the cut in both chapters by its outcome at the port, as a prefix
+       per port with the flag set when a hit is missing.
+   * - R15
+     - A full bank discards eight held hits at the second strobe while a
+       splice returns three slots a few cycles after the same strobe. Which
+       hits are stored is neither given nor declared free, and the Interface
+       still says that every hit taken at age 0 to 16 appears.
+     - minor
+     - Declare the choice free, fix the edge at which the two strobes are
+       counted, and list the discard among the exceptions.
+   * - R16
+     - The bank bandwidth is derived for one trigger per crossing at *W* = 4,
+       but such frames take 34 to 42 cycles each with the new gaps, against
+       a crossing interval of 23. The queue fills and triggers are dropped.
+     - minor
+     - Derive the trigger rate that the readout sustains for each *W*, and
+       base the bandwidth case on it.
+   * - R17
+     - The Hit store chapter still says that a bank whose open crossings hold
+       every slot stops until a flush or reset, and both protocol models
+       exclude that state, so the discard path is not model-checked.
+     - minor
+     - Update the decision, lift the limit in the operations model and add
+       the discard to it with a seeded fault.
+
+R11 Contention-free trigger after a queued frame
+------------------------------------------------
+
+Frame F1 at *W* = 4 was queued across two strobes, so the sequencer aligned
+the buffer back to F1's window before releasing it. F1 has no hit. It is
+released at edge *R*, its header is transferred at *R* + 3 and its trailer at
+*R* + 4, and its entry leaves the queue at *R* + 5. The buffer tracks the
+current window again only once F1 is no longer being set up. It moves at
+*R* + 1 at the earliest, and the first fetch, for slot 3 of the current window,
+is registered at *R* + 3, read at *R* + 4 and lands at *R* + 6.
+
+Trigger F2 is sampled at *R* + 5. At its edge 1 (*R* + 6) the queue is empty,
+``fr_ready`` is high, the banks are current and the latency has not changed,
+but slot 3 is not yet valid. F2 is queued, aligns at *R* + 7, checks at
+*R* + 8 and is released at *R* + 9. Its header is transferred at edge 9 and its
+first hit at edge 10. When F1's window lies five or more crossings back, four
+fetches are needed, and the header moves to edge 11 and the first hit to
+edge 12. The position of the buffer is not visible at the ports, so a testbench
+that follows the Interface reports these frames as failures.
+
+The fix is to set up a queued frame in *W* slots of its own, or to hold its
+descriptors in the chase request logic, so that the five tracking slots never
+leave the current window. If the buffer stays as it is, the Interface must add
+a condition that the testbench can see, such as a minimum number of edges since
+the previous frame left the queue, and the Specification must derive that
+number, including the case in which pending chase requests still hold the
+buffer.
+
+R12 Forced cut before the header is released
+--------------------------------------------
+
+At *W* = 1 (the default) and *L* = 127, a crossing is forced 17 crossing
+intervals after the trigger that selects it, so a few frames held by
+``fr_ready`` are enough. F0 is held and F1 waits in the queue with its only
+hits in crossing *t*, two of them in bank 0. ``fr_ready`` rises, F0's trailer
+leaves and F1 starts. During F1's set-up the count reaches *t* + 144. The
+forced expiry waits for the set-up, and at F1's release, with the map of
+non-empty chains showing bank 0, the frame builder cuts *t*. Bank 0's two words
+are read and dropped.
+
+The Specification, section Frame builder, releases the header when the first
+hit word is in the front buffer or about to enter it, or at once for a frame
+with no hit. F1 was released as a frame with hits, and no hit word will reach
+the front buffer, so neither condition is ever met. The header and trailer are
+never sent, the queue head never leaves, and every later trigger is queued
+until the queue is full and then dropped.
+
+The cut must clear the crossing from the frame's map of non-empty chains, and
+the header rule must be evaluated on the updated map, so that an emptied frame
+sends its header and a truncated trailer. The trailer of a cut frame should
+also wait until every dropped chain has ended. Otherwise the next frame's chase
+requests queue behind a draining chase in the bank, and its words follow
+dropped words in the same hit stream.
+
+R13 Latency write close to a strobe
+-----------------------------------
+
+``LATENCY`` is changed from 64 to 21 at *W* = 4 by a write taken at the
+``axi_clk`` edge one ``clk`` edge before a strobe sampled at edge *S*. Only a
+write at the strobe edge itself is deferred, so the new value is taken at *S*.
+The configuration is sampled at every edge, so the buffer can move at *S* + 1
+at the earliest. Its first fetch is registered at *S* + 3 and lands at *S* + 6,
+and the four slots of the new window are complete at *S* + 9. A trigger sampled
+at *S* + 1 to *S* + 8 therefore finds its window incomplete and is queued. A
+trigger at *S* + 1 is released at *S* + 11 and its header is transferred at
+edge 15. The Interface exempts only triggers sampled between the write and the
+next strobe, and this trigger is sampled after it.
+
+Three further gaps belong to the same rule. A write at the strobe edge is taken
+at the following strobe, and "the next strobe" then names the wrong one. The
+exempt triggers have a header figure of 17 but no first-hit figure. The
+Specification says that such a trigger "normally" takes 13 + *W* edges, which
+leaves a prefetch in flight or two writes in one interval without a bound.
+
+The Interface should exempt triggers sampled from the write to a stated edge
+after the strobe that takes the new value (about 10 by the timing above), with
+a header at most 17 edges and a first hit at most 18 edges after the trigger.
+The Specification should derive that edge and the worst slow path with a
+prefetch in flight, and the ``window`` run should place writes zero and one
+edge before a strobe with triggers just after it.
+
+R14 Extent of a forced cut
+--------------------------
+
+At *W* = 1 the header of a frame is held in the output register by
+``fr_ready``. Banks 0 and 3 each hold two hits of crossing *t*, and both chains
+have ended, with their words in the front buffers, when the count reaches
+*t* + 144. The Specification, section Crossing ring and expiry, cuts the
+crossing and truncates the frame because hits had not been sent, so the four
+words are dropped and the flag is set. The Interface, section Expiry, cuts only
+a frame that is still reading the crossing and keeps the hits read so far, so
+all four hits are sent and no flag is set. A testbench cannot tell which to
+expect.
+
+Both chapters should state the outcome at the port. For each port the frame
+holds a prefix of that port's newest-first hits of the crossing, which prefix
+is free, and the truncation flag is set exactly when a hit of a selected
+crossing is missing. The design may then drop or keep words that are already
+buffered.
+
+R15 Hits held by a full bank
+----------------------------
+
+Bank 0 is full at *L* = 127 and the FIFO of port 0 holds eight hits that
+arrived at count *k*. At the strobe to *k* + 2 they become due for discard, one
+head per cycle. The same strobe makes crossing *k* + 2 - 135 due, and its
+splice returns three slots to bank 0 a few cycles later. Depending on where
+the splice falls in the sequence of discards, between none and three of the
+eight hits are stored. The Interface gives no outcome for this meeting and
+does not say that it is free. Its section Frames still says that every hit
+taken at age 0 to 16 appears in every frame that selects its crossing, and its
+section Column-drain ports says that a hit taken at age 16 is never dropped.
+
+The two chapters also count the two advances differently. The Specification
+counts them from the arrival count, which is the count before the taking edge,
+and the Interface counts them from the taking of the hit. For a hit taken at
+the same edge as a strobe, the two readings differ by one crossing interval.
+
+The Interface should count from the arrival count, so that a strobe at the
+taking edge is the first advance. It should state that which of the hits
+waiting for a slot are stored once the bank has slots again is free, and that
+``HITS_STORED`` and ``HITS_DROPPED`` together count every hit taken. The
+discard should be added to the exceptions in section Frames, together with
+crossings that expired before a rise of *L*, and a row for a full bank, a
+waiting hit and a splice should be added to section Where requests meet. The
+sentence about age 16 should say that such a hit is never dropped for its age.
+
+R16 Trigger rate
+----------------
+
+The Specification, section Ring and SRAM bandwidth, counts 1.5 chase reads for
+each trigger that selects a crossing, 6 at *W* = 4 with one trigger per
+crossing. At 0.75 hits per port and crossing, such a frame holds 24 hits and
+takes 26 cycles. A queued frame now starts only after the previous trailer, so
+8 idle cycles follow with the window in the buffer and 12 + *W* = 16 after a
+strobe. Each frame therefore takes 34 to 42 cycles, against 23 cycles per
+crossing, so the readout carries at most 0.55 to 0.68 triggers per crossing
+and the queue fills. At *W* = 1 the gap alone doubles the time of an average
+frame of 8 cycles.
+
+The requirements give no trigger rate, so the Specification should derive the
+rate that the readout sustains for each *W*, state it in the Interface as the
+rate above which ``TRIGGERS_DROPPED`` counts, and base the bandwidth case on
+it. If a higher rate is needed, the next queued window can be fetched while the
+current frame sends its last hits.
+
+R17 Full-bank case in the Hit store chapter and the models
+----------------------------------------------------------
+
+The Hit store chapter, section Counterexamples and decisions, still records
+that a bank whose open crossings hold every slot stops until a flush or reset.
+The Specification now discards the waiting head after two strobes. The
+operations model limits the hits of the open crossings to the number of slots,
+and the pipeline model allows at most three hits in its open window, so
+neither model reaches a head that is held for a slot. The discard, the advance
+of the bank's count that follows it and its meeting with a splice are not
+checked.
+
+The decision row should describe the discard and name the ``store_full`` run
+as its test. The operations model should lift the limit, take the discard as a
+message from the FIFO and check that the bank does not deadlock and loses no
+slot. A seeded fault, a discard without the later advance of the count, should
+show that the model fails.
+
+Earlier findings
+----------------
+
+No failing case of R1 to R10 recurs with the changes. Two covers need
+extending. The latency check of R4's ``window`` run does not exempt the slow
+path, and R11 and R13 add triggers that miss the limits while the Interface
+counts them as contention-free. R9 stays open as recorded, and the forced cut
+adds a further case of its kind, because a dropped chain is read at one entry
+per cycle whatever ``fr_ready`` does and holds a half for as long as a readout
+of the same length.
+
+Budgets recomputed
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Budget
+     - Specification
+     - Recomputed
+   * - occupancy at *L* = 64, *L* = 127 and the forced age
+     - 108, 203 and 216 entries held of 256
+     - the same. The margin at *L* = 127 is 53 / 14.2 = 3.7 standard
+       deviations rather than 3.8.
+   * - readout absorbed at peak offer
+     - 4 x ``FIFO_DEPTH`` = 32 hits, 29 at an intake of 0.45
+     - the same
+   * - trigger to header and first hit
+     - edges 6 and 7, header at edge 4 without hits
+     - the same, with the window in the buffer (see R11 and R13)
+   * - queued frame after a trailer
+     - 8 idle cycles (6 without hits), 12 + *W* after a strobe
+     - the same
+   * - trigger after a latency change
+     - header at edge 13 + *W*
+     - the same for a trigger before the strobe
+   * - ring SRAM accesses per interval
+     - 5 of 16
+     - 5 of 16 (write, read and write of a merged close, one expiry read,
+       one fetch)
+   * - bank half accesses per interval
+     - 10 of 32
+     - the same, at a trigger rate the stream cannot carry (see R16)
+
+The ring read-modify-write was worked against a readout fetch of the same
+entry, and the refill priority against a splice, without a fault. A fetch
+waits until all four banks have written the crossing, so it cannot fall
+between a first write and its merge. The splice blocks new refills and waits
+for the one in flight whichever of the refill read and the hit write goes
+first.
+
+Findings R11 to R17 are open. Their fixes are not yet in the RTL, the
+testbench or the protocol models, and no run covers them yet.

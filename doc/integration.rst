@@ -114,6 +114,27 @@ A reset of the axi_clk domain returns ``LATENCY``, ``WINDOW`` and
 ``PARITY_INJECT`` to their defaults, which take effect at the next strobe. The
 control software must write the configuration again after such a reset.
 
+Configuration changes
+---------------------
+
+``LATENCY`` and ``WINDOW`` take effect at the next strobe. A trigger sampled
+between a write that changes the effective latency and that strobe takes the
+slow path of the readout and misses the latency limits (see the Specification
+chapter, section Trigger matcher and readout). The control software should
+change the latency outside data taking, or accept slower frames for the rest
+of that crossing interval. A write that leaves the effective latency unchanged
+has no such effect.
+
+Frame stream
+------------
+
+While ``fr_ready`` stays high a frame leaves without gaps, but ``fr_valid``
+falls between frames. A frame that waited in the queue follows the one before
+it after 6 or more idle cycles (see the Specification chapter, section Trigger
+to header and first hit). A frame held by ``fr_ready`` past the forced age of a
+crossing that it selects loses the unsent hits of that crossing and ends
+truncated (see the Specification chapter, section Crossing ring and expiry).
+
 Fast-OR path
 ------------
 
@@ -140,6 +161,10 @@ output into a load of 4 fF. An input driven more weakly, or an output that sees
 more than 4 fF of pin and wire, needs a buffer at the top level next to the
 pin. The top level must deliver each input and take each output within the
 input and output delays of the port budgets in the Specification chapter.
+
+``fr_ready`` is the one clk-domain input without a boundary register. It
+drives the load enables of the output register and skid buffer directly, so
+the aggregator should drive it straight from a register.
 
 Static IR drop
 --------------

@@ -36,29 +36,40 @@ Units
      - Contents
    * - Ingress FIFO (8)
      - ``ingress_fifo``
-     - ``FIFO_DEPTH`` entries of 64 bits (the 56-bit hit and the crossing count
-       at arrival) in clock-gated flip-flops, registered ``cd_ready``
+     - boundary register, age check, ``FIFO_DEPTH`` places of 64 bits (the
+       56-bit hit and the crossing count at arrival) in clock-gated
+       flip-flops, one of them the head register
    * - Bank (4)
      - ``hit_bank``
-     - round-robin choice between the FIFOs of its port pair, age check,
-       open-window descriptors, free list with fresh-slot counter and prefetch
-       set, two SRAM halves, chase engine, splice
+     - round-robin choice between the FIFOs of its port pair, open-window
+       descriptors, free list with fresh-slot counter and a prefetch set of
+       16 slots, two SRAM halves, chase engine with a 4-word output FIFO,
+       splice
    * - Crossing ring
      - ``crossing_ring``
-     - ring SRAMs for banks 0 and 1 and for banks 2 and 3, valid and occupancy
-       flags, close writes, expiry scheduler
+     - ring SRAMs for banks 0 and 1 and for banks 2 and 3, a close slot per
+       bank, 128 valid flags, expiry scheduler
    * - Trigger matcher
      - ``trigger_matcher``
-     - crossing counter, latency and window in force, eight-entry trigger
-       queue, readout sequencer
+     - boundary registers of the trigger and strobe, crossing counter,
+       latency and window in force, eight-entry trigger queue, event counter
+   * - Readout sequencer
+     - ``readout_sequencer``, inside the trigger matcher
+     - five-slot window buffer, ring fetches, chase requests
    * - Frame builder
      - ``frame_builder``
-     - merge of the four chase streams, header, trailer, longitudinal parity,
-       output skid buffer
+     - front buffers of two words per bank, merge of the four chase streams,
+       header, trailer, longitudinal parity, cut of crossings expired by
+       force, output register and skid buffer
    * - Register file
      - ``axi_regs``
      - AXI4-Lite slave, configuration registers, read path of the status
        counters
+   * - Status counters (6)
+     - ``status_counter``
+     - 32-bit counters in the clk domain, which add all the events of a
+       cycle. ``TRIGGERS_ACCEPTED`` reads the event counter of the trigger
+       matcher.
    * - Fast-OR stages
      - ``fastor_pipe``
      - two stages of 192 flip-flops without reset
@@ -66,11 +77,13 @@ Units
      - ``sram_128x64``, ``clock_gate``, ``reset_sync``
      - the SRAM macro, the ICG cell and the two-stage reset synchronizer
 
-``FIFO_DEPTH`` is the sizing parameter of the block. It is planned at 8 and
-accepted from 6 to 12, and it is set after the first synthesis to bring the
-placed cell count nearest 48,000. The rates of the block hold at any depth in
-that range. Only the burst that the FIFOs absorb changes (see `Bank intake and
-FIFO depth`_).
+``FIFO_DEPTH`` is the sizing parameter of the block. It was planned at 8 and
+is accepted from 6 to 12. The rates of the block hold at any depth in that
+range, and only the burst that the FIFOs absorb changes (see `Bank intake and
+FIFO depth`_). The first full synthesis at depth 8 gave 49,612 cells, among
+them 12,100 flip-flops and 168 clock gates, and 10,580 um\ :sup:`2` with the
+macros. The target is a placed count, so the depth stays at 8 until the
+placed cell count is known.
 
 The status counters are kept in the clk domain, so that events on consecutive
 clk edges are all counted, and the register file reads them as synchronous
@@ -137,6 +150,34 @@ Interface chapter. After a reset of the clk domain the block waits for a strobe
 with ``bx_sync``. From that strobe on the banks take hits at once, because each
 free list starts from its fresh-slot counter and needs no initialization pass.
 
+A flush after a misplaced ``bx_sync`` empties the FIFOs, the banks, the ring
+and the trigger queue as a reset does. It keeps the status counters, the event
+counter and the configuration, and the block stays synchronized.
+
+Column-drain ingress
+--------------------
+
+Each port has an ``ingress_fifo``. The hit and ``cd_valid`` pass a
+boundary register. In the cycle after the edge that takes a hit, the FIFO
+checks its age against the crossing count, which at that time is still the
+count from before the taking edge, because the strobe also passes a boundary
+register. A hit of age 0 to 16 is written at the next edge together with that
+count, its arrival count. Any other hit is dropped, and ``HITS_DROPPED`` counts
+it.
+
+``cd_ready`` is high exactly when the trigger matcher accepts hits (out of
+reset and synchronized, or at the strobe that synchronizes) and a hit taken at
+the coming edge would find room, counting the hit that may still wait in the
+boundary register. ``cd_ready`` is not a register output. It is formed from
+registered room flags, the boundary register and the accept signal, and is
+gated by the synchronized reset at the top.
+
+Each FIFO also gives its bank the current crossing count as
+``arrival_count``. A hit taken at an edge is in the FIFO one edge later, which
+is when a strobe taken at the same edge changes the count. Once
+``arrival_count`` differs from a bank's count, no hit of the bank's count can
+still arrive.
+
 Hit store
 ---------
 
@@ -160,121 +201,215 @@ chain through their links, and the free entries of a bank form one free list.
    * - 63:58
      - 0
 
-A new hit is prepended to the chain of its crossing, so each hit costs one
-SRAM write and the tail of a chain, written first, never changes. The
-descriptor of a chain is its head (8 bits), tail (8 bits) and count (9 bits).
+A bank takes the head of one of its two FIFOs when the head's arrival count
+equals the bank's count and stage 1 has room, choosing round robin. The hit
+passes two stages. Stage 1 writes it to a slot from the prefetch set, linked to
+the head of its crossing's chain, so each hit costs one SRAM write and the tail
+of a chain, written first, never changes. Stage 2 updates the descriptor. When
+stage 2 holds a hit of the same crossing, stage 1 takes the head from stage 2.
+The descriptor of a chain is its head (8 bits), tail (8 bits) and count (9
+bits).
 
-Allocation takes the next free slot from a small prefetch set in flip-flops.
-The set is refilled by reading the link of the free-list head, and from the
-fresh-slot counter until all 256 slots have been used once. Bit 0 of the
-fresh-slot counter drives link[7], so fresh slots alternate between the
-halves. Expiry returns a whole chain in one write, which sets the link of the
-tail to the free-list head and makes the head of the chain the new free-list
-head. The free-list head changes at most once per cycle. A splice
-that meets a refill in flight links its tail to the link that the refill
-returns, so no slot is lost or given out twice.
+Allocation takes the next free slot from a prefetch set of 16 slots in
+flip-flops. Until all 256 slots have been used once, the set is filled from the
+fresh-slot counter, whose bit 0 drives link[7], so fresh slots alternate
+between the halves. After that a refill reads the link of the free-list head
+and makes it the new head when the data return. Expiry returns a whole chain
+in one splice write, which sets the link of the tail to the free-list head and
+makes the head of the chain the new free-list head. No refill starts while a
+splice waits, and the splice write waits until the refill in flight has
+returned its link. The free-list head therefore changes at most once per
+cycle, and no slot is lost or given out twice.
 
-Each half is single-ported. In each cycle one of four operations reaches a
-half, in this priority:
+Each half is single-ported and takes one access per cycle, in this priority:
 
 1. chase read
 2. splice write
-3. hit write
-4. refill read
+3. refill read and hit write. While no chase runs, the refill read goes ahead
+   of the hit write, so that the prefetch set keeps slots of both halves.
+   During a chase the hit write goes ahead of the refill read.
 
-The chase reads one entry per bank per cycle. The SRAM read, the select
-between the halves and the next-address mux close in one cycle (see `Link
-chase`_). A bank stores one hit per cycle while it is not being read out, which
-needs the hit write and the refill read on different halves in the same cycle.
-The prefetch set gives the allocator that choice. While a bank is being read
-out, it stores at least one hit every two cycles on the half that the chase
-leaves free. Beyond these rates the FIFOs absorb the burst and ``cd_ready``
-falls.
+The hit write takes the half that the others leave free. The details of the
+arbitration and of the one-cycle link chase are given in :doc:`hit_store`.
 
-Parity is checked on every read. A failed chased entry ends the readout of
-that chain, and the outcome at the port is given in the Interface chapter. The
-pipeline of the bank and the cases that its protocol models check are described
-in :doc:`hit_store`.
+A chase reads one entry per cycle while its output FIFO of 4 words has room.
+A bank runs one chase and holds one more waiting. A chase accepted at edge *e*
+into an idle bank reads its head at edge *e* + 1, and its first word can be
+transferred to the frame builder at edge *e* + 3. Parity is checked on every
+chased word. A failed word is replaced by an error token that ends its chain,
+and the outcome at the port is given in the Interface chapter. Refill reads do
+not check parity.
+
+A bank is offered hits only while it has a slot for one more beyond the hits
+it has taken and not yet stored. This check sits in ``rob_top`` between the
+FIFOs and the bank. While a bank has no such slot, the heads of its FIFOs are
+held back, the FIFOs fill and ``cd_ready`` falls. A held head keeps the bank's
+count from passing its arrival, so its crossing stays open. Once the crossing
+count has advanced twice since the head arrived, the head is discarded and
+counted in ``HITS_DROPPED``. Without this a bank whose open crossings hold
+every slot could neither close nor expire a crossing, and would stop until a
+flush or reset. At the rated load no hit is discarded for want of a slot.
 
 Crossing ring and expiry
 ------------------------
 
 The crossing counter of the trigger matcher is eight bits and advances at each
-``bx_strobe``. Each FIFO entry carries the count at which its hit arrived, and
-the bank takes the age of a hit against that count, so waiting in the FIFO does
-not change it. Each bank also keeps a separate crossing count. It follows the
-global count but passes a strobe only when both FIFOs of its pair hold no hit
-that arrived before that strobe.
+``bx_strobe``. Each bank keeps a separate count, which follows the global count.
+It advances when neither FIFO of its pair can still deliver a hit that arrived
+at it (``arrival_count`` differs on both), no head is eligible, both stages are
+empty and the close register is free. Because the advance waits for the stages
+to drain, it does not meet a descriptor update, and each strobe costs the bank a
+few cycles of intake.
 
-A bank keeps the descriptors of ages 0 to 16 in an age-indexed register array
-that shifts when the count of the bank advances. The shift is an event in the
-update pipeline of the bank, ordered with the hit updates, so an update always
-lands on the array that it was computed against, and back-to-back hits of one
-crossing forward the descriptor. At the shift the age-16 descriptors close.
-When both banks of a pair have closed a crossing, their descriptors are written
-to that pair's ring SRAM at entry tag mod 128.
+A bank keeps the descriptors of ages 0 to 16 in an age-indexed register array.
+At the advance the array moves up one age, age 0 opens empty, and the age-16
+descriptor goes to the close register with ``close_tag`` set to the count
+before the advance minus 16. After a reset or flush the count starts at 0, so
+a bank first closes the empty crossings 240 to 255.
 
 .. list-table:: Ring word (one per bank pair and crossing)
    :header-rows: 1
 
-   * - Field
-     - Bits
-   * - descriptor of the even bank (head, tail, count)
-     - 25
-   * - descriptor of the odd bank (head, tail, count)
-     - 25
-   * - crossing tag
-     - 8
-   * - even parity
-     - 1
-   * - unused, 0
-     - 5
+   * - Bits
+     - Field
+   * - 24:0
+     - descriptor of the even bank: count 24:16, tail 15:8, head 7:0
+   * - 49:25
+     - descriptor of the odd bank, in the same layout
+   * - 57:50
+     - crossing tag
+   * - 58
+     - even parity over bits 57:0
+   * - 63:59
+     - 0
 
-The ring holds the closed crossings of ages 17 to 144. Beside it, 128 valid
-flags and 128 occupancy flags are kept in flip-flops and cleared by reset. The
-valid flag of an entry is set when both of its ring words are written, and the
-occupancy flag when either word has a non-zero count. Both are cleared at
-expiry. Readout and expiry treat a crossing whose valid flag is clear, or
-whose stored tag differs, as empty. The occupancy flags let the readout
-sequencer and the expiry scheduler skip empty crossings without a ring read.
+The ring holds the closed crossings of ages 17 to 144 at entry tag mod 128.
+The ring takes the closes of each bank through a separate close slot, and
+each bank writes its half of its pair's word. The first bank of a pair to close
+a crossing writes the word with an empty half for its partner. The second
+reads the word back and writes it again with its half merged in. When both
+close slots hold the same crossing, one write carries both halves. A bank that
+has no free slots, and so stops advancing, does not hold back its partner. An
+entry is written only once the crossing 128 before it has expired.
 
-A closed crossing *t* expires when the count reaches *t* + *L* + 8. The expiry
-scheduler reads its ring word and splices the chain of each bank onto the free
-list of that bank. Expiry waits while a queued or active trigger selects the
-crossing, but not past count *t* + 144, the last count before the entry is
-written again (see `Hit-store occupancy`_). There it is forced, after any chase
-of that crossing under way.
+Each ring SRAM takes one access per cycle, in this priority:
+
+1. readout fetch
+2. expiry read
+3. close writes, then the read of a merge
+
+Beside the ring, 128 valid flags in flip-flops are cleared by reset and flush.
+A flag is set when all four banks have written the crossing and cleared when
+expiry reads it. A read finds a crossing empty when its flag is clear or its
+stored tag differs. Parity is kept per word. A word that fails its parity
+empties the crossing for its pair of banks only, flags the frame that uses
+it, and counts one in ``PARITY_ERRORS`` for each frame that uses it and for the
+expiry read. A merge keeps a parity error that the first half was written
+with.
+
+A closed crossing *t* is due when the count reaches *t* + *L* + 8. The expiry
+scheduler then reads its ring word, clears its valid flag and splices the chain
+of each bank onto that bank's free list, one crossing at a time. Expiry waits
+while a queued or started trigger selects the crossing, up to the forced age
+of 144. Expiry treats a chase as running from its request until its last
+word, so no chain is spliced while it is chased.
+
+Because a queued frame starts only once the trailers of all earlier frames
+have left, a forced expiry meets at most one started frame, the frame being
+sent. If that frame selects the crossing and its readout is still being set
+up, the expiry waits. Once its chases are requested, the frame builder cuts
+the crossing from it. The rest of that crossing's chains is read from the
+banks and dropped, and the frame is truncated if any hit of the crossing had
+not been sent. The expiry goes on when the last of those chains has ended, so
+a frame held by ``fr_ready`` cannot hold the ring entry that the next close
+needs. Frames queued behind it that select the crossing lose it and are
+truncated. While a forced expiry is pending, no readout starts, so a backlog of
+expiries drains first.
 
 The first ``bx_sync`` after a reset sets the count to 0. A later ``bx_sync``
 that does not fall where the count wraps to 0 means that the stored tags no
-longer match the count. The clk domain then flushes the store as a reset would,
-keeps the counters and the configuration, and counts a sync error.
+longer match the count. The clk domain then flushes the store, keeps the
+counters and the configuration, and counts a sync error.
 
-Trigger matcher and frame
--------------------------
+Trigger matcher and readout
+---------------------------
 
-A trigger sampled at count *c* selects the crossings *c* - *L* to *c* - *L* +
-*W* - 1. *L* runs from *W* + 17 to 127 and *W* from 1 to 4, so the youngest
-selected crossing closed at least one strobe interval before the trigger. Each
-queue entry holds the trigger tag, *c*, *c* - *L*, *W* and the event counter.
+``trig_valid``, ``trig_tag``, ``bx_strobe`` and ``bx_sync`` pass boundary
+registers. The configuration from the register file is sampled at every edge
+and taken at each strobe, with a latency below *W* + 17 raised to *W* + 17. A
+trigger sampled at count *c* selects the crossings *c* - *L* to *c* - *L* +
+*W* - 1, so the youngest selected crossing closed at least one strobe interval
+before the trigger.
 
-A readout starts when every selected crossing has closed in all four banks
-and its ring words are written. The start does not wait for valid flags. A
-selected crossing from before the last reset, or one already expired after a
-rise of *L*, keeps its valid flag clear and is read as empty, so the trigger
-still gives its frame.
+The trigger queue holds eight entries, each with the trigger tag, *c*, *c* -
+*L* and *W*, and flags for a started readout, truncation and a count of
+leading crossings that have expired already. Three pointers mark the frame
+being sent, the next readout to start and the next free entry. ``STATUS``
+shows the entries from the frame being sent to the last taken. An entry leaves
+the queue one edge after its trailer has been transferred.
 
-The sequencer reads the ring words of the occupied selected crossings, oldest
-first, one crossing per cycle from both ring SRAMs at once. The chase engine of
-each bank starts on its chain as soon as the descriptor arrives and runs ahead
-of the merge into a short buffer. The frame builder takes the hits by crossing,
-oldest first, then by bank 0 to 3, and within a chain in chain order, which is
-newest first. The header is released so that the first hit follows it in the
-next cycle, and the trailer follows the last hit, so a frame leaves without
-gaps while ``fr_ready`` stays high. ``fr_ready`` passes a boundary register,
-and the output skid buffer holds the word in flight when it falls.
+The readout sequencer keeps a window buffer of five slots, where slot *k* holds
+the ring answer for crossing *base* + *k*. While no readout is being set up,
+the buffer tracks the window that a trigger sampled now would select, together
+with the crossing that joins it at the next strobe. At each strobe the slots
+move down by one and only the new top slot is fetched. When a write has
+changed the effective latency, the buffer prefetches the window that the
+pending latency will select instead, so that it is ready after the next strobe.
+Fetches go to the ring one per cycle, oldest slot first, and only for
+crossings that all four banks have written. A slot that expiry reads is marked
+for fetching again.
 
-The header, hit and trailer words are defined in the Interface chapter.
+A trigger starts its readout at once when the queue is empty, the frame
+builder has room, no forced expiry is pending and its window is ready in the
+buffer. It is then written to the queue as started, and its chases start from
+the buffer two edges after the edge that samples ``trig_valid``. For each bank
+the sequencer requests the chains of the window in crossing order, skipping
+empty ones, and gives the frame builder the header fields and the map of
+non-empty chains.
+
+Any other trigger is queued. A queued frame starts only once the trailers of
+all earlier frames have left, so the frame being sent is the only started one.
+The sequencer then aligns the buffer with the frame's window, fetching what it
+does not hold, and releases the frame when the window is ready. Leading
+crossings that have expired already, after a rise of *L* or by a forced
+expiry, are neither fetched nor chased.
+
+The queue does not hold the event number. When a frame is released to the
+frame builder, its event number is formed as the count of triggers taken less
+those not yet read out.
+
+Without contention and with the configuration settled, the header and the
+first hit are transferred at edges 6 and 7 (see `Trigger to header and first
+hit`_). The latency limits of the Interface chapter hold only under both
+conditions. A trigger sampled after a write that changes the effective latency,
+and before the next strobe, normally finds the buffer holding the pending
+window and takes the slow path, with its header 13 + *W* edges after the
+trigger (14 to 17). A write that leaves the effective latency unchanged does
+not slow triggers.
+
+Frame builder
+-------------
+
+The frame builder holds the description of one waiting frame beside the frame
+being sent. Each bank's hit stream enters a front buffer of two words. The
+builder takes the hits by crossing, oldest first, then by bank 0 to 3, and
+within a chain in chain order, which is newest first. The header is released
+when the first hit word is in the front buffer or about to enter it, or at
+once for a frame with no hit, so that the first hit follows the header in the
+next cycle. The trailer follows the last hit. An error token ends its chain
+and is dropped in a cycle in which a hit is sent, so the frame keeps no gap
+and takes *n* + 2 cycles while ``fr_ready`` stays high.
+
+The output register drives ``fr_data``, ``fr_valid`` and ``fr_last``. A skid
+buffer behind it holds the word in flight when ``fr_ready`` falls.
+``fr_ready`` drives the load enables of both directly. It is the one input of
+the clk domain without a boundary register, because it is the flow control of
+the stream.
+
+A forced expiry can cut a crossing from the frame being sent (see `Crossing
+ring and expiry`_). A flush ends a frame whose header is out at once with a
+truncated trailer. The header, hit and trailer words are defined in the
+Interface chapter.
 
 Memories
 --------
@@ -321,7 +456,7 @@ Floorplan
 ---------
 
 The core is a rectangle of about 2.5 to 1 with the long edges north and south,
-about 220 by 88 um at 52% starting utilization (see `Area and outline`_). The
+about 226 by 90 um at 52% starting utilization (see `Area and outline`_). The
 layout follows the data flow in four bands from north to south.
 
 .. list-table::
@@ -384,7 +519,7 @@ to M7.
      -
 
 With ``fo_out`` bit *i* under ``fo_in`` bit *i* each fast-OR bit runs straight
-down. The north edge carries 656 pins on 220 um, an average pitch of 0.34 um.
+down. The north edge carries 656 pins on 226 um, an average pitch of 0.34 um.
 
 Scan and clock gating
 ---------------------
@@ -397,7 +532,8 @@ lockup latch is needed. The chains run from ``scan_in`` on the west edge to
 
 The clock gates are RTL instances of the ``clock_gate`` wrapper around the
 ASAP7 ICG cells, with the test enable driven by ``scan_en``. The FIFO entries,
-the open-window descriptors, the configuration and the counters are gated.
+the open-window descriptors, the window-buffer slots, the queue entries, the
+configuration and the counters are gated.
 
 Power grid
 ----------
@@ -416,71 +552,17 @@ Link chase
 ~~~~~~~~~~
 
 The chase loop starts at the clock edge that reads an entry and ends at the
-address pins of both halves of the bank one cycle later. The read data of the
-half that was read are selected, link[7] decides which half the next read uses
-and therefore which operation the other half gets, and the next-address mux
-drives the address and enable pins of both halves. The SRAM figures are
-typical plus 10%, and the cell figures are from the ASAP7 LVT SS tables at
-about 20 ps input slew.
+address pins of both halves of the bank one cycle later. The half that was
+read is known from a register, so the read data are selected early. Link[7] of
+the selected word then picks one of two arbitration outcomes, both worked out
+from registers, and link[6:0] passes one 2:1 multiplexer
+to the address pins. The loop therefore holds the SRAM clock to output, one
+select between the halves, one 2:1 select of the enables and addresses, the
+buffering to both halves and the SRAM setup.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Step
-     - ps
-   * - SRAM clock to read data (218 + 10%)
-     - 240
-   * - half select, one AO22 per link bit
-     - 45
-   * - grant of the operation on the other half, from link[7]
-     - 60
-   * - next-address mux, AO222
-     - 65
-   * - buffering to the address and enable pins of both halves
-     - 35
-   * - wire within the tile
-     - 25
-   * - **data path**
-     - **470**
-   * - on-chip variation, 5% of the data path
-     - 24
-   * - clock variation beyond the common point (allowance)
-     - 10
-   * - SRAM address setup (50 + 10%)
-     - 55
-   * - setup uncertainty
-     - 33
-   * - **required**
-     - **592**
-   * - period
-     - 1087
-   * - **slack (estimate)**
-     - **495**
-
-The select of the half comes from a flip-flop that records which half was
-read. Its clock-to-output (73 ps for SDFHx1) and a buffer tree to the 64
-select inputs reach the mux well before the SRAM data at 240 ps, so the select
-is not on the critical path. The same loop also loads the link into a
-register for the next cycle, which needs the flip-flop setup of 30 ps instead
-of the 55 ps SRAM setup.
-
-.. list-table:: Flip-flops, ASAP7 LVT SS
-   :header-rows: 1
-
-   * - Cell
-     - Clock to output
-     - Setup
-   * - DFFHQNx1
-     - 71 ps
-     - 14 ps
-   * - SDFHx1
-     - 73 ps
-     - 30 ps
-
-The figures are taken at 20 ps clock slew, 40 ps data slew and 2.9 fF.
-Synthesis maps to DFFHQNx1 and the scan step replaces it by SDFHx1, so the
-budgets here use SDFHx1. Into 5.8 fF the SDFHx1 clock-to-output rises to
-90 ps, which is the figure taken for the boundary registers that drive ports.
+The synthesis estimate of this loop, and of the parity check that ends a
+chase, is given in :doc:`hit_store`, section Timing estimate. It rests on the
+typical SRAM view and has no wires, so the placed run must confirm it.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -531,12 +613,22 @@ output on outputs.
      - 1111
      - 1051
 
-All figures are in ps. Once the clock tree is built, its insertion delay adds
-to the input figures and comes off the output figures, so the outputs are the
-ones to watch. The handshake outputs also pass the reset gate within their
-share. The boundary registers sit under their pins, so the wire itself is
-short. The tight part is the fast-OR, whose stage 1 must stay in band 1 and
-stage 2 along the south edge.
+All figures are in ps. The flip-flop figures are for SDFHx1 (ASAP7 LVT, SS,
+73 ps clock to output and 30 ps setup at 2.9 fF), which the scan step puts in
+place of the DFFHQNx1 of synthesis. Into 5.8 fF its clock to output rises to
+90 ps, which is the figure taken for the boundary registers that drive ports.
+
+Once the clock tree is built, its insertion delay adds to the input figures
+and comes off the output figures, so the outputs are the ones to watch. The
+boundary registers sit under their pins, so the wire itself is short. The
+tight part is the fast-OR, whose stage 1 must stay in band 1 and stage 2 along
+the south edge.
+
+Some ports carry logic inside their share. ``cd_ready`` is formed from
+registers and passes the reset gate (see `Column-drain ingress`_).
+``fr_ready`` drives the load enables of the output register and the skid
+buffer, about 130 flip-flops, so its 634 ps cover a buffer tree. The AXI4-Lite
+inputs reach their registers through the address decode of the slave.
 
 Hit-store occupancy
 ~~~~~~~~~~~~~~~~~~~
@@ -568,15 +660,15 @@ crossing expires at age *L* + 8, so on average a bank holds about 1.5 x (*L* +
 
 If hits arrive independently, the number held at *L* = 127 has a standard
 deviation near 14 entries, so the 53 free entries are about 3.8 standard
-deviations. A full bank loses no hit, because its FIFOs fill and ``cd_ready``
-falls.
+deviations. A full bank first holds its FIFOs until ``cd_ready`` falls, and
+discards a waiting hit only after two strobes (see `Hit store`_).
 
 The forced age follows from the ring. Ages 0 to 16 are open and held in
-flip-flops, and the 128 ring entries hold ages 17 to 144. Crossing *t* + 128 closes
-and writes entry *t* mod 128 when the count reaches *t* + 145, so the chains of
-crossing *t* must be returned by count *t* + 144. At the largest latency a
-crossing is due at age 135, which leaves 9 crossing intervals (at least 144
-cycles) for the triggers that still select it.
+flip-flops, and the 128 ring entries hold ages 17 to 144. Crossing *t* + 128
+closes when the count reaches *t* + 145 and is written to entry *t* mod 128,
+so the chains of crossing *t* must be returned by count *t* + 144. At the
+largest latency a crossing is due at age 135, which leaves 9 crossing
+intervals (at least 144 cycles) for the triggers that still select it.
 
 Bank intake and FIFO depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -584,21 +676,22 @@ Bank intake and FIFO depth
 Each port offers at most one hit every two cycles, so both ports of a pair at
 their peak offer one hit per cycle to the bank. Once the fresh slots are used,
 each stored hit takes two accesses (a write and a refill read). A bank that is
-not being read out has two halves and stores one hit per cycle, which matches
-the peak offer. While the bank is being read out, the chase holds one half in
-each cycle and the bank stores one hit every two cycles.
+not being read out has two halves and can store one hit per cycle, which
+matches the peak offer. While the bank is being read out, the chase holds one
+half in each cycle, and the target is one hit every two cycles.
 
 A readout of *n* hits of one bank holds the chase for *n* cycles. With both
-ports at their peak the backlog grows by half a hit per cycle, to *n* / 2 hits
-shared by the two FIFOs of the pair, or *n* / 4 per FIFO. The FIFOs absorb it
-without ``cd_ready`` falling while *n* is at most 4 x ``FIFO_DEPTH``.
+ports at their peak and the intake at its target, the backlog grows by half a
+hit per cycle, to *n* / 2 hits shared by the two FIFOs of the pair, or *n* / 4
+per FIFO. The FIFOs absorb it without ``cd_ready`` falling while *n* is at
+most 4 x ``FIFO_DEPTH``.
 
 .. list-table::
    :header-rows: 1
 
    * - ``FIFO_DEPTH``
      - Readout absorbed at peak offer
-     - Flip-flops in the eight FIFOs
+     - Flip-flops in the FIFO places
    * - 6
      - 24 hits
      - 3,072
@@ -611,111 +704,96 @@ without ``cd_ready`` falling while *n* is at most 4 x ``FIFO_DEPTH``.
 
 An average readout at *W* = 4 is 4 x 1.5 = 6 hits per bank, so the planned
 depth covers more than five times the average. A longer readout at peak offer
-holds the excess of about *n* / 2 - 2 x ``FIFO_DEPTH`` hits back in the
-column-drain logic with ``cd_ready`` low, and no hit is lost. At peak offer the
-idle intake only matches the offer, so the backlog drains when the offer falls
-below the peak, which at the average load of 0.75 hits per port per crossing is
-almost at once.
+holds the excess back in the column-drain logic with ``cd_ready`` low, and no
+hit is lost. At peak offer the idle intake only matches the offer, so the
+backlog drains when the offer falls below the peak, which at the average load
+of 0.75 hits per port per crossing is almost at once. An expiry splice takes
+one access of a half per crossing interval, and each strobe stops the intake
+for the few cycles in which the bank's stages drain before its count advances.
+The FIFOs absorb both like any other stall.
 
-An expiry splice takes one access of a half per crossing interval, so the
-intake of that interval is half a hit lower. The FIFOs absorb it like any
-other stall.
+**Open item.** The bank's unit simulation, with both FIFO heads offering a hit
+in every cycle, measured 0.45 to 0.62 hits per cycle during the bank's own
+readout. The low end is below the target of one hit every two cycles. From the
+free list without a readout it measured 0.80 to 1.00 hits per cycle, so the
+idle bank also falls short of one hit per cycle at times. The rates depend on
+how the halves of the free-list entries and of the chased chain fall (see
+:doc:`hit_store`, section Intake rates). At 0.45 the backlog grows by 0.55 hits
+per cycle, so depth 8 absorbs a readout of about 29 hits at peak offer instead
+of 32. The targets stay as the Interface chapter gives them, and the bank
+arbitration is not yet shown to meet them.
 
 Trigger to header and first hit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Edge 0 is the edge that samples ``trig_valid``. Each stage below takes one
-edge. The delays given are the longest step of the stages that read an SRAM.
+Edge 0 is the edge that samples ``trig_valid``. The table follows a trigger
+that starts at once, with its window ready in the buffer and ``fr_ready``
+high.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Stage
+     - Unit
      - Action
-     - Longest step (ps)
    * - 0
-     - boundary register
-     - ``trig_valid`` and ``trig_tag`` are sampled
-     -
+     - trigger matcher
+     - ``trig_valid`` and ``trig_tag`` enter the boundary register
    * - 1
-     - queue
-     - the trigger is written to the queue with *c*, *c* - *L*, *W* and the
-       event counter
-     -
+     - trigger matcher
+     - the trigger enters the queue as started, the frame description enters
+       the frame builder's waiting register, and the descriptor of each
+       bank's first chain enters its chase request register
    * - 2
-     - ring read
-     - the sequencer takes the queue head, checks the closing and occupancy
-       flags, and both ring SRAMs sample the oldest occupied crossing
-     -
+     - bank
+     - the chase is accepted, and the frame builder takes the frame
    * - 3
-     - chase start
-     - the ring words are checked (tag and parity) and the chain heads are
-       loaded into the chase engines
-     - 240 + 170 + 80 + 30 = 520
+     - bank
+     - the SRAM half reads the head of the chain
    * - 4
-     - SRAM read
-     - the bank halves sample the head addresses
-     - 90 + 65 + 35 + 55 = 245
+     - bank
+     - the checked word enters the output FIFO
    * - 5
-     - merge
-     - the hit words are selected by half, checked and registered at the
-       merge, and the header is loaded into the output register
-     - 240 + 45 + 170 + 80 + 30 = 565
+     - frame builder
+     - the word enters the front buffer, and the header enters the output
+       register
    * - 6
-     - output register
-     - the header is transferred and the first hit is loaded
-     -
+     - frame builder
+     - the header is transferred, and the first hit word enters the output
+       register
    * - 7
-     -
-     - the first hit is transferred
-     -
+     - frame builder
+     - the first hit word is transferred
 
-The header is transferred at edge 6 and the first hit at edge 7, against
-limits of 7 and 10. Because the frame leaves without gaps, the first hit always
-follows the header by one cycle, so the header limit is the binding one and
-the budget keeps one cycle of margin. Empty crossings at the start of the
-window cost nothing, because the occupancy flags let the sequencer read the
-oldest occupied crossing first. Without them the ring words of the *W*
-selected crossings would be read one per cycle, and at *W* = 4 with three
-empty crossings ahead the header would leave at edge 9. The ring words of the
-later occupied crossings follow one per cycle, ahead of the hits that they
-feed. A frame with no occupied crossing needs no ring read, and its header and
-trailer leave at once.
+The testbench measures 6 and 7 edges in the workload run, against limits of 7
+and 10. The header of a frame with no hit enters the output register at edge 3
+and is transferred at edge 4.
 
-The SRAM steps are clock to output, parity over 58 or 59 bits (six XOR levels),
-about 100 um of buffered wire between the ring column and the farthest bank,
-and the flip-flop or SRAM setup. Each fits within the 1,054 ps left after the
-setup uncertainty, with room for the 5% variation.
+A queued frame starts in the cycle after the queue head has moved past the
+frame before it, which is one edge after that frame's trailer is transferred.
+The sequencer takes one edge to align the buffer and one to check the window,
+and the frame is released in the following cycle. With the window still in the
+buffer, the header follows the trailer of the frame before after 8 idle
+cycles (6 for a frame with no hit).
+
+When the window must be fetched, the first ring fetch is requested in the
+second cycle after the buffer moves. A fetch is registered at the edge after
+its request, read by the ring SRAMs at the next edge, and its answer reaches
+the slot two edges later. The *W* fetches follow one per cycle. After a
+latency change this gives the header at edge 13 + *W*. A queued frame whose
+window the buffer has left behind (a strobe came after its trigger) follows
+the trailer before it after 12 + *W* idle cycles.
 
 Ring and SRAM bandwidth
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A crossing interval is 23 cycles nominal and at least 16. In each interval
-each of the two ring SRAMs takes one close write and at most one expiry read,
-and each trigger takes up to *W* reads from both at once.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Interval
-     - Cycles
-     - Close and expiry
-     - Left for trigger reads
-     - Triggers at *W* = 4
-   * - minimum
-     - 16
-     - 2
-     - 14
-     - 3
-   * - nominal
-     - 23
-     - 2
-     - 21
-     - 5
-
-A higher trigger rate waits in the eight-entry queue. Occupancy flags reduce
-the reads further, because empty crossings are not read.
+A crossing interval is 23 cycles nominal and at least 16. In each interval a
+ring SRAM takes the close of one crossing for its pair, which is one write
+when both banks close it together and otherwise a write, a read and a write,
+one expiry read, and one fetch while the buffer tracks the window. That is at
+most 5 of 16 cycles. The rest serves the fetches of queued frames and of the
+slow path, at most five for each jump of the buffer, so the ring ports do not
+limit the readout.
 
 A bank half serves one access per cycle, 32 per bank in a minimum interval.
 An average interval asks for 1.5 hit writes, 1.5 refill reads and one splice
@@ -727,10 +805,11 @@ writes and refills, as derived above.
 Area and outline
 ~~~~~~~~~~~~~~~~
 
-The cells of the block take about 6,500 um\ :sup:`2`. The ten SRAMs take
-10 x 16.72 x 21.6 = 3,610 um\ :sup:`2`, for 10,110 um\ :sup:`2` in all. At 52%
-utilization the core needs about 19,500 um\ :sup:`2`, which at 2.5 to 1 is
-about 220 by 88 um. The eight FIFOs alone hold 4,096 flip-flops at the planned
-depth, about 1,500 um\ :sup:`2` of SDFHx1, which is why ``FIFO_DEPTH`` moves
-the size most. The die is recomputed from the first synthesis, and the band
-heights of the floorplan with it.
+The first full synthesis gave 10,580 um\ :sup:`2` with the macros. The ten
+SRAMs take 10 x 16.72 x 21.6 = 3,610 um\ :sup:`2`, which leaves about
+6,970 um\ :sup:`2` of cells. At 52% utilization the core needs about
+20,350 um\ :sup:`2`, which at 2.5 to 1 is about 226 by 90 um. The floorplan
+step computes the core in the same way from the synthesized netlist. The FIFO
+places hold 4,096 of the 12,100 flip-flops at the planned depth, and each step
+of ``FIFO_DEPTH`` adds or removes 512 flip-flops with their read
+multiplexers, which is why ``FIFO_DEPTH`` moves the size most.
