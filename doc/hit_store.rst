@@ -92,12 +92,16 @@ an update of that age.
 Half arbitration
 ----------------
 
-Each half takes one access per cycle. A chase read comes first and a splice
-write second. While no chase runs, a refill read goes ahead of the hit write;
-during a chase the hit write goes ahead of the refill read. The hit write
-takes the half that the others leave free, preferring the half opposite the
-refill (or opposite its last write when no refill runs), so chains and the
-free list keep mixing the halves.
+Each half takes one access per cycle, in this order: a chase read, a splice
+write, a refill read and the hit write. A refill can only use the half that
+holds the free-list head, while the hit write can use either half for which
+the prefetch set holds a slot, so the refill is served first, during a chase
+as well. The one exception is a chase while neither head has the bank's count.
+The hits left in stage 1 and its waiting place are then written first, so
+that the stages drain and the count can advance. The hit write takes the half
+that the others leave free, preferring the half opposite the refill (or
+opposite its last write when no refill runs), so chains and the free list
+keep mixing the halves.
 
 When the previous cycle's read is followed (a chase or a chained refill), its
 half is known only from link[7] of the read data. The bank therefore works out
@@ -138,9 +142,12 @@ and a waiting chase starts in the next cycle.
 Intake rates
 ------------
 
-Figures from the bank's unit simulation, with both heads offering a hit in
-every cycle. The fresh and free-list runs last 200 cycles, the readout run 40
-cycles during the chase of a 40-hit crossing, over ten seeds.
+Figures from unit simulations of the bank, with both heads offering a hit in
+every cycle. The fresh and free-list runs last 200 cycles. A readout run
+covers the chase of one crossing of *n* hits, from the chase request to its
+last word, after six rounds of crossings that were stored with ragged offers
+and spliced back in a shuffled order, so that the free list mixes the halves.
+Each readout figure is the range over ten seeds.
 
 .. list-table::
    :header-rows: 1
@@ -151,14 +158,32 @@ cycles during the chase of a 40-hit crossing, over ten seeds.
      - 1.00
    * - free list, no readout
      - 0.80 to 1.00
-   * - free list, during the bank's own readout
-     - 0.50 to 0.62
+   * - free list, during the bank's own readout of 20 hits
+     - 0.67 to 0.76
+   * - free list, during the bank's own readout of 40 hits
+     - 0.61 to 0.71
+   * - free list, during the bank's own readout of 80 hits
+     - 0.52 to 0.57
+   * - free list, during the bank's own readout of 160 hits
+     - 0.42
 
-From the free list each hit costs a write and a refill read. The rates depend
-on how the halves of the free-list entries and of the chased chain fall, so
-they are not bounds. Over ten further seeds the readout case ranged from 0.45
-to 0.60. With a prefetch set of 4 entries the two free-list cases reached only
-0.73 to 0.78 and 0.35 to 0.40.
+From the free list each hit costs a write and a refill read. During a readout
+the chase holds one half in every cycle, so both accesses must use the other
+half. A refill can start only in a cycle in which the free-list head lies in
+the half that the chase leaves free, and not in the cycle in which the
+previous refill returns, because the followed link serves the chase. Refills
+then average about one every three cycles, which bounds the intake of a long
+readout near 0.33 hits per cycle. The 16 slots of the prefetch set carry a
+readout of up to about 80 hits above one hit every two cycles, and a longer
+readout falls towards the bound. A higher rate would need a second followed
+link in the cycle, for the refill beside the chase, which adds a second late
+select to the SRAM-to-address path of the chase.
+
+With the hit write ahead of the refill read during a chase, as the bank was
+first built, the same readout runs gave 0.76 to 0.91, 0.54 to 0.61, 0.43 to
+0.48 and 0.39 to 0.42. With that order and a prefetch set of 4 entries, the
+free-list cases without and with a readout of 40 hits reached only 0.73 to
+0.78 and 0.35 to 0.40.
 
 Timing estimate
 ---------------
@@ -218,7 +243,7 @@ both with rumur.
        chase and the output FIFO.
      - 4 slots in two halves, one open age, crossing numbers modulo 3, at
        most 3 hits in the open window, prefetch set of 2, output FIFO of 2;
-       8.1 million states, 183 s on 3 threads
+       8.1 million states, 161 s on 4 threads
 
 Both check that every slot has exactly one holder (fresh, prefetch set,
 refill in flight, free list, stage 2 or one chain), that free and held slots
@@ -233,8 +258,9 @@ counters. The pipeline model has one open age, so late hits and the age
 index of the shift are checked only in the operations model. Its prefetch set
 keeps slots as a set, so the order of the RTL's entries is not modelled. Each
 crossing is chased at most once. The same pipeline model with four hits in
-the open window ran once to completion in 537 s on 2 threads (14.1 million
-states, no error). With two open ages and crossing numbers modulo 4 it does
+the open window, with the hit write still ahead of the refill read during a
+chase, ran once to completion in 537 s on 2 threads (14.1 million states, no
+error), and was not run again after that order changed. With two open ages and crossing numbers modulo 4 it does
 not finish within five minutes.
 
 Counterexamples and decisions
@@ -252,7 +278,10 @@ Counterexamples and decisions
        closes or expires and the bank stops for good.
      - The model limits the hits of the open crossings to the number of
        slots. In the design this needs more than 255 hits of one pair in 17
-       consecutive crossings. The bank then holds until a flush or reset.
+       consecutive crossings. ``rob_top`` offers the bank a head only while a
+       slot is left for it, and discards a held head once the crossing count
+       has advanced twice since it arrived (see :doc:`specification`, section
+       Hit store), so the bank's count moves on and old crossings expire.
    * - unit simulation
      - With the hit write ahead of the refill read, the hit write drained the
        prefetch set of one half while the refill of that half waited, and the
@@ -261,6 +290,17 @@ Counterexamples and decisions
        prefetch set holds 16 slots, and a second place in stage 1 lets the
        pick continue when the write of the first hit is not yet granted. The
        pipeline model was changed to match and run again.
+   * - unit simulation
+     - During the bank's own readout of a 40-hit crossing the hit write still
+       went ahead of the refill read, and the intake fell to 0.54 hits per
+       cycle, and to 0.43 for 80 hits.
+     - The refill read goes ahead of the hit write during a chase too.
+   * - top-level testbench (``burst``)
+     - With the refill first during a chase, a strobe in the middle of a
+       readout left the last hit of the old count waiting behind refills, and
+       both ports of the pair were held back for 5 cycles.
+     - During a chase with no head of the bank's count, the hit write goes
+       first. The pipeline model was changed to match and run again.
 
 .. list-table:: Faults seeded to confirm that the models fail
    :header-rows: 1

@@ -17,6 +17,7 @@ package rob_model_pkg;
   localparam int EVENT_SLACK = 12;
   localparam int STORE_SLACK = 80;
   localparam int EXPIRY_SLACK = 40;
+  localparam int SLOT_WAIT_SLACK = 16;
 
   typedef struct {
     int          serial;
@@ -30,7 +31,15 @@ package rob_model_pkg;
   typedef struct {
     int edge_taken;
     bit stored;
+    int serial;
   } recent_t;
+
+  typedef struct {
+    int serial;
+    int bank;
+    int edge_taken;
+    int crossings_taken;
+  } slot_wait_t;
 
   class crossing_record;
     int          number;
@@ -170,6 +179,18 @@ package rob_model_pkg;
     int          parity_lo, parity_hi;
     bit          parity_unbounded;
     int          added[BANKS], removed_lo[BANKS], removed_hi[BANKS];
+    int          taken_total, taken_unsure, age_drops;
+
+    // hits that may be discarded for want of a slot
+    slot_wait_t  slot_wait[BANKS][$];
+    bit          at_risk[int];
+    byte         fate[int];
+    int          risk_counted[int];
+    int          maybe_discarded[BANKS];
+    int          hits_at_risk;
+    int          slot_drops_seen;
+    int          strobe_edge;
+    int          flush_edge;
 
     // history for register reads
     logic [7:0]  h_count[HISTORY];
@@ -252,11 +273,23 @@ package rob_model_pkg;
       parity_lo = 0;
       parity_hi = 0;
       parity_unbounded = 0;
+      taken_total = 0;
+      taken_unsure = 0;
+      age_drops = 0;
+      at_risk.delete();
+      fate.delete();
+      risk_counted.delete();
+      hits_at_risk = 0;
+      slot_drops_seen = 0;
+      strobe_edge = e;
+      flush_edge = -1000;
       foreach (added[b]) begin
         added[b] = 0;
         removed_lo[b] = 0;
         removed_hi[b] = 0;
         last_hit_edge[b] = -1000;
+        maybe_discarded[b] = 0;
+        slot_wait[b].delete();
       end
       clk_reset_edge = e;
     endfunction
@@ -303,6 +336,7 @@ package rob_model_pkg;
       crossing_record record;
       hit_t entry;
       recent_t item;
+      slot_wait_t waiter;
       int bank;
       tag = word[55:48];
       age = count - tag;
@@ -311,10 +345,13 @@ package rob_model_pkg;
       if (flush_now)
         return 0;
       item.edge_taken = e;
+      item.serial = -1;
+      taken_total++;
       if (age > OLDEST_AGE) begin
         dropped_just_late += age == OLDEST_AGE + 1;
         dropped_hi++;
         dropped_lo++;
+        age_drops++;
         item.stored = 0;
         recent.push_back(item);
         return 0;
@@ -332,8 +369,79 @@ package rob_model_pkg;
       stored_hi++;
       stored_lo++;
       item.stored = 1;
+      item.serial = entry.serial;
       recent.push_back(item);
+      waiter.serial = entry.serial;
+      waiter.bank = bank;
+      waiter.edge_taken = e;
+      waiter.crossings_taken = now;
+      slot_wait[bank].push_back(waiter);
       return 1;
+    endfunction
+
+    // A hit may wait for a slot until the count has advanced twice, and may be discarded then only if its
+    // bank filled meanwhile. Filled means that the other hits taken, less the latest possible expiries,
+    // could hold every slot.
+    function void watch_slots(int e);
+      int late = older(e, EXPIRY_SLACK) % HISTORY;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        while (slot_wait[bank].size() > 0 && waited_out(slot_wait[bank][0], e))
+          void'(slot_wait[bank].pop_front());
+        if (added[bank] - 1 - h_removed_lo[bank][late] < SLOTS)
+          continue;
+        foreach (slot_wait[bank][i])
+          if (!at_risk.exists(slot_wait[bank][i].serial))
+            mark_risk(slot_wait[bank][i], e);
+      end
+    endfunction
+
+    function bit has_room(int bank, int e);
+      return added[bank] - h_removed_lo[bank][older(e, EXPIRY_SLACK) % HISTORY] < SLOTS;
+    endfunction
+
+    function bit waited_out(slot_wait_t waiter, int e);
+      return now > waiter.crossings_taken + 2 || (now == waiter.crossings_taken + 2 && e > strobe_edge + SLOT_WAIT_SLACK);
+    endfunction
+
+    function void mark_risk(slot_wait_t waiter, int e);
+      int first = waiter.edge_taken;
+      at_risk[waiter.serial] = 1;
+      risk_counted[waiter.serial] = waiter.bank;
+      maybe_discarded[waiter.bank]++;
+      hits_at_risk++;
+      stored_lo--;
+      dropped_hi++;
+
+      // register reads since the hit was taken must allow for its discard too
+      if (first < e - HISTORY + 1)
+        first = e - HISTORY + 1;
+      for (int k = first; k < e; k++) begin
+        h_stored_lo[k % HISTORY]--;
+        h_dropped_hi[k % HISTORY]++;
+      end
+    endfunction
+
+    function bit may_discard(hit_t entry);
+      return at_risk.exists(entry.serial) && !(fate.exists(entry.serial) && fate[entry.serial] == 1);
+    endfunction
+
+    // a frame showed whether a hit at risk was stored
+    function void settle_fate(hit_t entry, bit shown);
+      if (!at_risk.exists(entry.serial) || fate.exists(entry.serial))
+        return;
+      fate[entry.serial] = shown ? 1 : 2;
+      if (shown) begin
+        stored_lo++;
+        dropped_hi--;
+        if (risk_counted.exists(entry.serial)) begin
+          maybe_discarded[risk_counted[entry.serial]]--;
+          risk_counted.delete(entry.serial);
+        end
+      end else begin
+        dropped_lo++;
+        stored_hi--;
+        slot_drops_seen++;
+      end
     endfunction
 
     function bit trigger(int e, logic [7:0] tag);
@@ -409,6 +517,11 @@ package rob_model_pkg;
       for (int bank = 0; bank < BANKS; bank++)
         if (!record.ring_bad[bank / 2])
           removed_hi[bank] += record.in_bank(bank);
+      foreach (record.hits[i])
+        if (risk_counted.exists(record.hits[i].serial)) begin
+          maybe_discarded[risk_counted[record.hits[i].serial]]--;
+          risk_counted.delete(record.hits[i].serial);
+        end
     endfunction
 
     function void release_crossing(int number);
@@ -501,6 +614,7 @@ package rob_model_pkg;
       if (!synced) begin
         if (!sync)
           return;
+        strobe_edge = e;
         synced = 1;
         count = 0;
         now++;
@@ -508,6 +622,7 @@ package rob_model_pkg;
         return;
       end
       inject_before = inject_force;
+      strobe_edge = e;
       if (flush_now) begin
         flush(e);
         count = 0;
@@ -535,14 +650,17 @@ package rob_model_pkg;
 
     function void flush(int e);
       int numbers[$];
+      flush_edge = e;
       foreach (recent[i])
         if (recent[i].edge_taken > e - STORE_SLACK) begin
-          if (recent[i].stored)
+          taken_unsure++;
+          if (recent[i].stored && !at_risk.exists(recent[i].serial))
             stored_lo--;
-          else
+          else if (!recent[i].stored)
             dropped_lo--;
         end
       recent.delete();
+      risk_counted.delete();
       foreach (store[n])
         numbers.push_back(n);
       foreach (numbers[i])
@@ -550,6 +668,8 @@ package rob_model_pkg;
       foreach (added[b]) begin
         removed_lo[b] = added[b];
         removed_hi[b] = added[b];
+        maybe_discarded[b] = 0;
+        slot_wait[b].delete();
       end
       if (frames.size() > 0) begin
         if (frames[0].receiving) begin
@@ -651,6 +771,7 @@ package rob_model_pkg;
     function void end_edge(int e);
       while (recent.size() > 0 && recent[0].edge_taken <= e - STORE_SLACK)
         void'(recent.pop_front());
+      watch_slots(e);
       snapshot(e);
     endfunction
 
@@ -685,6 +806,7 @@ package rob_model_pkg;
       int port = int'(data[50:48]);
       int bank = port / 2;
       int lane;
+      int found;
       string problem;
       if (frame.first_hit_edge < 0)
         frame.first_hit_edge = e;
@@ -696,17 +818,32 @@ package rob_model_pkg;
         if (group % BANKS != bank)
           continue;
         lane = group * 2 + port % 2;
-        if (frame.lane[lane].size() > 0 && frame.lane[lane][0].hit == data[47:0] && frame.lane[lane][0].tag == data[63:56]) begin
-          for (int skipped = frame.group; skipped < group; skipped++) begin
-            problem = leave(frame, skipped);
-            if (problem != "")
-              return problem;
+        found = -1;
+        foreach (frame.lane[lane][i]) begin
+          if (frame.lane[lane][i].hit == data[47:0] && frame.lane[lane][i].tag == data[63:56]) begin
+            found = i;
+            break;
           end
-          void'(frame.lane[lane].pop_front());
-          frame.started[group] = 1;
-          frame.group = group;
-          return "";
+          if (!may_discard(frame.lane[lane][i]))
+            break;
         end
+        if (found < 0)
+          continue;
+        if (fate.exists(frame.lane[lane][found].serial) && fate[frame.lane[lane][found].serial] == 2)
+          return $sformatf("frame %0d: hit word %016h was missing from an earlier frame of its crossing", frame.serial, data);
+        for (int skipped = frame.group; skipped < group; skipped++) begin
+          problem = leave(frame, skipped);
+          if (problem != "")
+            return problem;
+        end
+
+        // hits that the bank stored are read newest first, so those passed over were discarded
+        for (int i = 0; i < found; i++)
+          settle_fate(frame.lane[lane].pop_front(), 0);
+        settle_fate(frame.lane[lane].pop_front(), 1);
+        frame.started[group] = 1;
+        frame.group = group;
+        return "";
       end
       return $sformatf("frame %0d: hit word %016h (port %0d, tag %02h) is not the next hit of any remaining group; %s",
                        frame.serial, data, port, data[63:56], next_expected(frame));
@@ -724,19 +861,35 @@ package rob_model_pkg;
     function string leave(frame_record frame, int group);
       int w = group / BANKS;
       int bank = group % BANKS;
-      int left = frame.lane[group * 2].size() + frame.lane[group * 2 + 1].size();
-      if (left == 0)
-        return "";
-      if (!frame.started[group]) begin
-        if (frame.forced[w] || frame.crossing_unsure[w] || frame.ring_unsure[w][bank / 2]) begin
-          if (frame.forced[w])
-            frame.omitted_forced = 1;
-          if (frame.ring_unsure[w][bank / 2])
-            frame.omitted_ring = 1;
-          frame.lane[group * 2].delete();
-          frame.lane[group * 2 + 1].delete();
-          return "";
+      int left = 0;
+      bit complete = !frame.cut && !frame.forced[w] && !frame.ring_bad[w][bank / 2] && !frame.group_bad[group]
+                     && (frame.started[group] || (!frame.crossing_unsure[w] && !frame.ring_unsure[w][bank / 2]));
+      for (int k = 0; k < 2; k++)
+        foreach (frame.lane[group * 2 + k][i])
+          left += !may_discard(frame.lane[group * 2 + k][i]);
+      if (left == 0) begin
+        for (int k = 0; k < 2; k++) begin
+          if (complete)
+            foreach (frame.lane[group * 2 + k][i])
+              settle_fate(frame.lane[group * 2 + k][i], 0);
+          frame.lane[group * 2 + k].delete();
         end
+        return "";
+      end
+
+      // A forced expiry stops the reading anywhere, so each port keeps a prefix of its hits.
+      if (frame.forced[w]) begin
+        frame.omitted_forced = 1;
+        frame.lane[group * 2].delete();
+        frame.lane[group * 2 + 1].delete();
+        return "";
+      end
+      if (!frame.started[group] && (frame.crossing_unsure[w] || frame.ring_unsure[w][bank / 2])) begin
+        if (frame.ring_unsure[w][bank / 2])
+          frame.omitted_ring = 1;
+        frame.lane[group * 2].delete();
+        frame.lane[group * 2 + 1].delete();
+        return "";
       end
       if (frame.cut)
         return "";
@@ -795,7 +948,7 @@ package rob_model_pkg;
         end
         for (bank = 0; bank < BANKS; bank++)
           if (frame.group_bad[w * BANKS + bank] && !frame.ring_bad[w][bank / 2]) begin
-            if ((!frame.forced[w] && !frame.crossing_unsure[w] && !frame.ring_unsure[w][bank / 2]) || frame.started[w * BANKS + bank])
+            if (!frame.forced[w] && (frame.started[w * BANKS + bank] || (!frame.crossing_unsure[w] && !frame.ring_unsure[w][bank / 2])))
               must++;
             else
               may++;
@@ -884,7 +1037,7 @@ package rob_model_pkg;
       int late = older(e, EXPIRY_SLACK) % HISTORY;
       int i = e % HISTORY;
       int low = SLOTS - (h_added[bank][i] - h_removed_lo[bank][late]);
-      int high = SLOTS - (h_added[bank][early] - h_removed_hi[bank][i]);
+      int high = SLOTS - (h_added[bank][early] - h_removed_hi[bank][i] - maybe_discarded[bank]);
       if (low < 0)
         low = 0;
       if (high > SLOTS)
@@ -936,6 +1089,14 @@ package rob_model_pkg;
         default: problem = data == 0 ? "" : $sformatf("unmapped address %03h reads %08h", address, data);
       endcase
       return problem;
+    endfunction
+
+    function string hit_totals(logic [31:0] stored, logic [31:0] dropped);
+      longint total = longint'(stored) + longint'(dropped);
+      if (total > taken_total || total < taken_total - taken_unsure)
+        return $sformatf("HITS_STORED %0d and HITS_DROPPED %0d add up to %0d, but %0d hits were taken%s", stored, dropped,
+                         total, taken_total, taken_unsure > 0 ? $sformatf(" (%0d of them before a flush)", taken_unsure) : "");
+      return "";
     endfunction
 
     static function bit mapped(logic [11:0] word_address);

@@ -349,6 +349,7 @@ procedure edge(close_ready: boolean);
     pop: boolean;
     pop_port: port_t;
     refill_clear: boolean;
+    refill_first: boolean;
     incoming: hit_record_t;
     shift_go: boolean;
     left_next: number_t;
@@ -413,8 +414,14 @@ procedure edge(close_ready: boolean);
     -- splice write waits for a refill in flight to land
     splice_ready_now := splice_pending & !refill_inflight;
 
+    -- heads of the bank's count
+    for p: port_t do
+      eligible[p] := fifo[p].valid & fifo[p].arrival = bank_count;
+    endfor;
+
     -- half arbitration: chase read, splice write, then the refill read ahead
-    -- of the hit write while no chase runs, and behind it during a chase
+    -- of the hit write, except during a chase with no head of the bank's count
+    refill_first := !chase_go | eligible[0] | eligible[1];
     for h: half_t do
       chase_on[h] := chase_go & chase_half = h;
     endfor;
@@ -424,7 +431,7 @@ procedure edge(close_ready: boolean);
     refill_clear := refill_any & !chase_on[half_of(refill_target)];
     for h: half_t do
       blocked[h] := chase_on[h] | (splice_go & splice_half = h)
-                    | (!chase_go & refill_clear & half_of(refill_target) = h);
+                    | (refill_first & refill_clear & half_of(refill_target) = h);
       avail[h] := s1.valid & candidate(h) & !blocked[h];
     endfor;
     if refill_any then
@@ -471,9 +478,6 @@ procedure edge(close_ready: boolean);
     endif;
 
     -- intake: a head is taken when its arrival is the bank's count
-    for p: port_t do
-      eligible[p] := fifo[p].valid & fifo[p].arrival = bank_count;
-    endfor;
     pop := (eligible[0] | eligible[1]) & !behind.valid;
     pop_port := 0;
     if pop then

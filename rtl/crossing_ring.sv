@@ -27,6 +27,9 @@ module crossing_ring (
   output logic [8:0]  expire_age,
   input  logic        expire_hold,
   input  logic        expire_block,
+  input  logic        expire_issued,
+  output logic        cut_valid,
+  input  logic        cut_busy,
   output logic        force_pending,
   output logic        claim_valid,
   output logic [7:0]  claim_tag,
@@ -44,7 +47,8 @@ module crossing_ring (
     EXPIRY_FORCE,
     EXPIRY_READ,
     EXPIRY_ANSWER,
-    EXPIRY_SPLICE
+    EXPIRY_SPLICE,
+    EXPIRY_CUT
   } expiry_state_t;
 
   expiry_state_t state;
@@ -393,6 +397,16 @@ module crossing_ring (
           force_waited <= 1'b1;
           if (force_waited && !expire_block) begin
             state <= EXPIRY_READ;
+          end else if (force_waited && expire_issued) begin
+            state <= EXPIRY_CUT;
+          end
+        end
+
+        // The frame being sent stops reading the crossing and drains the rest of its chains, so
+        // a stalled fr_ready cannot hold the ring entry that the next close needs.
+        EXPIRY_CUT: begin
+          if (!cut_busy) begin
+            state <= EXPIRY_READ;
           end
         end
 
@@ -441,6 +455,8 @@ module crossing_ring (
       claim_forced <= forcing;
     end
   end
+
+  assign cut_valid = state == EXPIRY_CUT;
 
   // no readout starts while the oldest crossing is overdue, so a backlog drains first
   assign force_pending = overdue || state == EXPIRY_FORCE || (state == EXPIRY_READ && forcing) || (claim_valid && claim_forced);

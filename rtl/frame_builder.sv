@@ -16,6 +16,10 @@ module frame_builder (
   output logic         frame_space,
   output logic         frame_done,
   output logic         truncated_sent,
+  // forced expiry of a crossing that a frame may still read
+  input  logic         cut_valid,
+  input  logic [7:0]   cut_tag,
+  output logic         cut_busy,
   // chase streams, {bank3, bank2, bank1, bank0}
   input  logic [3:0]   hit_valid,
   input  logic [195:0] hit_data,
@@ -160,6 +164,26 @@ module frame_builder (
     oldest <= waiting_oldest;
   end
 
+  // Crossings cut by a forced expiry. The rest of their chains is read from the banks and
+  // dropped, so the chases end and the chains can be spliced while fr_ready is low.
+  logic [3:0]  cutting;
+  logic [15:0] cut_chains;
+  logic [7:0]  cut_lead;
+  logic [15:0] cut_mask;
+  logic [7:0]  waiting_lead;
+  logic [15:0] waiting_mask;
+  logic        cut_start;
+
+  assign cut_lead = cut_tag - oldest;
+  assign cut_mask = cut_lead < 8'd4 ? 16'hf << {cut_lead[1:0], 2'b00} : 16'd0;
+  assign waiting_lead = cut_tag - waiting_oldest;
+  assign waiting_mask = waiting_lead < 8'd4 ? 16'hf << {waiting_lead[1:0], 2'b00} : 16'd0;
+  assign cut_start = cut_valid && (state == OPEN || state == CHAIN) && cut_lead < 8'd4;
+
+  for (genvar k = 0; k < 4; k++) begin : g_cut
+    assign cut_chains[4*k +: 4] = cutting[k] ? remaining[4*k +: 4] : 4'd0;
+  end
+
   // Front buffers hold the next two words of each bank. A word that failed its parity carries
   // no hit, so it is dropped in the cycle in which a hit is sent, and the frame keeps no gap.
   logic [1:0]  front_valid [4];
@@ -170,6 +194,9 @@ module frame_builder (
   logic [3:0]  has_first;
   logic [3:0]  has_second;
   logic [15:0] skippable;
+  logic [3:0]  blocked;
+  logic [3:0]  cut_drop;
+  logic [15:0] cut_ended;
 
   for (genvar b = 0; b < 4; b++) begin : g_order
     logic [3:0] column;
@@ -186,6 +213,19 @@ module frame_builder (
     assign has_second[b] = later != '0;
     assign front_error[0][b] = front_valid[b][0] && front_word[b][0][50];
     assign front_error[1][b] = front_valid[b][1] && front_word[b][1][50];
+
+    // a bank whose front belongs to a cut chain drops one word per cycle and sends none
+    assign blocked[b] = (state == OPEN || state == CHAIN) && has_first[b] && cutting[first[b]];
+    assign cut_drop[b] = blocked[b] && front_valid[b][0];
+  end
+
+  always_comb begin
+    cut_ended = '0;
+    for (int b = 0; b < 4; b++) begin
+      if (cut_drop[b] && front_word[b][0][49]) begin
+        cut_ended[4*first[b]+b] = 1'b1;
+      end
+    end
   end
 
   always_comb begin
@@ -198,6 +238,7 @@ module frame_builder (
         skippable[4*second[b]+b] = 1'b1;
       end
     end
+    skippable = skippable & ~cut_chains;
   end
 
   // next chain with a hit to send, crossing order then bank order
@@ -212,7 +253,7 @@ module frame_builder (
   logic [50:0] source;
   logic        arriving;
 
-  assign open_chains = remaining & ~skippable;
+  assign open_chains = remaining & ~skippable & ~cut_chains;
   assign found = open_chains != '0;
 
   always_comb begin
@@ -229,7 +270,7 @@ module frame_builder (
   assign pick_bank = pick[1:0];
   assign pick_crossing = pick[3:2];
   assign pick_first = pick_crossing == first[pick_bank];
-  assign source_valid = pick_first ? front_valid[pick_bank][0] : front_valid[pick_bank][1];
+  assign source_valid = !blocked[pick_bank] && (pick_first ? front_valid[pick_bank][0] : front_valid[pick_bank][1]);
   assign source = pick_first ? front_word[pick_bank][0] : front_word[pick_bank][1];
   // a first word still in the bank register moves to the front buffer with the header
   assign arriving = pick_first && hit_valid[pick_bank] && !hit_error[pick_bank];
@@ -245,7 +286,7 @@ module frame_builder (
 
   assign send_header = state == OPEN && room && (!found || source_valid || arriving);
   assign send_hit = state == CHAIN && room && found && source_valid;
-  assign send_trailer = room && (state == CLOSE || (state == CHAIN && !found));
+  assign send_trailer = room && (state == CLOSE || (state == CHAIN && !found && cut_chains == '0));
   assign absorb = send_hit && pick_first && !source[49] && front_error[1][pick_bank];
   assign chain_done = source[49] || absorb;
   assign tag = oldest + 8'(pick_crossing);
@@ -280,7 +321,7 @@ module frame_builder (
     assign skip_second = has_second[b] && skipped[4*second[b]+b];
     assign taken = send_hit && pick_bank == 2'(b);
     assign dropped = absorb && pick_bank == 2'(b);
-    assign removed[b] = 2'(skip_first) + 2'(skip_second) + 2'(taken) + 2'(dropped);
+    assign removed[b] = 2'(skip_first) + 2'(skip_second) + 2'(taken) + 2'(dropped) + 2'(cut_drop[b]);
     assign hit_ready[b] = !front_valid[b][1] || removed[b] != 2'd0;
 
     logic [1:0]  kept;
@@ -317,6 +358,7 @@ module frame_builder (
     if (reset) begin
       state <= IDLE;
       cut <= 1'b0;
+      cutting <= '0;
     end else if (flush) begin
       // a frame whose header is out ends at once with a truncated trailer
       if (state == CHAIN || state == CLOSE) begin
@@ -333,6 +375,7 @@ module frame_builder (
         truncated <= waiting_truncated;
         failed <= waiting_error;
         cut <= 1'b0;
+        cutting <= '0;
         hits <= '0;
         parity <= '0;
       end else if (send_trailer) begin
@@ -342,9 +385,18 @@ module frame_builder (
       end
 
       if (state == CHAIN && room && !load) begin
-        remaining <= remaining & ~skipped & ~(send_hit && chain_done ? 16'd1 << pick : 16'd0);
+        remaining <= remaining & ~skipped & ~cut_ended & ~(send_hit && chain_done ? 16'd1 << pick : 16'd0);
         if (skipped != '0 || absorb) begin
           failed <= 1'b1;
+        end
+      end else if (!load) begin
+        remaining <= remaining & ~cut_ended;
+      end
+
+      if (cut_start && !load) begin
+        cutting[cut_lead[1:0]] <= 1'b1;
+        if ((remaining & cut_mask) != '0) begin
+          truncated <= 1'b1;
         end
       end
 
@@ -355,6 +407,15 @@ module frame_builder (
         end
         parity <= parity ^ hit_word[63:32] ^ hit_word[31:0];
       end
+    end
+  end
+
+  // a crossing is still read while the current or the waiting frame has a chain of it left
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cut_busy <= 1'b0;
+    end else begin
+      cut_busy <= (state != IDLE && (remaining & cut_mask) != '0) || (waiting && (waiting_chains & waiting_mask) != '0);
     end
   end
 

@@ -114,6 +114,7 @@ module hit_bank #(
   logic       land_half;
   logic       land_last;
 
+  logic [1:0]  eligible;
   logic        chase_running;
   logic        out_room;
   logic        refill_room;
@@ -187,16 +188,22 @@ module hit_bank #(
     end
   end
 
-  // Half arbitration: a chase read comes first, then a splice write. While no chase runs, a refill
-  // read goes ahead of the hit write so that the prefetch set keeps slots of both halves; during a
-  // chase the hit write goes first to keep its intake. A followed link decides its half late in
-  // the cycle, so both outcomes are worked out from registers and the link's bit 7 picks one.
+  // Half arbitration: a chase read comes first, then a splice write, then a refill read, then the
+  // hit write. The refill goes ahead because it can only use the half that the free-list head lies
+  // in, while the hit write can use either half that the prefetch set offers. During a chase with
+  // no head of the bank's count left, the hit write goes first instead, so the stages drain and
+  // the count can advance. A followed link decides its half late in the cycle, so both outcomes
+  // are worked out from registers and the link's bit 7 picks one.
   logic       option_chase_on [2][2];
   logic       option_splice_go [2];
   logic       option_hit_go [2];
   logic       option_hit_half [2];
   logic       option_refill_go [2];
   logic       option_refill_half [2];
+
+  logic       refill_first;
+
+  assign refill_first = !chase_go || eligible != 2'b00;
 
   logic       option_ce [2][2];
   logic       option_we [2][2];
@@ -222,7 +229,7 @@ module hit_bank #(
 
     for (genvar h = 0; h < 2; h++) begin : g_half
       assign blocked[h] = option_chase_on[a][h] || (option_splice_go[a] && splice_half == h[0])
-                          || (!chase_go && refill_clear && refill_half == h[0]);
+                          || (refill_first && refill_clear && refill_half == h[0]);
       assign available[h] = s1_valid && candidate_valid[h] && !blocked[h];
     end
 
@@ -304,7 +311,6 @@ module hit_bank #(
   end
 
   // intake: a head is taken when it arrived at the bank's count and stage 1 has room behind
-  logic [1:0] eligible;
   logic       pop;
   logic       pick;
 

@@ -263,6 +263,53 @@ module rob_top #(
   logic [35:0]  free_slots;
   logic [3:0]   hit_stored;
   logic [3:0]   bank_parity_error;
+  logic [7:0]   offer_valid;
+  logic [63:0]  offer_count;
+  logic [7:0]   bank_pop;
+  logic [7:0]   slot_dropped;
+  logic [3:0]   bank_full;
+
+  // Full banks. A pair offers its heads to the bank only while a slot is left for one more hit
+  // beyond those popped and not yet stored. A head held back shows its own arrival as the FIFO's
+  // count, so the bank keeps its count and the crossing stays open. The head is discarded once
+  // the count has advanced twice since it arrived, because the bank cannot close the crossing,
+  // and so cannot free a slot by expiry, while the hit waits.
+  for (genvar b = 0; b < 4; b++) begin : g_full
+    logic [2:0] unstored;
+    logic [2:0] popped;
+
+    assign popped = 3'(bank_pop[2*b]) + 3'(bank_pop[2*b+1]);
+
+    always_ff @(posedge clk) begin
+      if (clear) begin
+        unstored <= '0;
+        bank_full[b] <= 1'b0;
+      end else begin
+        unstored <= unstored + popped - 3'(hit_stored[b]);
+        bank_full[b] <= free_slots[9*b +: 9] <= 9'(unstored + popped);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!clear) begin
+        assert (!bank_full[b] || popped == 3'd0);
+        assert (unstored <= 3'd3);
+        assert (free_slots[9*b +: 9] >= 9'(unstored));
+      end
+    end
+  end
+
+  for (genvar p = 0; p < 8; p++) begin : g_offer
+    logic       held;
+    logic [7:0] waited;
+
+    assign held = bank_full[p/2] && head_valid[p];
+    assign waited = crossing_count - head_arrival[8*p +: 8];
+    assign offer_valid[p] = head_valid[p] && !bank_full[p/2];
+    assign offer_count[8*p +: 8] = held ? head_arrival[8*p +: 8] : arrival_count[8*p +: 8];
+    assign slot_dropped[p] = held && waited >= 8'd2;
+    assign head_pop[p] = bank_pop[p] || slot_dropped[p];
+  end
 
   hit_bank #(
     .BANK (2'd0)
@@ -271,12 +318,12 @@ module rob_top #(
     .clear         (clear),
     .scan_en       (scan_en),
     .parity_inject (parity_inject[0]),
-    .in_valid      (head_valid[1:0]),
+    .in_valid      (offer_valid[1:0]),
     .in_hit        (head_hit[95:0]),
     .in_tag        (head_tag[15:0]),
     .in_arrival    (head_arrival[15:0]),
-    .in_count      (arrival_count[15:0]),
-    .in_pop        (head_pop[1:0]),
+    .in_count      (offer_count[15:0]),
+    .in_pop        (bank_pop[1:0]),
     .close_valid   (close_valid[0]),
     .close_ready   (close_ready[0]),
     .close_tag     (close_tag[7:0]),
@@ -305,12 +352,12 @@ module rob_top #(
     .clear         (clear),
     .scan_en       (scan_en),
     .parity_inject (parity_inject[1]),
-    .in_valid      (head_valid[3:2]),
+    .in_valid      (offer_valid[3:2]),
     .in_hit        (head_hit[191:96]),
     .in_tag        (head_tag[31:16]),
     .in_arrival    (head_arrival[31:16]),
-    .in_count      (arrival_count[31:16]),
-    .in_pop        (head_pop[3:2]),
+    .in_count      (offer_count[31:16]),
+    .in_pop        (bank_pop[3:2]),
     .close_valid   (close_valid[1]),
     .close_ready   (close_ready[1]),
     .close_tag     (close_tag[15:8]),
@@ -339,12 +386,12 @@ module rob_top #(
     .clear         (clear),
     .scan_en       (scan_en),
     .parity_inject (parity_inject[2]),
-    .in_valid      (head_valid[5:4]),
+    .in_valid      (offer_valid[5:4]),
     .in_hit        (head_hit[287:192]),
     .in_tag        (head_tag[47:32]),
     .in_arrival    (head_arrival[47:32]),
-    .in_count      (arrival_count[47:32]),
-    .in_pop        (head_pop[5:4]),
+    .in_count      (offer_count[47:32]),
+    .in_pop        (bank_pop[5:4]),
     .close_valid   (close_valid[2]),
     .close_ready   (close_ready[2]),
     .close_tag     (close_tag[23:16]),
@@ -373,12 +420,12 @@ module rob_top #(
     .clear         (clear),
     .scan_en       (scan_en),
     .parity_inject (parity_inject[3]),
-    .in_valid      (head_valid[7:6]),
+    .in_valid      (offer_valid[7:6]),
     .in_hit        (head_hit[383:288]),
     .in_tag        (head_tag[63:48]),
     .in_arrival    (head_arrival[63:48]),
-    .in_count      (arrival_count[63:48]),
-    .in_pop        (head_pop[7:6]),
+    .in_count      (offer_count[63:48]),
+    .in_pop        (bank_pop[7:6]),
     .close_valid   (close_valid[3]),
     .close_ready   (close_ready[3]),
     .close_tag     (close_tag[31:24]),
@@ -414,6 +461,9 @@ module rob_top #(
   logic         count_advance;
   logic         expire_hold;
   logic         expire_block;
+  logic         expire_issued;
+  logic         cut_valid;
+  logic         cut_busy;
   logic         force_pending;
   logic         claim_valid;
   logic [7:0]   claim_tag;
@@ -445,6 +495,9 @@ module rob_top #(
     .expire_age     (expire_age),
     .expire_hold    (expire_hold),
     .expire_block   (expire_block),
+    .expire_issued  (expire_issued),
+    .cut_valid      (cut_valid),
+    .cut_busy       (cut_busy),
     .force_pending  (force_pending),
     .claim_valid    (claim_valid),
     .claim_tag      (claim_tag),
@@ -507,6 +560,7 @@ module rob_top #(
     .expire_age        (expire_age),
     .expire_hold       (expire_hold),
     .expire_block      (expire_block),
+    .expire_issued     (expire_issued),
     .force_pending     (force_pending),
     .claim_valid       (claim_valid),
     .claim_tag         (claim_tag),
@@ -548,6 +602,9 @@ module rob_top #(
     .frame_space       (frame_space),
     .frame_done        (frame_done),
     .truncated_sent    (truncated_sent),
+    .cut_valid         (cut_valid),
+    .cut_tag           (expire_tag),
+    .cut_busy          (cut_busy),
     .hit_valid         (hit_valid),
     .hit_data          (hit_data),
     .hit_last          (hit_last),
@@ -580,12 +637,12 @@ module rob_top #(
   );
 
   status_counter #(
-    .EVENTS (8)
+    .EVENTS (16)
   ) u_hits_dropped (
     .clk     (clk),
     .clear   (reset),
     .scan_en (scan_en),
-    .events  (hit_dropped),
+    .events  ({slot_dropped, hit_dropped}),
     .value   (hits_dropped)
   );
 

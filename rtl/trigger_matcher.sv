@@ -37,6 +37,7 @@ module trigger_matcher (
   input  logic [8:0]   expire_age,
   output logic         expire_hold,
   output logic         expire_block,
+  output logic         expire_issued,
   input  logic         force_pending,
   input  logic         claim_valid,
   input  logic [7:0]   claim_tag,
@@ -277,6 +278,7 @@ module trigger_matcher (
       tail <= '0;
       expire_hold <= 1'b0;
       expire_block <= 1'b0;
+      expire_issued <= 1'b0;
     end else begin
       if (frame_done) begin
         head <= head + 4'd1;
@@ -289,6 +291,8 @@ module trigger_matcher (
       end
       expire_hold <= entry_holds != '0;
       expire_block <= (entry_holds & entry_started) != '0;
+      // past its fetch a frame has its chases issued and can be cut by a forced expiry
+      expire_issued <= (entry_holds & entry_started) != '0 && !entry_selected;
     end
   end
 

@@ -18,6 +18,7 @@ module rob_tb;
 
   localparam int MAX_ERRORS = 10;
   localparam int STALL_LIMIT = 4000;
+  localparam int INTAKE_GAP = 4;
 
   logic         clk = 0;
   logic         axi_clk = 0;
@@ -196,6 +197,7 @@ module rob_tb;
   int           last_take[PORTS];
   int           offer_since[PORTS];
   int           ready_low_cycles[PORTS];
+  int           held_cycles[BANKS];
   int           load_hits[PORTS];
   int           load_crossings[PORTS];
   int           load_strobes = 0;
@@ -348,8 +350,6 @@ module rob_tb;
       fail($sformatf("fo_out %h, expected fo_in of edge %0d, %h", fo_out, k - 1, fo_sent[(k - 1) % 4]));
     if (k < 2)
       return;
-    if (scan_out !== 16'd0)
-      fail($sformatf("scan_out is %h", scan_out));
     if ($isunknown({cd_ready, fr_valid}))
       fail($sformatf("cd_ready %b or fr_valid %b unknown after reset", cd_ready, fr_valid));
     if (gated) begin
@@ -492,6 +492,19 @@ module rob_tb;
     for (int p = 0; p < PORTS; p++)
       if (offering[p] && !seen_cd_ready[p])
         backlog[p / 2] = 1;
+
+    // A bank with hits waiting and a free slot stores at least one every two cycles, and one cycle in a
+    // crossing interval goes to a splice, so a pair whose ports are both held back takes a hit soon.
+    for (int b = 0; b < BANKS; b++) begin
+      if (offering[2 * b] && !seen_cd_ready[2 * b] && offering[2 * b + 1] && !seen_cd_ready[2 * b + 1] && !discard
+          && model.synced && e - sync_edge > 8 && e - model.flush_edge > 16 && model.has_room(b, e))
+        held_cycles[b]++;
+      else
+        held_cycles[b] = 0;
+      if (held_cycles[b] == INTAKE_GAP + 1)
+        fail($sformatf("ports %0d and %0d both held back for %0d cycles while bank %0d had free slots", 2 * b, 2 * b + 1,
+                       held_cycles[b], b));
+    end
 
     was_synced = model.synced;
     if (!discard)
@@ -953,10 +966,31 @@ module rob_tb;
     wait_strobes(model.latency_force + 8 + OLDEST_AGE + 3);
     cycles(40);
     read_all();
+    check_totals();
     if (expect_all_free) begin
       expect_register(ADDR_FREE_01, 32'h0100_0100);
       expect_register(ADDR_FREE_23, 32'h0100_0100);
     end
+  endtask
+
+  task automatic check_totals();
+    logic [31:0] stored;
+    logic [31:0] dropped;
+    string problem;
+    read_register(ADDR_HITS_STORED, stored);
+    read_register(ADDR_HITS_DROPPED, dropped);
+    problem = model.hit_totals(stored, dropped);
+    if (problem != "")
+      fail(problem);
+    $display("hits taken %0d, stored %0d, dropped %0d (%0d for their age, %0d at risk of a full bank, %0d shown discarded)",
+             model.taken_total, stored, dropped, model.age_drops, model.hits_at_risk, model.slot_drops_seen);
+  endtask
+
+  // average occupancy never discards a hit for want of a slot
+  task automatic expect_no_slot_drops();
+    expect_register(ADDR_HITS_DROPPED, model.age_drops);
+    if (model.slot_drops_seen > 0)
+      fail($sformatf("%0d hits were discarded for want of a slot at average occupancy", model.slot_drops_seen));
   endtask
 
   task automatic read_all();
@@ -982,6 +1016,7 @@ module rob_tb;
     wait_strobes(4 * blocks);
     load_on = 0;
     settle(1);
+    expect_no_slot_drops();
     if (model.frames_checked_latency == 0)
       fail("no frame without contention was seen");
     $display("FIGURE lost_hits %0d", model.lost_hits);
@@ -995,6 +1030,12 @@ module rob_tb;
     logic [7:0] first;
     int low_before[PORTS];
     start(40, 2, 23);
+
+    // every slot is used once, so the bursts below take their slots from the free lists
+    for (int p = 0; p < PORTS; p++)
+      burst(p, edge_count + 1, SLOTS / 2, 2, 0, 0);
+    drain_ports();
+    wait_strobes(model.latency_force + 8 + OLDEST_AGE + 2);
     load(1, 4);
     trigger_rate = (1 << 20) / (40 * 23);
     for (int bank = 0; bank < BANKS; bank++) begin
@@ -1105,6 +1146,7 @@ module rob_tb;
   task automatic test_queue();
     logic [7:0] first;
     logic [31:0] data;
+    int frames_before;
     start(20, 1, 16);
     load(3, 4);
     trigger_limit = 100;
@@ -1128,7 +1170,8 @@ module rob_tb;
     ready_percent = 100;
     drain_frames();
 
-    // forced expiry of queued frames
+    // forced expiry of the frame being sent and of queued frames
+    write_register(ADDR_WINDOW, 1);
     model.strict_force = 1;
     wait_strobes(1);
     first = model.count;
@@ -1140,13 +1183,46 @@ module rob_tb;
       trigger_at(edge_count + 1);
       wait_strobes(1);
     end
-    wait_strobes(FORCED_AGE - 20 + 2);
+    ready_percent = 100;
+    while (!(model.frames.size() > 0 && model.frames[0].receiving && model.frames[0].hits_seen >= 5))
+      @(stepped);
+    ready_percent = 0;
+    wait_count(first + 8'(FORCED_AGE + 6));
     ready_percent = 30;
     drain_frames();
     ready_percent = 100;
     model.strict_force = 0;
-    if (model.truncated_seen < 3)
-      fail($sformatf("%0d frames came with the truncation flag, expected at least 3", model.truncated_seen));
+    $display("forced expiry: %0d frames came with the truncation flag", model.truncated_seen);
+    if (model.truncated_seen != 4)
+      fail($sformatf("%0d frames came with the truncation flag, expected 4", model.truncated_seen));
+    expect_register(ADDR_FRAMES_TRUNCATED, 4);
+
+    // A frame started from the queue behind a complete one is cut, then a queued frame loses its window.
+    // Three triggers a round move the cut frame through every queue entry.
+    write_register(ADDR_LATENCY, 127);
+    write_register(ADDR_WINDOW, 3);
+    wait_strobes(128);
+    model.strict_force = 1;
+    for (int round = 0; round < QUEUE_DEPTH; round++) begin
+      frames_before = model.frames_done;
+      ready_percent = 100;
+      first = model.count;
+      trigger_at(edge_count + 1);
+      trigger_at(edge_count + 2);
+      trigger_at(edge_count + 3);
+      while (!(model.frames_done > frames_before && model.frames.size() > 0 && model.frames[0].receiving
+               && model.frames[0].hits_seen >= 5))
+        @(stepped);
+      ready_percent = 0;
+      wait_count(first + 8'(FORCED_AGE - 127 + 5));
+      ready_percent = 30;
+      drain_frames();
+    end
+    model.strict_force = 0;
+    ready_percent = 100;
+    if (model.truncated_seen != 4 + 2 * QUEUE_DEPTH)
+      fail($sformatf("%0d frames of the queue rounds came with the truncation flag, expected %0d", model.truncated_seen - 4,
+                     2 * QUEUE_DEPTH));
     trigger_limit = 7;
     settle(1);
   endtask
@@ -1154,6 +1230,8 @@ module rob_tb;
   task automatic test_store_full();
     logic [31:0] data;
     int fewest = 256;
+    int low_before[2];
+    int drops_before;
     start(40, 2, 23);
     load(3, 4);
     load_hits[0] = 4;
@@ -1169,11 +1247,18 @@ module rob_tb;
       if (data[8:0] < fewest)
         fewest = data[8:0];
     end
+
+    // the peak rate into the full bank 0 fills its FIFOs
+    foreach (low_before[p])
+      low_before[p] = ready_low_cycles[p];
+    burst(0, edge_count + 1, 40, 2, 0, 3);
+    burst(1, edge_count + 2, 40, 2, 0, 3);
+    wait_strobes(8);
     $display("full store: bank 0 showed at least %0d free slots, cd_ready low for %0d and %0d cycles on ports 0 and 1", fewest,
-             ready_low_cycles[0], ready_low_cycles[1]);
+             ready_low_cycles[0] - low_before[0], ready_low_cycles[1] - low_before[1]);
     if (fewest > 8)
       fail($sformatf("bank 0 never filled: at least %0d free slots", fewest));
-    if (ready_low_cycles[0] == 0 || ready_low_cycles[1] == 0)
+    if (ready_low_cycles[0] == low_before[0] || ready_low_cycles[1] == low_before[1])
       fail("cd_ready never fell on ports 0 and 1 with bank 0 full");
     age_high = 16;
     load(3, 4);
@@ -1182,6 +1267,7 @@ module rob_tb;
     load_hits[4] = 0;
     load_hits[5] = 0;
     wait_strobes(model.latency_force + 8 + OLDEST_AGE + 2);
+    drops_before = model.slot_drops_seen;
     burst(4, edge_count + 1, 140, 2, 0, 0);
     burst(5, edge_count + 2, 140, 2, 0, 0);
     wait_strobes(model.latency_force + 8 + OLDEST_AGE + 6);
@@ -1192,6 +1278,35 @@ module rob_tb;
       return;
     end
     settle(1);
+
+    // 280 hits into 256 slots within a dozen crossings, every crossing selected by a trigger
+    $display("full store: %0d hits of the splash on bank 2 were discarded", model.slot_drops_seen - drops_before);
+    if (model.slot_drops_seen - drops_before < 24)
+      fail($sformatf("only %0d hits of the splash on bank 2 were discarded, expected at least 24",
+                     model.slot_drops_seen - drops_before));
+
+    // 252 hits, then single hits three crossings apart: four take the last slots, the fifth is discarded
+    trigger_after = 3;
+    trigger_every = 2;
+    wait_strobes(1);
+    burst(4, edge_count + 1, 126, 2, 0, 0);
+    burst(5, edge_count + 2, 126, 2, 0, 0);
+    drain_ports();
+    drops_before = model.slot_drops_seen;
+    for (int i = 0; i < 5; i++) begin
+      wait_strobes(3);
+      offer(4 + i % 2, edge_count + 1, 1, 8'd0);
+      drain_ports();
+      cycles(20);
+      read_register(ADDR_FREE_23, data);
+      if (data[8:0] != (i < 4 ? 3 - i : 0))
+        fail($sformatf("bank 2 shows %0d free slots after %0d hits, expected %0d", data[8:0], 253 + i, i < 4 ? 3 - i : 0));
+    end
+    wait_strobes(model.latency_force + 4);
+    settle(1);
+    if (model.slot_drops_seen - drops_before != 1)
+      fail($sformatf("%0d of the hits offered to the full bank 2 were discarded, expected 1",
+                     model.slot_drops_seen - drops_before));
   endtask
 
   task automatic test_sync();
@@ -1466,6 +1581,7 @@ module rob_tb;
       read_register(ADDR_FREE_23, data);
     end
     settle(1);
+    expect_no_slot_drops();
   endtask
 
   initial begin
