@@ -225,9 +225,10 @@ Each half is single-ported and takes one access per cycle, in this priority:
 
 1. chase read
 2. splice write
-3. refill read and hit write. While no chase runs, the refill read goes ahead
-   of the hit write, so that the prefetch set keeps slots of both halves.
-   During a chase the hit write goes ahead of the refill read.
+3. refill read and hit write. The refill read goes ahead of the hit write,
+   so that the prefetch set keeps slots of both halves, except during a chase
+   while no FIFO head is at the bank's count, when the hit write goes first
+   so that the bank can advance at a strobe.
 
 The hit write takes the half that the others leave free. The details of the
 arbitration and of the one-cycle link chase are given in :doc:`hit_store`.
@@ -712,16 +713,19 @@ one access of a half per crossing interval, and each strobe stops the intake
 for the few cycles in which the bank's stages drain before its count advances.
 The FIFOs absorb both like any other stall.
 
-**Open item.** The bank's unit simulation, with both FIFO heads offering a hit
-in every cycle, measured 0.45 to 0.62 hits per cycle during the bank's own
-readout. The low end is below the target of one hit every two cycles. From the
-free list without a readout it measured 0.80 to 1.00 hits per cycle, so the
-idle bank also falls short of one hit per cycle at times. The rates depend on
-how the halves of the free-list entries and of the chased chain fall (see
-:doc:`hit_store`, section Intake rates). At 0.45 the backlog grows by 0.55 hits
-per cycle, so depth 8 absorbs a readout of about 29 hits at peak offer instead
-of 32. The targets stay as the Interface chapter gives them, and the bank
-arbitration is not yet shown to meet them.
+**Open item.** During a chase a refill can start only when the free-list head
+lies in the half that the chase leaves free, and not in the cycle in which the
+previous refill returns, because the link path then serves the chase. That
+allows about one refill every three cycles, so a long readout of the bank's
+own chains tends to about 0.33 hits per cycle. The bank's unit simulation,
+with both FIFO heads offering a hit in every cycle, measured 0.67 to 0.76 hits
+per cycle during a 20-hit readout, 0.61 to 0.71 at 40 hits, 0.52 to 0.57 at
+80 hits and 0.42 at 160 hits, so the target of one hit every two cycles is met
+only for readouts up to about 80 hits. Each strobe also stops the intake for
+about four cycles while the bank's stages drain, where the Interface chapter
+allows one cycle for a splice. Raising the rate needs a second followed link
+on the path from the SRAM output to the next address, which is the bank's
+critical path. The targets stay as the Interface chapter gives them.
 
 Trigger to header and first hit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

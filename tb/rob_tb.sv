@@ -493,8 +493,8 @@ module rob_tb;
       if (offering[p] && !seen_cd_ready[p])
         backlog[p / 2] = 1;
 
-    // A bank with hits waiting and a free slot stores at least one every two cycles, and one cycle in a
-    // crossing interval goes to a splice, so a pair whose ports are both held back takes a hit soon.
+    // A bank with hits waiting and a free slot stores at least one every two cycles, one cycle in a crossing
+    // interval goes to a splice and cd_ready is registered, so a pair is never held back for more than four.
     for (int b = 0; b < BANKS; b++) begin
       if (offering[2 * b] && !seen_cd_ready[2 * b] && offering[2 * b + 1] && !seen_cd_ready[2 * b + 1] && !discard
           && model.synced && e - sync_edge > 8 && e - model.flush_edge > 16 && model.has_room(b, e))
