@@ -357,6 +357,7 @@ module frame_builder (
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= IDLE;
+      remaining <= '0;
       cut <= 1'b0;
       cutting <= '0;
     end else if (flush) begin
