@@ -47,3 +47,31 @@ scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "both resets are asynchronous at the pins and pass a two-stage synchronizer in their own domain"
+
+# the project's own checks, each seen to fail on a planted fault
+[[fault]]
+name = "fifo_count_without_reset"
+patch = "checks/faults/fifo_count_without_reset.patch"
+command = "make check-four-state"
+says = "FAIL cd_ready"
+
+[[fault]]
+name = "scan_enable_cut"
+build = "openroad -no_init -no_splash -threads 1 -exit checks/faults/cut_scan_enable.tcl"
+command = "make check-scan-shift"
+says = "bits wrong"
+needs = ["build/rob_top/5_3_place.odb"]
+
+[[fault]]
+name = "slvt_flood"
+build = "openroad -no_init -no_splash -threads 1 -exit checks/faults/flood_slvt.tcl"
+command = "make check-slvt"
+says = "FAIL SLVT share"
+needs = ["build/rob_top/5_3_place.odb"]
+
+[[fault]]
+name = "bank_macro_turned"
+build = "openroad -no_init -no_splash -threads 1 -exit checks/faults/turn_bank_macro.tcl"
+command = "make check-floorplan"
+says = "FAIL macros/facing/u_bank0.u_half0.u_ram"
+needs = ["build/rob_top/5_3_place.odb"]
