@@ -162,6 +162,33 @@ proc output_net {inst} {
   return $net
 }
 
+# the constant that drove a scan output before stitching: its buffers and tie cell go with it
+proc remove_dangling {net} {
+  global block
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      return
+    }
+  }
+  if {[llength [$net getBTerms]]} {
+    return
+  }
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        lappend inputs [$pin getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    remove_dangling $input
+  }
+}
+
 # stitch
 set chain 0
 foreach band $chains {
@@ -172,8 +199,12 @@ foreach band $chains {
     set previous [output_net $inst]
   }
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set constant [$scan_out getNet]
   $scan_out disconnect
   $scan_out connect $previous
+  if {$constant ne "NULL"} {
+    remove_dangling $constant
+  }
   puts "scan: chain $chain has [llength $ordered] flip-flops"
   incr chain
 }
