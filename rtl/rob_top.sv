@@ -1,5 +1,5 @@
 module rob_top #(
-  parameter int FIFO_DEPTH = 8
+  parameter int FIFO_DEPTH = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,
