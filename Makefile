@@ -84,6 +84,55 @@ check-256x64:
 	  esac || exit 1; \
 	done
 
+# clock tree, routing, layout and hand-off views
+
+CTS = $(OUT_DIR)/6_cts.odb
+ROUTE = $(OUT_DIR)/7_route.odb
+FINAL = $(OUT_DIR)/8_final.odb
+GDS = $(OUT_DIR)/8_final.gds
+VIEWS = $(OUT_DIR)/views
+VIEW_CORNERS = SS TT FF
+LAYOUT_TECH = $(KIT_DIR)/klayout.lyt
+CELL_GDS = $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+.PHONY: cts route finish views
+cts: $(CTS)
+route: $(ROUTE)
+finish: $(GDS)
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) $(VIEWS)/$(TOP).lef
+
+$(CTS): $(PLACE) flow/config.mk $(CONSTRAINTS) flow/common.tcl flow/corners.tcl flow/cts.tcl
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/6_cts.log
+	$(MAKE) --no-print-directory check-256x64 CHECKPOINT=$@
+
+$(ROUTE): $(CTS) flow/config.mk $(CONSTRAINTS) flow/common.tcl flow/corners.tcl flow/route.tcl
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/7_route.log
+	$(MAKE) --no-print-directory check-256x64 CHECKPOINT=$@
+
+$(FINAL): $(ROUTE) $(CONSTRAINTS) flow/common.tcl flow/finish.tcl
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/8_finish.log
+	$(MAKE) --no-print-directory check-256x64 CHECKPOINT=$@
+
+# the technology file names its LEFs relative to the DEF, so a copy with absolute paths is made for streaming
+$(LAYOUT_TECH): $(KIT)
+	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,tech cells_L cells_SL fakeram7_128x64,<lef-files>$(abspath $(KIT_DIR)/$(lef).lef)</lef-files>)|' \
+	  $(PLATFORM)/KLayout/asap7.lyt > $@
+
+$(GDS): $(FINAL) $(LAYOUT_TECH) flow/stream.py
+	klayout -zz -r flow/stream.py -rd tech_file=$(LAYOUT_TECH) -rd def_file=$(OUT_DIR)/8_final.def \
+	  -rd top=$(TOP) -rd gds_files="$(CELL_GDS)" -rd black_boxes=fakeram7_128x64 -rd out_file=$@ \
+	  2>&1 | tee $(LOGS)/8_stream.log
+
+$(VIEWS):
+	mkdir -p $@
+
+# one corner a session, since with several loaded the fast model takes the slow clock to output
+$(VIEWS)/$(TOP)_%.lib: $(FINAL) $(CONSTRAINTS) flow/common.tcl flow/corners.tcl flow/views.tcl | $(VIEWS)
+	CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/9_views_$*.log
+
+$(VIEWS)/$(TOP).lef: $(FINAL) $(CONSTRAINTS) flow/common.tcl flow/abstract.tcl | $(VIEWS)
+	$(OPENROAD) flow/abstract.tcl 2>&1 | tee $(LOGS)/9_abstract.log
+
 early: $(PLACE)
 	signoff run signoff/$(TOP).toml --early $(PLACE) --out build/flow/early -j 4
 

@@ -85,11 +85,15 @@ foreach inst $macros {
       set facing [expr {$pins_x0 == [$box xMin] || $pins_x1 == [$box xMin]}]
     }
     item macros/facing/$name $facing "pins do not face the bank logic ([$inst getOrient])"
-  } elseif {[regexp {u_ring[./]u_ram(01|23)} $name]} {
+  } elseif {[regexp {u_ring[./]u_ram(01|23)} $name -> pair]} {
     dict lappend column ring [$box xMin]
-    set reach [expr {[$block getDbUnitsPerMicron]}]
-    item macros/facing/$name [expr {$pins_y0 == [$box yMin] && $pins_y1 <= [$box yMin] + $reach}] \
-      "pins do not face the trigger matcher below ([$inst getOrient])"
+    if {$pair eq "01"} {
+      set facing [expr {$pins_x0 == [$box xMin]}]
+    } else {
+      set facing [expr {$pins_x1 == [$box xMax]}]
+    }
+    item macros/facing/$name [expr {$facing && [$inst getOrient] in {R0 MY MX R180}}] \
+      "pins do not face the banks of the pair, or the macro is turned ([$inst getOrient])"
   } else {
     item macros/known/$name 0 "not in the tile plan"
   }

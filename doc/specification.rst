@@ -486,8 +486,11 @@ layout follows the data flow in four bands from north to south.
 In band 3 the ring takes a central column about 20 um wide, which leaves each
 bank tile about 50 um wide. A tile holds its two halves stacked (43.2 um) with
 their pin edges facing the tile's logic, which takes the rest of the tile. The
-two ring SRAMs are stacked in the central column with their pins facing the
-trigger matcher. A script computes the macro positions from this tile plan.
+two ring SRAMs are stacked in the central column, unturned, with the pins of
+the pair for banks 0 and 1 facing west and those of the pair for banks 2 and 3
+facing east, and the trigger matcher below them. A fakeram7_128x64 turned by
+90 degrees leaves its M4 pins inside its own M4 blockage, where the router
+finds no access point, so no macro is turned. A script computes the macro positions from this tile plan.
 The macros block M1 to M4 only, so the fast-OR bus and the data from the banks
 to the frame builder cross the macro band on M5 to M7. Signals are routed on M2
 to M7.

@@ -54,7 +54,9 @@ source $kit/tracks.tcl
 # tile plan
 # four bank tiles run west to east with the ring column between banks 1 and 2. A bank's two halves
 # are stacked at the tile's outer side so that their pins face the bank logic, which lies on the side
-# towards the centre. the ring SRAMs are turned so that their pins face the trigger matcher below.
+# towards the centre. the ring SRAMs stay unturned, because a fakeram turned by 90 degrees leaves its M4
+# pins inside its own M4 blockage (DRT-0073, no access point). the pins of the pair 0 and 1 face west and
+# those of the pair 2 and 3 face east, each towards its own banks, with the trigger matcher below.
 set ram_master [[lindex $macros 0] getMaster]
 set ram_width [expr {double([$ram_master getWidth]) / $dbu}]
 set ram_height [expr {double([$ram_master getHeight]) / $dbu}]
@@ -130,10 +132,10 @@ foreach inst $macros {
     }
     set y [expr {$band_y + $half * ($ram_height + $gap)}]
   } elseif {[regexp {u_ring[./]u_ram(01|23)[./]} $name -> pair]} {
-    set x [expr {$centre_x - $ram_height / 2}]
+    set x [expr {$centre_x - $ram_width / 2}]
     set level [expr {$pair eq "01" ? 0 : 1}]
-    set y [expr {$band_y + $level * ($ram_width + $gap)}]
-    set orient R90
+    set y [expr {$band_y + $level * ($ram_height + $gap)}]
+    set orient [expr {$pair eq "01" ? "R0" : "MY"}]
   } else {
     error "floorplan: $name has no place in the tile plan"
   }
