@@ -3,7 +3,7 @@ export THREADS ?= 6
 export FLOW_HOME ?= /opt/orfs/flow
 
 # synthesis
-export FIFO_DEPTH ?= 6
+export FIFO_DEPTH ?= 7
 export SYNTH_VT ?= LVT
 export SLVT_SHARE_MAX ?= 0.25
 export ABC_DELAY ?= 1087

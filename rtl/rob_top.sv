@@ -1,5 +1,5 @@
 module rob_top #(
-  parameter int FIFO_DEPTH = 6
+  parameter int FIFO_DEPTH = 7
 ) (
   input  logic         clk,
   input  logic         rst_n,
