@@ -82,8 +82,10 @@ is accepted from 6 to 12. The rates of the block hold at any depth in that
 range, and only the burst that the FIFOs absorb changes (see `Bank intake and
 FIFO depth`_). The first full synthesis at depth 8 gave 49,612 cells, among
 them 12,100 flip-flops and 168 clock gates, and 10,580 um\ :sup:`2` with the
-macros. The target is a placed count, so the depth stays at 8 until the
-placed cell count is known.
+macros. The flow placed 50,000 cells at depth 8 and 46,919 at depth 6, so one
+step of depth costs about 1,500 placed cells. Depth 7 places 48,700 cells,
+nearest the planned 48,000, and is the depth of the block (runs 002a to 002
+in runs/).
 
 The status counters are kept in the clk domain, so that events on consecutive
 clk edges are all counted, and the register file reads them as synchronous
