@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/corners.tcl
+source flow/scan.tcl
 
 set corners {SS FF}
 open_corners 5_3_place.odb $corners
@@ -78,6 +79,9 @@ dict for {name root} $srams {
   puts [format "cts: %s on %s, %.1f um from its buffer" $name [$best getName] \
     [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 }
+
+# scan chains follow the leaves of the tree
+reorder_chains [expr {$::env(SCAN_CHAINS_CLK) + 1}] [synchronizer_followers]
 
 # balance axi_clk against clk
 # axi_clk reaches far fewer registers, so its tree is shallower. buffers at its root delay it until the

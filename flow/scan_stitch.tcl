@@ -1,37 +1,11 @@
 source flow/common.tcl
+source flow/scan.tcl
 
 open_checkpoint 5_1_global.odb
 set_parasitics
 read_constraints
 
 set block [ord::get_db_block]
-
-proc is_scan_flop {inst} {
-  string match SDFH* [[$inst getMaster] getName]
-}
-
-# scan flip-flops whose D is reached from a net through buffers and inverters only
-proc flops_fed_by {net} {
-  set found {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set cell [[$inst getMaster] getName]
-      if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "D"} {
-        lappend found $inst
-      } elseif {[regexp {^(BUF|INV|HB)} $cell]} {
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL"} {
-          lappend nets $output
-        }
-      }
-    }
-  }
-  return $found
-}
 
 # flip-flops by clock domain
 set domains {}
@@ -59,24 +33,7 @@ if {$both != $all} {
 
 # the first stage of each reset synchronizer is followed by its own second stage in the chain, so a
 # chain never ends on it and its output meets nothing but the synchronizer.
-set follower {}
-foreach port {rst_n axi_rst_n} {
-  foreach first [flops_fed_by [[$block findBTerm $port] getNet]] {
-    set second [flops_fed_by [[$first findITerm QN] getNet]]
-    if {[llength $second] != 1} {
-      error "scan: [$first getName] drives [llength $second] flip-flops, one expected"
-    }
-    dict set follower [$first getName] [lindex $second 0]
-  }
-}
-if {[dict size $follower] != 2} {
-  error "scan: [dict size $follower] reset synchronizers found, 2 expected"
-}
-
-proc location {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
+set follower [synchronizer_followers]
 
 # west to east, each synchronizer's second stage placed right after its first
 proc order_west_to_east {flops} {
@@ -229,26 +186,12 @@ foreach inst [$block getInsts] {
 # walk every chain from its input to its output
 set chain 0
 foreach band $chains {
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set length 0
-  set last ""
-  while {1} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI" && [is_scan_flop [$iterm getInst]]} {
-        set next [$iterm getInst]
-      }
-    }
-    if {$next eq "" || $length > [llength $band]} break
-    incr length
-    set last $next
-    set net [[$next findITerm QN] getNet]
+  set walked [lindex [walk_chain $chain] 0]
+  if {[llength $walked] != [llength $band]} {
+    error "scan: chain $chain holds [llength $walked] flip-flops, [llength $band] stitched"
   }
-  if {$net ne [[$block findBTerm "scan_out\[$chain\]"] getNet] || $length != [llength $band]} {
-    error "scan: chain $chain is broken after $length flip-flops"
-  }
-  if {[dict exists $follower [$last getName]]} {
-    error "scan: chain $chain ends on the synchronizer stage [$last getName]"
+  if {[dict exists $follower [[lindex $walked end] getName]]} {
+    error "scan: chain $chain ends on the synchronizer stage [[lindex $walked end] getName]"
   }
   incr chain
 }

@@ -4,8 +4,8 @@ related_clocks = [["clk", "axi_clk"]]
 
 [files]
 synth = "build/rob_top/1_synth.v"
-odb = "build/rob_top/6_final.odb"
-gds = "build/rob_top/6_final.gds"
+odb = "build/rob_top/8_final.odb"
+gds = "build/rob_top/8_final.gds"
 
 # scan ports, clocks and resets, which the specification leaves to the project
 [[timing.port]]
