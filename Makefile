@@ -37,39 +37,66 @@ scan: $(SCAN)
 global: $(GLOBAL)
 place: $(PLACE)
 
-$(OUT_DIR)/logs $(OUT_DIR)/reports:
+# stage inputs
+# a stage reruns when the content of its inputs or a flow setting changes, not their dates, so that a
+# fresh checkout goes on from a build folder that matches it
+STAMPS = $(OUT_DIR)/stamps
+FLOW_SETTINGS := $(shell sed -n 's/^export \([A-Z0-9_]*\) .*/\1/p' flow/config.mk)
+define stage_inputs
+$(STAMPS)/$(1): FORCE | $(STAMPS)
+	@printf '%s\n' $(foreach setting,$(FLOW_SETTINGS),'$(setting)=$($(setting))') > $$@.new
+	@md5sum $(2) >> $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+endef
+.PHONY: FORCE
+$(eval $(call stage_inputs,kit,flow/kit.sh))
+$(eval $(call stage_inputs,synth,flow/synth.tcl flow/synth_check.tcl $(RTL_FILES) $(DESIGN) $(CONSTRAINTS)))
+$(eval $(call stage_inputs,floorplan,$(CONSTRAINTS) flow/common.tcl flow/floorplan.tcl flow/pins.tcl))
+$(eval $(call stage_inputs,pdn,$(CONSTRAINTS) flow/common.tcl flow/pdn.tcl))
+$(eval $(call stage_inputs,scan,$(CONSTRAINTS) flow/common.tcl flow/scan_swap.tcl))
+$(eval $(call stage_inputs,global,$(CONSTRAINTS) flow/common.tcl flow/global_place.tcl))
+$(eval $(call stage_inputs,stitch,$(CONSTRAINTS) flow/common.tcl flow/scan.tcl flow/scan_stitch.tcl))
+$(eval $(call stage_inputs,place,$(CONSTRAINTS) flow/common.tcl flow/detail_place.tcl))
+$(eval $(call stage_inputs,cts,$(CONSTRAINTS) flow/common.tcl flow/corners.tcl flow/scan.tcl flow/cts.tcl))
+$(eval $(call stage_inputs,route,$(CONSTRAINTS) flow/common.tcl flow/corners.tcl flow/route.tcl))
+$(eval $(call stage_inputs,finish,$(CONSTRAINTS) flow/common.tcl flow/finish.tcl))
+$(eval $(call stage_inputs,stream,flow/stream.py))
+$(eval $(call stage_inputs,views,$(CONSTRAINTS) flow/common.tcl flow/corners.tcl flow/views.tcl))
+$(eval $(call stage_inputs,abstract,$(CONSTRAINTS) flow/common.tcl flow/abstract.tcl))
+
+$(STAMPS) $(OUT_DIR)/logs $(OUT_DIR)/reports:
 	mkdir -p $@
 
-$(KIT): flow/kit.sh
+$(KIT): $(STAMPS)/kit
 	sh flow/kit.sh $(PLATFORM) $(KIT_DIR)
 	touch $@
 
-$(SYNTH): $(KIT) flow/config.mk flow/synth.tcl flow/synth_check.tcl $(RTL_FILES) $(DESIGN) $(CONSTRAINTS) | $(OUT_DIR)/logs $(OUT_DIR)/reports
+$(SYNTH): $(KIT) $(STAMPS)/synth | $(OUT_DIR)/logs $(OUT_DIR)/reports
 	yosys -c flow/synth.tcl 2>&1 | tee $(LOGS)/1_synth.log > /dev/null
 	$(OPENROAD) flow/synth_check.tcl 2>&1 | tee $(LOGS)/1_synth_check.log
 	$(MAKE) --no-print-directory check-256x64 CHECKPOINT=$@
 
-$(FLOORPLAN): $(SYNTH) flow/config.mk $(CONSTRAINTS) flow/common.tcl flow/floorplan.tcl flow/pins.tcl
+$(FLOORPLAN): $(SYNTH) $(STAMPS)/floorplan
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
 	$(MAKE) --no-print-directory check-256x64 CHECKPOINT=$@
 
-$(PDN): $(FLOORPLAN) flow/config.mk $(CONSTRAINTS) flow/common.tcl flow/pdn.tcl
+$(PDN): $(FLOORPLAN) $(STAMPS)/pdn
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOGS)/3_pdn.log
 	$(MAKE) --no-print-directory check-256x64 CHECKPOINT=$@
 
-$(SCAN): $(PDN) flow/config.mk $(CONSTRAINTS) flow/common.tcl flow/scan_swap.tcl
+$(SCAN): $(PDN) $(STAMPS)/scan
 	$(OPENROAD) flow/scan_swap.tcl 2>&1 | tee $(LOGS)/4_scan.log
 	$(MAKE) --no-print-directory check-256x64 CHECKPOINT=$@
 
-$(GLOBAL): $(SCAN) flow/config.mk $(CONSTRAINTS) flow/common.tcl flow/global_place.tcl
+$(GLOBAL): $(SCAN) $(STAMPS)/global
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOGS)/5_1_global.log
 	$(MAKE) --no-print-directory check-256x64 CHECKPOINT=$@
 
-$(STITCH): $(GLOBAL) flow/config.mk $(CONSTRAINTS) flow/common.tcl flow/scan_stitch.tcl
+$(STITCH): $(GLOBAL) $(STAMPS)/stitch
 	$(OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(LOGS)/5_2_stitch.log
 	$(MAKE) --no-print-directory check-256x64 CHECKPOINT=$@
 
-$(PLACE): $(STITCH) flow/config.mk $(CONSTRAINTS) flow/common.tcl flow/detail_place.tcl
+$(PLACE): $(STITCH) $(STAMPS)/place
 	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(LOGS)/5_3_place.log
 	$(MAKE) --no-print-directory check-256x64 CHECKPOINT=$@
 
@@ -101,15 +128,15 @@ route: $(ROUTE)
 finish: $(GDS)
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) $(VIEWS)/$(TOP).lef
 
-$(CTS): $(PLACE) flow/config.mk $(CONSTRAINTS) flow/common.tcl flow/corners.tcl flow/cts.tcl
+$(CTS): $(PLACE) $(STAMPS)/cts
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/6_cts.log
 	$(MAKE) --no-print-directory check-256x64 CHECKPOINT=$@
 
-$(ROUTE): $(CTS) flow/config.mk $(CONSTRAINTS) flow/common.tcl flow/corners.tcl flow/route.tcl
+$(ROUTE): $(CTS) $(STAMPS)/route
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/7_route.log
 	$(MAKE) --no-print-directory check-256x64 CHECKPOINT=$@
 
-$(FINAL): $(ROUTE) $(CONSTRAINTS) flow/common.tcl flow/finish.tcl
+$(FINAL): $(ROUTE) $(STAMPS)/finish
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/8_finish.log
 	$(MAKE) --no-print-directory check-256x64 CHECKPOINT=$@
 
@@ -118,7 +145,7 @@ $(LAYOUT_TECH): $(KIT)
 	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,tech cells_L cells_SL fakeram7_128x64,<lef-files>$(abspath $(KIT_DIR)/$(lef).lef)</lef-files>)|' \
 	  $(PLATFORM)/KLayout/asap7.lyt > $@
 
-$(GDS): $(FINAL) $(LAYOUT_TECH) flow/stream.py
+$(GDS): $(FINAL) $(LAYOUT_TECH) $(STAMPS)/stream
 	klayout -zz -r flow/stream.py -rd tech_file=$(LAYOUT_TECH) -rd def_file=$(OUT_DIR)/8_final.def \
 	  -rd top=$(TOP) -rd gds_files="$(CELL_GDS)" -rd black_boxes=fakeram7_128x64 -rd out_file=$@ \
 	  2>&1 | tee $(LOGS)/8_stream.log
@@ -127,10 +154,10 @@ $(VIEWS):
 	mkdir -p $@
 
 # one corner a session, since with several loaded the fast model takes the slow clock to output
-$(VIEWS)/$(TOP)_%.lib: $(FINAL) $(CONSTRAINTS) flow/common.tcl flow/corners.tcl flow/views.tcl | $(VIEWS)
+$(VIEWS)/$(TOP)_%.lib: $(FINAL) $(STAMPS)/views | $(VIEWS)
 	CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/9_views_$*.log
 
-$(VIEWS)/$(TOP).lef: $(FINAL) $(CONSTRAINTS) flow/common.tcl flow/abstract.tcl | $(VIEWS)
+$(VIEWS)/$(TOP).lef: $(FINAL) $(STAMPS)/abstract | $(VIEWS)
 	$(OPENROAD) flow/abstract.tcl 2>&1 | tee $(LOGS)/9_abstract.log
 
 early: $(PLACE)
@@ -138,6 +165,18 @@ early: $(PLACE)
 
 clean-flow:
 	rm -rf $(OUT_DIR) $(KIT_DIR)
+
+# sign-off: every stage to GDS and the views, the command in both modes, and the project's own checks on
+# the routed database. every part runs, and the target fails after them if any of them failed.
+.PHONY: signoff
+SIGNOFF_OUT = build/signoff/$(TOP)
+signoff:
+	$(MAKE) --no-print-directory finish views
+	status=0; \
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j 8 --record || status=1; \
+	$(MAKE) --no-print-directory -k check-four-state check-floorplan check-slvt check-scan-shift \
+	  CHECK_NETLIST=$(FINAL) FLOORPLAN_DB=$(FINAL) CHECKS_OUT=build/checks/final || status=1; \
+	exit $$status
 
 # continuous integration: function on the RTL, the flow through placement, and the checks on the placed design
 .PHONY: ci ci-function ci-flow model
