@@ -173,12 +173,14 @@ module frame_builder (
   logic [7:0]  waiting_lead;
   logic [15:0] waiting_mask;
   logic        cut_start;
+  logic        cut_new;
 
   assign cut_lead = cut_tag - oldest;
   assign cut_mask = cut_lead < 8'd4 ? 16'hf << {cut_lead[1:0], 2'b00} : 16'd0;
   assign waiting_lead = cut_tag - waiting_oldest;
   assign waiting_mask = waiting_lead < 8'd4 ? 16'hf << {waiting_lead[1:0], 2'b00} : 16'd0;
   assign cut_start = cut_valid && (state == OPEN || state == CHAIN) && cut_lead < 8'd4;
+  assign cut_new = cut_start && !cutting[cut_lead[1:0]];
 
   for (genvar k = 0; k < 4; k++) begin : g_cut
     assign cut_chains[4*k +: 4] = cutting[k] ? remaining[4*k +: 4] : 4'd0;
@@ -284,7 +286,9 @@ module frame_builder (
   logic [7:0]  tag;
   logic [63:0] hit_word;
 
-  assign send_header = state == OPEN && room && (!found || source_valid || arriving);
+  // the header waits for a new cut and for the chains it drops, so that a frame cut before its
+  // header still leaves without a gap while fr_ready is high
+  assign send_header = state == OPEN && room && !cut_new && cut_chains == '0 && (!found || source_valid || arriving);
   assign send_hit = state == CHAIN && room && found && source_valid;
   assign send_trailer = room && (state == CLOSE || (state == CHAIN && !found && cut_chains == '0));
   assign absorb = send_hit && pick_first && !source[49] && front_error[1][pick_bank];
