@@ -65,8 +65,9 @@ part of its case unexercised, the table says so.
      - ``window`` (*L* = *W* + 17 for *W* = 1 to 4, triggers one or two edges
        after a strobe, latency limits checked on frames without contention).
        No run samples a trigger between a latency change and the next strobe,
-       so the slow path is not exercised, and the bench's latency check does
-       not exempt it.
+       so the slow path is not exercised. The settling time that the
+       Interface now exempts (R13) is not yet followed by the bench's latency
+       check.
    * - R5
      - A hit update at age 16 and the shift of the descriptor array meet at
        one edge, and the update overwrites the next crossing.
@@ -200,12 +201,13 @@ from the Specification chapter, section Trigger to header and first hit.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 45 8 42
+   :widths: 5 27 8 30 30
 
    * - ID
      - Failing case
      - Severity
      - Fix
+     - Covered by
    * - R11
      - At *W* = 4 an empty frame that waited in the queue across two strobes
        moves the window buffer back to its own window. A trigger sampled as
@@ -213,56 +215,105 @@ from the Specification chapter, section Trigger to header and first hit.
        the Interface, but the buffer is still fetching, so its header leaves
        at edge 9 against the limit of 7.
      - major
-     - Set up queued frames in separate slots so that the tracking slots stay
-       on the current window, or add a port-visible condition to the
-       contention-free case.
+     - The buffer stays as it is. The contention-free case of the Interface
+       now requires the trailer of every earlier frame to have been
+       transferred at least 6 + *W* edges before the trigger. The
+       Specification derives the last edge that can find the window
+       incomplete, *E* + 5 + *W* after a trailer at *E*, a strobe during the
+       re-alignment included, and bounds the triggers in between at 13 + *W*
+       edges to the header and 14 + *W* to the first hit.
+     - A sweep in a simulation of the RTL outside the testbench (see
+       :doc:`specification`, section Trigger to header and first hit). The
+       testbench's latency check is being aligned with the new condition, and
+       no run has yet checked it.
    * - R12
      - At *W* = 1 a forced expiry cuts a started frame as its chases are
        requested, before its header is released. The header waits for a
        first hit word that the cut drops, and the frame stream stops.
      - major
-     - The cut removes the crossing from the frame's map of non-empty chains,
-       the header rule uses the updated map, and the trailer of a cut frame
-       waits until every dropped chain has ended.
+     - The Specification and Interface describe the remedy. The cut removes
+       the crossing from the frame's map of non-empty chains, the header rule
+       reads the updated map, and the trailer of a cut frame waits until
+       every dropped chain has ended. The RTL already did this, so the stream
+       did not stop. The frame builder now also holds the header of a frame
+       cut before its header until the dropped chains have ended, so the
+       frame keeps its *n* + 2 consecutive cycles.
+     - ``forced_cut`` (being added to the testbench), a cut before the header
+       is released.
    * - R13
      - ``LATENCY`` written one edge before a strobe is taken at that strobe,
        but the new window lands in the buffer 6 to 9 edges after it. A
        trigger sampled in those edges takes the slow path, while the
        Interface exempts only triggers sampled before the strobe.
      - minor
-     - Extend the exemption to a derived number of edges after the strobe
-       that takes the value, and give a first-hit figure for exempt
-       triggers.
+     - The exemption is a settling time from the edge at which the effective
+       latency changes to edge *S* + 4 + *W*, where *S* samples the strobe
+       that takes the new value, so a write at a strobe edge names the
+       following strobe. Exempt triggers have their header within 13 + *W*
+       edges and their first hit within 14 + *W* (17 and 18 at *W* = 4). The
+       Specification derives the slow path, which no strobe or fetch in
+       flight lengthens.
+     - The same sweep, with writes that raise and lower *L* taken one to four
+       edges before a strobe. The ``window`` run is to place writes zero and
+       one edge before a strobe with triggers just after it. Until it does,
+       the exemption is only stated for the bench.
    * - R14
      - A forced expiry meets a frame whose chains of the crossing have ended
        with their last words still in the front buffers. The Specification
        drops them and sets the truncation flag, and the Interface keeps the
        hits read so far and sets no flag.
      - minor
-     - State the cut in both chapters by its outcome at the port, as a prefix
-       per port with the flag set when a hit is missing.
+     - Both chapters state the cut by its outcome. Each port keeps a prefix
+       of its newest-first hits of the crossing, which prefix is free, and
+       the truncation flag is set whenever a hit is missing. The flag may
+       also be set with no hit missing, because a queued frame that loses an
+       empty crossing is flagged.
+     - ``queue`` (a frame being sent and three queued frames cut or truncated
+       by a forced expiry). No run places the cut while words wait in the
+       front buffers on purpose.
    * - R15
      - A full bank discards eight held hits at the second strobe while a
        splice returns three slots a few cycles after the same strobe. Which
        hits are stored is neither given nor declared free, and the Interface
        still says that every hit taken at age 0 to 16 appears.
      - minor
-     - Declare the choice free, fix the edge at which the two strobes are
-       counted, and list the discard among the exceptions.
+     - The Interface counts the two advances from the count that a hit sees
+       when it is taken, so a strobe at the taking edge is the first. It
+       declares free which waiting hits are stored once a splice returns
+       slots, within stated limits, lists the discard and the crossings
+       expired before a rise of *L* among the exceptions of section Frames,
+       adds the meeting to section Where requests meet, and says that a hit
+       taken at age 16 is never dropped for its age.
+     - ``store_full`` (discards for want of a slot and the recovery), the
+       ``hit_store_ops`` model (a splice among the discards, at reduced
+       size). No run places a splice among the discards on purpose.
    * - R16
      - The bank bandwidth is derived for one trigger per crossing at *W* = 4,
        but such frames take 34 to 42 cycles each with the new gaps, against
        a crossing interval of 23. The queue fills and triggers are dropped.
      - minor
-     - Derive the trigger rate that the readout sustains for each *W*, and
-       base the bandwidth case on it.
+     - The Specification derives the trigger rate that the readout sustains
+       at average occupancy, from 1.10 triggers per crossing at *W* = 1 to
+       0.55 at *W* = 4, and bases the bandwidth case on it (at most 8.1 of 32
+       accesses of a bank half). The Interface bounds the idle time between
+       a trailer and the next queued header at 12 + *W* cycles.
+     - Only stated. No run measures the sustained rate or the gap between
+       queued frames.
    * - R17
      - The Hit store chapter still says that a bank whose open crossings hold
        every slot stops until a flush or reset, and both protocol models
        exclude that state, so the discard path is not model-checked.
      - minor
-     - Update the decision, lift the limit in the operations model and add
-       the discard to it with a seeded fault.
+     - The decision row describes the discard and names ``store_full``. The
+       operations model no longer limits the hits of the open crossings. The
+       FIFO sends the discard as a message, and the count may run two
+       crossings ahead of a full bank. A seeded fault, after which the bank's
+       count cannot pass a discarded hit, ends in a deadlock.
+     - ``hit_store_ops`` model (8.2 million states, no error) and its three
+       seeded faults, which end in a chase of a chain being spliced, a closed
+       chain short of a hit, and a deadlock (``make -C protocol model``), and
+       ``store_full``. The pipeline model still holds at most three hits in
+       its open window and was not rerun.
 
 R11 Contention-free trigger after a queued frame
 ------------------------------------------------
@@ -480,5 +531,7 @@ between a first write and its merge. The splice blocks new refills and waits
 for the one in flight whichever of the refill read and the hit write goes
 first.
 
-Findings R11 to R17 are open. Their fixes are not yet in the RTL, the
-testbench or the protocol models, and no run covers them yet.
+Findings R11 to R17 are settled in the documents, R12 also in the frame
+builder and R17 in the operations model. The testbench is being aligned with
+the new latency rules and is gaining the ``forced_cut`` run, so the covers
+named as being added had not run when this table was written.

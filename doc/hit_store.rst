@@ -218,7 +218,8 @@ Protocol models
 ---------------
 
 Two Murphi models in ``protocol/`` check the hit store. ``make model`` runs
-both with rumur.
+both with rumur, then builds the operations model once for each seeded fault
+(the constant ``FAULT``) and requires each to end in an error trace.
 
 .. list-table::
    :header-rows: 1
@@ -229,11 +230,14 @@ both with rumur.
    * - ``hit_store_ops.m``
      - Operations as messages: hits with their arrival count, the bank's own
        count and close, allocation from the fresh counter and the free list,
-       prepend, chase of a closed chain one entry per step, splice. The ring,
-       the sequencer and the expiry scheduler send only what their rules
-       allow, and a message that the receiver does not expect is an error.
-     - 4 slots, 2 open ages, crossing numbers modulo 4, prefetch set of 2;
-       10.6 million states, 216 s on 3 threads
+       prepend, chase of a closed chain one entry per step, splice, and the
+       discard of a head held by a full bank once the count is two crossings
+       past its arrival. The ring, the sequencer and the expiry scheduler
+       send only what their rules allow, and a message that the receiver
+       does not expect is an error.
+     - 4 slots, 2 open ages, crossing numbers modulo 4, prefetch set of 1,
+       ingress queue of 2, at most 3 hits per crossing; 8.2 million
+       states, 242 s on 2 threads
    * - ``bank_pipeline.m``
      - One bank cycle by cycle: both SRAM halves with one access each and the
        arbitration above, read data one cycle after the read, the followed
@@ -245,23 +249,35 @@ both with rumur.
        most 3 hits in the open window, prefetch set of 2, output FIFO of 2;
        8.1 million states, 161 s on 4 threads
 
+The Makefile runs rumur on 3 threads by default. On 2 threads the pipeline
+model passes 7.6 million states without error but does not finish within its
+five minutes.
+
 Both check that every slot has exactly one holder (fresh, prefetch set,
 refill in flight, free list, stage 2 or one chain), that free and held slots
-add up to the total, that each closed chain holds every hit of its crossing,
+add up to the total, that each closed chain holds every hit of its crossing
+that was not discarded,
 that a chase returns exactly its chain's hits with the hits of each port
 newest first and the last flag on the last word, and that no state is
 deadlocked. The pipeline model also checks one access per half per cycle, one
 change of the free-list head per cycle, and that a pop never meets a shift.
 
 The models leave out parity and its errors, the reset and flush, and the
-counters. The pipeline model has one open age, so late hits and the age
-index of the shift are checked only in the operations model. Its prefetch set
-keeps slots as a set, so the order of the RTL's entries is not modelled. Each
-crossing is chased at most once. The same pipeline model with four hits in
-the open window, with the hit write still ahead of the refill read during a
-chase, ran once to completion in 537 s on 2 threads (14.1 million states, no
-error), and was not run again after that order changed. With two open ages and crossing numbers modulo 4 it does
-not finish within five minutes.
+counters. The operations model lets the count run ahead of the bank by two
+crossings only while the bank is full, which is when a discard needs it. Its
+cap of three hits per crossing still fills the bank with hits waiting, and a
+splice can fall anywhere among the discards. The pipeline model has one open
+age and at most three hits in its window, so it never fills the bank, and late
+hits, the discard and the age index of the shift are checked only in the
+operations model. Both models keep the prefetch set as a set, so the order of
+the RTL's entries is not modelled, and the pipeline model chases each crossing
+at most once. The same pipeline model with four hits in the open window, with
+the hit write still ahead of the refill read during a chase, ran once to
+completion in 537 s on 2 threads (14.1 million states, no error), and was not
+run again after that order changed. With two open ages and crossing numbers
+modulo 4 it does not finish within five minutes. Without the cap on hits per
+crossing the operations model explored 14.4 million states in 290 s on 2
+threads without finishing.
 
 Counterexamples and decisions
 -----------------------------
@@ -276,12 +292,14 @@ Counterexamples and decisions
      - All slots are in chains of open crossings and a hit of the bank's
        count waits. The count cannot advance past the waiting hit, so nothing
        closes or expires and the bank stops for good.
-     - The model limits the hits of the open crossings to the number of
-       slots. In the design this needs more than 255 hits of one pair in 17
-       consecutive crossings. ``rob_top`` offers the bank a head only while a
-       slot is left for it, and discards a held head once the crossing count
-       has advanced twice since it arrived (see :doc:`specification`, section
-       Hit store), so the bank's count moves on and old crossings expire.
+     - ``rob_top`` offers the bank a head only while a slot is left for it,
+       and discards a held head once the crossing count has advanced twice
+       since its arrival count (see :doc:`specification`, section Hit store).
+       The bank's count then moves on and old crossings expire. In the design
+       this needs more than 255 hits of one pair in 17 consecutive crossings.
+       The operations model takes the discard as a message from the FIFO and
+       checks it, and the ``store_full`` run fills banks 0 and 2 until they
+       discard.
    * - unit simulation
      - With the hit write ahead of the refill read, the hit write drained the
        prefetch set of one half while the refill of that half waited, and the
@@ -314,6 +332,10 @@ Counterexamples and decisions
    * - operations
      - the bank closes a crossing while a hit of its count waits
      - closed chain does not hold every hit of its crossing
+   * - operations
+     - after a discard the FIFO still shows the discarded head's arrival
+       count, so the bank's count never advances past it
+     - deadlock
    * - pipeline
      - the splice write does not wait for a refill in flight
      - refill landing and splice change the free-list head in one cycle

@@ -228,17 +228,31 @@ The *age* of a taken hit is the crossing count at the edge that takes it
 minus its tag, modulo 256. A hit of age 0 to 16 is stored under the crossing
 whose count equals its tag. A hit of any other age (later than 16, or from the
 future) is discarded and counted in ``HITS_DROPPED``. Waiting in the FIFO
-never changes a hit's age, so a hit taken at age 16 is never dropped.
+never changes a hit's age, so a hit taken at age 16 is never dropped for its
+age.
 
 Ports 2\ *b* and 2\ *b* + 1 share hit-store bank *b*. A bank stores one hit
 per cycle while it is not being read out, and at least one every two cycles
 while it is, apart from one cycle in each crossing interval that an expiry
 splice takes. A bank with no free slot stores nothing, and its FIFOs fill
-until ``cd_ready`` falls. A hit that is still waiting at the head of its FIFO
-for a slot when the crossing count has advanced twice since the hit was taken
-is discarded and counted in ``HITS_DROPPED``, because the bank cannot close
-that crossing, and so cannot free slots by expiry, while the hit waits. At
-average occupancy no hit is discarded this way.
+until ``cd_ready`` falls.
+
+Let *c* be the count that a hit sees when it is taken, so that a strobe sampled
+at the taking edge is the first to advance the count past it. A hit that is
+still waiting for a slot once the count has reached *c* + 2 is discarded and
+counted in ``HITS_DROPPED``. While such a hit waits, the bank's own count
+cannot pass *c*, so the bank can neither close a crossing nor free slots by
+expiry. When an expiry returns slots to
+a bank while its hits wait, which of the waiting hits are stored and which are
+discarded is free, within these limits:
+
+* no hit is discarded for want of a slot before the count reaches *c* + 2, or
+  while its bank has a free slot for it
+* a hit that is not discarded is stored under its own crossing like any other
+* outside a flush, every hit taken is counted exactly once, in
+  ``HITS_STORED`` or in ``HITS_DROPPED``
+
+At average occupancy no hit is discarded for want of a slot.
 
 Triggers
 --------
@@ -254,21 +268,39 @@ counter, and gives exactly one frame. Frames leave in trigger order.
 
 A readout starts once every selected crossing has closed in all four banks,
 which with *L* of at least *W* + 17 has happened before the trigger unless
-the banks are behind. Without contention (no earlier frame in the queue, the
-banks not behind, ``fr_ready`` high, and no change of the effective latency
-since the last strobe) the header is transferred at most 7
-edges after the edge that samples ``trig_valid``, and the first hit word of a
-non-empty frame at most 10 edges after it. With the sampling edge counted as
-edge 0, the header is transferred at edge 7 at the latest. A trigger sampled
-between a write that changes the effective latency and the next strobe may
-take up to 17 edges to its header.
+the banks are behind. Edges are counted from the edge that samples
+``trig_valid``, which is edge 0. A trigger is *contention-free* when all of the
+following hold:
+
+* the trailer of every earlier frame was transferred at edge -(6 + *W*) or
+  before, with *W* the window of this trigger
+* the banks are not behind
+* ``fr_ready`` is high from edge 0 until the first hit word is transferred
+* the trigger is outside the settling time of a latency change, which runs
+  from the edge at which a write (or a reset of the axi_clk domain) changes
+  the effective latency to edge *S* + 4 + *W*, where *S* is the edge that
+  samples the strobe that takes the new value
+
+The header of a contention-free trigger is transferred at edge 7 at the
+latest, and the first hit word of a non-empty frame at edge 10 at the latest.
+A trigger that fails only the first or the last condition, with no earlier
+frame left in the queue, has its header transferred at edge 13 + *W* at the
+latest and its first hit word at edge 14 + *W*.
+
+While frames wait in the queue, ``fr_ready`` stays high, the banks are not
+behind and no crossing is expired by force, the header of each frame is
+transferred at most 13 + *W* edges after the trailer of the frame before it, so
+the stream carries a frame of *n* hits in at most *n* + 14 + *W* cycles.
+Triggers that arrive faster than that fill the queue and are then counted in
+``TRIGGERS_DROPPED`` (see :doc:`specification`, section Trigger rate).
 
 Frames
 ------
 
 A frame is one header word, its *n* hit words and one trailer word, with
 ``fr_last`` high on the trailer alone. While ``fr_ready`` stays high the frame
-takes exactly *n* + 2 consecutive cycles. While ``fr_valid`` is high and
+takes exactly *n* + 2 consecutive cycles, except a frame cut by a forced
+expiry after its header (section Expiry). While ``fr_valid`` is high and
 ``fr_ready`` is low, ``fr_data`` and ``fr_last`` hold.
 
 .. list-table:: Header word
@@ -327,9 +359,15 @@ reverse of the order in which the port delivered them. How the hits of the
 two ports of a bank interleave within one crossing is free.
 
 Every hit taken at age 0 to 16 appears in every frame that selects its
-crossing, unless the store was flushed or reset in between, or its crossing
-was expired by force. A crossing selected by no trigger leaves no trace at the
-output.
+crossing, with these exceptions:
+
+* the store was flushed or reset between the hit and the trigger
+* the crossing was expired by force (see Expiry)
+* the hit was discarded for want of a slot (see Column-drain ports)
+* the crossing had expired before a rise of *L* made the trigger select it
+* a parity error ended the readout of its crossing and bank (see Parity)
+
+A crossing selected by no trigger leaves no trace at the output.
 
 Expiry
 ------
@@ -337,14 +375,20 @@ Expiry
 Crossing *t* expires when the count reaches *t* + *L* + 8, returning its
 hits' slots to the free lists. Expiry waits while a queued or active trigger
 selects the crossing, but no longer than the count *t* + 144, at which it is
-forced, because its ring entry is reused at the next strobe. A forced expiry
-of a crossing that the frame being sent is still reading stops that reading:
-the frame holds the hits of that crossing read so far (for each port, the
-first hits of its newest-first order) and none after them, skips any later
-selected crossing that was also expired by force, and ends with its trailer.
-A queued frame whose selected crossing was expired by force omits that
-crossing's hits. Such frames have the truncation flag set, and each adds one
-to ``FRAMES_TRUNCATED``.
+forced, because its ring entry is reused at the next strobe.
+
+A frame that selects a crossing expired by force, whether the frame is being
+sent or still queued, holds for each port a prefix of that port's hits of the
+crossing in newest-first order. The prefix can be empty or complete, and which
+prefix is sent is free. The frame still holds the hits of its other crossings
+and ends with its trailer. Its truncation flag is set whenever a hit of a
+selected crossing is missing, and may also be set when none is missing. Each
+frame with the flag adds one to ``FRAMES_TRUNCATED``.
+
+A frame that is cut before its header leaves in *n* + 2 consecutive cycles
+like any other. A frame that is cut after its header may hold ``fr_valid`` low
+between its words for at most one cycle for each hit that the cut drops,
+because the trailer waits until the dropped chains have ended.
 
 Parity
 ------
@@ -503,9 +547,18 @@ Where requests meet
        every two cycles
    * - a splice of an expired chain and a free-list refill in one bank
      - both complete; no slot is lost or given out twice
+   * - hits waiting for a slot in a full bank, the second strobe after their
+       count, and a splice that returns slots to that bank
+     - which of the waiting hits are stored and which are discarded is free,
+       within the limits given under Column-drain ports
+   * - a forced expiry and a frame that is reading the crossing
+     - the frame holds a prefix of each port's hits of the crossing (see
+       Expiry)
    * - a closing crossing and a trigger that selects it
      - the readout waits until the crossing is closed in all four banks
    * - an AXI4-Lite write and read of one register at one edge
      - the read returns the old value
    * - a register write and a strobe at one edge
      - the new value is taken at the following strobe
+   * - a write that changes the effective latency and a trigger
+     - a trigger in the settling time takes the slow path (see Triggers)

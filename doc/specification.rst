@@ -248,10 +248,14 @@ it has taken and not yet stored. This check sits in ``rob_top`` between the
 FIFOs and the bank. While a bank has no such slot, the heads of its FIFOs are
 held back, the FIFOs fill and ``cd_ready`` falls. A held head keeps the bank's
 count from passing its arrival, so its crossing stays open. Once the crossing
-count has advanced twice since the head arrived, the head is discarded and
-counted in ``HITS_DROPPED``. Without this a bank whose open crossings hold
-every slot could neither close nor expire a crossing, and would stop until a
-flush or reset. At the rated load no hit is discarded for want of a slot.
+count has advanced twice since the head's arrival count, the head is discarded
+and counted in ``HITS_DROPPED``, one head per FIFO and cycle. Without this a
+bank whose open crossings hold every slot could neither close nor expire a
+crossing, and would stop until a flush or reset. A discard stops as soon as the
+bank has a slot again, so when a splice returns slots among the discards, the
+heads not yet discarded are stored. Which heads those are depends on the cycle
+of the splice, and the Interface chapter leaves it free. At the rated load no
+hit is discarded for want of a slot.
 
 Crossing ring and expiry
 ------------------------
@@ -321,13 +325,18 @@ Because a queued frame starts only once the trailers of all earlier frames
 have left, a forced expiry meets at most one started frame, the frame being
 sent. If that frame selects the crossing and its readout is still being set
 up, the expiry waits. Once its chases are requested, the frame builder cuts
-the crossing from it. The rest of that crossing's chains is read from the
-banks and dropped, and the frame is truncated if any hit of the crossing had
-not been sent. The expiry goes on when the last of those chains has ended, so
-a frame held by ``fr_ready`` cannot hold the ring entry that the next close
-needs. Frames queued behind it that select the crossing lose it and are
-truncated. While a forced expiry is pending, no readout starts, so a backlog of
-expiries drains first.
+the crossing from it. The cut removes the crossing from the frame's map of
+non-empty chains, and the rest of each of its chains is read from the bank and
+dropped, words already in the front buffers included. The expiry goes on when
+the last of those chains has ended, so a frame held by ``fr_ready`` cannot
+hold the ring entry that the next close needs. Frames queued behind it that
+select the crossing lose it. While a forced expiry is pending, no readout
+starts, so a backlog of expiries drains first. The outcome at the port, a
+prefix of each port's hits of the crossing with the truncation flag set when a
+hit is missing, is given in the Interface chapter, section Expiry. The flag is
+set for a cut of the frame being sent when a chain of the crossing had words
+left to send, and for a queued frame whenever it loses a crossing, even an
+empty one.
 
 The first ``bx_sync`` after a reset sets the count to 0. A later ``bx_sync``
 that does not fall where the count wraps to 0 means that the stored tags no
@@ -357,7 +366,8 @@ the buffer tracks the window that a trigger sampled now would select, together
 with the crossing that joins it at the next strobe. At each strobe the slots
 move down by one and only the new top slot is fetched. When a write has
 changed the effective latency, the buffer prefetches the window that the
-pending latency will select instead, so that it is ready after the next strobe.
+pending latency will select instead, so that it is ready soon after the next
+strobe.
 Fetches go to the ring one per cycle, oldest slot first, and only for
 crossings that all four banks have written. A slot that expiry reads is marked
 for fetching again.
@@ -381,14 +391,13 @@ The queue does not hold the event number. When a frame is released to the
 frame builder, its event number is formed as the count of triggers taken less
 those not yet read out.
 
-Without contention and with the configuration settled, the header and the
-first hit are transferred at edges 6 and 7 (see `Trigger to header and first
-hit`_). The latency limits of the Interface chapter hold only under both
-conditions. A trigger sampled after a write that changes the effective latency,
-and before the next strobe, normally finds the buffer holding the pending
-window and takes the slow path, with its header 13 + *W* edges after the
-trigger (14 to 17). A write that leaves the effective latency unchanged does
-not slow triggers.
+A trigger that finds its window ready starts at once, and its header and
+first hit are transferred at edges 6 and 7. Any other trigger takes the slow
+path through the queue. The buffer is away from the current window after a
+queued frame has been set up, and after a write that changes the effective
+latency. The Interface chapter gives the resulting conditions and bounds, which
+are derived in `Trigger to header and first hit`_. A write that leaves the
+effective latency unchanged does not slow triggers.
 
 Frame builder
 -------------
@@ -397,11 +406,17 @@ The frame builder holds the description of one waiting frame beside the frame
 being sent. Each bank's hit stream enters a front buffer of two words. The
 builder takes the hits by crossing, oldest first, then by bank 0 to 3, and
 within a chain in chain order, which is newest first. The header is released
-when the first hit word is in the front buffer or about to enter it, or at
-once for a frame with no hit, so that the first hit follows the header in the
-next cycle. The trailer follows the last hit. An error token ends its chain
-and is dropped in a cycle in which a hit is sent, so the frame keeps no gap
-and takes *n* + 2 cycles while ``fr_ready`` stays high.
+when the first hit word is in the front buffer or about to enter it, or at once
+for a frame with no hit left to send, so that the first hit follows the header
+in the next cycle. The rule reads the map of non-empty chains as a cut has left
+it, so a frame whose only chains were cut still sends its header. A header not
+yet released also waits until the chains dropped by a cut have ended, so that
+the frame keeps no gap. The trailer follows the last hit, and the trailer of a
+cut frame also waits until every dropped chain has ended. The next frame's
+chase requests then never queue behind a draining chase, and its words never
+follow dropped words in the same hit stream. An error token ends its chain and
+is dropped in a cycle in which a hit is sent, so the frame keeps no gap and
+takes *n* + 2 cycles while ``fr_ready`` stays high.
 
 The output register drives ``fr_data``, ``fr_valid`` and ``fr_last``. A skid
 buffer behind it holds the word in flight when ``fr_ready`` falls.
@@ -409,10 +424,10 @@ buffer behind it holds the word in flight when ``fr_ready`` falls.
 the clk domain without a boundary register, because it is the flow control of
 the stream.
 
-A forced expiry can cut a crossing from the frame being sent (see `Crossing
-ring and expiry`_). A flush ends a frame whose header is out at once with a
-truncated trailer. The header, hit and trailer words are defined in the
-Interface chapter.
+A forced expiry can cut a crossing from the frame being sent, before or after
+its header is released (see `Crossing ring and expiry`_). A flush ends a frame
+whose header is out at once with a truncated trailer. The header, hit and
+trailer words are defined in the Interface chapter.
 
 Memories
 --------
@@ -778,20 +793,114 @@ The testbench measures 6 and 7 edges in the workload run, against limits of 7
 and 10. The header of a frame with no hit enters the output register at edge 3
 and is transferred at edge 4.
 
-A queued frame starts in the cycle after the queue head has moved past the
-frame before it, which is one edge after that frame's trailer is transferred.
-The sequencer takes one edge to align the buffer and one to check the window,
-and the frame is released in the following cycle. With the window still in the
-buffer, the header follows the trailer of the frame before after 8 idle
-cycles (6 for a frame with no hit).
+A frame is released when its description enters the frame builder's waiting
+register, which is edge 1 in the table. With the banks idle and ``fr_ready``
+high, its header is transferred 5 edges after the release and its first hit
+word 6 edges after it. The header of a frame with no hit follows 3 edges after
+the release.
 
-When the window must be fetched, the first ring fetch is requested in the
-second cycle after the buffer moves. A fetch is registered at the edge after
-its request, read by the ring SRAMs at the next edge, and its answer reaches
-the slot two edges later. The *W* fetches follow one per cycle. After a
-latency change this gives the header at edge 13 + *W*. A queued frame whose
-window the buffer has left behind (a strobe came after its trigger) follows
-the trailer before it after 12 + *W* idle cycles.
+A trigger that does not start at once is written to the queue at edge 1 and
+selected at edge 2. If the buffer does not hold its window, the buffer moves at
+edge 3. No fetch is requested in the cycle after a move, so the *W* fetches are
+registered at edges 5 to 4 + *W*, one per cycle. A fetch is read by the ring
+SRAMs at the edge after it is registered, and its answer reaches the slot two
+edges later. The last slot is filled at edge 7 + *W*, the frame is released at
+edge 8 + *W*, and its header and first hit are transferred at edges 13 + *W*
+and 14 + *W*. No strobe or tracking fetch can delay this path, because the
+buffer does not move while a frame is being set up. Only a pending forced
+expiry holds it. This is the bound that the
+Interface chapter gives for triggers outside the contention-free case.
+
+A queued frame starts in the cycle after the queue head has moved past the
+frame before it, which is one edge after that frame's trailer is transferred,
+and then takes the same path. With its window still in the buffer it is
+released 4 edges after that trailer, so its header follows after 8 idle cycles
+(6 for a frame with no hit). When the buffer must fetch *f* of its slots first,
+the idle time is 12 + *f* cycles, at most 12 + *W*.
+
+.. list-table:: Window buffer away from the current window
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Cause
+     - Triggers that can find their window incomplete
+   * - a queued frame set up before this trigger (its trailer transferred at
+       edge *E*)
+     - sampled at edges *E* + 1 to *E* + 5 + *W*
+   * - a write that changes the effective latency, taken by the strobe sampled
+       at edge *S*
+     - sampled from the write to edge *S* + 4 + *W*
+
+After a queued frame the sequencer goes back to tracking once the frame's last
+chase request is made, which is 3 edges before the trailer at the latest (an
+empty frame, edge *E* - 3). It moves the buffer to the current window two edges
+later, at *E* - 1, and registers the fetches at edges *E* + 1 to *E* + *W*, so
+the window is complete at edge *E* + 3 + *W*. A strobe sampled while these
+fetches run moves the buffer down one slot, drops the fetch of the slot that
+leaves it and stops requests for two cycles, which delays the last answer to
+edge *E* + 6 + *W* at most. A trigger sampled from edge *E* + 6 + *W* on
+therefore finds its window ready. Strobes at least 16 edges apart allow only
+one such strobe.
+
+After a write that changes the effective latency, the sequencer sees the
+pending value two edges later and moves the buffer to the window that the next
+strobe will select in the cycle after. When the write is taken one or two
+edges before the strobe at *S*, the move coincides with the strobe and happens
+at *S* + 1. The fetches are then registered at *S* + 3 to *S* + 2 + *W*, and
+the window is complete at *S* + 5 + *W*. An earlier write completes the window
+earlier. A trigger sampled between the write and the strobe finds the buffer on
+the pending window and takes the slow path back to its own window.
+
+A simulation of the RTL outside the testbench confirmed both rows edge by edge
+for *W* = 1 to 4: after a frame queued across 1 to 6 strobes, with a strobe at
+each offset from *E* - 17 to *E* + 17 and triggers at *E* + 1 to *E* + 14, and
+after writes that raise and lower *L* taken one to four edges before the
+strobe, with triggers from six edges before to twelve edges after it. The
+largest header delays seen were 13 + *W* edges for frames with hits and 11 +
+*W* for empty frames.
+
+Trigger rate
+~~~~~~~~~~~~
+
+The requirements give no trigger rate, so the rate that the readout sustains
+is derived here. While frames wait in the queue, the stream carries one frame
+every *n* + 2 + *G* cycles, where *n* is its hit count and *G* the idle time
+before the next header, 8 cycles when the next window is in the buffer and
+12 + *W* when it must be fetched after a jump (see `Trigger to header and first
+hit`_). At 0.75 hits per port and crossing a frame holds 6 *W* hits on
+average. The sustained rate is the crossing interval of 23 cycles divided by
+the cycles per frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - *W*
+     - Hits per frame
+     - Cycles per frame
+     - Triggers per crossing
+   * - 1
+     - 6
+     - 16 to 21
+     - 1.10 to 1.44
+   * - 2
+     - 12
+     - 22 to 28
+     - 0.82 to 1.05
+   * - 3
+     - 18
+     - 28 to 35
+     - 0.66 to 0.82
+   * - 4
+     - 24
+     - 34 to 42
+     - 0.55 to 0.68
+
+The lower figure of each row is the rate that the block guarantees at average
+occupancy. A higher rate fills the eight-entry queue, after which triggers are
+dropped and counted. One trigger per crossing is therefore carried at *W* of 1
+only. A higher rate at larger windows would need the next queued window to be
+fetched while the current frame sends its last hits, which the sequencer does
+not do.
 
 Ring and SRAM bandwidth
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -804,11 +913,15 @@ most 5 of 16 cycles. The rest serves the fetches of queued frames and of the
 slow path, at most five for each jump of the buffer, so the ring ports do not
 limit the readout.
 
-A bank half serves one access per cycle, 32 per bank in a minimum interval.
-An average interval asks for 1.5 hit writes, 1.5 refill reads and one splice
-write per bank, plus 1.5 chase reads for each trigger that selects the
-crossing (6 at *W* = 4 with one trigger per crossing). That is 10 of 32
-accesses, about 31%. At the peak offer the two halves are fully used by the
+A bank half serves one access per cycle, 32 per bank in a minimum interval. An
+average interval asks for 1.5 hit writes, 1.5 refill reads and one splice write
+per bank, plus one chase read for each hit that the stream sends from the bank.
+The stream sends at most one hit per cycle, and at the highest sustained rate
+of `Trigger rate`_ (1.44 triggers per crossing at *W* = 1, 0.68 at *W* = 4) it
+sends 8.6 to 16.2 hits per nominal interval, or 2.2 to 4.1 per bank. That is at
+most 8.1 of 32 accesses, about 25%. Even a stream that sent a hit from one bank
+in every cycle of a minimum interval would take 16 chase reads, 20 of 32
+accesses with the rest. At the peak offer the two halves are fully used by the
 writes and refills, as derived above.
 
 Area and outline

@@ -4,12 +4,19 @@
 const
   SLOTS: 4;
   IDS: 4;
-  PREFETCH_MAX: 2;
+  PREFETCH_MAX: 1;
   INGRESS_DEPTH: 2;
+  -- three hits in each of two open crossings overfill the four slots, which is
+  -- enough to reach a full bank with hits waiting
+  HITS_MAX: 3;
+  -- seeded faults: 1 expiry ignores a queued chase, 2 the bank closes past a
+  -- waiting hit, 3 the ingress keeps a discarded hit's count in front of the bank
+  FAULT: 0;
 
 type
   slot_t: 0..SLOTS-1;
   number_t: 0..SLOTS;
+  hits_t: 0..HITS_MAX;
   id_t: 0..IDS-1;
   phase_t: enum { IDLE, OPEN, CLOSED };
 
@@ -22,7 +29,7 @@ type
   hit_message_t: record
     tag: id_t;
     arrival: id_t;
-    sequence: number_t;
+    sequence: hits_t;
   end;
 
   close_message_t: record
@@ -45,14 +52,14 @@ type
 
   word_message_t: record
     full: boolean;
-    sequence: number_t;
+    sequence: hits_t;
     last: boolean;
   end;
 
 var
   -- memory
   link: array [slot_t] of slot_t;
-  payload: array [slot_t] of number_t;
+  payload: array [slot_t] of hits_t;
 
   -- bank
   bank_count: id_t;
@@ -70,7 +77,10 @@ var
   count: id_t;
   ingress: array [0..INGRESS_DEPTH-1] of hit_message_t;
   ingress_used: 0..INGRESS_DEPTH;
-  sent: array [id_t] of number_t;
+  sent: array [id_t] of hits_t;
+  dropped: array [id_t] of hits_t;
+  stuck: boolean;
+  stuck_arrival: id_t;
 
   -- ring, sequencer and expiry side
   ring_phase: array [id_t] of phase_t;
@@ -78,6 +88,7 @@ var
   chasing: boolean;
   chasing_tag: id_t;
   chasing_next: number_t;
+  chasing_last: hits_t;
 
   -- channels
   close_channel: close_message_t;
@@ -169,17 +180,6 @@ begin
   return n;
 end;
 
--- hits taken for the crossings that are not closed yet
-function open_hits(): 0..IDS*SLOTS;
-var n: 0..IDS*SLOTS;
-begin
-  n := 0;
-  for t: id_t do
-    if ring_phase[t] = OPEN then n := n + sent[t]; endif;
-  endfor;
-  return n;
-end;
-
 function splice_waiting(tag: id_t): boolean;
 begin
   return splice_channel.full & splice_channel.tag = tag;
@@ -187,16 +187,32 @@ end;
 
 function chase_waiting(tag: id_t): boolean;
 begin
+  if FAULT = 1 then
+    return chase_active & chase_tag = tag;
+  endif;
   return (chase_channel.full & chase_channel.tag = tag) | (chasing & chasing_tag = tag);
 end;
 
--- ingress: a hit of age 0 or 1 is taken, with the count at its arrival.
--- the open crossings never hold more hits than the bank has slots: beyond
--- that a waiting hit stops the bank's count and nothing can close or expire
+-- no slot left for a hit: the ingress holds its head back
+function bank_full(): boolean;
+begin
+  return prefetch_size() = 0 & fresh = SLOTS & free_length = 0;
+end;
+
+-- the count that the ingress shows the bank: a waiting head keeps the bank's count
+function head_waits(): boolean;
+begin
+  if FAULT = 3 & stuck & stuck_arrival = bank_count then
+    return true;
+  endif;
+  return ingress_used > 0 & ingress[0].arrival = bank_count;
+end;
+
+-- ingress: a hit of age 0 or 1 is taken, with the count at its arrival
 ruleset tag_age: 0..1 do
   rule "ingress offers a hit"
     ingress_used < INGRESS_DEPTH
-    & open_hits() < SLOTS
+    & sent[(count + IDS - tag_age) % IDS] < HITS_MAX
     & ring_phase[(count + IDS - tag_age) % IDS] = OPEN
   ==>
   var tag: id_t;
@@ -210,16 +226,43 @@ ruleset tag_age: 0..1 do
   end;
 end;
 
--- strobe: the crossing count advances once the bank has caught up and the
--- crossing that opens has left the ring
+-- strobe: the crossing count advances once the bank has caught up, or while the
+-- bank is full up to two crossings ahead of it, as far as the ring has room for
+-- the crossing that opens
 rule "strobe"
-  bank_count = count
+  (bank_count = count | bank_full() & age(count, bank_count) = 1)
   & ring_phase[(count + 1) % IDS] = IDLE
 ==>
 begin
   count := (count + 1) % IDS;
   ring_phase[count] := OPEN;
   sent[count] := 0;
+  dropped[count] := 0;
+end;
+
+-- ingress: a head held back by a full bank is discarded once the count has
+-- advanced twice since its arrival
+rule "ingress discards a held hit"
+  ingress_used > 0
+  & bank_full()
+  & age(count, ingress[0].arrival) >= 2
+==>
+var tag: id_t;
+begin
+  tag := ingress[0].tag;
+  if ingress[0].arrival != bank_count then
+    error "discard of a hit that the bank could still take";
+  endif;
+  dropped[tag] := dropped[tag] + 1;
+  if FAULT = 3 then
+    stuck := true;
+    stuck_arrival := ingress[0].arrival;
+  endif;
+  for i: 0..INGRESS_DEPTH-2 do
+    ingress[i] := ingress[i + 1];
+  endfor;
+  undefine ingress[INGRESS_DEPTH-1];
+  ingress_used := ingress_used - 1;
 end;
 
 -- bank: take the hit at the head of the ingress queue
@@ -268,7 +311,7 @@ end;
 rule "bank closes a crossing"
   bank_count != count
   & !close_channel.full
-  & !(ingress_used > 0 & ingress[0].arrival = bank_count)
+  & (FAULT = 2 | !head_waits())
 ==>
 var closing: id_t;
 begin
@@ -372,7 +415,7 @@ begin
   if ring_phase[close_channel.tag] != OPEN then
     error "close of a crossing that the ring does not hold open";
   endif;
-  if close_channel.desc.count != sent[close_channel.tag] then
+  if close_channel.desc.count + dropped[close_channel.tag] != sent[close_channel.tag] then
     error "closed chain does not hold every hit of its crossing";
   endif;
   if close_channel.desc.count = 0 then
@@ -400,6 +443,7 @@ ruleset tag: id_t do
     chasing := true;
     chasing_tag := tag;
     chasing_next := ring_desc[tag].count;
+    chasing_last := HITS_MAX;
   end;
 end;
 
@@ -428,17 +472,19 @@ begin
   if chasing_next = 0 then
     error "more words than the chain holds";
   endif;
-  if word_channel.sequence != chasing_next - 1 then
+  if word_channel.sequence >= chasing_last then
     error "chased word out of order or wrong";
   endif;
   if word_channel.last != (chasing_next = 1) then
     error "last flag on the wrong word";
   endif;
   chasing_next := chasing_next - 1;
+  chasing_last := word_channel.sequence;
   if chasing_next = 0 then
     chasing := false;
     undefine chasing_tag;
     undefine chasing_next;
+    undefine chasing_last;
   endif;
   undefine word_channel;
   word_channel.full := false;
@@ -465,13 +511,16 @@ begin
   undefine chase_tag;
   undefine ingress;
   ingress_used := 0;
-  for t: id_t do sent[t] := 0; ring_phase[t] := IDLE; endfor;
+  for t: id_t do sent[t] := 0; dropped[t] := 0; ring_phase[t] := IDLE; endfor;
+  stuck := false;
+  undefine stuck_arrival;
   ring_phase[0] := OPEN;
   ring_phase[IDS - 1] := OPEN;
   undefine ring_desc;
   chasing := false;
   undefine chasing_tag;
   undefine chasing_next;
+  undefine chasing_last;
   undefine close_channel; close_channel.full := false;
   undefine chase_channel; chase_channel.full := false;
   undefine splice_channel; splice_channel.full := false;
