@@ -38,6 +38,28 @@ proc open_corners {checkpoint corners} {
   set_flow_dont_use
 }
 
+# clock arrival at each register that captures an input or launches into an output, by instance name.
+# the registers that launch into the outputs are found by their own data inputs, where the path end
+# gives their clock arrival.
+proc port_register_arrivals {clock corner side} {
+  if {$side eq "input"} {
+    set ends [find_timing_paths -from [all_inputs -no_clocks] -to [get_clocks $clock] -scenes $corner \
+      -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+  } else {
+    set launching [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells]
+    set launching_inputs [get_pins -of_objects $launching -filter "direction == input"]
+    set ends [find_timing_paths -to $launching_inputs -scenes $corner \
+      -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+  }
+  set arrivals {}
+  foreach end $ends {
+    if {[$end is_path_delay] || [sta::get_name [$end target_clk]] ne $clock} continue
+    dict set arrivals [get_full_name [get_cells -of_objects [$end pin]]] \
+      [sta::time_sta_ui [$end target_clk_delay]]
+  }
+  return $arrivals
+}
+
 # insertion delay and skew of each clock, and the clock arrival at the registers on port paths and at
 # the SRAMs against the mean arrival of all registers of their clock
 proc report_clocks {corners file} {
@@ -56,29 +78,12 @@ proc report_clocks {corners file} {
     }
   }
 
-  # the registers that launch into the outputs are found by their own data inputs, where the path end
-  # gives their clock arrival
-  set launching [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells]
-  set launching_inputs [get_pins -of_objects $launching -filter "direction == input"]
-
   puts $report [format "%-8s %-7s %-6s %8s %8s %8s %6s" clock corner side mean earliest latest count]
   foreach clock {clk axi_clk} {
     foreach corner $corners {
       set mean [dict get $means $clock $corner]
       foreach side {input output} {
-        if {$side eq "input"} {
-          set ends [find_timing_paths -from [all_inputs -no_clocks] -to [get_clocks $clock] -scenes $corner \
-            -path_delay max -group_path_count 100000 -endpoint_path_count 1]
-        } else {
-          set ends [find_timing_paths -to $launching_inputs -scenes $corner \
-            -path_delay max -group_path_count 100000 -endpoint_path_count 1]
-        }
-        set arrivals {}
-        foreach end $ends {
-          if {[$end is_path_delay] || [sta::get_name [$end target_clk]] ne $clock} continue
-          dict set arrivals [get_full_name [get_cells -of_objects [$end pin]]] \
-            [sta::time_sta_ui [$end target_clk_delay]]
-        }
+        set arrivals [port_register_arrivals $clock $corner $side]
         if {![dict size $arrivals]} continue
         set times [lsort -real [dict values $arrivals]]
         puts $report [format "%-8s %-7s %-6s %8.1f %8.1f %8.1f %6d" $clock $corner $side $mean \

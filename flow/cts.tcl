@@ -115,6 +115,60 @@ puts [format "cts: %d buffers ahead of the axi_clk tree, mean arrival of clk %.1
 if {abs($core_mean - $axi_mean) > max($step, 10.0)} {
   error "cts: the mean arrivals of clk and axi_clk stay [expr {$core_mean - $axi_mean}] ps apart"
 }
+
+# port registers near the mean arrival
+# the registers on port paths sit mostly on ungated leaves near the edges, which the tree clocks
+# earlier than the gated groups that set the mean. the early ones on each leaf get a delay buffer ahead
+# of their clock pins, in rounds, until each is within PORT_SKEW_TARGET of the mean at the slow corner.
+# clock gates are left alone, since delaying one delays its whole group. the mean is taken once, before
+# the first round, because on axi_clk the port registers are a large share of all registers and a
+# moving mean would run ahead of them.
+set target $::env(PORT_SKEW_TARGET)
+foreach clock {clk axi_clk} {
+  set mean [mean_clock_arrival $clock SS]
+  for {set round 0} {$round < 4} {incr round} {
+    set early {}
+    foreach side {input output} {
+      dict for {name arrival} [port_register_arrivals $clock SS $side] {
+        if {$arrival < $mean - $target} {
+          dict set early $name $arrival
+        }
+      }
+    }
+    if {![dict size $early]} break
+    set groups {}
+    foreach name [dict keys $early] {
+      set inst [sta::sta_to_db_inst [get_cells $name]]
+      if {[string match ICG* [[$inst getMaster] getName]]} continue
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+          dict lappend groups [[$iterm getNet] getName] $iterm
+        }
+      }
+    }
+    if {![dict size $groups]} break
+    set count 0
+    dict for {leaf iterms} $groups {
+      set pins {}
+      set x 0
+      set y 0
+      foreach iterm $iterms {
+        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        lassign [centre [[$iterm getInst] getBBox]] px py
+        incr x $px
+        incr y $py
+      }
+      set x [expr {double($x) / [llength $iterms] / $dbu}]
+      set y [expr {double($y) / [llength $iterms] / $dbu}]
+      insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -load_pins $pins -location [list $x $y] \
+        -buffer_name port_delay_${clock}_${round}_$count
+      incr count
+    }
+    estimate_parasitics -placement
+    puts [format "cts: %s round %d, %d port registers more than %.0f ps before the mean of %.1f ps, %d delay buffers" \
+      $clock $round [dict size $early] $target $mean $count]
+  }
+}
 detailed_placement
 
 # port budgets follow the tree from here on
