@@ -566,6 +566,19 @@ are placed only where the mesh straps cross the SRAM supply pins. The static
 drop must stay within 3% per rail, taking 2.5 mW for each SRAM (25 mW for the
 ten).
 
+The grid as built has M9 straps over the whole core, joined to the rails by
+via stacks, and M8 straps only over the ring SRAMs. The grid generator could
+not stack vias from the M2 rails through a full M8 layer to M9, so the M8 half
+of the mesh is not built. The drop is judged on this grid.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit b81f464, after the forced-cut change that review
+finding R12 called for. A later change to ``rtl/`` needs a reason from a
+report, a review finding or a failing test, and the commit that makes it
+gives that reason.
+
 Derivations
 -----------
 
