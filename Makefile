@@ -185,7 +185,7 @@ ci:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
 
 ci-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(CI_OUT)/function -j 6
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function -j 6
 	$(MAKE) --no-print-directory check-four-state
 
 ci-flow:
