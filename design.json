@@ -55,11 +55,11 @@
       "+test=ages",
       "+test=window",
       "+test=queue",
+      "+test=forced_cut",
       "+test=store_full",
       "+test=sync",
       "+test=axi",
       "+test=clk_reset",
-      "+test=axi_reset",
       "+test=parity",
       "+test=occupancy"
     ]

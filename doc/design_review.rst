@@ -92,7 +92,7 @@ part of its case unexercised, the table says so.
      - major
      - Every handshake output is gated by the synchronized reset of its
        domain, and the timing of each reset is specified at the ports.
-     - ``clk_reset``, ``axi_reset`` (no handshake output high during a reset,
+     - ``clk_reset``, ``axi`` (no handshake output high during a reset,
        a frame cut by a reset, a write placed just before each axi_clk reset
        and the first read after it). No write is placed in the first cycle
        after an axi_clk reset. After a clk reset the first access is the
@@ -138,50 +138,71 @@ reference model.
 
 .. list-table:: Testbench runs
    :header-rows: 1
-   :widths: 15 85
+   :widths: 15 70 15
 
    * - Run
      - Traffic and checks
+     - Findings
    * - ``workload``
      - 0.75 hits per port and crossing and a trigger about every 20 crossings
        for 1,000 crossings at the default latency, printing the figures that
        the sign-off limits hold
+     - R2
    * - ``burst``
      - for each bank, both ports at peak offer into the idle bank, then
        during its own readout with ``fr_ready`` high half the time
+     - R9
    * - ``ages``
      - hits at ages 16 and 17 and from the future around strobes while the
        bank is read out, back-to-back hits of one crossing across a strobe
+     - R2, R5
    * - ``window``
      - *L* = 127 at *W* = 4, then *L* = *W* + 17 for each *W*, *L* raised to
        127 and *L* written below its floor
+     - R1, R4
    * - ``queue``
      - a ninth and tenth trigger with the queue full, then a frame being sent
-       and three queued frames held by ``fr_ready`` until a forced expiry cuts
-       or truncates all four
+       and three queued frames held by ``fr_ready`` until a forced expiry
+       reaches them, and a frame cut from the queue in every queue entry,
+       with ``FRAMES_TRUNCATED`` read past its low byte
+     - R14
+   * - ``forced_cut``
+     - at *W* = 1 and *L* = 127, three short frames held by ``fr_ready``,
+       which rises 1 to 16 edges before the strobe that forces their
+       crossing, so that the cut falls before and after a header, then a
+       complete frame after the cut
+     - R12
    * - ``store_full``
      - bank 0 filled until ``cd_ready`` falls, a burst into the full bank,
        then bank 2 filled at peak offer, checked to discard hits for want of
        a slot and to recover
+     - R3, R15, R17
    * - ``sync``
      - ``bx_sync`` without a strobe, at the wrap, misplaced during a frame
        with hits at the flush edge, and misplaced while idle
+     - R1, R8
    * - ``axi``
      - unmapped and read-only addresses, byte strobes, address and data in
        either order, a write and a read at one edge, a write at a strobe,
-       events on consecutive edges
+       events on consecutive edges, then three resets of the axi_clk domain
+       in mid-traffic, each with a write just before it and a read right
+       after it
+     - R7, R10
    * - ``clk_reset``
      - resets of the clk domain during a frame, with hits, triggers and
        register reads around them, and *L* raised in between
-   * - ``axi_reset``
-     - three resets of the axi_clk domain in mid-traffic, each with a write
-       just before it and a read right after it
+     - R1, R6, R7
    * - ``parity``
      - wrong hit parity in banks 0 and 2, then 1 and 3, then wrong ring
        parity
+     -
    * - ``occupancy``
      - *L* = 127, *W* = 4 and 16-cycle strobes for 2,500 crossings, with the
        free slots read every 20 crossings
+     - R3
+
+No run covers R11, R13 or R16. R11 and R13 were checked by a sweep in a
+simulation outside the testbench, and R16 is only stated.
 
 
 Changes after the first review
@@ -238,8 +259,8 @@ from the Specification chapter, section Trigger to header and first hit.
        did not stop. The frame builder now also holds the header of a frame
        cut before its header until the dropped chains have ended, so the
        frame keeps its *n* + 2 consecutive cycles.
-     - ``forced_cut`` (being added to the testbench), a cut before the header
-       is released.
+     - ``forced_cut`` (a cut before and after the header is released, and the
+       frame after the cut).
    * - R13
      - ``LATENCY`` written one edge before a strobe is taken at that strobe,
        but the new window lands in the buffer 6 to 9 edges after it. A
@@ -532,6 +553,9 @@ for the one in flight whichever of the refill read and the hit write goes
 first.
 
 Findings R11 to R17 are settled in the documents, R12 also in the frame
-builder and R17 in the operations model. The testbench is being aligned with
-the new latency rules and is gaining the ``forced_cut`` run, so the covers
-named as being added had not run when this table was written.
+builder and R17 in the operations model. The testbench follows the new
+latency rules, and its ``forced_cut`` run covers R12. The bound of 19 edges
+around a forcing strobe in the Interface, section Triggers, was measured at
+*W* = 1 and *L* = 127 with at most two hits dropped for each cut, and is not
+derived. The ``queue`` run still checks fixed counts of flagged frames at a
+forced expiry, which is stricter than the Interface, section Expiry.

@@ -287,10 +287,12 @@ A trigger that fails only the first or the last condition, with no earlier
 frame left in the queue, has its header transferred at edge 13 + *W* at the
 latest and its first hit word at edge 14 + *W*.
 
-While frames wait in the queue, ``fr_ready`` stays high, the banks are not
-behind and no crossing is expired by force, the header of each frame is
-transferred at most 13 + *W* edges after the trailer of the frame before it, so
-the stream carries a frame of *n* hits in at most *n* + 14 + *W* cycles.
+While frames wait in the queue, ``fr_ready`` stays high and the banks are not
+behind, the header of each frame is transferred at most 13 + *W* edges after
+the trailer of the frame before it, so the stream carries a frame of *n* hits
+in at most *n* + 14 + *W* cycles. The bound does not apply to a header when a
+strobe that forces a crossing (section Expiry) is sampled between 19 edges
+before that trailer and the header.
 Triggers that arrive faster than that fill the queue and are then counted in
 ``TRIGGERS_DROPPED`` (see :doc:`specification`, section Trigger rate).
 

@@ -5,6 +5,11 @@ package rob_model_pkg;
   localparam int SLOTS = 256;
   localparam int OLDEST_AGE = 16;
   localparam int FORCED_AGE = 144;
+
+  // A forced expiry reaches the frame builder seven edges after its strobe, so a header sent up to then may
+  // precede the cut. A queued header can still be held by one forced 19 edges before the trailer ahead of it.
+  localparam int CUT_DELAY = 7;
+  localparam int FORCE_SHADOW = 19;
   localparam int QUEUE_DEPTH = 8;
   localparam int HISTORY = 1024;
 
@@ -105,10 +110,14 @@ package rob_model_pkg;
     bit          cut;
     bit          maybe;
     int          cut_edge;
+    bit          cut_after_header;
+    int          cut_drops;
+    int          force_edge;
     int          header_edge;
     int          first_hit_edge;
     bit          ready_low;
     bit          backlog;
+    bit          settling;
 
     function new();
       foreach (expected[g]) begin
@@ -133,10 +142,14 @@ package rob_model_pkg;
       cut = 0;
       maybe = 0;
       cut_edge = -1;
+      cut_after_header = 0;
+      cut_drops = 0;
+      force_edge = -100000;
       header_edge = -1;
       first_hit_edge = -1;
       ready_low = 0;
       backlog = 0;
+      settling = 0;
       ahead = 0;
     endfunction
 
@@ -208,14 +221,26 @@ package rob_model_pkg;
     int          backlog_edge[BANKS];
     int          release_edge;
     int          trailer_edge;
+    bit          ready_low_since_trailer;
+    int          force_edge;
+
+    // settling time of a latency change
+    bit          settle_open;
+    int          settle_strobe;
 
     // frame check results
     int          lost_hits;
     int          frames_done;
     int          frames_checked_latency;
+    int          frames_queued_checked;
+    int          frames_checked_slow;
+    int          max_slow_header_latency;
+    int          max_queue_gap;
     int          max_header_latency;
     int          max_first_hit_latency;
     int          max_overhead;
+    int          frames_cut_after_header;
+    int          max_cut_pause;
     int          frames_overhead;
     string       notes[$];
 
@@ -233,12 +258,22 @@ package rob_model_pkg;
       lost_hits = 0;
       frames_done = 0;
       frames_checked_latency = 0;
+      frames_queued_checked = 0;
+      frames_checked_slow = 0;
+      max_slow_header_latency = 0;
+      max_queue_gap = 0;
       max_header_latency = 0;
       max_first_hit_latency = 0;
       max_overhead = 0;
+      frames_cut_after_header = 0;
+      max_cut_pause = 0;
       frames_overhead = 0;
       release_edge = 0;
       trailer_edge = -100;
+      ready_low_since_trailer = 1;
+      force_edge = -100000;
+      settle_open = 0;
+      settle_strobe = -1000;
       foreach (backlog_edge[b])
         backlog_edge[b] = -100000;
       clear_clk_domain(0);
@@ -299,9 +334,26 @@ package rob_model_pkg;
     endfunction
 
     function void axi_reset(int e);
+      int previous = register_latency();
       latency_reg = LATENCY_DEFAULT;
       window_reg = 0;
       inject_reg = 0;
+      latency_written(e, previous);
+    endfunction
+
+    function int register_latency();
+      return effective_latency(int'(latency_reg), int'(window_reg) + 1);
+    endfunction
+
+    // A trigger from the edge that changes the effective latency up to edge S + 4 + W, with S the strobe that
+    // takes the value, is in its settling time. A trigger sampled at the edge of the change counts too.
+    function void latency_written(int e, int previous);
+      if (register_latency() == previous)
+        return;
+      settle_open = 1;
+      foreach (frames[i])
+        if (frames[i].trigger_edge == e)
+          frames[i].settling = 1;
     endfunction
 
     function bit frame_pending();
@@ -460,6 +512,7 @@ package rob_model_pkg;
       frame.first = now - latency_force;
       frame.ahead = frames.size();
       frame.previous_trailer = trailer_edge;
+      frame.settling = settle_open || e <= settle_strobe + 4 + window_force;
       oldest = count - 8'(latency_force);
       frame.header = {event_counter[31:0], 6'd0, 2'(window_force - 1), oldest, count, tag};
       for (int w = 0; w < frame.window; w++) begin
@@ -582,6 +635,9 @@ package rob_model_pkg;
         if (frames[i].holds(number)) begin
           w = number - frames[i].first;
           frames[i].forced[w] = 1;
+          frames[i].cut_after_header |= frames[i].receiving;
+          frames[i].force_edge = strobe_edge;
+          force_edge = strobe_edge;
           if (strict_force && i > 0 && !frames[i].receiving) begin
             frames[i].forced_definite[w] = 1;
             for (int bank = 0; bank < BANKS; bank++) begin
@@ -592,8 +648,12 @@ package rob_model_pkg;
         end
     endfunction
 
-    function void take_config();
+    function void take_config(int e);
       int old_latency = latency_force;
+      if (settle_open) begin
+        settle_open = 0;
+        settle_strobe = e;
+      end
       window_force = int'(window_reg) + 1;
       latency_force = effective_latency(int'(latency_reg), window_force);
       inject_force = inject_reg;
@@ -618,7 +678,7 @@ package rob_model_pkg;
         synced = 1;
         count = 0;
         now++;
-        take_config();
+        take_config(e);
         return;
       end
       inject_before = inject_force;
@@ -631,7 +691,7 @@ package rob_model_pkg;
         count++;
       end
       now++;
-      take_config();
+      take_config(e);
 
       for (int bank = 0; bank < BANKS; bank++)
         if (inject_force[bank] != inject_before[bank] && last_hit_edge[bank] > e - 12)
@@ -694,6 +754,7 @@ package rob_model_pkg;
 
     function logic [1:0] write(int e, logic [11:0] address, logic [31:0] data, logic [3:0] strobes);
       logic [31:0] value;
+      int previous = register_latency();
       case ({address[11:2], 2'b00})
         12'h004: begin
           value = merge({25'd0, latency_reg}, data, strobes);
@@ -710,6 +771,7 @@ package rob_model_pkg;
         12'h000, 12'h010, 12'h014, 12'h018, 12'h020, 12'h024, 12'h028, 12'h02C, 12'h030, 12'h034, 12'h038: ;
         default: return SLVERR;
       endcase
+      latency_written(e, previous);
       return OKAY;
     endfunction
 
@@ -722,6 +784,8 @@ package rob_model_pkg;
     endfunction
 
     function void cycle_info(int e, bit ready, logic [BANKS-1:0] backlog);
+      if (!ready)
+        ready_low_since_trailer = 1;
       foreach (backlog[b])
         if (backlog[b])
           backlog_edge[b] = e;
@@ -791,12 +855,14 @@ package rob_model_pkg;
           return $sformatf("frame %0d: header %016h, expected %016h", frame.serial, data, frame.header);
         frame.receiving = 1;
         frame.header_edge = e;
-        return "";
+        frame.cut_after_header = e <= frame.force_edge + CUT_DELAY;
+        return queue_gap_check(e, frame);
       end
       if (!last)
         return hit_word(e, frame, data);
       problem = trailer(e, frame, data);
       trailer_edge = e;
+      ready_low_since_trailer = 0;
       void'(frames.pop_front());
       frames_done++;
       return problem;
@@ -880,6 +946,8 @@ package rob_model_pkg;
       // A forced expiry stops the reading anywhere, so each port keeps a prefix of its hits.
       if (frame.forced[w]) begin
         frame.omitted_forced = 1;
+        if (frame.cut_after_header)
+          frame.cut_drops += frame.lane[group * 2].size() + frame.lane[group * 2 + 1].size();
         frame.lane[group * 2].delete();
         frame.lane[group * 2 + 1].delete();
         return "";
@@ -973,16 +1041,19 @@ package rob_model_pkg;
     endfunction
 
     function string latency_check(int e, frame_record frame);
-      int header_latency, first_latency, overhead;
-      bit contended;
-      contended = frame.ahead > 0 || frame.ready_low || frame.backlog || frame.trigger_edge - release_edge < 4
-                  || frame.trigger_edge - frame.previous_trailer < 3;
+      int header_latency, first_latency;
+      bit after_trailer, other;
+      string reason;
+      after_trailer = frame.ahead > 0 || frame.trigger_edge - frame.previous_trailer < 6 + frame.window;
+      other = frame.ready_low || frame.backlog || frame.trigger_edge - release_edge < 4;
       foreach (backlog_edge[b])
         if (frame.trigger_edge - backlog_edge[b] < 64)
-          contended = 1;
+          other = 1;
       header_latency = frame.header_edge - frame.trigger_edge;
       first_latency = frame.first_hit_edge - frame.trigger_edge;
-      if (!contended) begin
+      if (other)
+        return "";
+      if (!after_trailer && !frame.settling) begin
         frames_checked_latency++;
         if (header_latency > max_header_latency)
           max_header_latency = header_latency;
@@ -992,17 +1063,67 @@ package rob_model_pkg;
           return $sformatf("frame %0d: header %0d edges after the trigger, at most 7 without contention", frame.serial, header_latency);
         if (frame.first_hit_edge >= 0 && first_latency > 10)
           return $sformatf("frame %0d: first hit %0d edges after the trigger, at most 10 without contention", frame.serial, first_latency);
+        return "";
       end
+
+      // close behind a trailer or in the settling time of a latency change, with no frame left ahead
+      if (frame.ahead > 0)
+        return "";
+      frames_checked_slow++;
+      if (header_latency > max_slow_header_latency)
+        max_slow_header_latency = header_latency;
+      if (frame.settling)
+        reason = "in the settling time of a latency change";
+      else
+        reason = "close behind the trailer before it";
+      if (header_latency > 13 + frame.window)
+        return $sformatf("frame %0d: header %0d edges after the trigger, at most %0d %s", frame.serial, header_latency,
+                         13 + frame.window, reason);
+      if (frame.first_hit_edge >= 0 && first_latency > 14 + frame.window)
+        return $sformatf("frame %0d: first hit %0d edges after the trigger, at most %0d %s", frame.serial, first_latency,
+                         14 + frame.window, reason);
       return "";
     endfunction
 
-    function string overhead_check(int cycles, int hits);
+    // a queued frame follows the trailer before it within 13 + W edges while fr_ready stays high and no
+    // strobe forces a crossing from FORCE_SHADOW edges before that trailer
+    function string queue_gap_check(int e, frame_record frame);
+      bit behind = frame.backlog;
+      foreach (backlog_edge[b])
+        if (backlog_edge[b] > trailer_edge - 64)
+          behind = 1;
+      if (frame.cut || frame.maybe || frame.trigger_edge > trailer_edge || ready_low_since_trailer || behind
+          || force_edge >= trailer_edge - FORCE_SHADOW)
+        return "";
+      frames_queued_checked++;
+      if (e - trailer_edge > max_queue_gap)
+        max_queue_gap = e - trailer_edge;
+      if (e - trailer_edge > 13 + frame.window)
+        return $sformatf("frame %0d: header %0d edges after the trailer before it, at most %0d while queued", frame.serial,
+                         e - trailer_edge, 13 + frame.window);
+      return "";
+    endfunction
+
+    // A frame cut after its header may pause once for each hit that the cut drops, every other frame is
+    // sent without a gap.
+    function string overhead_check(int cycles, frame_record frame);
+      int hits = frame.hits_seen;
       int overhead = cycles - hits;
+      if (frame.cut_after_header) begin
+        frames_cut_after_header++;
+        if (overhead - 2 > max_cut_pause)
+          max_cut_pause = overhead - 2;
+        if (overhead < 2 || overhead > 2 + frame.cut_drops)
+          return $sformatf("frame %0d of %0d hits, cut after its header with %0d hits dropped, took %0d cycles with fr_ready high, expected %0d to %0d",
+                           frame.serial, hits, frame.cut_drops, cycles, hits + 2, hits + 2 + frame.cut_drops);
+        return "";
+      end
       frames_overhead++;
       if (overhead > max_overhead)
         max_overhead = overhead;
       if (overhead != 2)
-        return $sformatf("frame of %0d hits took %0d cycles with fr_ready high, expected %0d", hits, cycles, hits + 2);
+        return $sformatf("frame %0d of %0d hits took %0d cycles with fr_ready high, expected %0d", frame.serial, hits, cycles,
+                         hits + 2);
       return "";
     endfunction
 

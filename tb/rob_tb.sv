@@ -208,6 +208,7 @@ module rob_tb;
   int           offers_counted = 0;
   int           load_crossings_seen = 0;
   int           hits_serial = 0;
+  bit           planted[int];
 
   // frame stream
   int           ready_percent = 100;
@@ -541,12 +542,10 @@ module rob_tb;
     frame_record head;
     bit was_receiving;
     bit was_cut;
-    int hits;
     string problem;
     head = model.frames.size() > 0 ? model.frames[0] : null;
     was_receiving = head != null && head.receiving;
     was_cut = head != null && head.cut;
-    hits = head != null ? head.hits_seen : 0;
     words_seen++;
     problem = model.word(e, seen_fr_data, seen_fr_last);
     if (problem != "") begin
@@ -563,7 +562,7 @@ module rob_tb;
       trailers_truncated += seen_fr_data[16];
       trailers_parity += seen_fr_data[17];
       if (tracking && track_ready && !was_cut) begin
-        problem = model.overhead_check(e - track_start + 1, hits);
+        problem = model.overhead_check(e - track_start + 1, head);
         if (problem != "")
           fail(problem);
       end
@@ -573,6 +572,21 @@ module rob_tb;
 
   // column-drain load
   function automatic void new_crossing(int e);
+    if (planted.exists(model.now))
+      plant(e);
+    load_crossing(e);
+  endfunction
+
+  // a planted crossing gets two hits on port 0 and one each on ports 1 and 2
+  function automatic void plant(int e);
+    planted.delete(model.now);
+    offer(0, e + 1, 1, 8'd0);
+    offer(0, e + 3, 1, 8'd0);
+    offer(1, e + 2, 1, 8'd0);
+    offer(2, e + 2, 1, 8'd0);
+  endfunction
+
+  function automatic void load_crossing(int e);
     int block;
     int due[$];
     offer_t offer;
@@ -1223,6 +1237,22 @@ module rob_tb;
     if (model.truncated_seen != 4 + 2 * QUEUE_DEPTH)
       fail($sformatf("%0d frames of the queue rounds came with the truncation flag, expected %0d", model.truncated_seen - 4,
                      2 * QUEUE_DEPTH));
+
+    // FRAMES_TRUNCATED past its low byte, eight held frames a round
+    write_register(ADDR_WINDOW, 0);
+    wait_strobes(2);
+    while (model.truncated_seen < 300) begin
+      ready_percent = 0;
+      wait_strobes(1);
+      for (int i = 0; i < QUEUE_DEPTH; i++)
+        trigger_at(edge_count + 2 + i);
+      wait_strobes(FORCED_AGE - 127 + 1);
+      cycles(4);
+      ready_percent = 100;
+      drain_frames();
+    end
+    cycles(20);
+    expect_register(ADDR_FRAMES_TRUNCATED, model.truncated_seen);
     trigger_limit = 7;
     settle(1);
   endtask
@@ -1446,6 +1476,7 @@ module rob_tb;
       fail($sformatf("TRIGGERS_ACCEPTED reads %0d, expected %0d", data, model.triggers_taken));
     axi_response_jitter = 0;
     settle(1);
+    axi_resets();
   endtask
 
   task automatic test_clk_reset();
@@ -1503,8 +1534,10 @@ module rob_tb;
     settle(1);
   endtask
 
-  task automatic test_axi_reset();
-    start(40, 2, 23);
+  // three axi_clk resets in mid-traffic, each with a write just before it
+  task automatic axi_resets();
+    write_register(ADDR_LATENCY, 40);
+    write_register(ADDR_WINDOW, 1);
     load(3, 4);
     trigger_after = 2;
     trigger_every = 2;
@@ -1584,6 +1617,61 @@ module rob_tb;
     expect_no_slot_drops();
   endtask
 
+  // At W = 1 and L = 127 a crossing is forced 17 crossings after the trigger that selects it. F0 and F1 select
+  // crossing t and wait behind a low fr_ready, which rises 1 to 16 edges before the strobe that forces t, so that
+  // in some rounds F0 leaves just before that strobe and F1 is set up across it. F1b waits behind F1, and F2
+  // follows the cut.
+  task automatic test_forced_cut();
+    int round_start;
+    int rise;
+    int offsets[] = '{0, 16, 19};
+    int truncated_before;
+    int cut_rounds = 0;
+    start(127, 1, 16);
+    round_start = model.now + 130;
+    for (int d = 0; d < 16; d++)
+      foreach (offsets[i])
+        planted[round_start + 21 * d - 127 + offsets[i]] = 1;
+
+    for (int d = 0; d < 16; d++) begin
+      while (model.now != round_start + 21 * d)
+        wait_strobes(1);
+      truncated_before = model.truncated_seen;
+      ready_percent = 0;
+      trigger_at(edge_count + 2);
+      trigger_at(edge_count + 4);
+      wait_strobes(16);
+      trigger_at(edge_count + 2);
+      while (edge_count < next_strobe - d - 1)
+        @(stepped);
+      ready_percent = 100;
+      rise = edge_count + 1;
+
+      // Every selected crossing has closed, so nothing but fr_ready can hold these three short frames.
+      while (model.frame_pending() && edge_count - rise < 15 * strobe_period)
+        @(stepped);
+      if (model.frame_pending()) begin
+        fail($sformatf("the frame stream stopped: fr_ready high since edge %0d, %0d edges before the forced strobe, and %0d frames still expected",
+                       rise, d + 1, model.waiting()));
+        return;
+      end
+      $display("forced cut with fr_ready rising %0d edges before the strobe: %0d of three frames truncated", d + 1,
+               model.truncated_seen - truncated_before);
+      cut_rounds += model.truncated_seen > truncated_before;
+
+      // a complete frame after the cut
+      while (model.now != round_start + 21 * d + 19)
+        wait_strobes(1);
+      trigger_at(edge_count + 2);
+      cycles(4);
+      drain_frames();
+    end
+    if (cut_rounds < 4)
+      fail($sformatf("only %0d of 16 rounds gave a truncated frame", cut_rounds));
+    expect_register(ADDR_TRIGGERS_DROPPED, 0);
+    settle(1);
+  endtask
+
   initial begin
     int seed = 1;
     int limit_cycles;
@@ -1604,13 +1692,18 @@ module rob_tb;
       "sync":       test_sync();
       "axi":        test_axi();
       "clk_reset":  test_clk_reset();
-      "axi_reset":  test_axi_reset();
       "parity":     test_parity();
       "occupancy":  test_occupancy();
+      "forced_cut": test_forced_cut();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     foreach (model.notes[i])
       fail($sformatf("bench: %s", model.notes[i]));
+    $display("latency checks: %0d frames without contention (header at most %0d edges), %0d close behind a trailer or a latency change (at most %0d), %0d queued frames (header at most %0d edges after the trailer before it)",
+             model.frames_checked_latency, model.max_header_latency, model.frames_checked_slow, model.max_slow_header_latency,
+             model.frames_queued_checked, model.max_queue_gap);
+    $display("frames cut after their header: %0d, at most %0d idle cycles between words", model.frames_cut_after_header,
+             model.max_cut_pause);
     $display("test %s: %0d edges, %0d frames, %0d words, %0d truncated, %0d with a parity error, %0d hits stored, %0d dropped, %0d triggers suppressed",
              test_name, edge_count, frames_seen, words_seen, trailers_truncated, trailers_parity, model.stored_hi,
              model.dropped_hi, triggers_suppressed);
@@ -1631,6 +1724,7 @@ module rob_tb;
     void'($value$plusargs("test=%s", name));
     case (name)
       "workload":   limit = 80000;
+      "queue":      limit = 40000;
       "occupancy":  limit = 130000;
       "burst", "window", "sync", "clk_reset": limit = 30000;
       default:      limit = 20000;
