@@ -38,19 +38,18 @@ global: $(GLOBAL)
 place: $(PLACE)
 
 # stage inputs
-# a stage reruns when the content of its inputs or a flow setting changes, not their dates, so that a
-# fresh checkout goes on from a build folder that matches it
+# a stage reruns when the content of its input files, or the value of a setting that its scripts read,
+# changes, not their dates, so that a fresh checkout goes on from a build folder that matches it
 STAMPS = $(OUT_DIR)/stamps
-FLOW_SETTINGS := $(shell sed -n 's/^export \([A-Z0-9_]*\) .*/\1/p' flow/config.mk)
 define stage_inputs
 $(STAMPS)/$(1): FORCE | $(STAMPS)
-	@printf '%s\n' $(foreach setting,$(FLOW_SETTINGS),'$(setting)=$($(setting))') > $$@.new
+	@printf '%s\n' $(foreach setting,$(sort $(patsubst env(%),%,$(shell grep -oh 'env([A-Z0-9_]*)' $(2)))),'$(setting)=$($(setting))') > $$@.new
 	@md5sum $(2) >> $$@.new
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 endef
 .PHONY: FORCE
 $(eval $(call stage_inputs,kit,flow/kit.sh))
-$(eval $(call stage_inputs,synth,flow/synth.tcl flow/synth_check.tcl $(RTL_FILES) $(DESIGN) $(CONSTRAINTS)))
+$(eval $(call stage_inputs,synth,flow/synth.tcl flow/synth_check.tcl $(RTL_FILES) $(CONSTRAINTS)))
 $(eval $(call stage_inputs,floorplan,$(CONSTRAINTS) flow/common.tcl flow/floorplan.tcl flow/pins.tcl))
 $(eval $(call stage_inputs,pdn,$(CONSTRAINTS) flow/common.tcl flow/pdn.tcl))
 $(eval $(call stage_inputs,scan,$(CONSTRAINTS) flow/common.tcl flow/scan_swap.tcl))

@@ -80,9 +80,6 @@ dict for {name root} $srams {
     [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 }
 
-# scan chains follow the leaves of the tree
-reorder_chains [expr {$::env(SCAN_CHAINS_CLK) + 1}] [synchronizer_followers]
-
 # balance axi_clk against clk
 # axi_clk reaches far fewer registers, so its tree is shallower. buffers at its root delay it until the
 # mean arrivals at the slow corner agree within half a buffer. the first buffer takes the long wire
@@ -120,11 +117,11 @@ if {abs($core_mean - $axi_mean) > max($step, 10.0)} {
 # the registers on port paths sit mostly on ungated leaves near the edges, which the tree clocks
 # earlier than the gated groups that set the mean. the early ones on each leaf get a delay buffer ahead
 # of their clock pins, in rounds, until each is within PORT_SKEW_TARGET of the mean at the slow corner.
-# clock gates are left alone, since delaying one delays its whole group. the mean is taken once, before
-# the first round, because on axi_clk the port registers are a large share of all registers and a
-# moving mean would run ahead of them.
+# clock gates are left alone, since delaying one delays its whole group. axi_clk is left alone too: its
+# port registers are a large share of its registers, so delaying them moves the mean with them and
+# leaves the clock gates of the register file further behind.
 set target $::env(PORT_SKEW_TARGET)
-foreach clock {clk axi_clk} {
+foreach clock {clk} {
   set mean [mean_clock_arrival $clock SS]
   for {set round 0} {$round < 4} {incr round} {
     set early {}
@@ -169,6 +166,9 @@ foreach clock {clk axi_clk} {
       $clock $round [dict size $early] $target $mean $count]
   }
 }
+
+# scan chains follow the leaves of the tree
+reorder_chains [expr {$::env(SCAN_CHAINS_CLK) + 1}] [synchronizer_followers]
 detailed_placement
 
 # port budgets follow the tree from here on
