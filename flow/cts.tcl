@@ -80,6 +80,59 @@ dict for {name root} $srams {
     [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 }
 
+# port registers near the mean arrival
+# the registers on port paths sit mostly on ungated leaves near the edges, which the tree clocks
+# earlier than the gated groups that set the mean. the early ones on each leaf get a delay buffer ahead
+# of their clock pins, in rounds, until each is within PORT_SKEW_TARGET of the mean at the slow corner.
+# a clock gate whose enable comes from a port counts as well, and its delay moves its whole group. axi_clk
+# is left alone: its port registers are a large share of its registers, so delaying them moves the
+# mean with them and leaves the clock gates of the register file further behind.
+proc balance_port_registers {clock pass} {
+  global dbu
+  set target $::env(PORT_SKEW_TARGET)
+  set mean [mean_clock_arrival $clock SS]
+  for {set round 0} {$round < 4} {incr round} {
+    set early {}
+    foreach side {input output} {
+      dict for {name arrival} [port_register_arrivals $clock SS $side] {
+        if {$arrival < $mean - $target} {
+          dict set early $name $arrival
+        }
+      }
+    }
+    set groups {}
+    foreach name [dict keys $early] {
+      set inst [sta::sta_to_db_inst [get_cells $name]]
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
+          dict lappend groups [[$iterm getNet] getName] $iterm
+        }
+      }
+    }
+    puts [format "cts: %s pass %d round %d, %d port registers more than %.0f ps before the mean of %.1f ps" \
+      $clock $pass $round [dict size $early] $target $mean]
+    if {![dict size $groups]} break
+    set count 0
+    dict for {leaf iterms} $groups {
+      set pins {}
+      set x 0
+      set y 0
+      foreach iterm $iterms {
+        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        lassign [centre [[$iterm getInst] getBBox]] px py
+        incr x $px
+        incr y $py
+      }
+      set x [expr {double($x) / [llength $iterms] / $dbu}]
+      set y [expr {double($y) / [llength $iterms] / $dbu}]
+      insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -load_pins $pins -location [list $x $y] \
+        -buffer_name port_delay_${clock}_${pass}_${round}_$count
+      incr count
+    }
+    estimate_parasitics -placement
+  }
+}
+
 # balance axi_clk against clk
 # axi_clk reaches far fewer registers, so its tree is shallower. buffers at its root delay it until the
 # mean arrivals at the slow corner agree within half a buffer. the first buffer takes the long wire
@@ -113,62 +166,6 @@ if {abs($core_mean - $axi_mean) > max($step, 10.0)} {
   error "cts: the mean arrivals of clk and axi_clk stay [expr {$core_mean - $axi_mean}] ps apart"
 }
 
-# port registers near the mean arrival
-# the registers on port paths sit mostly on ungated leaves near the edges, which the tree clocks
-# earlier than the gated groups that set the mean. the early ones on each leaf get a delay buffer ahead
-# of their clock pins, in rounds, until each is within PORT_SKEW_TARGET of the mean at the slow corner.
-# clock gates are left alone, since delaying one delays its whole group. axi_clk is left alone too: its
-# port registers are a large share of its registers, so delaying them moves the mean with them and
-# leaves the clock gates of the register file further behind.
-set target $::env(PORT_SKEW_TARGET)
-foreach clock {clk} {
-  set mean [mean_clock_arrival $clock SS]
-  for {set round 0} {$round < 4} {incr round} {
-    set early {}
-    foreach side {input output} {
-      dict for {name arrival} [port_register_arrivals $clock SS $side] {
-        if {$arrival < $mean - $target} {
-          dict set early $name $arrival
-        }
-      }
-    }
-    if {![dict size $early]} break
-    set groups {}
-    foreach name [dict keys $early] {
-      set inst [sta::sta_to_db_inst [get_cells $name]]
-      if {[string match ICG* [[$inst getMaster] getName]]} continue
-      foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
-          dict lappend groups [[$iterm getNet] getName] $iterm
-        }
-      }
-    }
-    if {![dict size $groups]} break
-    set count 0
-    dict for {leaf iterms} $groups {
-      set pins {}
-      set x 0
-      set y 0
-      foreach iterm $iterms {
-        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        lassign [centre [[$iterm getInst] getBBox]] px py
-        incr x $px
-        incr y $py
-      }
-      set x [expr {double($x) / [llength $iterms] / $dbu}]
-      set y [expr {double($y) / [llength $iterms] / $dbu}]
-      insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -load_pins $pins -location [list $x $y] \
-        -buffer_name port_delay_${clock}_${round}_$count
-      incr count
-    }
-    estimate_parasitics -placement
-    puts [format "cts: %s round %d, %d port registers more than %.0f ps before the mean of %.1f ps, %d delay buffers" \
-      $clock $round [dict size $early] $target $mean $count]
-  }
-}
-
-# scan chains follow the leaves of the tree
-reorder_chains [expr {$::env(SCAN_CHAINS_CLK) + 1}] [synchronizer_followers]
 detailed_placement
 
 # port budgets follow the tree from here on
@@ -181,11 +178,20 @@ set summary $reports/cts_summary.txt
 file delete $summary
 report_slack $corners "clock tree, before repair" $summary
 
+# electrical repair, which also resizes the buffers of the gated branches and so moves their arrivals
+repair_design
+
+balance_port_registers clk 0
+
+# scan chains follow the leaves of the tree
+reorder_chains [expr {$::env(SCAN_CHAINS_CLK) + 1}] [synchronizer_followers]
+detailed_placement
+estimate_parasitics -placement
+
 # timing repair at both corners
 # scan_en is freed for the hold repair, so that the shift paths between neighbouring flip-flops get
 # their buffers too. it is held again before the checks. the kit's delay cells, barred elsewhere with
 # the other small cells, serve the hold repair alone, since one of them replaces a chain of buffers.
-repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
@@ -194,6 +200,12 @@ set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 optimize_mirroring
+
+# the repairs and their legalization move the gated branches by up to 30 ps, so the port registers are
+# brought back once more, and the route stage's hold repair covers the few paths this changes
+estimate_parasitics -placement
+balance_port_registers clk 1
+detailed_placement
 check_placement -verbose
 
 # reports at both corners

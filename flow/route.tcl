@@ -1,6 +1,9 @@
 source flow/common.tcl
 source flow/corners.tcl
 
+# detailed routing is most of the flow's time, so it gets more threads than the other stages
+set_thread_count $::env(ROUTE_THREADS)
+
 set corners {SS FF}
 open_corners 6_cts.odb $corners
 set_parasitics
