@@ -2,10 +2,18 @@ include = "signoff/rob_top.limits.toml"
 design = "design.json"
 related_clocks = [["clk", "axi_clk"]]
 
+# the flat block has about 48,000 cells and ten SRAMs, so the gate-level runs and the layout checks
+# take several times a small block's time
+patience = 4
+
+# the database under test; an earlier stage can be judged with -D stage=6_cts
+[vars]
+stage = "8_final"
+
 [files]
 synth = "build/rob_top/1_synth.v"
-odb = "build/rob_top/8_final.odb"
-gds = "build/rob_top/8_final.gds"
+odb = "build/rob_top/$stage.odb"
+gds = "build/rob_top/$stage.gds"
 
 # scan ports, clocks and resets, which the specification leaves to the project
 [[timing.port]]
@@ -41,6 +49,23 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and the chains stitched after placement"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY (00) or SLVERR (10) only, so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wstrb[1]",
+  "s_axi_wstrb[2]", "s_axi_wstrb[3]", "s_axi_wdata[7]", "s_axi_wdata[8]", "s_axi_wdata[9]",
+  "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]",
+  "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]",
+  "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]",
+  "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]",
+  "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "registers are word-aligned, and every writable field lies in bits 6:0, so only byte lane 0 is written"
 
 [[crossing]]
 scheme = "reset"
