@@ -33,7 +33,7 @@ foreach script {flow/global_place.tcl flow/detail_place.tcl} {
 set ratio [expr {double([$core dx]) / [$core dy]}]
 item outline/aspect [expr {$ratio > 2.3 && $ratio < 2.7}] [format "core %.1f x %.1f um" [microns [$core dx]] [microns [$core dy]]]
 
-# starting utilization: the core holds the synthesized cells and the macros at 52%
+# starting utilization: the core holds the synthesized cells and the macros at 52%, fill aside
 set cell_area 0.0
 set macro_area 0.0
 set scan_flops 0
@@ -44,7 +44,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
-  } elseif {[$master getType] ne "CORE_WELLTAP"} {
+  } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER} && ![string match FILLER* [$master getName]]} {
     set cell_area [expr {$cell_area + $area}]
   }
   if {[string match SDFH* [$master getName]]} {

@@ -1,0 +1,71 @@
+005: frozen netlist through the clock tree and routing
+=====================================================
+
+The run took the frozen RTL (commit b81f464) from synthesis to the routed
+database at the flow of commit f968919. Stages up to the clock tree ran at 6
+threads and routing at 12, beside other jobs. The SRAM view is typical only,
+so every timing figure is an estimate.
+
+Placement
+---------
+
+48,875 placed cells, 8,006 um\ :sup:`2` of cell area, 56.6% utilization,
+worst setup slack +19.9 ps and hold +8.5 ps at SS with ideal clocks, and an
+estimated static drop of 1.44% on VDD and 1.60% on VSS.
+
+Port registers and the clock tree
+---------------------------------
+
+Sign-off holds each register on a port path to within 5% of the period of the
+mean clock arrival of all registers (54 ps for clk). Run 004 left clk port
+registers up to 66 ps early, because they sit on ungated leaves near the
+edges, while the later groups behind clock gates set the mean. The tree stage
+now adds a BUFx4 ahead of the clock pins of the early port registers of each
+leaf, in rounds, until each lies within 20 ps of the mean at SS. Four versions
+were tried, each from the same placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Version
+     - clk port registers at SS (ps)
+     - axi_clk port registers at SS (ps)
+     - Hold buffers
+     - Outcome
+   * - both clocks, 20 ps, before the repairs
+     - -21.9 to +16.3
+     - -112.8 to -21.5
+     - 3,798
+     - the axi_clk mean moved 28 ps with its port registers, and left the
+       register-file clock gates beyond 5% of that period
+   * - both clocks, 35 ps, before the repairs (none that early then)
+     - -53.9 to +4.5
+     - -85.5 to -20.5
+     - 3,777
+     - the hold buffer count comes from the netlist, not from the delay
+       buffers
+   * - clk only, 20 ps, before the repairs
+     - -55.4 to +23.7
+     - -85.5 to -20.5
+     - 3,760
+     - the repairs and their legalization moved gated branches by up to
+       30 ps after the balancing
+   * - clk only, 20 ps, before and again after the repairs
+     - -20.5 to +15.2
+     - -87.8 to -19.8
+     - 3,760
+     - kept
+
+The second pass found 31 port registers early after the repairs and none
+after three rounds. The axi_clk register-file clock gates stay 85 to 88 ps
+early, inside 5% of the 2.174 ns period. After the repairs the tree stage
+left setup at +0.1 ps at SS and hold at -11.0 ps at SS and -16.8 ps at FF on a
+few paths into the delayed registers, which the route stage repairs.
+
+Routing
+-------
+
+Repair at global route took SS setup from -39.8 ps to +0.4 ps, with hold
++19.6 ps at SS and +10.0 ps at FF and 418,458 um of wire. The first pass of
+detailed routing at 12 threads took 27 minutes and ended with 18,275
+violations.
