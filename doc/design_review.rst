@@ -557,5 +557,6 @@ builder and R17 in the operations model. The testbench follows the new
 latency rules, and its ``forced_cut`` run covers R12. The bound of 19 edges
 around a forcing strobe in the Interface, section Triggers, was measured at
 *W* = 1 and *L* = 127 with at most two hits dropped for each cut, and is not
-derived. The ``queue`` run still checks fixed counts of flagged frames at a
-forced expiry, which is stricter than the Interface, section Expiry.
+derived. The ``queue`` and ``forced_cut`` runs check a forced expiry by the
+same rule, a prefix per port with the flag set when a hit is missing, and
+neither places a cut on purpose while words wait in the front buffers.

@@ -98,7 +98,6 @@ package rob_model_pkg;
     bit          ring_unsure[4][2];
     bit          crossing_unsure[4];
     bit          forced[4];
-    bit          forced_definite[4];
     logic [7:0]  tags[4];
 
     int          group;
@@ -130,7 +129,6 @@ package rob_model_pkg;
         ring_unsure[w] = '{0, 0};
         crossing_unsure[w] = 0;
         forced[w] = 0;
-        forced_definite[w] = 0;
         tags[w] = 0;
       end
       group = 0;
@@ -180,7 +178,6 @@ package rob_model_pkg;
     int          frame_serial;
     int          hit_serial;
     bit          flush_now;
-    bit          strict_force;
     int          last_hit_edge[BANKS];
     recent_t     recent[$];
 
@@ -241,6 +238,8 @@ package rob_model_pkg;
     int          max_overhead;
     int          frames_cut_after_header;
     int          max_cut_pause;
+    int          frames_forced;
+    int          frames_forced_short;
     int          frames_overhead;
     string       notes[$];
 
@@ -251,7 +250,6 @@ package rob_model_pkg;
       latency_force = effective_latency(LATENCY_DEFAULT, 1);
       window_force = 1;
       inject_force = 0;
-      strict_force = 0;
       event_counter = 0;
       frame_serial = 0;
       hit_serial = 0;
@@ -267,6 +265,8 @@ package rob_model_pkg;
       max_overhead = 0;
       frames_cut_after_header = 0;
       max_cut_pause = 0;
+      frames_forced = 0;
+      frames_forced_short = 0;
       frames_overhead = 0;
       release_edge = 0;
       trailer_edge = -100;
@@ -638,13 +638,6 @@ package rob_model_pkg;
           frames[i].cut_after_header |= frames[i].receiving;
           frames[i].force_edge = strobe_edge;
           force_edge = strobe_edge;
-          if (strict_force && i > 0 && !frames[i].receiving) begin
-            frames[i].forced_definite[w] = 1;
-            for (int bank = 0; bank < BANKS; bank++) begin
-              frames[i].lane[(w * BANKS + bank) * 2].delete();
-              frames[i].lane[(w * BANKS + bank) * 2 + 1].delete();
-            end
-          end
         end
     endfunction
 
@@ -970,6 +963,7 @@ package rob_model_pkg;
       string problem;
       int must, may;
       bit trunc_needed, trunc_allowed;
+      bit forced = 0;
       int w, bank;
       for (int group = frame.group; group < frame.window * BANKS; group++) begin
         problem = leave(frame, group);
@@ -984,26 +978,22 @@ package rob_model_pkg;
         return $sformatf("frame %0d: trailer parity %08h, expected %08h", frame.serial, data[63:32], frame.parity_word);
 
       // truncation flag
+      for (int i = 0; i < frame.window; i++)
+        forced |= frame.forced[i];
       trunc_needed = frame.cut || frame.omitted_forced;
-      trunc_allowed = trunc_needed;
-      foreach (frame.forced[i]) begin
-        if (i >= frame.window)
-          break;
-        trunc_needed |= frame.forced_definite[i];
-        trunc_allowed |= frame.forced[i];
-      end
+      trunc_allowed = trunc_needed || forced;
       if (data[16] && !trunc_allowed)
         return $sformatf("frame %0d: truncation flag set, but no selected crossing was expired by force", frame.serial);
       if (!data[16] && trunc_needed)
         return $sformatf("frame %0d: truncation flag clear, expected set", frame.serial);
       truncated_seen += data[16];
+      frames_forced += forced;
+      frames_forced_short += frame.omitted_forced;
 
       // parity-error flag
       must = 0;
       may = 0;
       for (w = 0; w < frame.window; w++) begin
-        if (frame.forced_definite[w])
-          continue;
         for (int k = 0; k < 2; k++) begin
           if (frame.ring_bad[w][k]) begin
             if (frame.forced[w])

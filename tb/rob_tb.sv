@@ -1161,6 +1161,8 @@ module rob_tb;
     logic [7:0] first;
     logic [31:0] data;
     int frames_before;
+    int forced_before;
+    int rounds;
     start(20, 1, 16);
     load(3, 4);
     trigger_limit = 100;
@@ -1186,7 +1188,6 @@ module rob_tb;
 
     // forced expiry of the frame being sent and of queued frames
     write_register(ADDR_WINDOW, 1);
-    model.strict_force = 1;
     wait_strobes(1);
     first = model.count;
     for (int p = 0; p < PORTS; p++)
@@ -1205,18 +1206,18 @@ module rob_tb;
     ready_percent = 30;
     drain_frames();
     ready_percent = 100;
-    model.strict_force = 0;
-    $display("forced expiry: %0d frames came with the truncation flag", model.truncated_seen);
-    if (model.truncated_seen != 4)
-      fail($sformatf("%0d frames came with the truncation flag, expected 4", model.truncated_seen));
-    expect_register(ADDR_FRAMES_TRUNCATED, 4);
+    $display("forced expiry: %0d frames selected a forced crossing, %0d of them short, %0d with the truncation flag",
+             model.frames_forced, model.frames_forced_short, model.truncated_seen);
+    if (model.frames_forced < 4)
+      fail($sformatf("only %0d of the four held frames selected a forced crossing", model.frames_forced));
+    expect_register(ADDR_FRAMES_TRUNCATED, model.truncated_seen);
 
     // A frame started from the queue behind a complete one is cut, then a queued frame loses its window.
     // Three triggers a round move the cut frame through every queue entry.
     write_register(ADDR_LATENCY, 127);
     write_register(ADDR_WINDOW, 3);
     wait_strobes(128);
-    model.strict_force = 1;
+    forced_before = model.frames_forced;
     for (int round = 0; round < QUEUE_DEPTH; round++) begin
       frames_before = model.frames_done;
       ready_percent = 100;
@@ -1232,16 +1233,17 @@ module rob_tb;
       ready_percent = 30;
       drain_frames();
     end
-    model.strict_force = 0;
     ready_percent = 100;
-    if (model.truncated_seen != 4 + 2 * QUEUE_DEPTH)
-      fail($sformatf("%0d frames of the queue rounds came with the truncation flag, expected %0d", model.truncated_seen - 4,
-                     2 * QUEUE_DEPTH));
+    $display("queue rounds: %0d frames selected a forced crossing", model.frames_forced - forced_before);
+    if (model.frames_forced - forced_before < 2 * QUEUE_DEPTH)
+      fail($sformatf("%0d frames of the queue rounds selected a forced crossing, expected at least %0d",
+                     model.frames_forced - forced_before, 2 * QUEUE_DEPTH));
+    expect_register(ADDR_FRAMES_TRUNCATED, model.truncated_seen);
 
     // FRAMES_TRUNCATED past its low byte, eight held frames a round
     write_register(ADDR_WINDOW, 0);
     wait_strobes(2);
-    while (model.truncated_seen < 300) begin
+    for (rounds = 0; model.truncated_seen < 300 && rounds < 100; rounds++) begin
       ready_percent = 0;
       wait_strobes(1);
       for (int i = 0; i < QUEUE_DEPTH; i++)
@@ -1252,6 +1254,9 @@ module rob_tb;
       drain_frames();
     end
     cycles(20);
+    if (model.truncated_seen <= 255)
+      fail($sformatf("only %0d frames came with the truncation flag after %0d rounds of eight held frames",
+                     model.truncated_seen, rounds));
     expect_register(ADDR_FRAMES_TRUNCATED, model.truncated_seen);
     trigger_limit = 7;
     settle(1);
