@@ -57,7 +57,8 @@ $(eval $(call stage_inputs,global,$(CONSTRAINTS) flow/common.tcl flow/global_pla
 $(eval $(call stage_inputs,stitch,$(CONSTRAINTS) flow/common.tcl flow/scan.tcl flow/scan_stitch.tcl))
 $(eval $(call stage_inputs,place,$(CONSTRAINTS) flow/common.tcl flow/detail_place.tcl))
 $(eval $(call stage_inputs,cts,$(CONSTRAINTS) flow/common.tcl flow/corners.tcl flow/scan.tcl flow/cts.tcl))
-$(eval $(call stage_inputs,route,$(CONSTRAINTS) flow/common.tcl flow/corners.tcl flow/route.tcl))
+$(eval $(call stage_inputs,route_global,$(CONSTRAINTS) flow/common.tcl flow/corners.tcl flow/route_global.tcl))
+$(eval $(call stage_inputs,route_detail,$(CONSTRAINTS) flow/common.tcl flow/corners.tcl flow/route_detail.tcl))
 $(eval $(call stage_inputs,finish,$(CONSTRAINTS) flow/common.tcl flow/finish.tcl))
 $(eval $(call stage_inputs,stream,flow/stream.py))
 $(eval $(call stage_inputs,views,$(CONSTRAINTS) flow/common.tcl flow/corners.tcl flow/views.tcl))
@@ -113,6 +114,7 @@ check-256x64:
 # clock tree, routing, layout and hand-off views
 
 CTS = $(OUT_DIR)/6_cts.odb
+GLOBAL_ROUTE = $(OUT_DIR)/7_1_global.odb
 ROUTE = $(OUT_DIR)/7_route.odb
 FINAL = $(OUT_DIR)/8_final.odb
 GDS = $(OUT_DIR)/8_final.gds
@@ -121,8 +123,9 @@ VIEW_CORNERS = SS TT FF
 LAYOUT_TECH = $(KIT_DIR)/klayout.lyt
 CELL_GDS = $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-.PHONY: cts route finish views
+.PHONY: cts global-route route finish views
 cts: $(CTS)
+global-route: $(GLOBAL_ROUTE)
 route: $(ROUTE)
 finish: $(GDS)
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) $(VIEWS)/$(TOP).lef
@@ -131,8 +134,12 @@ $(CTS): $(PLACE) $(STAMPS)/cts
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/6_cts.log
 	$(MAKE) --no-print-directory check-256x64 CHECKPOINT=$@
 
-$(ROUTE): $(CTS) $(STAMPS)/route
-	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/7_route.log
+$(GLOBAL_ROUTE): $(CTS) $(STAMPS)/route_global
+	$(OPENROAD) flow/route_global.tcl 2>&1 | tee $(LOGS)/7_1_global.log
+	$(MAKE) --no-print-directory check-256x64 CHECKPOINT=$@
+
+$(ROUTE): $(GLOBAL_ROUTE) $(STAMPS)/route_detail
+	$(OPENROAD) flow/route_detail.tcl 2>&1 | tee $(LOGS)/7_route.log
 	$(MAKE) --no-print-directory check-256x64 CHECKPOINT=$@
 
 $(FINAL): $(ROUTE) $(STAMPS)/finish

@@ -1,7 +1,7 @@
 source flow/common.tcl
 source flow/corners.tcl
 
-# detailed routing is most of the flow's time, so it gets more threads than the other stages
+# routing gets more threads than the other stages, since detailed routing is most of the flow's time
 set_thread_count $::env(ROUTE_THREADS)
 
 set corners {SS FF}
@@ -53,40 +53,4 @@ foreach side {max min} {
   }
 }
 
-# detailed route, with the global result kept for a second attempt
-write_db $out/7_global.odb
-detailed_route -output_drc $reports/route_drc.rpt \
-  -drc_report_iter_step 10 -verbose 1
-set violations [drt::detailed_route_num_drvs]
-if {$violations > 0} {
-  write_db $out/7_route_drc.odb
-  error "route: $violations violations after detailed routing"
-}
-
-# fill
-set fillers {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[string match FILLER*_ASAP7_75t_L [$master getName]]} {
-      lappend fillers [$master getName]
-    }
-  }
-}
-filler_placement $fillers
-check_placement -verbose
-
-finish_stage 7_route.odb
-
-# reports on extracted parasitics at both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $out/7_route.spef
-foreach corner $corners {
-  read_spef -corner $corner $out/7_route.spef
-}
-report_slack $corners "detailed route, extracted" $summary
-report_clocks $corners $reports/route_clocks.txt
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/route_setup.txt
-report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/route_hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_electrical.txt
-puts [exec cat $summary]
+write_db $out/7_1_global.odb
