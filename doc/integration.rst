@@ -70,27 +70,30 @@ hold margins of the paths between the domains.
      - Skew
    * - ``clk``
      - SS
-     -
-     -
-     -
+     - 271.1
+     - 398.5
+     - 127.3
    * - ``clk``
      - FF
-     -
-     -
-     -
+     - 153.9
+     - 231.9
+     - 78.0
    * - ``axi_clk``
      - SS
-     -
-     -
-     -
+     - 310.4
+     - 360.1
+     - 49.7
    * - ``axi_clk``
      - FF
-     -
-     -
-     -
+     - 180.8
+     - 208.0
+     - 27.1
 
-The figures are taken from the clock-tree report of the run that is handed
-off. In scan shift both clocks run at 100 MHz.
+The figures come from the clock-tree stage of run 005, with wires estimated
+from placement, and will be replaced by those of the routed and extracted
+database that is handed off. The mean arrival of all registers is 332.8 ps
+(clk) and 335.7 ps (axi_clk) at SS, and 189.5 ps and 194.5 ps at FF, so the
+two roots can be driven together. In scan shift both clocks run at 100 MHz.
 
 Resets and crossing synchronization
 -----------------------------------
@@ -118,9 +121,10 @@ Configuration changes
 ---------------------
 
 ``LATENCY`` and ``WINDOW`` take effect at the next strobe. A trigger sampled
-between a write that changes the effective latency and that strobe takes the
-slow path of the readout and misses the latency limits (see the Specification
-chapter, section Trigger matcher and readout). The control software should
+in the settling time of a change of the effective latency, from the write to
+a few edges after the strobe that takes the value, takes the slow path of the
+readout and misses the latency limits (see the Interface chapter, section
+Triggers). The control software should
 change the latency outside data taking, or accept slower frames for the rest
 of that crossing interval. A write that leaves the effective latency unchanged
 has no such effect.
@@ -130,10 +134,11 @@ Frame stream
 
 While ``fr_ready`` stays high a frame leaves without gaps, but ``fr_valid``
 falls between frames. A frame that waited in the queue follows the one before
-it after 6 or more idle cycles (see the Specification chapter, section Trigger
-to header and first hit). A frame held by ``fr_ready`` past the forced age of a
-crossing that it selects loses the unsent hits of that crossing and ends
-truncated (see the Specification chapter, section Crossing ring and expiry).
+it after several idle cycles (see the Interface chapter, section Triggers). A
+frame held by ``fr_ready`` past the forced age of a crossing that it selects
+loses the unsent hits of that crossing and ends truncated, and if it was cut
+after its header it may pause once for each dropped hit (see the Interface
+chapter, section Expiry).
 
 Fast-OR path
 ------------

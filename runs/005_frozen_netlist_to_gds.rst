@@ -66,6 +66,43 @@ Routing
 -------
 
 Repair at global route took SS setup from -39.8 ps to +0.4 ps, with hold
-+19.6 ps at SS and +10.0 ps at FF and 418,458 um of wire. The first pass of
-detailed routing at 12 threads took 27 minutes and ended with 18,275
-violations.
++19.6 ps at SS and +10.0 ps at FF and 418,458 um of wire, with no overflow.
+Detailed routing at 12 threads reached zero violations in seven passes and
+1 h 44 min, with a peak of 23 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Time (min)
+     - Violations after it
+   * - 0
+     - 28
+     - 18,275
+   * - 1
+     - 33
+     - 2,019
+   * - 2
+     - 25
+     - 1,435
+   * - 3
+     - 15
+     - 47
+   * - 4 to 6
+     - 2
+     - 0
+
+The stage then stopped in fill::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0180] Post processing.
+   [ERROR DPL-0050] No fillers found for SLVTN.
+   Error: route.tcl, 75 DPL-0050
+
+The repairs had placed SLVT cells, and only the LVT fillers were offered. The
+routed database had not been written, so the routing was lost. Fill now takes
+the LVT and SLVT fillers (a trial on the global-route database placed 235,833
+of them), the global route is a stage of its own, and the detailed route is
+written before fill. Detailed routing was started again from the saved global
+route at the flow of commit 3d83f99. The finished database, the GDS, the
+hand-off views and the sign-off run follow from it; none of them has run yet.

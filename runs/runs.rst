@@ -4,8 +4,9 @@ Runs
 Each row is a run of the flow that decided something. Timing is at the SS
 corner with 5% OCV and 33 ps of setup uncertainty, with estimated wires and
 ideal clocks at placement and global-route parasitics after it. The SRAM view
-is typical only, so every timing figure is an estimate. No run has reached
-detailed routing, so there is no DRC count.
+is typical only, so every timing figure is an estimate. The DRC column gives
+the detailed router's own violation count; no run has reached the sign-off
+decks yet.
 
 .. list-table::
    :header-rows: 1
@@ -81,5 +82,30 @@ detailed routing, so there is no DRC count.
      - 9,135 after the tree
      - 57,387 after the tree
 
+   * - 004
+     - 2ffb625 placement, flow of dc313b8
+     - detailed route, first pass
+     - +0.0002
+     - 0
+     - +0.010 (FF)
+     - 0
+     - 18,174 after the first pass, then stopped
+     - not measured
+     - 48,700 before the tree
+   * - 005
+     - b81f464 (RTL freeze), flow of f968919
+     - detailed route, then stopped in fill
+     - +0.0004
+     - 0
+     - +0.010 (FF)
+     - 0
+     - 0 after five passes
+     - 8,006 before the tree
+     - 48,875 before the tree
+
+Timing of runs 004 and 005 is at global route after repair, since neither
+was extracted.
+
 Records: 001_flow_bring_up.rst, 002_placement_at_size.rst,
-003_clock_tree_and_global_route.rst.
+003_clock_tree_and_global_route.rst, 004_scan_reorder_and_detailed_route.rst,
+005_frozen_netlist_to_gds.rst.
