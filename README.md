@@ -10,71 +10,89 @@ ASAP7 at 920 MHz, with ten fakeram7_128x64 SRAMs and about 48,000 placed cells.
 
 ![rob_top after placement](doc/images/rob_top_place.png)
 
-The picture is the placed design of run 002 (commit 2ffb625): four bank
-tiles west to east, each with its two SRAM halves stacked and facing the bank
-logic, the two ring SRAMs stacked at the centre, column drains and fast-OR in
-on the north edge, and frame stream, AXI4-Lite and fast-OR out on the south
-edge.
+The picture is the placed design of run 005 (the frozen RTL of commit
+b81f464, flow of f968919): four bank tiles west to east, each with its two
+SRAM halves stacked and facing the bank logic, the two ring SRAMs stacked at
+the centre, column drains and fast-OR in on the north edge, and frame stream,
+AXI4-Lite and fast-OR out on the south edge. No routed picture exists yet.
 
 ## Targets and results
 
-Figures come from commit 2ffb625, run 002 (`make ci` in a clean clone;
-the flow through placement and `signoff run --only lock,design,bench,mutants`).
-Timing at placement uses estimated wires and ideal clocks, and the SRAMs'
-Liberty view is typical only (derated 10%), so timing figures are estimates.
-The block is not signed off: nothing past placement has run.
+Figures come from run 005 (runs/005_frozen_netlist_to_gds.rst): the frozen
+RTL of commit b81f464 through the flow of commit f968919 to global route, and
+detailed routing to zero violations before the stage stopped in fill. Function
+figures come from CI at commit b948568 (`signoff run --only
+lock,design,bench,coverage,mutants`). Timing is at global route with estimated
+parasitics, and the SRAMs' Liberty view is typical only (derated 10%), so every
+timing figure is an estimate. The block is not signed off: no complete
+`signoff run` has been made.
 
 | Target | Specification | Measured | Status |
 | --- | --- | --- | --- |
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 33 ps | 920 MHz (1.087 ns) | +20.8 ps worst slack | placed, ideal clocks |
-| Hold at SS and FF, 8 ps | no violation | +8.4 ps at SS | placed, FF not yet timed |
-| Placed cells | about 48,000 | 48,700 (FIFO_DEPTH 7) | met |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 33 ps | 920 MHz (1.087 ns) | +0.4 ps worst slack at global route | estimate, not extracted |
+| Hold at SS and FF, 8 ps | no violation | +19.6 ps at SS, +10.0 ps at FF at global route | estimate, not extracted |
+| Port registers near the mean clock arrival | within 5% of the period | clk -20.5 to +15.2 ps, axi_clk -87.8 to -19.8 ps at SS after the tree | estimate, placement wires |
+| Placed cells | about 48,000 | 48,875 before the tree (FIFO_DEPTH 7) | met |
 | Utilization at start | 52% | 52% (core from synthesis), 56.6% after placement | met |
 | Outline | about 2.5:1, long edges north and south | core 227.4 x 90.7 um (2.51:1), long edges north and south | met |
-| SLVT share | at most 25% | 0% | met |
-| Static IR drop | at most 3% per rail, 2.5 mW per SRAM | VDD 1.59%, VSS 1.52% (flow estimate) | estimate, not signed off |
+| SLVT share | at most 25% | 0% at placement; the repairs after the tree add SLVT cells, not yet counted | open |
+| Static IR drop | at most 3% per rail, 2.5 mW per SRAM | VDD 1.44%, VSS 1.60% (flow estimate at placement) | estimate, not signed off |
+| Routing | no overflow, no violation | global route no overflow; detailed route 0 violations, not yet saved | open |
+| DRC, LVS, extracted timing, power | sign-off | not run | open |
 | Lost hits at average occupancy | 0 | 0 | met (bench) |
 | Trigger to header | at most 7 cycles | 6 | met (bench) |
 | Trigger to first hit | at most 10 cycles | 7 | met (bench) |
 | Frame overhead | at most 2 cycles | 2 | met (bench) |
 | Offered load | 0.75 hits per port per crossing | 0.75 | met (bench) |
-| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 95% (survivors 9 and 94) | met |
+| Coverage of lines and branches | 90% | 99.2% and 98.9% | met (CI) |
+| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | met (CI) |
 | Bank intake during its own readout | at least one hit every two cycles | 0.42 to 0.76 by readout length | open |
-| Routing, DRC, LVS, IR drop, extracted timing | sign-off | not run | open |
+
+A rehearsal of the logic checks on the clock-tree database (`signoff run
+-D stage=6_cts --only size,structure,crossings,equiv,rtl,gatesim`) passed
+size (45,970 synthesized logic cells), crossings, equiv, rtl and gatesim, and
+failed structure on 32 unread AXI input bits and two constant response bits,
+which are now listed with their reasons in signoff/rob_top.toml.
 
 ## Status
 
-Closed: the specification (doc/), the hit-store protocol models, the full RTL
-at planned size (FIFO_DEPTH 8), the reference model and the self-checking
-testbench with twelve runs, constraints for the modes func and shift, and the
-flow from kit to placement on the designed floorplan with scan chains stitched.
+Closed:
+- The specification (doc/), with review findings R11 to R17 settled and the
+  RTL frozen at commit b81f464 (doc/specification.rst, section RTL freeze).
+- The RTL at planned size, the reference model and the self-checking bench
+  with twelve runs, including `forced_cut` for R12. CI runs the coverage
+  check.
+- The flow from kit to detailed routing: scan chains stitched after global
+  placement and reordered by clock-tree leaf after the tree (2,055 shift paths
+  between leaves instead of 8,442), port registers brought near the clk mean
+  by delay buffers, repair at SS and FF, and global and detailed routing.
+- `make signoff`, which builds every stage to GDS and the views and runs the
+  sign-off command with `--record` and the project's own checks on the
+  finished database. Flow stages rerun on a change of content, not of date.
 
 Open:
+- The first full pass to GDS: the first detailed route of the frozen
+  netlist reached zero violations and was lost in fill (DPL-0050, no SLVT
+  fillers; runs/005_frozen_netlist_to_gds.rst). Fill is fixed and routing is
+  a stage of two checkpoints now, but the finished database, the GDS, the
+  hand-off views, `make signoff` and signoff/pending have not been made. The
+  block is one flat level, so flat timing will be the sign-off run itself.
 - The bank's intake during its own readout falls below one hit every two
   cycles for readouts longer than about 80 hits, and each strobe stops the
   intake for about four cycles (doc/specification.rst, Bank intake and FIFO
   depth).
-- Review findings R11 to R17 on the changes made during RTL design
-  (doc/design_review.rst). R11 to R13 are latency cases: with other bench
-  seeds than CI's, runs `axi`, `window` and `parity` fail some seeds with a
-  header 9 to 11 edges after the trigger or a frame of n + 3 cycles. R12 (a
-  forced cut before the header) can stop the frame stream.
-- Clock tree, routing, GDS, hand-off views and a full `signoff run` have not
-  run on the current design. The scripts for them (flow/cts.tcl, route.tcl,
-  finish.tcl, abstract.tcl, views.tcl) reached global route on an earlier
-  placement (run 003: no overflow, +0.6 ps at SS, FF hold +10 ps, 7,465 hold
-  buffers). Detailed routing stopped there on the ring SRAMs, then turned by
-  90 degrees (DRT-0073); they are unturned since 13e6f82. These stages are not
-  part of CI, and `make signoff` does not exist yet.
+- Latency bounds that rest on measurement, not derivation: the 19 edges
+  around a forcing strobe in the Interface, section Triggers, measured at
+  W = 1 and L = 127, and the edge counts of R11 and R13, measured in a sweep
+  of the RTL. No bench run covers R11, R13 or R16.
+- Survivor 94 of the mutants (a fetch tag of the readout sequencer's first
+  slot) cannot change a port: slot 0 always wins first, and no run reaches a
+  slot-0 request right after another slot's.
 - The power grid has M9 straps over the core and M8 straps over the ring SRAMs
   only, not a full M8 and M9 mesh, because the grid generator could not stack
   from the M2 rails through M8 to M9.
-- Coverage is not yet measured in CI. Two mutants survive the bench: the
-  upper byte of FRAMES_TRUNCATED (needs 256 truncated frames in one run) and
-  a fetch tag of the readout sequencer's first slot, which no run reaches.
-- The Interface chapter leaves a few orders unstated that the bench tolerates
-  either way (a trigger at a misplaced-sync edge, a flush before a header,
-  FIFO hits at a flush, a crossing closing as PARITY_INJECT bit 4 changes).
+- The pipeline model of the hit store needs 3 threads to finish inside its
+  time-out (`make model`).
 - The locked size setting (`cells = 96000`) is twice the specification's
   48,000, so the size check allows 1.5 times 96,000 synthesized cells; the
   design's synthesized count, under 50,000, meets either reading.
@@ -83,10 +101,15 @@ Open:
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command that CI runs: `signoff run --only lock,design,bench,mutants`, the four-state reset simulation, the flow through placement, `signoff run --early` on the placed database, and the floorplan, SLVT and scan-shift checks |
+| `make ci` | the test command that CI runs: `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset simulation, the flow through placement, `signoff run --early` on the placed database, and the floorplan, SLVT and scan-shift checks |
 | `make place` | kit, synthesis, floorplan, power grid, scan swap, global placement, chain stitching and detailed placement into build/rob_top |
-| `make model` | the Murphi models of the hit store (rumur, outside CI, about seven minutes) |
-| `signoff run signoff/rob_top.toml` | sign-off |
+| `make cts`, `make route`, `make finish`, `make views` | clock tree with scan reorder and timing repair, global and detailed routing with fill, the finished database and GDS, and the hand-off views (Liberty at SS, TT and FF, LEF, netlist, SDC, SPEF, pin orders) |
+| `make signoff` | every stage to GDS and the views, `signoff run signoff/rob_top.toml` in both modes with `--record`, and the project's own checks on the finished database; takes hours, outside CI |
+| `make model` | the Murphi models of the hit store (rumur, outside CI, about eight minutes) |
+
+A stage reruns when the content of its inputs or of a setting that its scripts
+read changes, so a build folder can be reused by a fresh checkout. The block is
+one flat level, so flat timing is the sign-off run itself.
 
 The project needs the installed `signoff` command (the sign-off), Yosys with
 read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, rumur for
@@ -94,6 +117,7 @@ read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, rumur for
 `$FLOW_HOME` (default /opt/orfs/flow). Only SIGNOFF PASS is signed off.
 
 Documents: doc/specification.rst (the plan with its clocking, floorplan and
-derivations), doc/interface.rst (ports, registers and frames), doc/hit_store.rst
-(the bank and its protocol models), doc/design_review.rst,
-doc/integration.rst. Runs are recorded in runs/.
+derivations, and the RTL freeze), doc/interface.rst (ports, registers and
+frames), doc/hit_store.rst (the bank and its protocol models),
+doc/design_review.rst, doc/integration.rst. Runs are recorded in runs/, and
+the sign-off figures in runs/signoff.csv.
