@@ -70,30 +70,32 @@ hold margins of the paths between the domains.
      - Skew
    * - ``clk``
      - SS
-     - 271.1
-     - 398.5
-     - 127.3
+     - 242.4
+     - 365.6
+     - 123.2
    * - ``clk``
      - FF
-     - 153.9
-     - 231.9
-     - 78.0
+     - 141.0
+     - 224.5
+     - 83.5
    * - ``axi_clk``
      - SS
-     - 310.4
-     - 360.1
-     - 49.7
+     - 304.3
+     - 353.1
+     - 48.8
    * - ``axi_clk``
      - FF
-     - 180.8
-     - 208.0
-     - 27.1
+     - 177.8
+     - 204.8
+     - 27.0
 
-The figures come from the clock-tree stage of run 005, with wires estimated
-from placement, and will be replaced by those of the routed and extracted
-database that is handed off. The mean arrival of all registers is 332.8 ps
-(clk) and 335.7 ps (axi_clk) at SS, and 189.5 ps and 194.5 ps at FF, so the
-two roots can be driven together. In scan shift both clocks run at 100 MHz.
+The figures come from the routed and extracted database of run 005, rising
+edges. The mean arrival of all registers is 300.3 ps (clk) and 328.9 ps
+(axi_clk) at SS, and 174.8 ps and 191.3 ps at FF. The trees were balanced
+against each other within 3 ps after the tree with estimated wires, and
+routing left axi_clk 29 ps later at SS, which the block's own timing of the
+paths between the domains includes. In scan shift both clocks run at
+100 MHz.
 
 Resets and crossing synchronization
 -----------------------------------

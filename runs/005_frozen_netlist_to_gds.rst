@@ -1,5 +1,5 @@
 005: frozen netlist through the clock tree and routing
-=====================================================
+======================================================
 
 The run took the frozen RTL (commit b81f464) from synthesis to the routed
 database at the flow of commit f968919. Stages up to the clock tree ran at 6
@@ -104,5 +104,41 @@ routed database had not been written, so the routing was lost. Fill now takes
 the LVT and SLVT fillers (a trial on the global-route database placed 235,833
 of them), the global route is a stage of its own, and the detailed route is
 written before fill. Detailed routing was started again from the saved global
-route at the flow of commit 3d83f99. The finished database, the GDS, the
-hand-off views and the sign-off run follow from it; none of them has run yet.
+route at the flow of commit 3d83f99. It gave the same passes, again zero
+violations in 1 h 44 min, and fill placed 235,833 fillers.
+
+Extracted timing
+----------------
+
+The route stage extracts the routed database with the platform's rules and
+times it at SS and FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst slack (ps)
+     - Global route, after repair
+     - Detailed route, extracted
+   * - SS setup
+     - +0.4
+     - +13.8
+   * - SS hold
+     - +19.6
+     - +6.0
+   * - FF hold
+     - +10.0
+     - -4.6
+
+The one hold miss is an input path of the fast-OR pipeline::
+
+   Startpoint: fo_in[153] (input port clocked by clk)
+   Endpoint: u_fastor.stage1[153]$_DFF_P_
+   Corner: FF
+            -4.6   slack (VIOLATED)
+
+Its register is one of the port registers whose clock the tree stage delayed
+to bring it near the clk mean, so its input hold budget shrank by that delay.
+The route stage repairs hold only at global route, so the miss is left for an
+ECO on the routed database. After routing, the clk port registers lie within
+-24.1 to +16.9 ps of the mean at SS, and the axi_clk ones within -86.7 to
+-19.4 ps.

@@ -8,13 +8,14 @@ trigger sends the hits of a window of up to four crossings as one frame on a
 two cycles, and an AXI4-Lite slave gives control and status. It is built in
 ASAP7 at 920 MHz, with ten fakeram7_128x64 SRAMs and about 48,000 placed cells.
 
-![rob_top after placement](doc/images/rob_top_place.png)
+![rob_top after routing](doc/images/rob_top_route.png)
 
-The picture is the placed design of run 005 (the frozen RTL of commit
-b81f464, flow of f968919): four bank tiles west to east, each with its two
-SRAM halves stacked and facing the bank logic, the two ring SRAMs stacked at
-the centre, column drains and fast-OR in on the north edge, and frame stream,
-AXI4-Lite and fast-OR out on the south edge. No routed picture exists yet.
+The picture is the routed design of run 005 (the frozen RTL of commit
+b81f464, flow of commit 3d83f99): four bank tiles west to east, each with its
+two SRAM halves stacked and facing the bank logic, the two ring SRAMs stacked
+at the centre, column drains and fast-OR in on the north edge, and frame
+stream, AXI4-Lite and fast-OR out on the south edge. The placed design is in
+doc/images/rob_top_place.png.
 
 ## Targets and results
 
