@@ -20,8 +20,8 @@ doc/images/rob_top_place.png.
 ## Targets and results
 
 Figures come from run 005 (runs/005_frozen_netlist_to_gds.rst): the frozen
-RTL of commit b81f464 through the flow of commit f968919 to global route, and
-detailed routing to zero violations before the stage stopped in fill. Function
+RTL of commit b81f464 through the flow of commit 3d83f99 to the routed,
+filled and extracted database. Function
 figures come from CI at commit b948568 (`signoff run --only
 lock,design,bench,coverage,mutants`). Timing is at global route with estimated
 parasitics, and the SRAMs' Liberty view is typical only (derated 10%), so every
@@ -30,15 +30,15 @@ timing figure is an estimate. The block is not signed off: no complete
 
 | Target | Specification | Measured | Status |
 | --- | --- | --- | --- |
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 33 ps | 920 MHz (1.087 ns) | +0.4 ps worst slack at global route | estimate, not extracted |
-| Hold at SS and FF, 8 ps | no violation | +19.6 ps at SS, +10.0 ps at FF at global route | estimate, not extracted |
-| Port registers near the mean clock arrival | within 5% of the period | clk -20.5 to +15.2 ps, axi_clk -87.8 to -19.8 ps at SS after the tree | estimate, placement wires |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 33 ps | 920 MHz (1.087 ns) | +13.8 ps worst slack, routed and extracted by the flow | estimate, sign-off pending |
+| Hold at SS and FF, 8 ps | no violation | +6.0 ps at SS, -4.6 ps at FF (one fast-OR input path), routed and extracted by the flow | open |
+| Port registers near the mean clock arrival | within 5% of the period | clk -24.1 to +16.9 ps, axi_clk -86.7 to -19.4 ps at SS, routed | estimate, sign-off pending |
 | Placed cells | about 48,000 | 48,875 before the tree (FIFO_DEPTH 7) | met |
 | Utilization at start | 52% | 52% (core from synthesis), 56.6% after placement | met |
 | Outline | about 2.5:1, long edges north and south | core 227.4 x 90.7 um (2.51:1), long edges north and south | met |
 | SLVT share | at most 25% | 0% at placement; the repairs after the tree add SLVT cells, not yet counted | open |
 | Static IR drop | at most 3% per rail, 2.5 mW per SRAM | VDD 1.44%, VSS 1.60% (flow estimate at placement) | estimate, not signed off |
-| Routing | no overflow, no violation | global route no overflow; detailed route 0 violations, not yet saved | open |
+| Routing | no overflow, no violation | global route no overflow; detailed route 0 violations | met (router) |
 | DRC, LVS, extracted timing, power | sign-off | not run | open |
 | Lost hits at average occupancy | 0 | 0 | met (bench) |
 | Trigger to header | at most 7 cycles | 6 | met (bench) |
@@ -72,12 +72,11 @@ Closed:
   finished database. Flow stages rerun on a change of content, not of date.
 
 Open:
-- The first full pass to GDS: the first detailed route of the frozen
-  netlist reached zero violations and was lost in fill (DPL-0050, no SLVT
-  fillers; runs/005_frozen_netlist_to_gds.rst). Fill is fixed and routing is
-  a stage of two checkpoints now, but the finished database, the GDS, the
-  hand-off views, `make signoff` and signoff/pending have not been made. The
-  block is one flat level, so flat timing will be the sign-off run itself.
+- The first full pass to GDS: the frozen netlist is routed with zero router
+  violations, filled and streamed (runs/005_frozen_netlist_to_gds.rst), and
+  `make signoff` is running on it. One hold path misses by 4.6 ps at FF and
+  needs an ECO on the routed database. The block is one flat level, so flat
+  timing is the sign-off run itself.
 - The bank's intake during its own readout falls below one hit every two
   cycles for readouts longer than about 80 hits, and each strobe stops the
   intake for about four cycles (doc/specification.rst, Bank intake and FIFO
