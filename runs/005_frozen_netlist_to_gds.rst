@@ -142,3 +142,61 @@ The route stage repairs hold only at global route, so the miss is left for an
 ECO on the routed database. After routing, the clk port registers lie within
 -24.1 to +16.9 ps of the mean at SS, and the axi_clk ones within -86.7 to
 -19.4 ps.
+
+Sign-off
+--------
+
+``make -j3 signoff`` then built the finished database, the GDS and the views,
+ran ``signoff run signoff/rob_top.toml --record`` in both modes and the
+project's own checks on the finished database, in a clean checkout of commit
+3d83f99 whose build folder held the stages above (each stage's stamp matched).
+The command took 30 minutes at 8 cores::
+
+   SIGNOFF FAIL rob_top (not signed off): 26 passed; failed: slack, clocks;
+   not applicable: lock, frozen, antenna, rebuilt, levels, record
+   fail hold/func/FF: -0.004582 ns (at least 0), u_bank1.hit_word[34]$_DFFE_PP_/QN
+     to u_bank1.u_half1.u_ram/wd_in[34]; 1 of 24122 endpoints miss
+   fail slew/func/TT: 75.641 ps (at most 60), u_bank0.s2_slot[4]$_DFFE_PP_/CLK;
+     23 of 11646 pins over
+
+Lock is not applicable in that checkout because it has no lock folder beside
+it; the lock check passes in the project's own checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, func, SS / TT / FF (ps)
+     - +13.8 / +252.2 / +344.2
+   * - Hold slack, func, SS / TT / FF (ps)
+     - +5.5 / +4.2 / -4.6
+   * - clk port registers from the mean (limit 54.35 ps)
+     - 40.6 ps at SS
+   * - axi_clk port registers from the mean (limit 108.7 ps)
+     - 5.2 ps at SS
+   * - Clock skew / worst clock-pin slew at TT
+     - 78.2 ps / 75.6 ps (limit 60)
+   * - Placed cells, cell area, utilization
+     - 54,578, 8,733 um2, 60.2%
+   * - Wire, vias, router violations, DRC
+     - 318,676 um, 581,969, 0, 0
+   * - Power on the workload, of which SRAMs
+     - 64.5 mW, 51.1 mW
+   * - Static IR drop
+     - 0.60% (4.2 mV)
+   * - Coverage, mutants
+     - 99.2% lines, 98.9% branches; 100% and 95%
+
+Both misses stand in signoff/pending. The hold path ends on an SRAM data input,
+which needs 50 ps of hold, and held +10.0 ps at FF with the wire estimates of
+global route. The flow's own extraction reported the fast-OR input path above
+at the same 4.6 ps, and the sign-off command names this one; neither was read
+further. The slew miss is at the end of a gated branch. Both call for an ECO
+stage on the routed database (delay cells on the hold paths and a stronger
+driver on the slow branch, then an incremental route), which is not written
+yet.
+
+The project's own checks all passed on the finished database: the four-state
+check (14 of 14), the floorplan check, the SLVT share (0.70%) and the scan
+shift through all 16 chains (18 of 18).

@@ -93,18 +93,18 @@ decks yet.
      - not measured
      - 48,700 before the tree
    * - 005
-     - b81f464 (RTL freeze), flow of f968919
-     - detailed route, then stopped in fill
-     - +0.0004
+     - b81f464 (RTL freeze), flow of 3d83f99
+     - sign-off (slack and clocks fail)
+     - +0.0138
      - 0
-     - +0.010 (FF)
+     - -0.0046 (FF)
      - 0
-     - 0 after five passes
-     - 8,006 before the tree
-     - 48,875 before the tree
+     - 0
+     - 8,733
+     - 54,578 with tree and repairs
 
-Timing of runs 004 and 005 is at global route after repair, since neither
-was extracted.
+Timing of run 004 is at global route after repair. Run 005 is the sign-off
+command's, on extracted parasitics.
 
 Records: 001_flow_bring_up.rst, 002_placement_at_size.rst,
 003_clock_tree_and_global_route.rst, 004_scan_reorder_and_detailed_route.rst,

@@ -20,40 +20,39 @@ doc/images/rob_top_place.png.
 ## Targets and results
 
 Figures come from run 005 (runs/005_frozen_netlist_to_gds.rst): the frozen
-RTL of commit b81f464 through the flow of commit 3d83f99 to the routed,
-filled and extracted database. Function
-figures come from CI at commit b948568 (`signoff run --only
-lock,design,bench,coverage,mutants`). Timing is at global route with estimated
-parasitics, and the SRAMs' Liberty view is typical only (derated 10%), so every
-timing figure is an estimate. The block is not signed off: no complete
-`signoff run` has been made.
+RTL of commit b81f464 through the flow of commit 3d83f99, and `make signoff`
+on it, which ran the full `signoff run signoff/rob_top.toml --record` in the
+modes func and shift (runs/signoff.csv). The SRAMs' Liberty view is typical
+only (derated 10%), so every timing figure through an SRAM is an estimate.
+
+The block is not signed off: the verdict is SIGNOFF FAIL, with 26 checks
+passed and two failed, both listed in signoff/pending.
 
 | Target | Specification | Measured | Status |
 | --- | --- | --- | --- |
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 33 ps | 920 MHz (1.087 ns) | +13.8 ps worst slack, routed and extracted by the flow | estimate, sign-off pending |
-| Hold at SS and FF, 8 ps | no violation | +6.0 ps at SS, -4.6 ps at FF (one fast-OR input path), routed and extracted by the flow | open |
-| Port registers near the mean clock arrival | within 5% of the period | clk -24.1 to +16.9 ps, axi_clk -86.7 to -19.4 ps at SS, routed | estimate, sign-off pending |
-| Placed cells | about 48,000 | 48,875 before the tree (FIFO_DEPTH 7) | met |
-| Utilization at start | 52% | 52% (core from synthesis), 56.6% after placement | met |
-| Outline | about 2.5:1, long edges north and south | core 227.4 x 90.7 um (2.51:1), long edges north and south | met |
-| SLVT share | at most 25% | 0% at placement; the repairs after the tree add SLVT cells, not yet counted | open |
-| Static IR drop | at most 3% per rail, 2.5 mW per SRAM | VDD 1.44%, VSS 1.60% (flow estimate at placement) | estimate, not signed off |
-| Routing | no overflow, no violation | global route no overflow; detailed route 0 violations | met (router) |
-| DRC, LVS, extracted timing, power | sign-off | not run | open |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 33 ps | 920 MHz (1.087 ns) | +13.8 ps worst slack (TT +252.2, FF +344.2) | met |
+| Hold at SS, TT and FF, 8 ps | no violation | +5.5 ps at SS, +4.2 ps at TT, -4.6 ps at FF on 1 of 24,122 endpoints | open, pending |
+| Clock-pin slew at TT | at most 60 ps | 75.6 ps on 23 of 11,646 pins | open, pending |
+| Port registers near the mean clock arrival | within 5% of the period | clk 40.6 ps, axi_clk 5.2 ps at SS | met |
+| Placed cells | about 48,000 | 48,875 before the tree, 54,578 with the tree and the repairs (FIFO_DEPTH 7) | met |
+| Utilization at start | 52% | 52% (core from synthesis), 56.6% after placement, 60.2% routed | met |
+| Outline | about 2.5:1, long edges north and south | core 227.7 x 90.7 um (2.51:1), long edges north and south | met |
+| SLVT share | at most 25% | 0.70% | met |
+| Static IR drop | at most 3% per rail, 2.5 mW per SRAM | 0.60% (4.2 mV) at 64.5 mW | met |
+| Routing, DRC, LVS | no violation | 0 router violations, DRC and LVS pass | met |
 | Lost hits at average occupancy | 0 | 0 | met (bench) |
 | Trigger to header | at most 7 cycles | 6 | met (bench) |
 | Trigger to first hit | at most 10 cycles | 7 | met (bench) |
 | Frame overhead | at most 2 cycles | 2 | met (bench) |
 | Offered load | 0.75 hits per port per crossing | 0.75 | met (bench) |
-| Coverage of lines and branches | 90% | 99.2% and 98.9% | met (CI) |
-| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | met (CI) |
+| Coverage of lines and branches | 90% | 99.2% and 98.9% | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | 100% and 95% | met |
 | Bank intake during its own readout | at least one hit every two cycles | 0.42 to 0.76 by readout length | open |
 
-A rehearsal of the logic checks on the clock-tree database (`signoff run
--D stage=6_cts --only size,structure,crossings,equiv,rtl,gatesim`) passed
-size (45,970 synthesized logic cells), crossings, equiv, rtl and gatesim, and
-failed structure on 32 unread AXI input bits and two constant response bits,
-which are now listed with their reasons in signoff/rob_top.toml.
+The project's own checks passed on the finished database: the four-state
+check, the floorplan check, the SLVT share and the scan shift through all 16
+chains. CI (`make ci`) passed at commit fc57d32 from a clean clone with an
+empty HOME.
 
 ## Status
 
@@ -63,20 +62,22 @@ Closed:
 - The RTL at planned size, the reference model and the self-checking bench
   with twelve runs, including `forced_cut` for R12. CI runs the coverage
   check.
-- The flow from kit to detailed routing: scan chains stitched after global
-  placement and reordered by clock-tree leaf after the tree (2,055 shift paths
-  between leaves instead of 8,442), port registers brought near the clk mean
-  by delay buffers, repair at SS and FF, and global and detailed routing.
-- `make signoff`, which builds every stage to GDS and the views and runs the
-  sign-off command with `--record` and the project's own checks on the
-  finished database. Flow stages rerun on a change of content, not of date.
+- The flow from kit to GDS and hand-off views: scan chains stitched after
+  global placement and reordered by clock-tree leaf after the tree (2,055
+  shift paths between leaves instead of 8,442), port registers brought near
+  the clk mean by delay buffers, repair at SS and FF, global and detailed
+  routing, fill, GDS, and Liberty at SS, TT and FF with LEF, netlist, SDC,
+  SPEF and pin orders.
+- `make signoff`, which builds every stage and runs the sign-off command with
+  `--record` and the project's own checks. Flow stages rerun on a change of
+  content, not of date. The block is one flat level, so flat timing is the
+  sign-off run itself.
 
 Open:
-- The first full pass to GDS: the frozen netlist is routed with zero router
-  violations, filled and streamed (runs/005_frozen_netlist_to_gds.rst), and
-  `make signoff` is running on it. One hold path misses by 4.6 ps at FF and
-  needs an ECO on the routed database. The block is one flat level, so flat
-  timing is the sign-off run itself.
+- Two sign-off misses (signoff/pending): hold at FF by 4.6 ps on one SRAM
+  data input, and clock-pin slew at TT of 75.6 ps on 23 pins of a gated
+  branch. Both need an ECO stage on the routed database, which is not
+  written yet.
 - The bank's intake during its own readout falls below one hit every two
   cycles for readouts longer than about 80 hits, and each strobe stops the
   intake for about four cycles (doc/specification.rst, Bank intake and FIFO
@@ -90,7 +91,7 @@ Open:
   slot-0 request right after another slot's.
 - The power grid has M9 straps over the core and M8 straps over the ring SRAMs
   only, not a full M8 and M9 mesh, because the grid generator could not stack
-  from the M2 rails through M8 to M9.
+  from the M2 rails through M8 to M9. The drop is 0.60% on this grid.
 - The pipeline model of the hit store needs 3 threads to finish inside its
   time-out (`make model`).
 - The locked size setting (`cells = 96000`) is twice the specification's
