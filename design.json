@@ -52,7 +52,7 @@
     "plusargs": [
       "+test=workload",
       "+test=burst",
-      "+test=ages",
+      "+test=ages,strobe_order,empty_window,late_bank,bank_behind",
       "+test=window",
       "+test=queue",
       "+test=forced_cut",

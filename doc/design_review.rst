@@ -560,3 +560,98 @@ around a forcing strobe in the Interface, section Triggers, was measured at
 derived. The ``queue`` and ``forced_cut`` runs check a forced expiry by the
 same rule, a prefix per port with the flag set when a hit is missing, and
 neither places a cut on purpose while words wait in the front buffers.
+
+Second review of the plan
+-------------------------
+
+A second reading of the plan against the requirements gave six cases. Each was
+checked on the design by a directed run of the testbench. Four were already
+handled by rules that the Specification had added to the plan, one was a
+fault in the RTL and was fixed, and one is an intake rate that the design
+does not reach. Runs marked as probe runs reach into the design and are built
+by ``make -f tb/review.mk``, outside the sign-off bench, and ``make ci`` runs
+``link-upset`` and ``bench-probes`` from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 12 28 25
+
+   * - ID
+     - Case
+     - Outcome
+     - Rule
+     - Covered by
+   * - R18
+     - Both ports of a bank send current hits at their peak until every slot
+       is held by open crossings. The bank's count cannot pass the hits
+       waiting in its FIFOs, so nothing closes or expires and the bank, and
+       with it the ring words of its pair, stops until a reset.
+     - already handled
+     - A bank is offered hits only while it has a slot, and a held head is
+       discarded once the crossing count has advanced twice past its arrival
+       (:doc:`specification`, section Hit store).
+     - ``store_full``: banks 0 and 2 filled at the peak, 24 hits discarded
+       and counted in ``HITS_DROPPED``, 256 free slots once the burst has
+       expired, and exact frames of banks 0 and 1 after it.
+   * - R19
+     - The bank's count is 5 with three hits of count 5 in one FIFO when a
+       strobe brings a hit of count 6 into the other. Round robin takes the
+       new hit first and files it under crossing 5.
+     - already handled
+     - A head is eligible only when its arrival count equals the bank's
+       count.
+     - ``strobe_order`` (crossings 5 and 6 exact), and in probe runs an
+       assertion that every hit a bank takes arrived at the bank's count,
+       seen to fire on a bank that ignores the arrival count.
+   * - R20
+     - A clear valid flag reads both as not yet closed and as empty. A
+       trigger that selects a crossing never written after the first
+       ``bx_sync`` waits about 170 crossings, and a crossing that a lagging
+       bank has not yet closed is sent as empty.
+     - already handled
+     - The sequencer fetches a crossing only once every bank's count shows it
+       closed, and only then reads a clear flag or another tag as empty. A
+       queued frame that loses a crossing to a forced expiry is truncated.
+     - ``empty_window`` (*L* = 100, header 4 edges after the trigger),
+       ``late_bank`` (*L* = 18, frames wait for a bank two crossings behind
+       and carry its hits), ``queue`` (queued frames that lose a forced
+       crossing are flagged).
+   * - R21
+     - One bank of a pair drains a FIFO backlog during its own readout and
+       closes crossing *x* after its partner has closed *x* + 1. A ring word
+       written only when both banks have closed has nowhere to keep the
+       early descriptor.
+     - already handled
+     - Each bank writes its own half of the ring word through its own close
+       slot, and the second merges into the word that the first wrote.
+     - ``bank_behind`` (bank 0 closed *x* 13 edges after bank 1 closed
+       *x* + 1, both crossings exact, every bank at 256 free slots at the
+       end).
+   * - R22
+     - An upset turns the link of a free slot into the number of a live slot.
+       Refill reads did not check parity, so the live slot became the
+       free-list head, and later frames carried hits of other crossings with
+       no flag until a reset.
+     - fixed
+     - Every refill read checks parity, and a failed link is never used. A
+       failed refill word, or a ring word that fails at its expiry read, is
+       a link error. It counts in ``PARITY_ERRORS``, and the store is flushed
+       at the next wrap of the crossing count (:doc:`specification`, section
+       Crossing ring and expiry).
+     - ``link_upset`` probe run (an upset link of a free slot in bank 0. It
+       failed on the RTL before the fix, with wrong hits in two frames, and
+       passes after it), ``parity`` (an injected hit word refilled after
+       expiry, and injected ring words at expiry, each followed by the flush
+       at the wrap).
+   * - R23
+     - Hits of two crossings arrive alternately, so one crossing's fresh
+       slots all lie in one SRAM half. Once it expires, the free list starts
+       with a run of slots of that half, and each hit needs a write and a
+       refill read in the same half.
+     - still open
+     - None yet. The bank stores one hit every two cycles from such a list
+       with no readout, against one per cycle, and fewer during its own
+       readout (:doc:`specification`, section Bank intake and FIFO depth).
+     - ``intake_rate`` probe run, which fails: 0.51 hits per cycle with no
+       readout and 0.36 during a readout of 150 hits, with 59 of the first
+       60 free slots in one half.

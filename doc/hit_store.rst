@@ -51,11 +51,17 @@ completes at an edge at which both are high.
        replaced by a token with ``hit_last`` and ``hit_error`` high and
        ``hit_data`` 0.
    * - Status
-     - ``free_slots``, ``stored``, ``parity_error``
+     - ``free_slots``, ``usable_slots``, ``stored``, ``dropped``,
+       ``parity_error``, ``link_error``
      - ``stored`` pulses one cycle after the write of each hit, when
        ``free_slots`` also drops by one. A splice adds its count to
-       ``free_slots`` at its write. ``parity_error`` pulses one cycle after a
-       failed chased word arrives.
+       ``free_slots`` at its write. ``usable_slots`` equals ``free_slots``
+       until a link error, and after it counts the slots of the prefetch set
+       in the same way. It is formed from registers, and ``rob_top`` uses it
+       for its full check. ``dropped`` pulses one cycle after a hit is
+       discarded from stage 1. ``parity_error`` pulses one cycle after a
+       failed chased word arrives, and ``link_error`` one cycle after a failed
+       refill word arrives.
 
 Pipeline
 --------
@@ -125,9 +131,24 @@ link, and the chain's head becomes the free-list head. No refill is started
 while a splice waits, and the splice write waits until the refill in flight
 has returned its link to the head register. The head therefore changes at
 most once per cycle, and the tail links to the head that the last refill
-returned. Refill reads do not check parity, because a slot on the free list
-keeps the parity it was stored with, which ``PARITY_INJECT`` makes wrong on
-purpose.
+returned.
+
+Every refill read checks the parity of its word. The result comes too late
+for the followed read, so the next refill read is sent to the returned link
+before the check is known. When the word fails, the head register keeps its
+value and ``link_error`` pulses. The failed word's own slot still enters the
+prefetch set, because its number came from a checked link. The word read from
+the failed link is dropped in the next cycle, and its count goes back to the
+free-list length. No refill starts again until the bank is cleared. Splices
+still take place, so that expiry is not held up, but the slots they return are
+never used. The check ends at the head register and at the link-error flag,
+like the parity check at the end of a chase, and stays out of the
+SRAM-to-address path.
+
+Once the prefetch set is empty after a link error, a hit in stage 1 has no
+slot and is discarded, and ``dropped`` pulses. This happens only to the hits
+that the bank took before the full check in ``rob_top`` saw ``usable_slots``
+fall, at most two.
 
 Chase
 -----

@@ -209,8 +209,9 @@ strobe.
   trigger at the next edge is taken.
 * While synchronized, ``bx_strobe`` adds one to the count, modulo 256.
   ``bx_sync`` with a strobe that takes the count from 255 to 0 changes
-  nothing else. ``bx_sync`` with any other strobe sets the count to 0, adds one
-  to ``SYNC_ERRORS`` and flushes the store, as described under Flush.
+  nothing else, apart from the flush for a link error that is due at that
+  strobe (see Flush). ``bx_sync`` with any other strobe sets the count to 0,
+  adds one to ``SYNC_ERRORS`` and flushes the store, as described under Flush.
 * ``bx_sync`` without ``bx_strobe`` is ignored.
 
 Strobes are at least 16 edges apart. The nominal spacing is 23 edges.
@@ -400,7 +401,26 @@ read. A failed hit word is not sent; the readout of that crossing and bank
 ends there, the frame's parity-error flag is set, and ``PARITY_ERRORS`` counts
 one. A failed ring word is treated as an empty crossing by readout and expiry
 (its slots are not returned), flags the frame that reads it, and is counted.
-``PARITY_INJECT`` lets a test store wrong parity on purpose.
+
+A bank also checks the word of every slot that it takes back from its free
+list. A failed word there, or a ring word that fails at its expiry read, is a
+*link error*. ``PARITY_ERRORS`` counts one for each failed free-list word, and
+the ring word as above. After a link error in a bank, the bank takes no more
+slots from its free list and stores hits only in the at most 16 slots it has
+already taken. It then has no free slot in the sense of Column-drain ports, so
+its hits wait and are discarded as described there, while ``FREE_SLOTS`` goes
+on counting the slots in no crossing's chain. Up to two hits that the bank
+had already taken when it ran out may be discarded at once, before the count
+reaches *c* + 2. Every link error leads to a flush at the next strobe that
+takes the count from 255 to 0 (see Flush).
+
+``PARITY_INJECT`` lets a test store wrong parity on purpose. A hit word stored
+with wrong parity fails again when its slot is taken back from the free list
+after its crossing has expired, unless it is the oldest hit of its crossing in
+its bank, whose word the expiry rewrites. That is a link error, followed by a
+flush at the next wrap. A bank takes slots from its free list only after it
+has used all 256 slots once. A ring word stored with wrong parity leads to a
+link error at its expiry read.
 
 Flush
 -----
@@ -411,6 +431,12 @@ counters, the event counter and the configuration are kept and the block stays
 synchronized, with count 0 after that strobe. A frame that is being sent ends
 at once with its trailer, which has the truncation flag set and counts the
 hits already sent. Hits taken at the flush edge are discarded.
+
+A link error (see Parity) flushes the clk domain in the same way at the next
+strobe that takes the count from 255 to 0, except that ``SYNC_ERRORS`` does
+not count it. A ``bx_sync`` with that strobe is a correct sync and causes no
+second flush. A link error that arises at the edge that samples that strobe,
+or at the edge before, may instead be flushed at the following wrap.
 
 Registers
 ---------
@@ -493,7 +519,8 @@ Any other address answers ``SLVERR`` (``2'b10``), and a read of it returns 0.
      - ``PARITY_ERRORS``
      - RO
      - 0
-     - failed hit and ring words
+     - failed hit words, read out or taken back from a free list, and failed
+       ring words
    * - 0x038
      - ``SYNC_ERRORS``
      - RO

@@ -240,12 +240,24 @@ A bank runs one chase and holds one more waiting. A chase accepted at edge *e*
 into an idle bank reads its head at edge *e* + 1, and its first word can be
 transferred to the frame builder at edge *e* + 3. Parity is checked on every
 chased word. A failed word is replaced by an error token that ends its chain,
-and the outcome at the port is given in the Interface chapter. Refill reads do
-not check parity.
+and the outcome at the port is given in the Interface chapter.
+
+Every refill read also checks parity. A refill word that fails is a link
+error, and its link is not used. It never becomes the free-list head, and the
+bank starts no further refill until the store is cleared. The slot of the
+failed word came from a checked link, so it still enters the prefetch set. The
+bank goes on storing hits while its prefetch set holds slots. After that it has
+no slot, so its heads are held and discarded as for a full bank (below). A hit
+that the bank had already taken when its prefetch set ran out is discarded
+from stage 1 and counted in ``HITS_DROPPED``, so that the bank's count can
+still advance. Each failed refill word counts one in ``PARITY_ERRORS``. The
+store is flushed at the next wrap of the crossing count (see `Crossing ring and
+expiry`_).
 
 A bank is offered hits only while it has a slot for one more beyond the hits
 it has taken and not yet stored. This check sits in ``rob_top`` between the
-FIFOs and the bank. While a bank has no such slot, the heads of its FIFOs are
+FIFOs and the bank. After a link error in the bank only the slots of its
+prefetch set count. While a bank has no such slot, the heads of its FIFOs are
 held back, the FIFOs fill and ``cd_ready`` falls. A held head keeps the bank's
 count from passing its arrival, so its crossing stays open. Once the crossing
 count has advanced twice since the head's arrival count, the head is discarded
@@ -312,7 +324,9 @@ stored tag differs. Parity is kept per word. A word that fails its parity
 empties the crossing for its pair of banks only, flags the frame that uses
 it, and counts one in ``PARITY_ERRORS`` for each frame that uses it and for the
 expiry read. A merge keeps a parity error that the first half was written
-with.
+with. A word that fails at its expiry read is treated as empty, so nothing is
+spliced and the slots of its chains are not returned. This is a link error for
+the pair.
 
 A closed crossing *t* is due when the count reaches *t* + *L* + 8. The expiry
 scheduler then reads its ring word, clears its valid flag and splices the chain
@@ -342,6 +356,18 @@ The first ``bx_sync`` after a reset sets the count to 0. A later ``bx_sync``
 that does not fall where the count wraps to 0 means that the stored tags no
 longer match the count. The clk domain then flushes the store, keeps the
 counters and the configuration, and counts a sync error.
+
+A link error, from a refill read or from an expiry read, leaves a free list
+that may run into live chains or slots that are never returned. The trigger
+matcher keeps a request for it and flushes the store at the next strobe that
+takes the count from 255 to 0. The flush is the same as for a misplaced
+``bx_sync``, but no sync error is counted. It waits for the wrap because a
+flush restarts every bank's count at 0, which must agree with the crossing
+count. Until then only the bank or pair whose links are in doubt loses
+service. A ``bx_sync`` at that strobe is a correct sync and needs no second
+flush. The request is registered one edge after the error is reported and is
+cleared by every flush, so an error reported in the cycle in which the matcher
+takes the wrap strobe waits for the following wrap.
 
 Trigger matcher and readout
 ---------------------------
@@ -579,6 +605,11 @@ finding R12 called for. A later change to ``rtl/`` needs a reason from a
 report, a review finding or a failing test, and the commit that makes it
 gives that reason.
 
+Since the freeze, ``hit_bank``, ``trigger_matcher`` and ``rob_top`` check the
+parity of every refill read and flush the store at the next wrap after a link
+error, for review finding R22 (see :doc:`design_review`, section Second review
+of the plan). The ``link_upset`` probe run failed on the frozen RTL.
+
 Derivations
 -----------
 
@@ -759,6 +790,17 @@ about four cycles while the bank's stages drain, where the Interface chapter
 allows one cycle for a splice. Raising the rate needs a second followed link
 on the path from the SRAM output to the next address, which is the bank's
 critical path. The targets stay as the Interface chapter gives them.
+
+The idle rate of one hit per cycle also fails when the free list starts with a
+long run of slots of one half. The fresh-slot counter alternates halves in the
+order in which hits arrive, so when two crossings arrive alternately, each
+crossing's chain lies in one half, and its splice puts a run of that half at
+the head of the free list. Each refill then reads the half that the next hit
+must also write, once the prefetch set has no slot of the other half left. The
+``intake_rate`` probe run measured 0.51 hits per cycle from such a list with no
+readout, and 0.36 during a readout of 150 hits. Keeping both halves in the
+prefetch set would need a free list for each half, or chains that alternate
+halves, and neither is built.
 
 Trigger to header and first hit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

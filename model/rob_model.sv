@@ -202,6 +202,15 @@ package rob_model_pkg;
     int          strobe_edge;
     int          flush_edge;
 
+    // A link error flushes the store at the next strobe that wraps the count to 0. Until then a bank
+    // whose links are in doubt may discard any hit.
+    bit          link_flush_due;
+    int          link_errors_seen;
+    bit          link_doubt[BANKS];
+    bit          bad_on_free_list[BANKS];
+    int          added_at_clear[BANKS];
+    bit          ring_link_unsure;
+
     // history for register reads
     logic [7:0]  h_count[HISTORY];
     bit          h_synced[HISTORY];
@@ -241,6 +250,8 @@ package rob_model_pkg;
     int          frames_forced;
     int          frames_forced_short;
     int          frames_overhead;
+    int          last_header_delay;
+    int          last_frame_hits;
     string       notes[$];
 
     function new();
@@ -325,7 +336,13 @@ package rob_model_pkg;
         last_hit_edge[b] = -1000;
         maybe_discarded[b] = 0;
         slot_wait[b].delete();
+        link_doubt[b] = 0;
+        bad_on_free_list[b] = 0;
+        added_at_clear[b] = 0;
       end
+      link_flush_due = 0;
+      link_errors_seen = 0;
+      ring_link_unsure = 0;
       clk_reset_edge = e;
     endfunction
 
@@ -365,7 +382,7 @@ package rob_model_pkg;
     endfunction
 
     function int used(int bank);
-      return added[bank] - removed_lo[bank];
+      return link_doubt[bank] ? SLOTS : added[bank] - removed_lo[bank];
     endfunction
 
     function void note(string text);
@@ -373,7 +390,29 @@ package rob_model_pkg;
     endfunction
 
     function void edge_begin(int e, bit strobe, bit sync);
-      flush_now = synced && strobe && sync && count != 8'd255;
+      flush_now = synced && strobe && (sync && count != 8'd255 || count == 8'd255 && link_flush_due);
+    endfunction
+
+    // A refill word with a link turned by the bench may be counted in PARITY_ERRORS from now on.
+    function void link_upset();
+      parity_hi++;
+    endfunction
+
+    // a failed refill word of a bank (bank 0 to 3), or a failed ring word at its expiry read (bank -1),
+    // which is counted already
+    function void link_error(int e, int bank);
+      if (!synced)
+        return;
+      if (bank >= 0)
+        parity_lo++;
+      link_flush_due = 1;
+      link_errors_seen++;
+      if (bank < 0 || link_doubt[bank])
+        return;
+      link_doubt[bank] = 1;
+      foreach (slot_wait[bank][i])
+        if (!at_risk.exists(slot_wait[bank][i].serial))
+          mark_risk(slot_wait[bank][i], e);
     endfunction
 
     function crossing_record get_crossing(int number, logic [7:0] tag);
@@ -428,6 +467,8 @@ package rob_model_pkg;
       waiter.edge_taken = e;
       waiter.crossings_taken = now;
       slot_wait[bank].push_back(waiter);
+      if (link_doubt[bank])
+        mark_risk(waiter, e);
       return 1;
     endfunction
 
@@ -448,7 +489,7 @@ package rob_model_pkg;
     endfunction
 
     function bit has_room(int bank, int e);
-      return added[bank] - h_removed_lo[bank][older(e, EXPIRY_SLACK) % HISTORY] < SLOTS;
+      return !link_doubt[bank] && added[bank] - h_removed_lo[bank][older(e, EXPIRY_SLACK) % HISTORY] < SLOTS;
     endfunction
 
     function bit waited_out(slot_wait_t waiter, int e);
@@ -583,9 +624,17 @@ package rob_model_pkg;
       for (int bank = 0; bank < BANKS; bank++) begin
         if (!record.ring_bad[bank / 2] && !record.ring_unsure[bank / 2])
           removed_lo[bank] += record.in_bank(bank);
-        if (record.has_bad(bank))
+        if (record.has_bad(bank)) begin
           parity_unbounded = 1;
+          bad_on_free_list[bank] = 1;
+        end
       end
+
+      // a ring word that fails its expiry read is a link error
+      if (record.ring_bad[0] || record.ring_bad[1])
+        link_error(strobe_edge, -1);
+      else if (record.ring_unsure[0] || record.ring_unsure[1])
+        ring_link_unsure = 1;
       if (record.ring_bad[0] || record.ring_bad[1] || record.ring_unsure[0] || record.ring_unsure[1])
         parity_hi += 2;
       store.delete(number);
@@ -677,10 +726,13 @@ package rob_model_pkg;
       inject_before = inject_force;
       strobe_edge = e;
       if (flush_now) begin
+        if (count != 8'd255)
+          sync_errors++;
         flush(e);
         count = 0;
-        sync_errors++;
       end else begin
+        if (count == 8'd255)
+          wrap_check();
         count++;
       end
       now++;
@@ -701,9 +753,25 @@ package rob_model_pkg;
       expire_all();
     endfunction
 
+    // Without a link error seen, a wrap must not meet one that the bench cannot place in time.
+    function void wrap_check();
+      if (ring_link_unsure)
+        note("a ring word of unsure parity expired before a wrap, so the flush there cannot be predicted");
+      foreach (bad_on_free_list[b])
+        if (bad_on_free_list[b] && added[b] - added_at_clear[b] > SLOTS)
+          note($sformatf("a hit word of bank %0d stored with wrong parity may have been refilled before a wrap", b));
+    endfunction
+
     function void flush(int e);
       int numbers[$];
       flush_edge = e;
+      link_flush_due = 0;
+      ring_link_unsure = 0;
+      foreach (link_doubt[b]) begin
+        link_doubt[b] = 0;
+        bad_on_free_list[b] = 0;
+        added_at_clear[b] = added[b];
+      end
       foreach (recent[i])
         if (recent[i].edge_taken > e - STORE_SLACK) begin
           taken_unsure++;
@@ -848,12 +916,14 @@ package rob_model_pkg;
           return $sformatf("frame %0d: header %016h, expected %016h", frame.serial, data, frame.header);
         frame.receiving = 1;
         frame.header_edge = e;
+        last_header_delay = e - frame.trigger_edge;
         frame.cut_after_header = e <= frame.force_edge + CUT_DELAY;
         return queue_gap_check(e, frame);
       end
       if (!last)
         return hit_word(e, frame, data);
       problem = trailer(e, frame, data);
+      last_frame_hits = frame.hits_seen;
       trailer_edge = e;
       ready_low_since_trailer = 0;
       void'(frames.pop_front());

@@ -28,8 +28,11 @@ module hit_bank #(
   output logic        hit_error,
   input  logic        hit_ready,
   output logic [8:0]  free_slots,
+  output logic [8:0]  usable_slots,
   output logic        stored,
-  output logic        parity_error
+  output logic        dropped,
+  output logic        parity_error,
+  output logic        link_error
 );
 
   localparam int AGES = 17;
@@ -95,6 +98,7 @@ module hit_bank #(
   logic [8:0] free_length;
   logic       refill_inflight;
   logic [7:0] refill_slot;
+  logic       link_failed;
 
   logic       follow_valid;
   logic       follow_chase;
@@ -130,12 +134,25 @@ module hit_bank #(
   logic [7:0]  link_now;
   logic [63:0] land_word;
   logic        land_parity_ok;
+  logic [57:0] refill_word;
   logic [7:0]  refill_link;
+  logic        refill_parity_ok;
 
   assign link_now = follow_half ? ram_rdata[1][56:49] : ram_rdata[0][56:49];
   assign land_word = land_half ? ram_rdata[1] : ram_rdata[0];
   assign land_parity_ok = !(^land_word[57:0]);
-  assign refill_link = refill_slot[7] ? ram_rdata[1][56:49] : ram_rdata[0][56:49];
+  assign refill_word = refill_slot[7] ? ram_rdata[1][57:0] : ram_rdata[0][57:0];
+  assign refill_link = refill_word[56:49];
+  assign refill_parity_ok = !(^refill_word);
+
+  // The parity of a refill word is too late for the followed read, so the link is followed
+  // before the check. When the word fails, the word read from its link is dropped in the next
+  // cycle, and no refill starts again until the bank is cleared.
+  logic refill_landing;
+  logic refill_failed;
+
+  assign refill_landing = refill_inflight && !link_failed;
+  assign refill_failed = refill_landing && !refill_parity_ok;
 
   // A failed word that is not the last ends its chase. A failed last word has nothing left to end,
   // and the next chase may already be reading.
@@ -156,7 +173,7 @@ module hit_bank #(
   logic refill_register;
   logic refill_any;
 
-  assign want_refill = fresh[8] && free_nonempty && !splice_pending && refill_room;
+  assign want_refill = fresh[8] && free_nonempty && !splice_pending && refill_room && !link_failed;
   assign refill_follow = want_refill && refill_inflight && follow_valid && !follow_chase;
   assign refill_register = want_refill && !refill_inflight;
   assign refill_any = refill_follow || refill_register;
@@ -340,12 +357,18 @@ module hit_bank #(
   // stage 1 with one hit waiting behind it, and stage 2
   logic        s1_load;
   logic        s1_from_behind;
+  logic        s1_leave;
+  logic        s1_discard;
   logic        behind_load;
   logic        pick_parity;
 
-  assign s1_from_behind = hit_go && behind_valid;
-  assign s1_load = s1_from_behind || (pop && (!s1_valid || hit_go));
-  assign behind_load = pop && s1_valid && (!hit_go || behind_valid);
+  // After a link error the prefetch set is never refilled. Hits taken before the full check
+  // saw that may find it empty, and they are discarded so that the count can still advance.
+  assign s1_discard = link_failed && s1_valid && prefetch_count == '0;
+  assign s1_leave = hit_go || s1_discard;
+  assign s1_from_behind = s1_leave && behind_valid;
+  assign s1_load = s1_from_behind || (pop && (!s1_valid || s1_leave));
+  assign behind_load = pop && s1_valid && (!s1_leave || behind_valid);
   assign pick_parity = ^pick_hit ^ pick;
 
   always_ff @(posedge clk) begin
@@ -353,12 +376,13 @@ module hit_bank #(
       s1_valid <= 1'b0;
       behind_valid <= 1'b0;
       s2_valid <= 1'b0;
+      dropped <= 1'b0;
       round_robin <= 1'b0;
       last_half <= 1'b1;
     end else begin
       if (s1_load) begin
         s1_valid <= 1'b1;
-      end else if (hit_go) begin
+      end else if (s1_leave) begin
         s1_valid <= 1'b0;
       end
       if (behind_load) begin
@@ -370,6 +394,7 @@ module hit_bank #(
         round_robin <= !pick;
       end
       s2_valid <= hit_go;
+      dropped <= s1_discard;
       if (hit_go) begin
         last_half <= hit_half;
       end
@@ -492,7 +517,7 @@ module hit_bank #(
   logic [PREFETCH_BITS:0] prefetch_count_next;
 
   assign prefetch_count_next = prefetch_count + (PREFETCH_BITS+1)'(insert) - (PREFETCH_BITS+1)'(hit_go);
-  assign insert = fill_go || refill_inflight;
+  assign insert = fill_go || refill_landing;
   assign insert_slot = fill_go ? {fresh[0], fresh[7:1]} : refill_slot;
 
   always_comb begin
@@ -535,10 +560,11 @@ module hit_bank #(
     end
   end
 
-  // free list
+  // free list, which takes back the count of a dropped word
   logic [8:0] free_length_next;
 
-  assign free_length_next = free_length - 9'(refill_go) + (splice_go ? splice_count : 9'd0);
+  assign free_length_next = free_length - 9'(refill_go) + 9'(refill_inflight && link_failed)
+                            + (splice_go ? splice_count : 9'd0);
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -547,11 +573,17 @@ module hit_bank #(
       free_slots <= 9'd256;
       refill_inflight <= 1'b0;
       splice_pending <= 1'b0;
+      link_failed <= 1'b0;
+      link_error <= 1'b0;
     end else begin
       free_length <= free_length_next;
       free_nonempty <= free_length_next != 9'd0;
       free_slots <= free_slots - 9'(s2_valid) + (splice_go ? splice_count : 9'd0);
       refill_inflight <= refill_go;
+      if (refill_failed) begin
+        link_failed <= 1'b1;
+      end
+      link_error <= refill_failed;
       if (splice_go) begin
         splice_pending <= 1'b0;
       end else if (splice_valid) begin
@@ -563,7 +595,7 @@ module hit_bank #(
   always_ff @(posedge clk) begin
     if (splice_go) begin
       free_head <= splice_head;
-    end else if (refill_inflight) begin
+    end else if (refill_landing && refill_parity_ok) begin
       free_head <= refill_link;
     end
     if (refill_go) begin
@@ -687,6 +719,9 @@ module hit_bank #(
 
   assign stored = s2_valid;
 
+  // once the free list is in doubt, only the prefetch set can be allocated
+  assign usable_slots = link_failed ? 9'(prefetch_count) + 9'(s2_valid) : free_slots;
+
   // checks
   logic [2:0] half_accesses [2];
   logic [9:0] free_parts;
@@ -716,6 +751,7 @@ module hit_bank #(
       assert (!accept_chase || chase_desc[24:16] != 9'd0);
       assert (!out_push || out_count < 3'(OUTPUT_DEPTH) || out_pop);
       assert (!hit_go || prefetch_count != '0);
+      assert (!(link_failed && (refill_go || insert)));
       assert (chase_running == (chase_left != 9'd0));
       assert (out_room == ({1'b0, out_count} + 4'(land_valid) < 4'(OUTPUT_DEPTH)));
       assert (refill_room == (prefetch_count + (PREFETCH_BITS+1)'(refill_inflight) < (PREFETCH_BITS+1)'(PREFETCH)));

@@ -47,6 +47,7 @@ module rob_top #(
   logic reset;
   logic axi_reset;
   logic flush;
+  logic sync_error;
   logic clear;
 
   reset_sync u_clk_reset (
@@ -261,8 +262,11 @@ module rob_top #(
   logic [3:0]   hit_error;
   logic [3:0]   hit_ready;
   logic [35:0]  free_slots;
+  logic [35:0]  usable_slots;
   logic [3:0]   hit_stored;
+  logic [3:0]   bank_dropped;
   logic [3:0]   bank_parity_error;
+  logic [3:0]   bank_link_error;
   logic [7:0]   offer_valid;
   logic [63:0]  offer_count;
   logic [7:0]   bank_pop;
@@ -285,8 +289,8 @@ module rob_top #(
         unstored <= '0;
         bank_full[b] <= 1'b0;
       end else begin
-        unstored <= unstored + popped - 3'(hit_stored[b]);
-        bank_full[b] <= free_slots[9*b +: 9] <= 9'(unstored + popped);
+        unstored <= unstored + popped - 3'(hit_stored[b]) - 3'(bank_dropped[b]);
+        bank_full[b] <= usable_slots[9*b +: 9] <= 9'(unstored + popped);
       end
     end
 
@@ -341,8 +345,11 @@ module rob_top #(
     .hit_error     (hit_error[0]),
     .hit_ready     (hit_ready[0]),
     .free_slots    (free_slots[8:0]),
+    .usable_slots  (usable_slots[8:0]),
     .stored        (hit_stored[0]),
-    .parity_error  (bank_parity_error[0])
+    .dropped       (bank_dropped[0]),
+    .parity_error  (bank_parity_error[0]),
+    .link_error    (bank_link_error[0])
   );
 
   hit_bank #(
@@ -375,8 +382,11 @@ module rob_top #(
     .hit_error     (hit_error[1]),
     .hit_ready     (hit_ready[1]),
     .free_slots    (free_slots[17:9]),
+    .usable_slots  (usable_slots[17:9]),
     .stored        (hit_stored[1]),
-    .parity_error  (bank_parity_error[1])
+    .dropped       (bank_dropped[1]),
+    .parity_error  (bank_parity_error[1]),
+    .link_error    (bank_link_error[1])
   );
 
   hit_bank #(
@@ -409,8 +419,11 @@ module rob_top #(
     .hit_error     (hit_error[2]),
     .hit_ready     (hit_ready[2]),
     .free_slots    (free_slots[26:18]),
+    .usable_slots  (usable_slots[26:18]),
     .stored        (hit_stored[2]),
-    .parity_error  (bank_parity_error[2])
+    .dropped       (bank_dropped[2]),
+    .parity_error  (bank_parity_error[2]),
+    .link_error    (bank_link_error[2])
   );
 
   hit_bank #(
@@ -443,8 +456,11 @@ module rob_top #(
     .hit_error     (hit_error[3]),
     .hit_ready     (hit_ready[3]),
     .free_slots    (free_slots[35:27]),
+    .usable_slots  (usable_slots[35:27]),
     .stored        (hit_stored[3]),
-    .parity_error  (bank_parity_error[3])
+    .dropped       (bank_dropped[3]),
+    .parity_error  (bank_parity_error[3]),
+    .link_error    (bank_link_error[3])
   );
 
   // crossing ring
@@ -505,6 +521,11 @@ module rob_top #(
     .parity_error   (ring_parity_error)
   );
 
+  // a failed refill word, or a ring word that fails at its expiry read, leaves a free list in doubt
+  logic         link_error;
+
+  assign link_error = bank_link_error != '0 || ring_parity_error != '0;
+
   // trigger matcher
   logic [6:0]   cfg_latency;
   logic [1:0]   cfg_window;
@@ -541,7 +562,9 @@ module rob_top #(
     .crossing_count    (crossing_count),
     .synchronized      (synchronized),
     .accept            (accept),
+    .link_error        (link_error),
     .flush             (flush),
+    .sync_error        (sync_error),
     .count_advance     (count_advance),
     .latency           (latency),
     .parity_inject     (parity_inject),
@@ -637,12 +660,12 @@ module rob_top #(
   );
 
   status_counter #(
-    .EVENTS (16)
+    .EVENTS (20)
   ) u_hits_dropped (
     .clk     (clk),
     .clear   (reset),
     .scan_en (scan_en),
-    .events  ({slot_dropped, hit_dropped}),
+    .events  ({bank_dropped, slot_dropped, hit_dropped}),
     .value   (hits_dropped)
   );
 
@@ -663,12 +686,12 @@ module rob_top #(
   );
 
   status_counter #(
-    .EVENTS (14)
+    .EVENTS (18)
   ) u_parity_errors (
     .clk     (clk),
     .clear   (reset),
     .scan_en (scan_en),
-    .events  ({ring_errors, ring_parity_error, bank_parity_error}),
+    .events  ({ring_errors, ring_parity_error, bank_link_error, bank_parity_error}),
     .value   (parity_errors)
   );
 
@@ -676,7 +699,7 @@ module rob_top #(
     .clk     (clk),
     .clear   (reset),
     .scan_en (scan_en),
-    .events  (flush),
+    .events  (sync_error),
     .value   (sync_errors)
   );
 

@@ -41,8 +41,8 @@ module status_counter #(
     end
   end
 
-  // The low byte adds the amount. It wraps at most every 18 cycles, so the upper bits take a
-  // value plus one that is prepared in two stages, and no carry runs through all 32 bits.
+  // The low byte adds the amount. A wrap takes at least 256 / EVENTS counting cycles, so the upper
+  // bits take a value plus one that is prepared in two stages, and no carry runs through all 32 bits.
   logic [8:0]  low_sum;
   logic [23:0] upper_next;
   logic [12:0] half_next;
@@ -69,7 +69,7 @@ module status_counter #(
     end
   end
 
-  // a wrap needs at least 18 counting cycles, so the stages may share the gated clock
+  // the stages need two counting cycles after a wrap, so they may share the gated clock
   always_ff @(posedge count_clk) begin
     half_next <= {1'b0, value[19:8]} + 13'd1;
     upper_high <= value[31:20];

@@ -12,11 +12,14 @@ module trigger_matcher (
   input  logic [6:0]   cfg_latency,
   input  logic [1:0]   cfg_window,
   input  logic [4:0]   cfg_parity_inject,
+  // banks and ring
+  input  logic         link_error,
   // crossing state
   output logic [7:0]   crossing_count,
   output logic         synchronized,
   output logic         accept,
   output logic         flush,
+  output logic         sync_error,
   output logic         count_advance,
   output logic [6:0]   latency,
   output logic [4:0]   parity_inject,
@@ -117,6 +120,8 @@ module trigger_matcher (
   logic       count_top;
   logic       advance;
   logic       restart;
+  logic       link_flush;
+  logic       link_pending;
   logic [7:0] count_next;
   logic [6:0] latency_next;
   logic [7:0] window_oldest;
@@ -126,7 +131,9 @@ module trigger_matcher (
 
   assign advance = strobe_in && synchronized && !(sync_in && !count_top);
   assign restart = strobe_in && sync_in && !(synchronized && count_top);
-  assign flush = strobe_in && sync_in && synchronized && !count_top;
+  assign sync_error = strobe_in && sync_in && synchronized && !count_top;
+  assign link_flush = strobe_in && synchronized && count_top && link_pending;
+  assign flush = sync_error || link_flush;
   assign accept = !reset && (synchronized || (strobe_in && sync_in));
   assign count_advance = advance;
 
@@ -146,6 +153,16 @@ module trigger_matcher (
       if (strobe_in && sync_in) begin
         synchronized <= 1'b1;
       end
+    end
+  end
+
+  // A link error flushes at the wrap to 0, where the count 0 that a flush gives every bank agrees
+  // with the crossing count, so the other banks keep their crossings until then.
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      link_pending <= 1'b0;
+    end else if (link_error) begin
+      link_pending <= 1'b1;
     end
   end
 

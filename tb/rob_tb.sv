@@ -223,6 +223,21 @@ module rob_tb;
   int           frames_seen = 0;
   int           trailers_truncated = 0;
   int           trailers_parity = 0;
+  int           stored_by_tag[256];
+  int           sent_by_tag[256];
+
+  // filled by the hierarchical probes
+  int           behind_at_trigger = 0;
+  bit           watch_on = 0;
+  logic [7:0]   watch_tag = 0;
+  int           close_edge[2] = '{-1, -1};
+  int           bank0_stored = 0;
+  int           bank0_first_word = -1;
+  int           bank0_last_word = -1;
+  int           bank0_stored_first = 0;
+  int           bank0_stored_last = 0;
+  bit           watch_fifo = 0;
+  int           fifo_held[2] = '{-1, -1};
 
   // fast-OR history
   logic [191:0] fo_sent[4];
@@ -400,7 +415,7 @@ module rob_tb;
     bx_sync = sync_now;
     if (strobe_now && e >= axi_fall - 1 && e <= axi_fall + 6 && axi_fall > 1)
       model.note("a strobe fell within the register reset of the axi_clk domain");
-    flush_edge = strobe_now && sync_now && model.synced && model.count != 8'hFF;
+    flush_edge = strobe_now && model.synced && (sync_now && model.count != 8'hFF || model.count == 8'hFF && model.link_flush_due);
 
     want = 0;
     while (trigger_edges.size() > 0 && trigger_edges[0] <= e) begin
@@ -514,8 +529,8 @@ module rob_tb;
       if (offering[p] && seen_cd_ready[p]) begin
         offering[p] = 0;
         last_take[p] = e;
-        if (!discard)
-          void'(model.hit(e, p, offer_word[p]));
+        if (!discard && model.hit(e, p, offer_word[p]))
+          stored_by_tag[offer_word[p][55:48]]++;
       end
     if (!discard) begin
       if (trig_valid)
@@ -556,6 +571,17 @@ module rob_tb;
       tracking = 1;
       track_ready = 1;
       track_start = e;
+    end
+    if (!seen_fr_last && was_receiving) begin
+      sent_by_tag[seen_fr_data[63:56]]++;
+      if (seen_fr_data[50:49] == 2'd0) begin
+        if (bank0_first_word < 0) begin
+          bank0_first_word = e;
+          bank0_stored_first = bank0_stored;
+        end
+        bank0_last_word = e;
+        bank0_stored_last = bank0_stored;
+      end
     end
     if (seen_fr_last && was_receiving) begin
       frames_seen++;
@@ -968,6 +994,38 @@ module rob_tb;
     wait_strobes(1);
   endtask
 
+  // reset of the clk domain between chained tests, with the bench back at its defaults
+  task automatic restart();
+    strobes_on = 0;
+    sync_next = 0;
+    sync_at_wrap = 0;
+    load_on = 0;
+    trigger_rate = 0;
+    trigger_after = 0;
+    trigger_every = 1;
+    trigger_limit = 7;
+    trigger_edges.delete();
+    ready_percent = 100;
+    age_low = 0;
+    age_high = 16;
+    mid_crossing_only = 0;
+    planted.delete();
+    foreach (pending_offers[p]) begin
+      pending_offers[p].delete();
+      load_hits[p] = 0;
+      load_crossings[p] = 1;
+    end
+    foreach (stored_by_tag[t]) begin
+      stored_by_tag[t] = 0;
+      sent_by_tag[t] = 0;
+    end
+    clk_pin = 0;
+    cycles(2);
+    foreach (offering[p])
+      offering[p] = 0;
+    cycles(6);
+  endtask
+
   // quiet end of a test
   task automatic settle(bit expect_all_free = 0);
     load_on = 0;
@@ -1264,9 +1322,12 @@ module rob_tb;
 
   task automatic test_store_full();
     logic [31:0] data;
+    logic [31:0] dropped_before;
     int fewest = 256;
     int low_before[2];
     int drops_before;
+    int risk_before;
+    int frames_before;
     start(40, 2, 23);
     load(3, 4);
     load_hits[0] = 4;
@@ -1342,6 +1403,48 @@ module rob_tb;
     if (model.slot_drops_seen - drops_before != 1)
       fail($sformatf("%0d of the hits offered to the full bank 2 were discarded, expected 1",
                      model.slot_drops_seen - drops_before));
+
+    // the empty bank 0 filled at the peak rate within the open window, with bank 1 read beside it
+    trigger_after = 3;
+    trigger_every = 2;
+    load(1, 2);
+    for (int p = 0; p < PORTS; p++)
+      if (p / 2 != 1)
+        load_hits[p] = 0;
+    drops_before = model.slot_drops_seen;
+    read_register(ADDR_HITS_DROPPED, dropped_before);
+    burst(0, edge_count + 1, 140, 2, 0, 0);
+    burst(1, edge_count + 2, 140, 2, 0, 0);
+    wait_strobes(model.latency_force + 8 + OLDEST_AGE + 6);
+    if (offering[0] || offering[1] || pending_offers[0].size() > 0 || pending_offers[1].size() > 0) begin
+      read_register(ADDR_FREE_01, data);
+      fail($sformatf("bank 0 did not recover from a full store: %0d free slots, %0d and %0d hits still waiting at ports 0 and 1",
+                     data[8:0], pending_offers[0].size() + offering[0], pending_offers[1].size() + offering[1]));
+      return;
+    end
+    read_register(ADDR_HITS_DROPPED, data);
+    $display("full store: %0d hits of the splash on bank 0 were discarded, HITS_DROPPED rose by %0d",
+             model.slot_drops_seen - drops_before, data - dropped_before);
+    if (model.slot_drops_seen - drops_before < 24 || data - dropped_before < 24)
+      fail($sformatf("the splash of 280 hits on bank 0 discarded %0d in the frames and %0d in HITS_DROPPED, expected at least 24",
+                     model.slot_drops_seen - drops_before, data - dropped_before));
+    read_register(ADDR_FREE_01, data);
+    if (data[8:0] != 9'd256)
+      fail($sformatf("bank 0 shows %0d free slots once the splash has expired, expected 256", data[8:0]));
+
+    // new hits of banks 0 and 1 after the splash, every one read back
+    risk_before = model.hits_at_risk;
+    drops_before = model.slot_drops_seen;
+    frames_before = frames_seen;
+    for (int p = 0; p < 4; p++)
+      burst(p, edge_count + 1, 30, 2, 0, 3);
+    drain_ports();
+    wait_strobes(model.latency_force + 6);
+    settle(1);
+    $display("full store: %0d frames after the splash on bank 0, %0d hits at risk and %0d discarded since",
+             frames_seen - frames_before, model.hits_at_risk - risk_before, model.slot_drops_seen - drops_before);
+    if (model.hits_at_risk != risk_before || model.slot_drops_seen != drops_before)
+      fail("hits of banks 0 and 1 were at risk of a discard after bank 0 had recovered");
   endtask
 
   task automatic test_sync();
@@ -1573,6 +1676,8 @@ module rob_tb;
 
   task automatic test_parity();
     logic [31:0] data;
+    logic [31:0] free_23;
+    logic [31:0] parity_before;
     start(40, 2, 23);
     load(1, 2);
     mid_crossing_only = 1;
@@ -1605,6 +1710,61 @@ module rob_tb;
     settle();
     if (trailers_parity == 0)
       fail("no frame carried the parity-error flag");
+
+    // The ring words that failed at their expiry read left slots outside the free lists, and the flush at
+    // the next wrap of the count returns them.
+    $display("parity: %0d ring words failed at their expiry read before count %0d", model.link_errors_seen, model.count);
+    if (model.link_errors_seen == 0)
+      fail("no ring word with wrong parity reached its expiry read");
+    load(1, 2);
+    trigger_after = 2;
+    wait_count(8'd250);
+    load_on = 0;
+    read_register(ADDR_FREE_01, data);
+    read_register(ADDR_FREE_23, free_23);
+    $display("parity: free slots %0d, %0d, %0d and %0d before the wrap", data[8:0], data[24:16], free_23[8:0], free_23[24:16]);
+    wait_count(8'd2);
+    expect_register(ADDR_SYNC_ERRORS, 0);
+    settle(1);
+
+    // A hit word stored with wrong parity fails again when its slot is refilled after its expiry. Crossing c
+    // is the last of bank 0 to expire, so its chain heads the free list when the fresh slots run out.
+    wait_strobes(1);
+    burst(0, edge_count + 1, 100, 2, 0, 0);
+    burst(1, edge_count + 2, 100, 2, 0, 0);
+    drain_ports();
+    write_register(ADDR_INJECT, 5'h01);
+    wait_strobes(1);
+    offer(0, edge_count + 2, 1, 8'd0, 2);
+    offer(0, edge_count + 2, 1, 8'd0, 2);
+    offer(1, edge_count + 3, 1, 8'd0, 2);
+    offer(1, edge_count + 3, 1, 8'd0, 2);
+    drain_ports();
+    write_register(ADDR_INJECT, 0);
+    wait_strobes(model.latency_force + 8 + 2);
+    read_register(ADDR_PARITY_ERRORS, parity_before);
+    burst(0, edge_count + 1, 40, 2, 0, 0);
+    burst(1, edge_count + 2, 40, 2, 0, 0);
+    data = parity_before;
+    for (int i = 0; i < 60 && data == parity_before; i++)
+      read_register(ADDR_PARITY_ERRORS, data);
+    if (data == parity_before) begin
+      fail("PARITY_ERRORS did not rise when the refill of bank 0 reached a slot stored with wrong parity");
+    end else begin
+      $display("parity: PARITY_ERRORS rose from %0d to %0d at count %0d, when bank 0 refilled a slot stored with wrong parity",
+               parity_before, data, model.count);
+      model.link_error(data_edge, 0);
+      if (data != parity_before + 1)
+        fail($sformatf("PARITY_ERRORS rose by %0d for one failed refill word", data - parity_before));
+    end
+    load(1, 2);
+    trigger_after = 2;
+    wait_count(8'd250);
+    load_on = 0;
+    drain_ports();
+    wait_count(8'd2);
+    expect_register(ADDR_SYNC_ERRORS, 0);
+    settle(1);
   endtask
 
   task automatic test_occupancy();
@@ -1677,31 +1837,486 @@ module rob_tb;
     settle(1);
   endtask
 
-  initial begin
-    int seed = 1;
-    int limit_cycles;
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    foreach (test_name[i])
-      random_state = random_state * 64'd1099511628211 ^ 64'(test_name[i]);
+  // Bank 0 at count 5: the FIFO of port 0 still holds hits that arrived at count 5 when the strobe to 6
+  // comes, while the hit of crossing 6 on port 1 finds its FIFO empty. Bank 1 has the ports the other
+  // way round.
+  task automatic test_strobe_order();
+    int strobe_edge;
+    start(20, 2, 23);
+    load(1, 4);
+    for (int p = 0; p < 4; p++)
+      load_hits[p] = 0;
+    watch_fifo = 1;
+    wait_count(8'd5);
+    strobe_edge = next_strobe;
+    for (int i = 0; i < 4; i++) begin
+      offer(1, strobe_edge - 14 + i, 0, 8'd5, 1);
+      offer(2, strobe_edge - 14 + i, 0, 8'd5, 1);
+    end
+    for (int i = 0; i <= 14; i++) begin
+      offer(0, strobe_edge - 14 + i, 0, 8'd5, 1);
+      offer(3, strobe_edge - 14 + i, 0, 8'd5, 1);
+    end
+    offer(1, strobe_edge + 1, 0, 8'd6, 1);
+    offer(2, strobe_edge + 1, 0, 8'd6, 1);
+    for (int i = 0; i < 4; i++) begin
+      offer(0, strobe_edge + 8, 0, 8'd6, 2);
+      offer(3, strobe_edge + 8, 0, 8'd6, 2);
+    end
+    drain_ports();
+`ifdef ROB_PROBES
+    $display("strobe order: the FIFOs of ports 0 and 1 held %0d and %0d hits when the count became 6", fifo_held[0],
+             fifo_held[1]);
+    if (fifo_held[0] < 3 || fifo_held[1] != 0)
+      fail("the FIFO of port 0 did not hold three hits of count 5 with the FIFO of port 1 empty at the strobe");
+`endif
+
+    // one frame selects crossings 5 and 6
+    wait_count(8'd25);
+    cycles(4);
+    trigger_at(edge_count + 1);
+    cycles(2);
+    drain_frames();
+    $display("strobe order: crossing 5 sent %0d of %0d hits, crossing 6 sent %0d of %0d", sent_by_tag[5],
+             stored_by_tag[5], sent_by_tag[6], stored_by_tag[6]);
+    if (sent_by_tag[5] != stored_by_tag[5] || sent_by_tag[6] != stored_by_tag[6] || stored_by_tag[6] < 10)
+      fail("the frame for crossings 5 and 6 does not hold exactly the hits stored for them");
+    settle(1);
+  endtask
+
+  // At L = 100 a trigger at count 50 selects crossing 206, which no bank has written since the sync.
+  task automatic test_empty_window();
+    int trigger_edge;
+    int done_before;
+    start(100, 1, 23);
+    load(1, 4);
+    wait_count(8'd50);
+    cycles(8);
+    done_before = model.frames_done;
+    trigger_edge = edge_count + 1;
+    trigger_at(trigger_edge);
+    while (model.frames_done == done_before && edge_count < trigger_edge + 40)
+      @(stepped);
+    if (model.frames_done == done_before) begin
+      fail($sformatf("no frame for crossing 206 within 40 edges of the trigger at count 50"));
+    end else begin
+      $display("empty window: crossing 206 at count 50, header %0d edges after the trigger, %0d hits",
+               model.last_header_delay, model.last_frame_hits);
+      if (model.last_header_delay > 7 || model.last_frame_hits != 0)
+        fail($sformatf("the frame for crossing 206 came %0d edges after the trigger with %0d hits, expected at most 7 and none",
+                       model.last_header_delay, model.last_frame_hits));
+    end
+    settle(1);
+  endtask
+
+  // At L = 18 the trigger 2 edges after each strobe selects the crossing that bank 0 closes last, while
+  // both ports of bank 0 offer a hit in every cycle around the strobes.
+  task automatic test_late_bank();
+    int waited = 0;
+    int done_before;
+    start(18, 1, 16);
+    behind_at_trigger = 0;
+    load(1, 4);
+    load_hits[0] = 0;
+    load_hits[1] = 0;
+    trigger_after = 2;
+    trigger_every = 1;
+    wait_strobes(2);
+    for (int round = 0; round < 3; round++) begin
+      for (int k = 0; k < 5; k++) begin
+        burst(0, next_strobe - 12, 22, 1, 12, 16);
+        burst(1, next_strobe - 12, 22, 1, 12, 16);
+        done_before = model.frames_done;
+        wait_strobes(1);
+        while (model.frames_done == done_before && edge_count < last_strobe + 40)
+          @(stepped);
+        waited += model.frames_done > done_before && model.last_header_delay > 7;
+      end
+      drain_ports();
+      wait_strobes(30);
+    end
+    $display("late bank: %0d of 15 frames came later than 7 edges after their trigger", waited);
+    if (waited == 0)
+      fail("no frame had to wait for bank 0");
+`ifdef ROB_PROBES
+    $display("late bank: %0d triggers found bank 0 two crossings behind the count", behind_at_trigger);
+    if (behind_at_trigger == 0)
+      fail("no trigger found bank 0 two crossings behind the count");
+`endif
+    settle(1);
+  endtask
+
+  // Bank 0 reads out a crossing of 160 hits while both its ports offer a hit in every cycle, so it closes x
+  // after bank 1 has closed x + 1.
+  task automatic test_bank_behind();
+    logic [7:0] z;
+    logic [7:0] x;
+    start(40, 2, 23);
+    burst(0, edge_count + 1, SLOTS / 2, 2, 0, 0);
+    burst(1, edge_count + 2, SLOTS / 2, 2, 0, 0);
+    drain_ports();
+    wait_strobes(model.latency_force + 8 + OLDEST_AGE + 2);
+    load(1, 4);
+    for (int p = 0; p < 4; p++)
+      load_hits[p] = 0;
+
+    // crossing z
+    wait_strobes(1);
+    z = model.count;
+    for (int i = 0; i < 80; i++) begin
+      offer(0, edge_count + 1, 0, z, 2);
+      offer(1, edge_count + 2, 0, z, 2);
+    end
+    drain_ports();
+
+    // readout of z from the strobe to z + 40, while bank 0 falls two crossings behind by the close of x = z + 25
+    x = z + 8'd25;
+    watch_tag = x;
+    watch_on = 1;
+    wait_count(z + 8'd40);
+    trigger_at(edge_count + 2);
+    for (int i = 0; i < 3; i++) begin
+      offer(2, edge_count + 1, 0, x, 1);
+      offer(3, edge_count + 1, 0, x + 8'd1, 1);
+    end
+    for (int i = 0; i < 30; i++) begin
+      offer(0, edge_count + 1, 0, x, 1);
+      offer(1, edge_count + 1, 0, x, 1);
+    end
+    for (int i = 0; i < 20; i++) begin
+      offer(0, edge_count + 1, 0, x + 8'd1, 1);
+      offer(1, edge_count + 1, 0, x + 8'd1, 1);
+    end
+    drain_ports();
+    drain_frames();
+`ifdef ROB_PROBES
+    if (close_edge[0] <= close_edge[1])
+      fail($sformatf("bank 0 closed x at edge %0d, not after bank 1 closed x + 1 at edge %0d", close_edge[0], close_edge[1]));
+`endif
+
+    // frames that select x and x + 1
+    wait_count(x + 8'd40);
+    cycles(4);
+    trigger_at(edge_count + 1);
+    cycles(2);
+    drain_frames();
+    $display("bank behind: crossing x sent %0d of %0d hits, x + 1 sent %0d of %0d", sent_by_tag[x], stored_by_tag[x],
+             sent_by_tag[x + 8'd1], stored_by_tag[x + 8'd1]);
+    if (close_edge[0] >= 0)
+      $display("bank behind: bank 0 closed x at edge %0d, bank 1 closed x + 1 at edge %0d", close_edge[0], close_edge[1]);
+    if (sent_by_tag[x] != stored_by_tag[x] || sent_by_tag[x + 8'd1] != stored_by_tag[x + 8'd1])
+      fail("the frames that select x and x + 1 do not hold exactly the hits stored for them");
+    settle(1);
+  endtask
+
+  // Hierarchical probes of the banks, built only with ROB_PROBES because the sign-off bench must not
+  // reach inside the design.
+`ifdef ROB_PROBES
+  // every hit that a bank takes arrived at the bank's own count
+  function automatic void check_pop(int bank, logic [1:0] pop, logic [15:0] arrival, logic [7:0] count, logic clear);
+    for (int k = 0; k < 2; k++)
+      assert (clear || !pop[k] || arrival[8 * k +: 8] == count)
+      else fail($sformatf("bank %0d takes the head of port %0d, which arrived at count %0d, at its own count %0d", bank,
+                          2 * bank + k, arrival[8 * k +: 8], count));
+  endfunction
+
+  always @(negedge clk) begin
+    check_pop(0, dut.u_bank0.in_pop, dut.u_bank0.in_arrival, dut.u_bank0.count, dut.u_bank0.clear);
+    check_pop(1, dut.u_bank1.in_pop, dut.u_bank1.in_arrival, dut.u_bank1.count, dut.u_bank1.clear);
+    check_pop(2, dut.u_bank2.in_pop, dut.u_bank2.in_arrival, dut.u_bank2.count, dut.u_bank2.clear);
+    check_pop(3, dut.u_bank3.in_pop, dut.u_bank3.in_arrival, dut.u_bank3.count, dut.u_bank3.clear);
+  end
+
+  // bank 0 behind the crossing count at a trigger, its stored hits, the closes of watched crossings, and
+  // the FIFOs of bank 0 when their arrival count first becomes 6
+  always @(posedge clk) begin
+    if (watch_fifo && fifo_held[0] < 0 && dut.u_fifo0.arrival_count == 8'd6) begin
+      fifo_held[0] = int'(dut.u_fifo0.count) + int'(dut.u_fifo0.head_valid);
+      fifo_held[1] = int'(dut.u_fifo1.count) + int'(dut.u_fifo1.head_valid);
+    end
+    if (trig_valid && model.synced && 8'(dut.u_matcher.crossing_count - dut.u_bank0.count) >= 8'd2)
+      behind_at_trigger++;
+    if (dut.u_bank0.stored)
+      bank0_stored++;
+    if (watch_on && close_edge[0] < 0 && dut.u_bank0.close_valid && dut.u_bank0.close_ready
+        && dut.u_bank0.close_tag == watch_tag)
+      close_edge[0] = edge_count;
+    if (watch_on && close_edge[1] < 0 && dut.u_bank1.close_valid && dut.u_bank1.close_ready
+        && dut.u_bank1.close_tag == watch_tag + 8'd1)
+      close_edge[1] = edge_count;
+  end
+`endif
+
+  // Once more than 256 hits have passed through bank 0, one link bit of a word on its free list is turned
+  // without its parity, so that the link names a slot in a live chain. A burst then brings the refill to
+  // the word, and traffic runs past the next wrap of the count.
+  task automatic test_link_upset();
+`ifdef ROB_PROBES
+    logic [31:0] data;
+    logic [7:0]  slot;
+    logic [7:0]  link;
+    logic [7:0]  upset_slot;
+    logic [63:0] word;
+    bit          taken_slot[256];
+    int          turned = -1;
+    int          upset_edge;
+    int          truncated_before;
+    int          frames_before;
+    start(30, 1, 23);
+    load(2, 1);
+    for (int p = 2; p < PORTS; p++) begin
+      load_hits[p] = 1;
+      load_crossings[p] = 4;
+    end
+    trigger_after = 2;
+    trigger_every = 1;
+    for (int i = 0; i < 200 && !dut.u_bank0.fresh[8]; i++)
+      wait_strobes(1);
+    wait_strobes(4);
+
+    // the free list in the middle of a crossing, and the slots that are not in a chain
+    while (edge_count - last_strobe != 10)
+      @(stepped);
+    foreach (taken_slot[i])
+      taken_slot[i] = 0;
+    slot = dut.u_bank0.free_head;
+    for (int i = 0; i < int'(dut.u_bank0.free_length); i++) begin
+      taken_slot[slot] = 1;
+      word = slot[7] ? dut.u_bank0.u_half1.u_ram.memory[slot[6:0]] : dut.u_bank0.u_half0.u_ram.memory[slot[6:0]];
+      if (i == 6)
+        upset_slot = slot;
+      slot = word[56:49];
+    end
+    for (int i = 0; i < 16; i++)
+      if (dut.u_bank0.prefetch_valid[i])
+        taken_slot[dut.u_bank0.prefetch_slot[i]] = 1;
+    taken_slot[dut.u_bank0.refill_slot] = 1;
+    word = upset_slot[7] ? dut.u_bank0.u_half1.u_ram.memory[upset_slot[6:0]]
+                         : dut.u_bank0.u_half0.u_ram.memory[upset_slot[6:0]];
+    link = word[56:49];
+    for (int k = 0; k < 8 && turned < 0; k++)
+      if (!taken_slot[link ^ 8'(1 << k)])
+        turned = k;
+    if (dut.u_bank0.free_length < 12 || turned < 0) begin
+      fail($sformatf("no word on the free list of bank 0 could be turned to a live slot (%0d free)", dut.u_bank0.free_length));
+      return;
+    end
+    word[49 + turned] = !word[49 + turned];
+    if (upset_slot[7])
+      dut.u_bank0.u_half1.u_ram.memory[upset_slot[6:0]] = word;
+    else
+      dut.u_bank0.u_half0.u_ram.memory[upset_slot[6:0]] = word;
+    upset_edge = edge_count;
+    model.link_upset();
+    $display("link upset: slot %02h on the free list of bank 0 links to %02h instead of %02h, count %0d", upset_slot,
+             link ^ 8'(1 << turned), link, model.count);
+
+    // a burst takes the slots ahead of it, so the refill reads the word
+    burst(0, edge_count + 1, 20, 2, 0, 0);
+    burst(1, edge_count + 2, 20, 2, 0, 0);
+    data = 0;
+    for (int i = 0; i < 60 && data == 0; i++)
+      read_register(ADDR_PARITY_ERRORS, data);
+    if (data == 0) begin
+      fail("PARITY_ERRORS did not rise after the refill of bank 0 passed the upset word");
+    end else begin
+      $display("link upset: PARITY_ERRORS reads %0d at edge %0d, %0d edges after the upset", data, data_edge,
+               data_edge - upset_edge);
+      model.link_error(data_edge, 0);
+      if (data != 1)
+        fail($sformatf("PARITY_ERRORS reads %0d after one failed refill word", data));
+    end
+
+    // a frame of crossing 225 is being sent at the wrap, and the ports are quiet around it
+    wait_count(8'd226);
+    for (int p = 2; p < PORTS; p++)
+      for (int i = 0; i < 8; i++)
+        offer(p, edge_count + 1, 0, 8'd225, 2);
+    wait_count(8'd252);
+    load_on = 0;
+    drain_ports();
+    wait_count(8'd255);
+    truncated_before = trailers_truncated;
+    ready_percent = 30;
+    wait_strobes(1);
+    ready_percent = 100;
+    drain_frames();
+    if (trailers_truncated != truncated_before + 1)
+      fail($sformatf("%0d frames ended truncated at the wrap after the link error, expected 1",
+                     trailers_truncated - truncated_before));
+    wait_strobes(3);
+    expect_register(ADDR_FREE_01, 32'h0100_0100);
+    expect_register(ADDR_FREE_23, 32'h0100_0100);
+    expect_register(ADDR_SYNC_ERRORS, 0);
+    expect_register(ADDR_PARITY_ERRORS, 1);
+
+    // exact frames after the flush
+    frames_before = frames_seen;
+    load(2, 1);
+    wait_strobes(60);
+    $display("link upset: %0d frames after the flush, %0d link errors seen", frames_seen - frames_before,
+             model.link_errors_seen);
+    settle(1);
+    expect_register(ADDR_PARITY_ERRORS, 1);
+`else
+    fail("link_upset writes into the SRAM model of bank 0 and needs a build with ROB_PROBES");
+`endif
+  endtask
+
+  // Bank 0 intake from a free list that starts with a run of slots in one half. Ports 0 and 1 store
+  // crossings x and x + 1 alternately, so that each chain tends to one half, and x expires at a strobe
+  // after which the next one is 400 edges away. The hits stored then form one crossing, whose readout
+  // gives the second figure.
+  task automatic test_intake_rate();
+`ifdef ROB_PROBES
+    logic [7:0] x;
+    logic [7:0] long_tag;
+    logic [7:0] slot;
+    logic [63:0] word;
+    int same_half = 0;
+    int run_length;
+    int stored_start;
+    real idle_rate;
+    real readout_rate;
+    int idle_stored;
+    int idle_window = 100;
+    start(40, 1, 23);
+    burst(0, edge_count + 1, SLOTS / 2, 2, 0, 0);
+    burst(1, edge_count + 2, SLOTS / 2, 2, 0, 0);
+    drain_ports();
+    wait_strobes(model.latency_force + 8 + OLDEST_AGE + 2);
+
+    // x on port 0 and x + 1 on port 1, taken alternately
+    wait_strobes(1);
+    x = model.count - 8'd1;
+    for (int i = 0; i < 60; i++) begin
+      offer(0, edge_count + 1, 0, x, 2);
+      offer(1, edge_count + 2, 0, x + 8'd1, 2);
+    end
+    drain_ports();
+
+    // x expires at the strobe to x + L + 8, and the next strobe is 400 edges later
+    wait_count(x + 8'(model.latency_force + 7));
+    strobe_period = 400;
+    wait_strobes(1);
+    cycles(12);
+    strobe_period = 23;
+    run_length = int'(dut.u_bank0.free_length) < 60 ? int'(dut.u_bank0.free_length) : 60;
+    slot = dut.u_bank0.free_head;
+    for (int i = 0; i < run_length; i++) begin
+      same_half += slot[7] == dut.u_bank0.free_head[7];
+      word = slot[7] ? dut.u_bank0.u_half1.u_ram.memory[slot[6:0]] : dut.u_bank0.u_half0.u_ram.memory[slot[6:0]];
+      slot = word[56:49];
+    end
+    $display("intake rate: the first %0d slots of the free list of bank 0 hold %0d in the half of its head", run_length,
+             same_half);
+
+    // both ports at their peak, no readout and no strobe
+    long_tag = model.count;
+    burst(0, edge_count + 1, 75, 2, 0, 0);
+    burst(1, edge_count + 2, 75, 2, 0, 0);
+    cycles(20);
+    stored_start = bank0_stored;
+    cycles(idle_window);
+    idle_stored = bank0_stored - stored_start;
+    idle_rate = real'(idle_stored) / real'(idle_window);
+    drain_ports();
+
+    // both ports at their peak during the readout of the crossing just stored
+    wait_count(long_tag + 8'(model.latency_force));
+    bank0_first_word = -1;
+    bank0_last_word = -1;
+    trigger_at(edge_count + 2);
+    burst(0, edge_count + 1, 100, 2, 0, 0);
+    burst(1, edge_count + 2, 100, 2, 0, 0);
+    cycles(4);
+    drain_frames();
+    readout_rate = real'(bank0_stored_last - bank0_stored_first) / real'(bank0_last_word - bank0_first_word);
+    $display("intake rate: %0.2f hits per cycle with no readout (%0d in %0d cycles), %0.2f during the readout of %0d hits of bank 0 (%0d in %0d cycles)",
+             idle_rate, idle_stored, idle_window, readout_rate, stored_by_tag[long_tag],
+             bank0_stored_last - bank0_stored_first, bank0_last_word - bank0_first_word);
+    // two hits of slack for where the window falls in the pipeline
+    if (idle_stored < idle_window - 2)
+      fail($sformatf("bank 0 stored %0.2f hits per cycle from a one-half free list with no readout, below one per cycle",
+                     idle_rate));
+    if (readout_rate < 0.5)
+      fail($sformatf("bank 0 stored %0.2f hits per cycle during its own readout, below one every two cycles", readout_rate));
+    settle(1);
+`else
+    fail("intake_rate counts the stored pulses of bank 0 and needs a build with ROB_PROBES");
+`endif
+  endtask
+
+  // A run may chain tests, as in +test=ages,strobe_order. Each test after the first starts from a reset of
+  // the clk domain and is seeded by its own name, so it behaves as it does alone.
+  typedef string names_t[$];
+
+  function automatic names_t split_tests(string text);
+    names_t names;
+    int first = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        names.push_back(text.substr(first, i - 1));
+        first = i + 1;
+      end
+    return names;
+  endfunction
+
+  function automatic void seed_test(string name, int seed);
+    random_state = 64'h2545_F491_4F6C_DD1D;
+    foreach (name[i])
+      random_state = random_state * 64'd1099511628211 ^ 64'(name[i]);
     random_state ^= 64'(seed) * 64'h9E37_79B9_7F4A_7C15;
     if (random_state == 0)
       random_state = 1;
-    case (test_name)
-      "workload":   test_workload();
-      "burst":      test_burst();
-      "ages":       test_ages();
-      "window":     test_window();
-      "queue":      test_queue();
-      "store_full": test_store_full();
-      "sync":       test_sync();
-      "axi":        test_axi();
-      "clk_reset":  test_clk_reset();
-      "parity":     test_parity();
-      "occupancy":  test_occupancy();
-      "forced_cut": test_forced_cut();
-      default:      fail($sformatf("unknown test %s", test_name));
+  endfunction
+
+  function automatic int test_cycles(string name);
+    case (name)
+      "workload":     return 80000;
+      "queue":        return 40000;
+      "occupancy":    return 130000;
+      "burst", "window", "sync", "clk_reset", "parity", "bank_behind", "intake_rate": return 30000;
+      default:        return 20000;
     endcase
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
+      "workload":     test_workload();
+      "burst":        test_burst();
+      "ages":         test_ages();
+      "window":       test_window();
+      "queue":        test_queue();
+      "store_full":   test_store_full();
+      "sync":         test_sync();
+      "axi":          test_axi();
+      "clk_reset":    test_clk_reset();
+      "parity":       test_parity();
+      "occupancy":    test_occupancy();
+      "forced_cut":   test_forced_cut();
+      "strobe_order": test_strobe_order();
+      "empty_window": test_empty_window();
+      "late_bank":    test_late_bank();
+      "bank_behind":  test_bank_behind();
+      "link_upset":   test_link_upset();
+      "intake_rate":  test_intake_rate();
+      default:        fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  initial begin
+    int seed = 1;
+    names_t test_list;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    test_list = split_tests(test_name);
+    foreach (test_list[i]) begin
+      if (i > 0)
+        restart();
+      seed_test(test_list[i], seed);
+      run_test(test_list[i]);
+    end
     foreach (model.notes[i])
       fail($sformatf("bench: %s", model.notes[i]));
     $display("latency checks: %0d frames without contention (header at most %0d edges), %0d close behind a trailer or a latency change (at most %0d), %0d queued frames (header at most %0d edges after the trailer before it)",
@@ -1723,19 +2338,16 @@ module rob_tb;
   // watchdog
   initial begin
     real period = 1.087;
-    string name = "workload";
-    int limit;
+    string names = "workload";
+    int limit = 0;
+    names_t test_list;
     void'($value$plusargs("period_ns=%f", period));
-    void'($value$plusargs("test=%s", name));
-    case (name)
-      "workload":   limit = 80000;
-      "queue":      limit = 40000;
-      "occupancy":  limit = 130000;
-      "burst", "window", "sync", "clk_reset": limit = 30000;
-      default:      limit = 20000;
-    endcase
+    void'($value$plusargs("test=%s", names));
+    test_list = split_tests(names);
+    foreach (test_list[i])
+      limit += test_cycles(test_list[i]);
     #(period * limit);
-    $display("BENCH FAIL watchdog expired in test %s at edge %0d", name, edge_count);
+    $display("BENCH FAIL watchdog expired in test %s at edge %0d", names, edge_count);
     $finish;
   end
 

@@ -1,0 +1,49 @@
+FLOW_HOME ?= /opt/orfs/flow
+DESIGN ?= design.json
+REVIEW_OUT ?= build/review
+REVIEW_JOBS ?= 2
+PERIOD_NS ?= 1.087
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["bench"]["files"]))')
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["bench"]["plusargs"]))')
+CELL_FILES = model/fakeram7_128x64.sv checks/icg_lvt_alias.v \
+  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+BENCH = $(REVIEW_OUT)/obj/bench
+
+.PHONY: intake-rate link-upset bench-probes
+
+# The bench with its hierarchical probes (ROB_PROBES), which the sign-off bench must leave out. The
+# flags follow the sign-off build, except that the kit's ICG model stands in for the one made from Liberty.
+$(BENCH): $(RTL_FILES) $(BENCH_FILES) $(CELL_FILES) tb/review.mk
+	mkdir -p $(REVIEW_OUT)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DROB_PROBES --top-module rob_tb --x-initial unique \
+	  --x-assign unique -j $(REVIEW_JOBS) --Mdir $(REVIEW_OUT)/obj -o bench \
+	  $(CELL_FILES) $(RTL_FILES) $(BENCH_FILES) > $(REVIEW_OUT)/build.log 2>&1 \
+	  || { grep -m 5 '%Error' $(REVIEW_OUT)/build.log; exit 1; }
+
+# a run passes when it exits cleanly with BENCH PASS and no BENCH FAIL
+define bench_run
+	@$(BENCH) +verilator+seed+1 $(1) +period_ns=$(PERIOD_NS) > $(REVIEW_OUT)/$(2).log 2>&1; status=$$?; \
+	grep -v '^- ' $(REVIEW_OUT)/$(2).log | tail -n 8; \
+	test $$status -eq 0 && grep -q '^BENCH PASS' $(REVIEW_OUT)/$(2).log && ! grep -q 'BENCH FAIL' $(REVIEW_OUT)/$(2).log
+endef
+
+# bank intake from a one-half free list, with no readout and during the bank's own readout
+intake-rate: $(BENCH)
+	$(call bench_run,+test=intake_rate,intake_rate)
+
+# a link bit turned on the free list of bank 0, and the flush at the next wrap
+link-upset: $(BENCH)
+	$(call bench_run,+test=link_upset,link_upset)
+
+# the sign-off runs with the probes, among them the check that every hit a bank takes arrived at its count
+bench-probes: $(BENCH)
+	@failed=0; for run in $(BENCH_RUNS); do \
+	  name=$$(echo $$run | tr -d '+' | tr '=' '_'); \
+	  $(BENCH) +verilator+seed+1 $$run +period_ns=$(PERIOD_NS) > $(REVIEW_OUT)/$$name.log 2>&1; status=$$?; \
+	  if test $$status -eq 0 && grep -q '^BENCH PASS' $(REVIEW_OUT)/$$name.log && ! grep -q 'BENCH FAIL' $(REVIEW_OUT)/$$name.log; then \
+	    echo "pass $$run"; else echo "FAIL $$run"; failed=1; fi; \
+	done; test $$failed -eq 0
