@@ -53,8 +53,8 @@
       "+test=workload",
       "+test=burst",
       "+test=ages,strobe_order,empty_window,late_bank,bank_behind",
-      "+test=window",
-      "+test=queue",
+      "+test=window,latency_settle,after_queue",
+      "+test=queue,trigger_rate",
       "+test=forced_cut",
       "+test=store_full",
       "+test=sync",

@@ -63,11 +63,10 @@ part of its case unexercised, the table says so.
      - *L* starts at *W* + 17, and the window buffer fetches only crossings
        that all four banks have written.
      - ``window`` (*L* = *W* + 17 for *W* = 1 to 4, triggers one or two edges
-       after a strobe, latency limits checked on frames without contention).
-       No run samples a trigger between a latency change and the next strobe,
-       so the slow path is not exercised. The settling time that the
-       Interface now exempts (R13) is not yet followed by the bench's latency
-       check.
+       after a strobe, latency limits checked on frames without contention),
+       and ``latency_settle`` in the same run, which samples triggers between
+       a latency write and the strobe that takes it and checks them against
+       the settling-time bounds of R13.
    * - R5
      - A hit update at age 16 and the shift of the descriptor array meet at
        one edge, and the update overwrites the next crossing.
@@ -158,14 +157,21 @@ reference model.
      - R2, R5
    * - ``window``
      - *L* = 127 at *W* = 4, then *L* = *W* + 17 for each *W*, *L* raised to
-       127 and *L* written below its floor
-     - R1, R4
+       127 and *L* written below its floor. Then ``latency_settle``, writes to
+       ``LATENCY`` taken zero to four edges before a strobe with a trigger at
+       each edge from the write to 8 + *W* edges after the strobe that takes
+       the value, and ``after_queue``, triggers 0 to 15 edges after the
+       trailer of an empty frame queued across two or five strobes at
+       *W* = 4
+     - R1, R4, R11, R13
    * - ``queue``
      - a ninth and tenth trigger with the queue full, then a frame being sent
        and three queued frames held by ``fr_ready`` until a forced expiry
        reaches them, and a frame cut from the queue in every queue entry,
-       with ``FRAMES_TRUNCATED`` read past its low byte
-     - R14
+       with ``FRAMES_TRUNCATED`` read past its low byte. Then
+       ``trigger_rate``, evenly spaced triggers just under and just over the
+       derived rate at *W* = 1 and 4
+     - R14, R16
    * - ``forced_cut``
      - at *W* = 1 and *L* = 127, three short frames held by ``fr_ready``,
        which rises 1 to 16 edges before the strobe that forces their
@@ -201,8 +207,8 @@ reference model.
        free slots read every 20 crossings
      - R3
 
-No run covers R11, R13 or R16. R11 and R13 were checked by a sweep in a
-simulation outside the testbench, and R16 is only stated.
+The ``window`` run covers R11 and R13, and the ``queue`` run covers R16,
+through the tests chained to them.
 
 
 Changes after the first review
@@ -243,10 +249,13 @@ from the Specification chapter, section Trigger to header and first hit.
        incomplete, *E* + 5 + *W* after a trailer at *E*, a strobe during the
        re-alignment included, and bounds the triggers in between at 13 + *W*
        edges to the header and 14 + *W* to the first hit.
-     - A sweep in a simulation of the RTL outside the testbench (see
-       :doc:`specification`, section Trigger to header and first hit). The
-       testbench's latency check is being aligned with the new condition, and
-       no run has yet checked it.
+     - ``after_queue`` in the ``window`` run. F1 is empty at *W* = 4 and is
+       queued across two or five strobes, ``fr_ready`` rises at three phases
+       of the strobes, and F2 is sampled 0 to 15 edges after F1's trailer at
+       *E*. For the 60 triggers from *E* to *E* + 9 the header came at most
+       17 edges and the first hit at most 18 edges after the trigger, which
+       are the bounds. The 36 triggers from *E* + 10 on had them at edges 6
+       and 7.
    * - R12
      - At *W* = 1 a forced expiry cuts a started frame as its chases are
        requested, before its header is released. The header waits for a
@@ -274,10 +283,13 @@ from the Specification chapter, section Trigger to header and first hit.
        edges and their first hit within 14 + *W* (17 and 18 at *W* = 4). The
        Specification derives the slow path, which no strobe or fetch in
        flight lengthens.
-     - The same sweep, with writes that raise and lower *L* taken one to four
-       edges before a strobe. The ``window`` run is to place writes zero and
-       one edge before a strobe with triggers just after it. Until it does,
-       the exemption is only stated for the bench.
+     - ``latency_settle`` in the ``window`` run. Writes taken zero to four
+       edges before a strobe move *L* up and down between 30 and 36 at
+       *W* = 1 and 4 and between 21 and 64 at *W* = 4, with one trigger at
+       each edge from the write to *S* + 8 + *W*. The 330 triggers in the
+       settling time had their header within 13 + *W* edges and their first
+       hit within 14 + *W*, and both bounds were reached. The 120 triggers
+       after it had them at most 6 and 7 edges after the trigger.
    * - R14
      - A forced expiry meets a frame whose chains of the crossing have ended
        with their last words still in the front buffers. The Specification
@@ -318,8 +330,13 @@ from the Specification chapter, section Trigger to header and first hit.
        0.55 at *W* = 4, and bases the bandwidth case on it (at most 8.1 of 32
        accesses of a bank half). The Interface bounds the idle time between
        a trailer and the next queued header at 12 + *W* cycles.
-     - Only stated. No run measures the sustained rate or the gap between
-       queued frames.
+     - ``trigger_rate`` in the ``queue`` run, at 0.75 hits per port and
+       crossing, with six triggers that fill the queue followed by evenly
+       spaced ones. None of 406 triggers at 1.045 per crossing and *W* = 1
+       and none of 306 at 0.523 and *W* = 4 was dropped, with at most 6 and 7
+       waiting. At 1.15 and 0.575 the run reports 13 of 306 and 8 of 206
+       dropped. Of 681 queued headers, 674 followed the trailer before them
+       after 12 + *W* idle cycles, which is the bound, and none later.
    * - R17
      - The Hit store chapter still says that a bank whose open crossings hold
        every slot stops until a flush or reset, and both protocol models
@@ -363,6 +380,14 @@ a condition that the testbench can see, such as a minimum number of edges since
 the previous frame left the queue, and the Specification must derive that
 number, including the case in which pending chase requests still hold the
 buffer.
+
+The buffer stayed as it is, and the Interface took the condition on the
+previous trailer. The ``after_queue`` test of the ``window`` run builds this
+case with F1 queued across two and five strobes and F2 sampled at *E* to
+*E* + 15. The header of F2 reached the bound of 13 + *W* = 17 edges when F2
+was sampled at *E* + 3 with a strobe at the same edge, and every F2 from
+*E* + 10 on had its header at edge 6. The first F2 with a header at edge 6
+fell between *E* + 6 and *E* + 10, depending on the strobes.
 
 R12 Forced cut before the header is released
 --------------------------------------------
@@ -416,6 +441,13 @@ a header at most 17 edges and a first hit at most 18 edges after the trigger.
 The Specification should derive that edge and the worst slow path with a
 prefetch in flight, and the ``window`` run should place writes zero and one
 edge before a strobe with triggers just after it.
+
+The ``latency_settle`` test of the ``window`` run places the writes zero to
+four edges before the strobe, raising and lowering *L*, with triggers from the
+write to *S* + 8 + *W*. Triggers in the settling time had their header at
+most 13 + *W* edges after them (14 at *W* = 1, 17 at *W* = 4), so the bound
+was reached but not passed, and triggers after it had their header at most 6
+edges after them.
 
 R14 Extent of a forced cut
 --------------------------
@@ -482,6 +514,15 @@ rate above which ``TRIGGERS_DROPPED`` counts, and base the bandwidth case on
 it. If a higher rate is needed, the next queued window can be fetched while the
 current frame sends its last hits.
 
+The ``trigger_rate`` test of the ``queue`` run dropped no trigger at 95% of
+the derived rate, triggers every 22 edges at *W* = 1 and every 44 at *W* = 4.
+Nearly every queued header followed 12 + *W* idle cycles after the trailer
+before it, so the stream runs at the lower figure of each row of the
+Specification's table. At 5% over that figure 13 of 306 triggers were
+dropped at *W* = 1 and 8 of 206 at *W* = 4. The testbench counts a frame whose
+trailer is transferred at the edge that samples a trigger as still waiting,
+as the RTL does. The Interface does not state this case.
+
 R17 Full-bank case in the Hit store chapter and the models
 ----------------------------------------------------------
 
@@ -503,10 +544,10 @@ show that the model fails.
 Earlier findings
 ----------------
 
-No failing case of R1 to R10 recurs with the changes. Two covers need
-extending. The latency check of R4's ``window`` run does not exempt the slow
-path, and R11 and R13 add triggers that miss the limits while the Interface
-counts them as contention-free. R9 stays open as recorded, and the forced cut
+No failing case of R1 to R10 recurs with the changes. The latency check of
+R4's ``window`` run now follows the settling time of R13, and the
+``after_queue`` test checks the triggers of R11 against the rule that applies
+to each. R9 stays open as recorded, and the forced cut
 adds a further case of its kind, because a dropped chain is read at one entry
 per cycle whatever ``fr_ready`` does and holds a half for as long as a readout
 of the same length.
@@ -552,14 +593,17 @@ between a first write and its merge. The splice blocks new refills and waits
 for the one in flight whichever of the refill read and the hit write goes
 first.
 
-Findings R11 to R17 are settled in the documents, R12 also in the frame
-builder and R17 in the operations model. The testbench follows the new
-latency rules, and its ``forced_cut`` run covers R12. The bound of 19 edges
-around a forcing strobe in the Interface, section Triggers, was measured at
-*W* = 1 and *L* = 127 with at most two hits dropped for each cut, and is not
-derived. The ``queue`` and ``forced_cut`` runs check a forced expiry by the
-same rule, a prefix per port with the flag set when a hit is missing, and
-neither places a cut on purpose while words wait in the front buffers.
+Findings R11 to R17 are settled in the documents, R12 also in the frame builder
+and R17 in the operations model. The testbench follows the new latency rules,
+and its ``forced_cut`` run covers R12. The ``window`` run covers R11 and R13
+and reaches the bounds of 13 + *W* and 14 + *W* edges without passing them, and
+the ``queue`` run covers R16 with no trigger dropped under the derived rate.
+The bound of 19 edges around a forcing strobe in the Interface, section
+Triggers, was measured at *W* = 1 and *L* = 127 with at most two hits dropped
+for each cut, and is not derived. The ``queue`` and ``forced_cut`` runs check a
+forced expiry by the same rule, a prefix per port with the flag set when a hit
+is missing, and neither places a cut on purpose while words wait in the front
+buffers.
 
 Second review of the plan
 -------------------------

@@ -113,7 +113,9 @@ After every reset of the clk domain the block is unsynchronized. It holds
 crossing that the matrix numbers 0, so that the tags of the hits match the
 count of the block. Sending ``bx_sync`` at every wrap of the matrix count is
 harmless. A ``bx_sync`` at any other strobe flushes the store and counts a
-sync error.
+sync error. A stored link or ring word that fails its parity flushes the
+store at the next wrap of the count, and is counted in ``PARITY_ERRORS`` only.
+The aggregator sees a truncated frame at that wrap if a frame is being sent.
 
 A reset of the axi_clk domain returns ``LATENCY``, ``WINDOW`` and
 ``PARITY_INJECT`` to their defaults, which take effect at the next strobe. The

@@ -154,7 +154,9 @@ free list starts from its fresh-slot counter and needs no initialization pass.
 
 A flush after a misplaced ``bx_sync`` empties the FIFOs, the banks, the ring
 and the trigger queue as a reset does. It keeps the status counters, the event
-counter and the configuration, and the block stays synchronized.
+counter and the configuration, and the block stays synchronized. A link error
+in the hit store or the ring causes the same flush at the next wrap of the
+crossing count (see `Crossing ring and expiry`_).
 
 Column-drain ingress
 --------------------

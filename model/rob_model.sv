@@ -13,6 +13,12 @@ package rob_model_pkg;
   localparam int QUEUE_DEPTH = 8;
   localparam int HISTORY = 1024;
 
+  // how the latency check treated the last frame
+  localparam int CHECK_NONE = 0;
+  localparam int CHECK_FREE = 1;
+  localparam int CHECK_SLOW = 2;
+  localparam int CHECK_QUEUED = 3;
+
   localparam logic [31:0] ID_VALUE = 32'h524F_4201;
   localparam logic [6:0] LATENCY_DEFAULT = 7'd64;
   localparam logic [1:0] OKAY = 2'b00;
@@ -252,6 +258,13 @@ package rob_model_pkg;
     int          frames_overhead;
     int          last_header_delay;
     int          last_frame_hits;
+    int          last_check_serial;
+    int          last_check_kind;
+    int          last_check_header;
+    int          last_check_first;
+    int          last_check_distance;
+    bit          last_check_settling;
+    int          queue_idle[64];
     string       notes[$];
 
     function new();
@@ -285,6 +298,10 @@ package rob_model_pkg;
       force_edge = -100000;
       settle_open = 0;
       settle_strobe = -1000;
+      last_check_serial = -1;
+      last_check_kind = CHECK_NONE;
+      foreach (queue_idle[i])
+        queue_idle[i] = 0;
       foreach (backlog_edge[b])
         backlog_edge[b] = -100000;
       clear_clk_domain(0);
@@ -542,7 +559,10 @@ package rob_model_pkg;
       logic [7:0] oldest;
       if (!synced)
         return 0;
-      if (frames.size() >= QUEUE_DEPTH) begin
+
+      // The queue entry of a frame leaves one edge after its trailer, so a trigger at the trailer's own
+      // edge still finds that frame waiting.
+      if (frames.size() + (trailer_edge == e) >= QUEUE_DEPTH) begin
         triggers_dropped++;
         return 0;
       end
@@ -1111,9 +1131,16 @@ package rob_model_pkg;
           other = 1;
       header_latency = frame.header_edge - frame.trigger_edge;
       first_latency = frame.first_hit_edge - frame.trigger_edge;
+      last_check_serial = frame.serial;
+      last_check_kind = CHECK_NONE;
+      last_check_header = header_latency;
+      last_check_first = frame.first_hit_edge >= 0 ? first_latency : -1;
+      last_check_distance = frame.trigger_edge - frame.previous_trailer;
+      last_check_settling = frame.settling;
       if (other)
         return "";
       if (!after_trailer && !frame.settling) begin
+        last_check_kind = CHECK_FREE;
         frames_checked_latency++;
         if (header_latency > max_header_latency)
           max_header_latency = header_latency;
@@ -1127,8 +1154,11 @@ package rob_model_pkg;
       end
 
       // close behind a trailer or in the settling time of a latency change, with no frame left ahead
-      if (frame.ahead > 0)
+      if (frame.ahead > 0) begin
+        last_check_kind = CHECK_QUEUED;
         return "";
+      end
+      last_check_kind = CHECK_SLOW;
       frames_checked_slow++;
       if (header_latency > max_slow_header_latency)
         max_slow_header_latency = header_latency;
@@ -1156,6 +1186,7 @@ package rob_model_pkg;
           || force_edge >= trailer_edge - FORCE_SHADOW)
         return "";
       frames_queued_checked++;
+      queue_idle[e - trailer_edge - 1 < 63 ? e - trailer_edge - 1 : 63]++;
       if (e - trailer_edge > max_queue_gap)
         max_queue_gap = e - trailer_edge;
       if (e - trailer_edge > 13 + frame.window)

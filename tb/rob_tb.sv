@@ -2009,6 +2009,282 @@ module rob_tb;
     settle(1);
   endtask
 
+  // between steps axi_clk is low ahead of an axi_clk edge
+  function automatic bit axi_edge_at(int x);
+    return ((x - edge_count) % 2 == 0) == (axi_clk == 0);
+  endfunction
+
+  // The slave raises its readies one axi_clk edge after it sees both valids, so a write queued now is
+  // taken at the second axi_clk edge from here.
+  task automatic write_at(logic [11:0] address, logic [31:0] data, int target);
+    while (edge_count + (axi_clk == 0 ? 4 : 3) < target)
+      @(stepped);
+    write_register(address, data);
+    if (last_write_edge != target)
+      fail($sformatf("a write meant for edge %0d was taken at edge %0d", target, last_write_edge));
+  endtask
+
+  function automatic string edges_text(int edges);
+    return edges < 0 ? "none, no hit" : $sformatf("at most %0d", edges);
+  endfunction
+
+  task automatic wait_frames(int done, int limit = 400);
+    int end_edge = edge_count + limit;
+    while (model.frames_done < done && edge_count < end_edge)
+      @(stepped);
+  endtask
+
+  // At W = 4 F0 and F1 select the same empty window at crossing n. F0 is held by fr_ready across q strobes
+  // with F1 queued behind it, and F2 is sampled d edges after F1's trailer at E. The crossings that F2 can
+  // select beyond F1's window carry planted hits.
+  task automatic test_after_queue();
+    int queued[] = '{2, 5};
+    int phases[] = '{2, 9, 16};
+    int window = 4;
+    int spacing = 12;
+    int first_round;
+    int round;
+    int n;
+    int q;
+    int f1;
+    int trailer;
+    int strobe_before;
+    int strobe_after;
+    int done;
+    int expected;
+    int checked[2] = '{0, 0};
+    int worst_header[2] = '{0, 0};
+    int worst_first[2] = '{0, 0};
+    string headers;
+    string firsts;
+    start(30, window, 23);
+    first_round = model.now + model.latency_force + 4;
+    for (int i = 0; i < queued.size() * phases.size() * 16; i++) begin
+      q = queued[i / (phases.size() * 16)];
+      n = first_round + spacing * i;
+      for (int c = (q > 4 ? q : 4); c <= q + 4; c++)
+        planted[n - model.latency_force + c] = 1;
+    end
+
+    round = 0;
+    foreach (queued[qi])
+      foreach (phases[pi]) begin
+        q = queued[qi];
+        headers = "";
+        firsts = "";
+        for (int d = 0; d < 16; d++) begin
+          n = first_round + spacing * round;
+          round++;
+          while (model.now != n)
+            wait_strobes(1);
+          ready_percent = 0;
+          trigger_at(edge_count + 2);
+          trigger_at(edge_count + 3);
+          cycles(3);
+          f1 = model.frame_serial - 1;
+          if (model.waiting() != 2)
+            fail($sformatf("%0d frames wait after F0 and F1 of round %0d, expected 2", model.waiting(), round));
+          wait_strobes(q);
+          cycles(phases[pi]);
+          ready_percent = 100;
+          done = model.frames_done;
+
+          // F1 has no hit, so its trailer follows its header at once
+          while (!(model.frames.size() > 0 && model.frames[0].serial == f1 && model.frames[0].receiving)
+                 && edge_count - last_strobe < 60)
+            @(stepped);
+          if (!(model.frames.size() > 0 && model.frames[0].serial == f1 && model.frames[0].receiving)) begin
+            fail($sformatf("no header of F1 (frame %0d) within 60 edges of the strobe", f1));
+            return;
+          end
+          trailer = model.frames[0].header_edge + 1;
+          strobe_before = last_strobe - trailer;
+          strobe_after = next_strobe - trailer;
+          trigger_at(trailer + d);
+          wait_frames(done + 3);
+          if (model.frames_done < done + 3) begin
+            fail($sformatf("F2 of round %0d did not arrive", round));
+            return;
+          end
+
+          expected = d >= 6 + window ? CHECK_FREE : CHECK_SLOW;
+          if (model.last_check_serial != f1 + 1 || model.last_check_kind != expected || model.last_check_distance != d)
+            fail($sformatf("F2 (frame %0d), %0d edges after F1's trailer, was checked as kind %0d at distance %0d, expected kind %0d",
+                           f1 + 1, d, model.last_check_kind, model.last_check_distance, expected));
+          else begin
+            checked[expected - 1]++;
+            if (model.last_check_header > worst_header[expected - 1])
+              worst_header[expected - 1] = model.last_check_header;
+            if (model.last_check_first > worst_first[expected - 1])
+              worst_first[expected - 1] = model.last_check_first;
+          end
+          if (model.last_check_first < 0)
+            fail($sformatf("F2 (frame %0d) carried no hit", f1 + 1));
+          headers = {headers, $sformatf(" %0d", model.last_check_header)};
+          firsts = {firsts, $sformatf(" %0d", model.last_check_first)};
+        end
+        $display("after queue: W = %0d, F1 queued across %0d strobes, fr_ready up %0d edges after the strobe, strobes at E%0d and E+%0d",
+                 window, q, phases[pi], strobe_before, strobe_after);
+        $display("after queue:   trigger at E + 0 to 15, header at edge%s", headers);
+        $display("after queue:   trigger at E + 0 to 15, first hit at edge%s", firsts);
+      end
+    $display("after queue: %0d triggers at E + 0 to E + 9, header at most %0d edges (bound 17), first hit at most %0d (bound 18)",
+             checked[1], worst_header[1], worst_first[1]);
+    $display("after queue: %0d triggers at E + 10 to E + 15, header at most %0d edges (bound 7), first hit at most %0d (bound 10)",
+             checked[0], worst_header[0], worst_first[0]);
+    if (checked[0] + checked[1] != 16 * queued.size() * phases.size())
+      fail($sformatf("only %0d of %0d triggers after a queued frame were checked", checked[0] + checked[1],
+                     16 * queued.size() * phases.size()));
+    settle(1);
+  endtask
+
+  // The write to LATENCY is taken k edges before a strobe, and the strobe that takes it is S (the following
+  // one for k = 0). One trigger a round is sampled at an offset from S, from the write to 8 + W edges after
+  // S, and each round moves L once between low and high.
+  task automatic settle_pass(int window, int low, int high);
+    int take;
+    int strobe;
+    int trigger_edge;
+    int offsets[$];
+    int done;
+    int serial;
+    int latency;
+    bit raise;
+    bit expect_settling;
+    int worst[2][2][2];
+    int count[2][2];
+    write_register(ADDR_LATENCY, low);
+    wait_strobes(4);
+    latency = low;
+    for (int k = 0; k <= 4; k++) begin
+      offsets.delete();
+      if (k == 0)
+        offsets = '{-strobe_period, -strobe_period + 1, -strobe_period + 2, -2, -1};
+      else
+        for (int t = -k; t < 0; t++)
+          offsets.push_back(t);
+      for (int t = 0; t <= 8 + window; t++)
+        offsets.push_back(t);
+      foreach (worst[s, r, i])
+        worst[s][r][i] = -1;
+      foreach (count[s, r])
+        count[s][r] = 0;
+      foreach (offsets[i])
+        for (int turn = 0; turn < 2; turn++) begin
+          raise = latency == low;
+          wait_strobes(1);
+          strobe = last_strobe + strobe_period;
+          if (!axi_edge_at(strobe - k))
+            strobe++;
+          next_strobe = strobe;
+          take = k == 0 ? strobe + strobe_period : strobe;
+          trigger_edge = take + offsets[i];
+          expect_settling = trigger_edge <= take + 4 + window;
+          done = model.frames_done;
+          serial = model.frame_serial;
+          trigger_at(trigger_edge);
+          latency = raise ? high : low;
+          write_at(ADDR_LATENCY, latency, strobe - k);
+          wait_frames(done + 1);
+          if (model.frames_done <= done) begin
+            fail($sformatf("no frame for the trigger at edge %0d", trigger_edge));
+            return;
+          end
+          if (model.last_check_serial != serial
+              || model.last_check_kind != (expect_settling ? CHECK_SLOW : CHECK_FREE)
+              || model.last_check_settling != expect_settling) begin
+            fail($sformatf("W = %0d, L %0d to %0d taken %0d edges before the strobe, trigger at %0d from it: checked as kind %0d, settling %0d, expected settling %0d",
+                           window, raise ? low : high, latency, k, offsets[i], model.last_check_kind,
+                           model.last_check_settling, expect_settling));
+            continue;
+          end
+          count[expect_settling][raise]++;
+          if (model.last_check_header > worst[expect_settling][raise][0])
+            worst[expect_settling][raise][0] = model.last_check_header;
+          if (model.last_check_first > worst[expect_settling][raise][1])
+            worst[expect_settling][raise][1] = model.last_check_first;
+        end
+      for (int r = 1; r >= 0; r--)
+        $display("latency change: W = %0d, L %0d to %0d taken %0d edges before the strobe: %0d triggers in the settling time, header at most %0d and first hit %s (bounds %0d and %0d), %0d after it, header at most %0d and first hit %s (bounds 7 and 10)",
+                 window, r ? low : high, r ? high : low, k, count[1][r], worst[1][r][0], edges_text(worst[1][r][1]),
+                 13 + window, 14 + window, count[0][r], worst[0][r][0], edges_text(worst[0][r][1]));
+      if (count[1][0] + count[1][1] + count[0][0] + count[0][1] != 2 * offsets.size())
+        fail($sformatf("only %0d of %0d triggers around a latency write %0d edges before the strobe were checked",
+                       count[1][0] + count[1][1] + count[0][0] + count[0][1], 2 * offsets.size(), k));
+    end
+  endtask
+
+  task automatic test_latency_settle();
+    start(30, 1, 23);
+    load(2, 4);
+    wait_strobes(40);
+    settle_pass(1, 30, 36);
+    write_register(ADDR_WINDOW, 3);
+    wait_strobes(4);
+    settle_pass(4, 30, 36);
+    settle_pass(4, 21, 64);
+    settle(1);
+  endtask
+
+  // Six triggers two edges apart fill the queue, then one follows every interval edges. A rate under the
+  // derived one must leave TRIGGERS_DROPPED at 0, and what a rate over it drops is only reported.
+  task automatic rate_phase(int window, int interval, int triggers, bit under);
+    logic [31:0] dropped_before;
+    logic [31:0] dropped;
+    int first;
+    int most = 0;
+    int queued_before = model.frames_queued_checked;
+    int taken_before = model.triggers_taken;
+    string side = under ? "under" : "over";
+    string idle = "";
+    read_register(ADDR_TRIGGERS_DROPPED, dropped_before);
+    foreach (model.queue_idle[i])
+      model.queue_idle[i] = 0;
+    first = edge_count + 2;
+    for (int i = 0; i < 6; i++)
+      trigger_at(first + 2 * i);
+    for (int i = 0; i < triggers; i++)
+      trigger_at(first + 12 + interval * (i + 1));
+    while (trigger_edges.size() > 0) begin
+      @(stepped);
+      if (model.waiting() > most)
+        most = model.waiting();
+    end
+    drain_frames();
+    cycles(8);
+    read_register(ADDR_TRIGGERS_DROPPED, dropped);
+    foreach (model.queue_idle[i])
+      if (model.queue_idle[i] > 0)
+        idle = {idle, idle == "" ? "" : ",", $sformatf(" %0d at %0d", model.queue_idle[i], i)};
+    $display("trigger rate: W = %0d, one trigger every %0d edges (%0.3f per crossing, %s the derived %0.2f): %0d taken, %0d dropped, at most %0d waiting",
+             window, interval, 23.0 / real'(interval), side, window == 1 ? 1.10 : 0.55,
+             model.triggers_taken - taken_before, dropped - dropped_before, most);
+    $display("trigger rate: W = %0d, %0d queued headers, idle cycles from the trailer before them:%s (bound %0d)", window,
+             model.frames_queued_checked - queued_before, idle, 12 + window);
+    if (under && dropped != dropped_before)
+      fail($sformatf("%0d triggers dropped at %0.3f triggers per crossing and W = %0d, under the derived %0.2f",
+                     dropped - dropped_before, 23.0 / real'(interval), window, window == 1 ? 1.10 : 0.55));
+    if (model.frames_queued_checked - queued_before < 20)
+      fail($sformatf("only %0d queued headers were checked at W = %0d", model.frames_queued_checked - queued_before,
+                     window));
+  endtask
+
+  task automatic test_trigger_rate();
+    start(30, 1, 23);
+    load(3, 4);
+    trigger_limit = 2 * QUEUE_DEPTH;
+    wait_strobes(40);
+    rate_phase(1, 22, 400, 1);
+    rate_phase(1, 20, 300, 0);
+    write_register(ADDR_WINDOW, 3);
+    wait_strobes(4);
+    rate_phase(4, 44, 300, 1);
+    rate_phase(4, 40, 200, 0);
+    trigger_limit = 7;
+    settle(1);
+    expect_no_slot_drops();
+  endtask
+
   // Hierarchical probes of the banks, built only with ROB_PROBES because the sign-off bench must not
   // reach inside the design.
 `ifdef ROB_PROBES
@@ -2275,6 +2551,9 @@ module rob_tb;
     case (name)
       "workload":     return 80000;
       "queue":        return 40000;
+      "after_queue":  return 40000;
+      "latency_settle": return 50000;
+      "trigger_rate": return 60000;
       "occupancy":    return 130000;
       "burst", "window", "sync", "clk_reset", "parity", "bank_behind", "intake_rate": return 30000;
       default:        return 20000;
@@ -2301,6 +2580,9 @@ module rob_tb;
       "bank_behind":  test_bank_behind();
       "link_upset":   test_link_upset();
       "intake_rate":  test_intake_rate();
+      "after_queue":  test_after_queue();
+      "latency_settle": test_latency_settle();
+      "trigger_rate": test_trigger_rate();
       default:        fail($sformatf("unknown test %s", name));
     endcase
   endtask
