@@ -160,9 +160,12 @@ reference model.
        127 and *L* written below its floor. Then ``latency_settle``, writes to
        ``LATENCY`` taken zero to four edges before a strobe with a trigger at
        each edge from the write to 8 + *W* edges after the strobe that takes
-       the value, and ``after_queue``, triggers 0 to 15 edges after the
+       the value, ``after_queue``, triggers 0 to 15 edges after the
        trailer of an empty frame queued across two or five strobes at
-       *W* = 4
+       *W* = 4, and ``expiry_refetch``, *L* raised so that the oldest
+       crossing of a frame held by ``fr_ready`` becomes the oldest crossing
+       of the next window, whose expiry, still due under the old *L*, reads
+       it after a queued frame has fetched it
      - R1, R4, R11, R13
    * - ``queue``
      - a ninth and tenth trigger with the queue full, then a frame being sent

@@ -2523,6 +2523,53 @@ module rob_tb;
 `endif
   endtask
 
+  // F0 is held by fr_ready across twelve strobes, so the expiry of its oldest crossing x waits although x
+  // is due at L = 30. The write that raises L to the age x will have after strobe S is taken three edges
+  // before S, fr_ready rises f edges before S, and F1 is sampled d edges after S. At f = 3 and d = 1 the
+  // expiry of x, decided under the old latency, reads x after F1 has been selected with x fetched, so F1
+  // must fetch x again.
+  task automatic test_expiry_refetch();
+    int strobe;
+    int done;
+    logic [7:0] oldest;
+    start(30, 4, 23);
+    wait_strobes(4);
+    for (int f = 2; f <= 4; f++)
+      for (int d = 0; d <= 2; d++) begin
+        wait_strobes(1);
+        ready_percent = 0;
+        done = model.frames_done;
+        trigger_at(edge_count + 2);
+        cycles(3);
+        oldest = model.count - 8'(model.latency_force);
+        wait_strobes(12);
+
+        strobe = last_strobe + strobe_period;
+        if (!axi_edge_at(strobe - 3))
+          strobe++;
+        next_strobe = strobe;
+        trigger_at(strobe + d);
+        fork
+          begin
+            while (edge_count < strobe - f)
+              @(stepped);
+            ready_percent = 100;
+          end
+        join_none
+        write_at(ADDR_LATENCY, model.count + 8'd1 - oldest, strobe - 3);
+
+        wait_frames(done + 2);
+        if (model.frames_done < done + 2) begin
+          fail($sformatf("F1 with fr_ready rising %0d edges before the strobe and sampled %0d edges after it did not arrive",
+                         f, d));
+          return;
+        end
+        write_register(ADDR_LATENCY, 30);
+        wait_strobes(3);
+      end
+    settle(1);
+  endtask
+
   // A run may chain tests, as in +test=ages,strobe_order. Each test after the first starts from a reset of
   // the clk domain and is seeded by its own name, so it behaves as it does alone.
   typedef string names_t[$];
@@ -2583,6 +2630,7 @@ module rob_tb;
       "after_queue":  test_after_queue();
       "latency_settle": test_latency_settle();
       "trigger_rate": test_trigger_rate();
+      "expiry_refetch": test_expiry_refetch();
       default:        fail($sformatf("unknown test %s", name));
     endcase
   endtask
