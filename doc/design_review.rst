@@ -702,3 +702,72 @@ by ``make -f tb/review.mk``, outside the sign-off bench, and ``make ci`` runs
      - ``intake_rate`` probe run, which fails: 0.51 hits per cycle with no
        readout and 0.36 during a readout of 150 hits, with 59 of the first
        60 free slots in one half.
+
+R24 Expiry decided across a latency raise
+-----------------------------------------
+
+This finding is open. At *W* = 4 and *L* = 30, frame F0 selects crossings *x*
+to *x* + 3 and is held by ``fr_ready`` across twelve strobes, so all four
+crossings are due and held. Crossing *x* + 1 holds three hits in bank 0 and
+one in bank 1. A write taken three edges before the strobe sampled at edge *S*
+raises *L* so that *x* becomes the oldest crossing of the next window.
+``fr_ready`` rises *f* edges before *S*, and F1 is sampled at *S* + 1 and
+selects *x* to *x* + 3, where *x* + 1 has age *L* - 1. Once F0 has left the
+queue, the scheduler expires *x* and then *x* + 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - *f*
+     - Expiry of *x* + 1 decided
+     - Ring read of *x* + 1
+     - Hits of *x* + 1 in F1
+   * - 2 to 11
+     - not before F1's trailer
+     - not before F1's trailer
+     - 4 of 4
+   * - 12
+     - *S* + 2, with 43 in the ring's ``latency``
+     - *S* + 5
+     - 0 of 4
+   * - 13
+     - *S* + 1
+     - *S* + 2
+     - 0 of 4
+   * - 14
+     - *S*
+     - *S* + 1
+     - 0 of 4
+
+None of these expiries is forced, so F1's trailer has the truncation flag
+clear. F1's entry counts one leading expired crossing (*x*), since *x* + 1 is
+still the crossing being expired when the entry is written at *S* + 2. The
+expiry read then marks the slot of *x* + 1 for fetching again, and the second
+fetch finds it empty.
+
+The Interface promises these hits. A trigger sampled after the strobe uses
+the raised *L*, under which *x* + 1 is not due, and expiry waits while a
+queued trigger selects the crossing. The exception in section Frames covers
+only a crossing that had expired before a rise of *L* made the trigger select
+it, and in each of the three rounds the ring word of *x* + 1 was read at or
+after the edge that sampled F1.
+
+The crossing ring registers ``due`` against ``latency``, which takes the new
+value at *S* + 1, so ``due`` follows at *S* + 2 and a decision at that edge
+still compares the age with the old latency. Earlier decisions (*f* of 13 and
+14) use the old latency because the ring does not see the pending value at
+all. The fix is to register ``due`` against the larger of ``latency`` and the
+value that the next strobe will take (``latency_raised`` in the trigger
+matcher). The register file drives that value from the edge that takes the
+write, so with the write three edges before *S* the last read that this allows
+is at *S* - 1. A write taken one edge before the strobe still allows a
+decision at *S* and a read at *S* + 1, the edge that can sample F1, so the
+Interface would also have to state up to which edge a crossing released by a
+frame counts as expired before the rise.
+
+The ``latency_raise_expiry`` probe run (``make -f tb/review.mk
+latency-raise``) builds this case and fails in the three rounds above. It is
+not part of the sign-off bench. In its round with *f* of 7, the expiry of *x*
+was also decided at *S* + 2 with the old ``due``, but *x* holds no hits, so
+nothing is missing. The ``expiry_refetch`` test of the ``window`` run plants
+no hits in its window and cannot show a lost crossing.

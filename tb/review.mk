@@ -12,7 +12,7 @@ CELL_FILES = model/fakeram7_128x64.sv checks/icg_lvt_alias.v \
 
 BENCH = $(REVIEW_OUT)/obj/bench
 
-.PHONY: intake-rate link-upset bench-probes
+.PHONY: intake-rate link-upset bench-probes latency-raise
 
 # The bench with its hierarchical probes (ROB_PROBES), which the sign-off bench must leave out. The
 # flags follow the sign-off build, except that the kit's ICG model stands in for the one made from Liberty.
@@ -38,6 +38,11 @@ intake-rate: $(BENCH)
 # a link bit turned on the free list of bank 0, and the flush at the next wrap
 link-upset: $(BENCH)
 	$(call bench_run,+test=link_upset,link_upset)
+
+# a LATENCY raise that makes the oldest crossing of a frame held by fr_ready the oldest crossing of the
+# next window, with hits in the crossing after it
+latency-raise: $(BENCH)
+	$(call bench_run,+test=latency_raise_expiry,latency_raise_expiry)
 
 # the sign-off runs with the probes, among them the check that every hit a bank takes arrived at its count
 bench-probes: $(BENCH)

@@ -238,6 +238,8 @@ module rob_tb;
   int           bank0_stored_last = 0;
   bit           watch_fifo = 0;
   int           fifo_held[2] = '{-1, -1};
+  bit           watch_expiry = 0;
+  int           watch_strobe = 0;
 
   // fast-OR history
   logic [191:0] fo_sent[4];
@@ -2321,6 +2323,22 @@ module rob_tb;
         && dut.u_bank1.close_tag == watch_tag + 8'd1)
       close_edge[1] = edge_count;
   end
+
+  // expiry decisions and trigger entries near a latency write, in edges from the strobe that takes it
+  function automatic string from_strobe(int e);
+    return e < watch_strobe ? $sformatf("S - %0d", watch_strobe - e) : $sformatf("S + %0d", e - watch_strobe);
+  endfunction
+
+  always @(posedge clk) begin
+    if (watch_expiry && dut.u_ring.state == 3'd0 && !dut.u_ring.settling && dut.u_ring.due && !dut.u_ring.expire_hold)
+      $display("- expiry of %02h decided at %s, latency %0d in the ring, age %0d", dut.u_ring.expire_tag,
+               from_strobe(edge_count), dut.u_ring.latency, dut.u_ring.expire_age);
+    if (watch_expiry && dut.u_ring.expiry_read)
+      $display("- expiry read of %02h at %s", dut.u_ring.expire_tag, from_strobe(edge_count));
+    if (watch_expiry && dut.u_matcher.trigger_take)
+      $display("- trigger entry at %s selects %02h, skipping %0d", from_strobe(edge_count),
+               dut.u_matcher.window_oldest, dut.u_matcher.expired_first);
+  end
 `endif
 
   // Once more than 256 hits have passed through bank 0, one link bit of a word on its free list is turned
@@ -2570,6 +2588,70 @@ module rob_tb;
     settle(1);
   endtask
 
+  // The rounds of expiry_refetch with four hits planted in x + 1, fr_ready rising 2 to 14 edges before S and
+  // F1 sampled one edge after S. Once F0 has left, x to x + 3 are due under L = 30 and expire one at a time.
+  // Under the raised latency x + 1 has age L - 1 in F1's window, so F1 must hold its hits unless its ring
+  // word was read before F1 was sampled.
+  task automatic test_latency_raise_expiry();
+    int spacing = 24;
+    int first_round;
+    int n;
+    int strobe;
+    int done;
+    int sent_before;
+    int sent;
+    int lost = 0;
+    logic [7:0] oldest;
+    start(30, 4, 23);
+    first_round = model.now + model.latency_force + 4;
+    for (int f = 2; f <= 14; f++)
+      planted[first_round + spacing * (f - 2) - model.latency_force + 1] = 1;
+
+    for (int f = 2; f <= 14; f++) begin
+      n = first_round + spacing * (f - 2);
+      while (model.now != n)
+        wait_strobes(1);
+      ready_percent = 0;
+      done = model.frames_done;
+      trigger_at(edge_count + 2);
+      cycles(3);
+      oldest = model.count - 8'(model.latency_force);
+      sent_before = sent_by_tag[oldest + 8'd1];
+      wait_strobes(12);
+
+      strobe = last_strobe + strobe_period;
+      if (!axi_edge_at(strobe - 3))
+        strobe++;
+      next_strobe = strobe;
+      watch_strobe = strobe;
+      watch_expiry = 1;
+      trigger_at(strobe + 1);
+      fork
+        begin
+          while (edge_count < strobe - f)
+            @(stepped);
+          ready_percent = 100;
+        end
+      join_none
+      write_at(ADDR_LATENCY, model.count + 8'd1 - oldest, strobe - 3);
+
+      wait_frames(done + 2);
+      watch_expiry = 0;
+      if (model.frames_done < done + 2) begin
+        fail($sformatf("F1 with fr_ready rising %0d edges before the strobe did not arrive", f));
+        return;
+      end
+      sent = sent_by_tag[oldest + 8'd1] - sent_before;
+      $display("latency raise: fr_ready up %0d edges before S, x = %02h, F0 and F1 sent %0d of the 2 x %0d hits of x + 1",
+               f, oldest, sent, stored_by_tag[oldest + 8'd1]);
+      lost += sent < 2 * stored_by_tag[oldest + 8'd1];
+      write_register(ADDR_LATENCY, 30);
+      wait_strobes(3);
+    end
+    $display("latency raise: F1 lost hits of x + 1 in %0d of 13 rounds", lost);
+    settle(1);
+  endtask
+
   // A run may chain tests, as in +test=ages,strobe_order. Each test after the first starts from a reset of
   // the clk domain and is seeded by its own name, so it behaves as it does alone.
   typedef string names_t[$];
@@ -2631,6 +2713,7 @@ module rob_tb;
       "latency_settle": test_latency_settle();
       "trigger_rate": test_trigger_rate();
       "expiry_refetch": test_expiry_refetch();
+      "latency_raise_expiry": test_latency_raise_expiry();
       default:        fail($sformatf("unknown test %s", name));
     endcase
   endtask
