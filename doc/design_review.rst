@@ -706,7 +706,7 @@ by ``make -f tb/review.mk``, outside the sign-off bench, and ``make ci`` runs
 R24 Expiry decided across a latency raise
 -----------------------------------------
 
-This finding is open. At *W* = 4 and *L* = 30, frame F0 selects crossings *x*
+This finding is fixed. At *W* = 4 and *L* = 30, frame F0 selects crossings *x*
 to *x* + 3 and is held by ``fr_ready`` across twelve strobes, so all four
 crossings are due and held. Crossing *x* + 1 holds three hits in bank 0 and
 one in bank 1. A write taken three edges before the strobe sampled at edge *S*
@@ -752,22 +752,34 @@ only a crossing that had expired before a rise of *L* made the trigger select
 it, and in each of the three rounds the ring word of *x* + 1 was read at or
 after the edge that sampled F1.
 
-The crossing ring registers ``due`` against ``latency``, which takes the new
-value at *S* + 1, so ``due`` follows at *S* + 2 and a decision at that edge
-still compares the age with the old latency. Earlier decisions (*f* of 13 and
-14) use the old latency because the ring does not see the pending value at
-all. The fix is to register ``due`` against the larger of ``latency`` and the
-value that the next strobe will take (``latency_raised`` in the trigger
-matcher). The register file drives that value from the edge that takes the
-write, so with the write three edges before *S* the last read that this allows
-is at *S* - 1. A write taken one edge before the strobe still allows a
-decision at *S* and a read at *S* + 1, the edge that can sample F1, so the
-Interface would also have to state up to which edge a crossing released by a
-frame counts as expired before the rise.
+The crossing ring registered ``due`` against ``latency``, which takes the new
+value at *S* + 1, so ``due`` followed at *S* + 2 and a decision at that edge
+still compared the age with the old latency. Earlier decisions (*f* of 13 and
+14) used the old latency because the ring did not see the pending value at
+all.
+
+The ring now registers ``due`` against both ``latency`` and the value that the
+next strobe will take (``latency_raised`` from the trigger matcher), which the
+register file drives from the edge that takes the write. That alone would
+still let a write taken one edge before the strobe meet a decision at *S* made
+with the old latency and a ring read at *S* + 1, the edge that can sample F1.
+The expiry read therefore checks ``due`` again at its own edge, and an expiry
+that is no longer due goes back to waiting. Every expiry read from the second
+edge after the write sees the raise, so a read made under the old latency
+takes place at *S* at the latest, before any trigger that selects with the
+raised *L*. A forced expiry is not rechecked, since its frames are flagged.
 
 The ``latency_raise_expiry`` probe run (``make -f tb/review.mk
-latency-raise``) builds this case and fails in the three rounds above. It is
-not part of the sign-off bench. In its round with *f* of 7, the expiry of *x*
-was also decided at *S* + 2 with the old ``due``, but *x* holds no hits, so
-nothing is missing. The ``expiry_refetch`` test of the ``window`` run plants
-no hits in its window and cannot show a lost crossing.
+latency-raise``) builds this case. It is not part of the sign-off bench. It
+failed in the three rounds above before the fix and now passes, with all 8
+hits of *x* + 1 sent in each of the 13 rounds. In its round with *f* of 7
+before the fix, the expiry of *x* was also decided at *S* + 2 with the old
+``due``, but *x* holds no hits, so nothing was missing. The ``expiry_refetch``
+test of the ``window`` run plants no hits in its window and cannot show a lost
+crossing.
+
+No run covers a frame that leaves early enough for *x* + 1 to be read under
+the old latency before the raise reaches the ring. The exception in the
+Interface covers that loss, but the reference model admits a loss at a raise
+only for the crossing that reaches the old expiry age at the strobe, so such a
+run would be reported as a miss.

@@ -5,6 +5,7 @@ module crossing_ring (
   input  logic        parity_inject,
   input  logic        count_advance,
   input  logic [6:0]  latency,
+  input  logic [6:0]  latency_raised,
   // closing crossings, {bank3, bank2, bank1, bank0}
   input  logic [3:0]  close_valid,
   output logic [3:0]  close_ready,
@@ -53,13 +54,14 @@ module crossing_ring (
 
   expiry_state_t state;
   logic          forcing;
+  logic          due;
 
   // port arbitration: fetch, then expiry read, then close writes
   logic       expiry_read;
   logic       read;
   logic [7:0] read_tag;
 
-  assign expiry_read = state == EXPIRY_READ && !fetch_valid;
+  assign expiry_read = state == EXPIRY_READ && !fetch_valid && (forcing || due);
   assign read = fetch_valid || expiry_read;
   assign read_tag = fetch_valid ? fetch_tag : expire_tag;
 
@@ -335,7 +337,6 @@ module crossing_ring (
 
   // expiry scheduler
   logic [7:0] unwritten_lead;
-  logic       due;
   logic       overdue;
   logic       settling;
   logic       force_waited;
@@ -358,9 +359,11 @@ module crossing_ring (
     end
   end
 
-  // Age and hold are both registered, so a decision compares values of one cycle.
+  // Age and hold are both registered, so a decision compares values of one cycle. A raised
+  // latency counts from the edge after its write rather than from the strobe that takes it,
+  // so that no crossing expires that a trigger after that strobe selects.
   always_ff @(posedge clk) begin
-    due <= unwritten_lead != 8'd0 && expire_age >= 9'(latency) + 9'd8;
+    due <= unwritten_lead != 8'd0 && expire_age >= 9'(latency) + 9'd8 && expire_age >= 9'(latency_raised) + 9'd8;
     overdue <= unwritten_lead != 8'd0 && expire_age >= FORCED_AGE;
   end
 
@@ -410,9 +413,13 @@ module crossing_ring (
           end
         end
 
+        // A write taken just before the decision can raise the latency, so the read checks due
+        // again and an expiry that is no longer due goes back to waiting.
         EXPIRY_READ: begin
           if (expiry_read) begin
             state <= EXPIRY_ANSWER;
+          end else if (!forcing && !due) begin
+            state <= EXPIRY_IDLE;
           end
         end
 

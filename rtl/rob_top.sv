@@ -465,6 +465,7 @@ module rob_top #(
 
   // crossing ring
   logic [6:0]   latency;
+  logic [6:0]   latency_raised;
   logic         fetch_valid;
   logic [7:0]   fetch_tag;
   logic         answer_valid;
@@ -493,6 +494,7 @@ module rob_top #(
     .parity_inject  (parity_inject[4]),
     .count_advance  (count_advance),
     .latency        (latency),
+    .latency_raised (latency_raised),
     .close_valid    (close_valid),
     .close_ready    (close_ready),
     .close_tag      (close_tag),
@@ -567,6 +569,7 @@ module rob_top #(
     .sync_error        (sync_error),
     .count_advance     (count_advance),
     .latency           (latency),
+    .latency_raised    (latency_raised),
     .parity_inject     (parity_inject),
     .triggers_waiting  (triggers_waiting),
     .event_count       (triggers_accepted),

@@ -22,6 +22,7 @@ module trigger_matcher (
   output logic         sync_error,
   output logic         count_advance,
   output logic [6:0]   latency,
+  output logic [6:0]   latency_raised,
   output logic [4:0]   parity_inject,
   // status
   output logic [3:0]   triggers_waiting,
@@ -86,7 +87,6 @@ module trigger_matcher (
 
   // configuration sampled at every edge, so a strobe takes the value from before its own edge
   logic [6:0] latency_floor;
-  logic [6:0] latency_raised;
   logic [6:0] sample_latency;
   logic [1:0] sample_window;
   logic [4:0] sample_inject;
