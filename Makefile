@@ -59,6 +59,7 @@ $(eval $(call stage_inputs,place,$(CONSTRAINTS) flow/common.tcl flow/detail_plac
 $(eval $(call stage_inputs,cts,$(CONSTRAINTS) flow/common.tcl flow/corners.tcl flow/scan.tcl flow/cts.tcl))
 $(eval $(call stage_inputs,route_global,$(CONSTRAINTS) flow/common.tcl flow/corners.tcl flow/route_global.tcl))
 $(eval $(call stage_inputs,route_detail,$(CONSTRAINTS) flow/common.tcl flow/corners.tcl flow/route_detail.tcl))
+$(eval $(call stage_inputs,eco,$(CONSTRAINTS) flow/common.tcl flow/corners.tcl flow/eco.tcl))
 $(eval $(call stage_inputs,finish,$(CONSTRAINTS) flow/common.tcl flow/finish.tcl))
 $(eval $(call stage_inputs,stream,flow/stream.py))
 $(eval $(call stage_inputs,views,$(CONSTRAINTS) flow/common.tcl flow/corners.tcl flow/views.tcl))
@@ -116,6 +117,7 @@ check-256x64:
 CTS = $(OUT_DIR)/6_cts.odb
 GLOBAL_ROUTE = $(OUT_DIR)/7_1_global.odb
 ROUTE = $(OUT_DIR)/7_route.odb
+ECO = $(OUT_DIR)/7_3_eco.odb
 FINAL = $(OUT_DIR)/8_final.odb
 GDS = $(OUT_DIR)/8_final.gds
 VIEWS = $(OUT_DIR)/views
@@ -123,10 +125,11 @@ VIEW_CORNERS = SS TT FF
 LAYOUT_TECH = $(KIT_DIR)/klayout.lyt
 CELL_GDS = $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-.PHONY: cts global-route route finish views
+.PHONY: cts global-route route eco finish views
 cts: $(CTS)
 global-route: $(GLOBAL_ROUTE)
 route: $(ROUTE)
+eco: $(ECO)
 finish: $(GDS)
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) $(VIEWS)/$(TOP).lef
 
@@ -142,7 +145,11 @@ $(ROUTE): $(GLOBAL_ROUTE) $(STAMPS)/route_detail
 	$(OPENROAD) flow/route_detail.tcl 2>&1 | tee $(LOGS)/7_route.log
 	$(MAKE) --no-print-directory check-256x64 CHECKPOINT=$@
 
-$(FINAL): $(ROUTE) $(STAMPS)/finish
+$(ECO): $(ROUTE) $(STAMPS)/eco
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/7_3_eco.log
+	$(MAKE) --no-print-directory check-256x64 CHECKPOINT=$@
+
+$(FINAL): $(ECO) $(STAMPS)/finish
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/8_finish.log
 	$(MAKE) --no-print-directory check-256x64 CHECKPOINT=$@
 

@@ -44,17 +44,22 @@ export PLACE_DENSITY ?= 0.62
 
 # clock tree
 export CTS_BUFFER ?= BUFx12_ASAP7_75t_L
-export CTS_CLUSTER_SIZE ?= 30
-export CTS_CLUSTER_DIAMETER ?= 40
+export CTS_CLUSTER_SIZE ?= 20
+export CTS_CLUSTER_DIAMETER ?= 30
 export CTS_WIRE_LAYER ?= M5
 export CLOCK_LAYERS ?= M4-M7
 export CLOCK_DELAY_BUFFER ?= BUFx4_ASAP7_75t_L
 export PORT_SKEW_TARGET ?= 20
 export SETUP_MARGIN ?= 0
-export HOLD_MARGIN ?= 10
+export HOLD_MARGIN ?= 16
 export HOLD_DELAY_CELLS ?= HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # routing
 export ROUTE_THREADS ?= 12
 export ROUTE_ADJUSTMENT ?= 0.25
 export ROUTE_SLACK_GATE ?= 30
+
+# eco on the routed database
+export ECO_CLOCK_SLEW ?= 50
+export ECO_HOLD_MARGIN ?= 6
+export ECO_ROUNDS ?= 1

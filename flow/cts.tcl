@@ -58,7 +58,7 @@ proc centre {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# each SRAM on the leaf net whose buffer is nearest to its clock pin
+# each SRAM beside the leaf buffer nearest to its clock pin
 dict for {name root} $srams {
   set iterm [[$block findInst $name] findITerm clk]
   lassign [centre [$iterm getBBox]] pin_x pin_y
@@ -75,8 +75,27 @@ dict for {name root} $srams {
       }
     }
   }
-  $iterm connect $best
-  puts [format "cts: %s on %s, %.1f um from its buffer" $name [$best getName] \
+
+  # the SRAM's clock pin is a large load, so it gets a buffer of its own beside the leaf's, on the same
+  # input net. a leaf that also drove the SRAM had the slowest clock edge of the design at TT.
+  set leaf_driver ""
+  foreach driver [$best getITerms] {
+    if {[$driver isOutputSignal]} {
+      set leaf_driver [$driver getInst]
+    }
+  }
+  if {$leaf_driver eq ""} {
+    error "cts: no leaf buffer near the clock pin of $name"
+  }
+  set twin [odb::dbInst_create $block [$leaf_driver getMaster] ${name}_clkbuf]
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  [$twin findITerm A] connect [[$leaf_driver findITerm A] getNet]
+  [$twin findITerm Y] connect $net
+  $iterm connect $net
+  $twin setLocation [[$leaf_driver getBBox] xMin] [[$leaf_driver getBBox] yMin]
+  $twin setPlacementStatus PLACED
+  puts [format "cts: %s beside %s, %.1f um from its clock pin" $name [$leaf_driver getName] \
     [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 }
 

@@ -1,6 +1,6 @@
 source flow/common.tcl
 
-open_checkpoint 7_route.odb
+open_checkpoint 7_3_eco.odb
 set ::clock_tree_built 1
 read_constraints
 
