@@ -200,7 +200,7 @@ ci:
 ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function -j 6
 	$(MAKE) --no-print-directory check-four-state
-	$(MAKE) --no-print-directory -f tb/review.mk link-upset bench-probes REVIEW_OUT=$(CI_OUT)/review
+	$(MAKE) --no-print-directory -f tb/review.mk link-upset latency-raise bench-probes REVIEW_OUT=$(CI_OUT)/review
 
 ci-flow:
 	$(MAKE) --no-print-directory place

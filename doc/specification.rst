@@ -611,6 +611,7 @@ Since the freeze, ``hit_bank``, ``trigger_matcher`` and ``rob_top`` check the
 parity of every refill read and flush the store at the next wrap after a link
 error, for review finding R22 (see :doc:`design_review`, section Second review
 of the plan). The ``link_upset`` probe run failed on the frozen RTL.
+
 For review finding R24 (see :doc:`design_review`, section R24 Expiry decided
 across a latency raise), ``crossing_ring`` decides expiry against a raised
 latency from the edge after its write, because the ``latency_raise_expiry``
