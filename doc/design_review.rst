@@ -164,8 +164,10 @@ reference model.
        trailer of an empty frame queued across two or five strobes at
        *W* = 4, and ``expiry_refetch``, *L* raised so that the oldest
        crossing of a frame held by ``fr_ready`` becomes the oldest crossing
-       of the next window, whose expiry, still due under the old *L*, reads
-       it after a queued frame has fetched it
+       of the next window, in nine rounds of ``fr_ready`` and trigger timing
+       around the strobe. Since the fix for R24 the expiry of that crossing
+       no longer reads it after the next frame has fetched it, so the run
+       checks only that the next frame arrives and matches the model
      - R1, R4, R11, R13
    * - ``queue``
      - a ninth and tenth trigger with the queue full, then a frame being sent
@@ -783,3 +785,47 @@ the old latency before the raise reaches the ring. The exception in the
 Interface covers that loss, but the reference model admits a loss at a raise
 only for the crossing that reaches the old expiry age at the strobe, so such a
 run would be reported as a miss.
+
+Fetch tag of slot 0
+-------------------
+
+The mutant check leaves one survivor in the sequencer, in which ``request[0]``
+is inverted as the condition of the ``fetch_tag`` load. It stays listed as a
+survivor, and the following reasoning gives why no stimulus at the ports can
+remove it.
+
+The mutant loads ``base`` when no slot requests and keeps ``fetch_tag`` when
+slot 0 requests alone. The two differ only when slot 0 requests in the cycle
+after a request of a higher slot at the same base, because a moved base blocks
+requests for two cycles. Requests take the lowest wanted slot, the span of
+slots is fixed within tracking and within a fetch, and a higher slot is
+written only if slot 0 is. Slot 0 can therefore become wanted only by an
+expiry claim on it (``claim_hit[0]``) while fetches are allowed in that cycle
+and the next. In tracking the claim must also be unforced, since a forced
+claim sets ``force_pending``.
+
+* In a fetch the base is the selected window, which its queue entry holds
+  from the second edge after the trigger. An unforced expiry of its oldest
+  crossing would have to be decided before that, when the crossing has the
+  age of the latency the trigger used, while ``due`` asks for 8 crossings
+  more against both ``latency`` and ``latency_raised``, and again at the read.
+  A forced expiry waits while ``expire_block`` shows a started frame holding
+  its crossing.
+* In tracking the base is the current window or the one a pending latency
+  selects. An expiry read needs ``due`` in its own cycle and in the one before,
+  and covers every latency from which the base can have been set by then.
+  The base stays longest on an old window after a write back to the present
+  latency followed by a strobe at the next edge. Fetches on that base end two
+  cycles after the write, so a read in time for them would need ``due`` while
+  the higher pending latency was still in force. Strobes at least 16 edges
+  apart give no further delay.
+* After a frame the sequencer returns to tracking on the frame's own window
+  before its trailer, so its entry still holds the crossing at base.
+
+A cover monitor was added to a scratch copy of the RTL, outside the sign-off
+sources. It counted expiry claims on slot 0 in every mode and slot 0 requests
+with a stale ``fetch_tag``. Over the twelve sign-off runs and the
+``latency_raise_expiry`` and ``link_upset`` probe runs at seed 1, it saw
+neither. A random test of latency and window writes was also tried, but it
+stopped early on its own write timing and is not counted. No formal
+reachability run was made.

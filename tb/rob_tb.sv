@@ -2543,9 +2543,9 @@ module rob_tb;
 
   // F0 is held by fr_ready across twelve strobes, so the expiry of its oldest crossing x waits although x
   // is due at L = 30. The write that raises L to the age x will have after strobe S is taken three edges
-  // before S, fr_ready rises f edges before S, and F1 is sampled d edges after S. At f = 3 and d = 1 the
-  // expiry of x, decided under the old latency, reads x after F1 has been selected with x fetched, so F1
-  // must fetch x again.
+  // before S, fr_ready rises f edges before S, and F1 is sampled d edges after S, so F1 selects x as its
+  // oldest crossing. The expiry of x checks the raised latency at its read, so it no longer reads x after
+  // F1 has fetched it, and no round makes F1 fetch x again. Each round checks that F1 arrives.
   task automatic test_expiry_refetch();
     int strobe;
     int done;
