@@ -59,7 +59,7 @@ $(eval $(call stage_inputs,place,$(CONSTRAINTS) flow/common.tcl flow/detail_plac
 $(eval $(call stage_inputs,cts,$(CONSTRAINTS) flow/common.tcl flow/corners.tcl flow/scan.tcl flow/cts.tcl))
 $(eval $(call stage_inputs,route_global,$(CONSTRAINTS) flow/common.tcl flow/corners.tcl flow/route_global.tcl))
 $(eval $(call stage_inputs,route_detail,$(CONSTRAINTS) flow/common.tcl flow/corners.tcl flow/route_detail.tcl))
-$(eval $(call stage_inputs,eco,$(CONSTRAINTS) flow/common.tcl flow/corners.tcl flow/eco.tcl))
+$(eval $(call stage_inputs,eco,$(CONSTRAINTS) flow/common.tcl flow/corners.tcl flow/eco.tcl flow/extract.tcl))
 $(eval $(call stage_inputs,finish,$(CONSTRAINTS) flow/common.tcl flow/finish.tcl))
 $(eval $(call stage_inputs,stream,flow/stream.py))
 $(eval $(call stage_inputs,views,$(CONSTRAINTS) flow/common.tcl flow/corners.tcl flow/views.tcl))

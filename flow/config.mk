@@ -60,6 +60,7 @@ export ROUTE_ADJUSTMENT ?= 0.25
 export ROUTE_SLACK_GATE ?= 30
 
 # eco on the routed database
-export ECO_CLOCK_SLEW ?= 50
+# the clock-pin slew target sits 2 ps under the sign-off limit of 60 ps at TT, since a round reroutes every signal net
+export ECO_CLOCK_SLEW ?= 58
 export ECO_HOLD_MARGIN ?= 6
 export ECO_ROUNDS ?= 1

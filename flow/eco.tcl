@@ -14,11 +14,15 @@ set summary $reports/eco_summary.txt
 file delete $summary
 
 # the same extraction as the route stage, read at every corner
-define_process_corner -ext_model_index 0 X
+# extraction reorders the wires of the database it runs in, and a database written or routed after it lost
+# the router's patches (15,846 minimum-area misses on M2 at sign-off), so it runs in a session of its own on
+# a copy.
 proc extract {name} {
   global out corners
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-  write_spef $out/$name.spef
+  write_db $out/$name.odb
+  set ::env(EXTRACT_NAME) $name
+  exec openroad -no_init -no_splash -threads $::env(THREADS) -exit flow/extract.tcl >@ stdout 2>@ stderr
+  file delete $out/$name.odb
   foreach corner $corners {
     read_spef -corner $corner $out/$name.spef
   }
@@ -226,9 +230,9 @@ for {set round 0} {$round <= $rounds} {incr round} {
   global_connect
   global_route -end_incremental -congestion_report_file $reports/eco_congestion_$round.rpt
 
-  # every signal net is routed again along its guides. an incremental detailed route on the routed
-  # database, with only the changed nets unrouted, ended in a crash after a first pass with over a million
-  # violations, so the router starts from the guides as in the route stage.
+  # every signal net is routed again along its guides. an incremental detailed route, with only the changed
+  # nets unrouted, crashed after a first pass with over a million violations when the extraction still ran
+  # in this session, and has not been tried since.
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
