@@ -64,3 +64,5 @@ export ROUTE_SLACK_GATE ?= 30
 export ECO_CLOCK_SLEW ?= 58
 export ECO_HOLD_MARGIN ?= 6
 export ECO_ROUNDS ?= 1
+# nets whose routing sign-off's own rule check rejected while the router passed it (one M3 corner spacing in run 007)
+export ECO_REROUTE_NETS ?= net2551 net4459

@@ -96,7 +96,7 @@ proc centre_of {iterms} {
 # side of the leaf's centre along its longer side. both halves keep the leaf's arrival, where a buffer in
 # series would delay half of them.
 proc split_leaf {inst round} {
-  global block
+  global block split_nets
   set output [[$inst findITerm Y] getNet]
   set input [[$inst findITerm A] getNet]
   set loads {}
@@ -134,6 +134,7 @@ proc split_leaf {inst round} {
   lassign [centre_of $far] x y
   $twin setLocation $x $y
   $twin setPlacementStatus PLACED
+  lappend split_nets $output
   puts "eco: leaf $name takes [llength $far] of [llength $loads] registers"
   return 1
 }
@@ -145,13 +146,18 @@ for {set round 0} {$round <= $rounds} {incr round} {
   report_slack $corners "routed, eco round $round" $summary
   set slow [slow_clock_pins $clock_target]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  utl::redirectStringBegin
+  report_check_types -max_slew -violators
+  set slew_pins [regexp -all {VIOLATED} [utl::redirectStringEnd]]
   set report [open $summary a]
+  puts $report "  $slew_pins pins above their maximum slew at SS, TT or FF"
   puts $report [format "  %d register clock pins above %.0f ps at TT" [expr {[llength $slow] / 2}] $clock_target]
   foreach {name slew} [lrange $slow 0 19] {
     puts $report "    $name $slew"
   }
   close $report
-  if {$round == $rounds || (![llength $slow] && $hold >= 0)} break
+  set reroute [expr {$round == 0 ? $::env(ECO_REROUTE_NETS) : {}}]
+  if {$round == $rounds || (![llength $slow] && $hold >= 0 && !$slew_pins && ![llength $reroute])} break
 
   # placement before the edits, to find what they move
   set before {}
@@ -160,6 +166,11 @@ for {set round 0} {$round <= $rounds} {incr round} {
   }
   remove_fillers
   global_route -start_incremental
+  set split_nets {}
+
+  # electrical
+  # a net that placement buffered for its estimated wire can exceed the slew limit once routed
+  repair_design
 
   # hold
   # the route stage repairs hold on global-route parasitics, and extraction moves a few paths by some ps.
@@ -219,28 +230,41 @@ for {set round 0} {$round <= $rounds} {incr round} {
   }
   check_placement -verbose
 
+  # nets of new, moved or resized cells and of split leaves lose their wires and are routed again
   set changed 0
+  set nets {}
+  foreach net $split_nets {
+    dict set nets [$net getName] $net
+  }
+  foreach name $reroute {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: no net $name to route again"
+    }
+    dict set nets $name $net
+  }
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [location_of $inst]} {
-      incr changed
+    if {[dict exists $before $name] && [dict get $before $name] eq [location_of $inst]} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set nets [$net getName] $net
     }
   }
-  puts "eco: round $round, $changed cells new, moved or resized"
-  global_connect
-  global_route -end_incremental -congestion_report_file $reports/eco_congestion_$round.rpt
-
-  # every signal net is routed again along its guides. an incremental detailed route, with only the changed
-  # nets unrouted, crashed after a first pass with over a million violations when the extraction still ran
-  # in this session, and has not been tried since.
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  dict for {name net} $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
+  puts "eco: round $round, $changed cells new, moved or resized, [dict size $nets] nets routed again"
+  global_connect
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion_$round.rpt
 
+  # the incremental global route takes the wires off the nets it changes, and the detailed router keeps
+  # every net that still has its wires
   detailed_route -output_drc $reports/eco_drc_$round.rpt -drc_report_iter_step 10 -verbose 1
   set violations [drt::detailed_route_num_drvs]
   if {$violations > 0} {
