@@ -70,32 +70,33 @@ hold margins of the paths between the domains.
      - Skew
    * - ``clk``
      - SS
-     - 242.4
-     - 365.6
-     - 123.2
+     - 243.7
+     - 374.1
+     - 130.4
    * - ``clk``
      - FF
-     - 141.0
-     - 224.5
-     - 83.5
+     - 142.4
+     - 229.6
+     - 87.2
    * - ``axi_clk``
      - SS
-     - 304.3
-     - 353.1
-     - 48.8
+     - 305.4
+     - 354.7
+     - 49.3
    * - ``axi_clk``
      - FF
-     - 177.8
-     - 204.8
-     - 27.0
+     - 178.4
+     - 206.1
+     - 27.7
 
-The figures come from the routed and extracted database of run 005, rising
-edges. The mean arrival of all registers is 300.3 ps (clk) and 328.9 ps
-(axi_clk) at SS, and 174.8 ps and 191.3 ps at FF. The trees were balanced
-against each other within 3 ps after the tree with estimated wires, and
-routing left axi_clk 29 ps later at SS, which the block's own timing of the
-paths between the domains includes. In scan shift both clocks run at
-100 MHz.
+The figures come from the routed and extracted database of run 007, rising
+edges. The mean arrival of all registers is 305.6 ps (clk) and 330.6 ps
+(axi_clk) at SS, and 178.1 ps and 192.4 ps at FF. The latest clk arrival is
+an SRAM clock pin, which has a buffer of its own beside the leaf buffer
+nearest to it. The trees were balanced against each other within 8.2 ps after
+the tree with estimated wires, and routing left axi_clk 25 ps later at SS,
+which the block's own timing of the paths between the domains includes. In
+scan shift both clocks run at 100 MHz.
 
 Resets and crossing synchronization
 -----------------------------------

@@ -5,8 +5,8 @@ Each row is a run of the flow that decided something. Timing is at the SS
 corner with 5% OCV and 33 ps of setup uncertainty, with estimated wires and
 ideal clocks at placement and global-route parasitics after it. The SRAM view
 is typical only, so every timing figure is an estimate. The DRC column gives
-the detailed router's own violation count; no run has reached the sign-off
-decks yet.
+the detailed router's own violation count up to run 006, and the sign-off
+deck's from run 007.
 
 .. list-table::
    :header-rows: 1
@@ -102,10 +102,32 @@ decks yet.
      - 0
      - 8,733
      - 54,578 with tree and repairs
+   * - 006
+     - bab2504 (R22), flow of 3d83f99 with the first ECO trial
+     - detailed route, ECO trial crashed
+     - +0.0097
+     - 0
+     - -0.0013 (FF)
+     - 0
+     - 0
+     - not measured
+     - 48,575 before the tree
+   * - 007
+     - 0b87298 (R24), flow of 517ce12
+     - sign-off (routing, DRC and electrical fail)
+     - +0.0136
+     - 0
+     - +0.0064 (FF)
+     - 0
+     - 1 (M3 corner spacing)
+     - 8,988
+     - 56,463 with tree and repairs
 
-Timing of run 004 is at global route after repair. Run 005 is the sign-off
-command's, on extracted parasitics.
+Timing of run 004 is at global route after repair. Runs 005 and 007 give the
+sign-off command's timing, and run 006 the flow's own, on extracted
+parasitics.
 
 Records: 001_flow_bring_up.rst, 002_placement_at_size.rst,
 003_clock_tree_and_global_route.rst, 004_scan_reorder_and_detailed_route.rst,
-005_frozen_netlist_to_gds.rst.
+005_frozen_netlist_to_gds.rst, 006_routed_eco_trial.rst,
+007_clock_rework_to_signoff.rst.
