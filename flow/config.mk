@@ -63,6 +63,8 @@ export ROUTE_SLACK_GATE ?= 30
 # the clock-pin slew target sits 2 ps under the sign-off limit of 60 ps at TT, since a round reroutes every signal net
 export ECO_CLOCK_SLEW ?= 58
 export ECO_HOLD_MARGIN ?= 6
-export ECO_ROUNDS ?= 1
+# the repair round is off: on run 007 its incremental detailed route left 1,104 violations after two passes
+# and stopped on DRT-1231, so the stage only extracts, reports and passes the routed database on
+export ECO_ROUNDS ?= 0
 # nets whose routing sign-off's own rule check rejected while the router passed it (one M3 corner spacing in run 007)
 export ECO_REROUTE_NETS ?= net2551 net4459

@@ -151,8 +151,30 @@ named in ECO_REROUTE_NETS (here the two nets of the corner-spacing miss). The
 round then keeps every other net's wires for an incremental detailed route.
 
 The round found 2 nets with slow pins at its own extraction, and the
-resizer put a buffer into each. The incremental detailed route reported
-1,221 violations after its first pass over the whole block, far fewer than
-the 1.6 million of run 006, and had not finished when this record was
-written.
+resizer put a buffer into each. The incremental detailed route then ran
+three passes over the whole block, 13 to 14 minutes each, at a peak of
+25.7 GB:
 
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations after it
+   * - 0
+     - 1,221
+   * - 1
+     - 1,104
+   * - 2
+     - stopped at 70% (1,102)
+
+::
+
+   [ERROR DRT-1231] Pin u_bank0.desc_head\[33\]$_SDFF_PP0_/SE does not have access point
+
+The route started with far fewer violations than the 1.6 million of run 006,
+so the moved extraction helped, but it did not converge: about 1,100
+violations stayed on a block whose own route had ended clean, and their
+cause was not read. The round is switched off (ECO_ROUNDS = 0), so the stage
+reports and passes the routed database on, and a clean rebuild gives the
+sign-off result above. The two electrical and one routing miss stay in
+signoff/pending.

@@ -54,7 +54,7 @@ corner in both modes, and LVS passes.
 
 The project's own checks passed on the finished database: the four-state
 check, the floorplan check, the SLVT share and the scan shift through all 16
-chains. CI (`make ci`) passed at commit @@CICOMMIT@@ from a clean clone with an
+chains. CI (`make ci`) passed at commit 040d25e from a clean clone with an
 empty HOME.
 
 ## Status
@@ -89,8 +89,9 @@ Open:
 - Three sign-off misses (signoff/pending): signal slew on the loads of one
   net, and one M3 corner spacing between two nets, which routing and the DRC
   deck both report. The ECO stage's repair round for them (electrical repair,
-  the two nets routed again, an incremental detailed route) is written in
-  the flow but did not finish inside this session's time.
+  the two nets routed again, an incremental detailed route) is written, but
+  its detailed route did not converge (1,104 violations after two passes,
+  then DRT-1231), so the round is off (ECO_ROUNDS = 0).
 - The bank's intake falls short of one hit every two cycles when the free list
   runs from one SRAM half, as review finding R23 describes: the `intake_rate`
   probe run (`make -f tb/review.mk intake-rate`, outside CI) fails with 0.51
@@ -111,8 +112,6 @@ Open:
   stricter than the document there. The expiry read's return to idle when a
   raise makes it no longer due is exercised only by the `latency_raise_expiry`
   probe run.
-- The ECO stage's repair round was first run in run 007 (its detailed route on the routed database did not finish inside this session's time). Its
-  splitting of slow clock leaves has not reached the routed database yet.
 - The power grid has M9 straps over the core and M8 straps over the ring SRAMs
   only, not a full M8 and M9 mesh, because the grid generator could not stack
   from the M2 rails through M8 to M9. The drop is 0.60% on this grid.
