@@ -54,7 +54,7 @@ corner in both modes, and LVS passes.
 
 The project's own checks passed on the finished database: the four-state
 check, the floorplan check, the SLVT share and the scan shift through all 16
-chains. CI (`make ci`) passed at commit 040d25e from a clean clone with an
+chains. CI (`make ci`) passed at commit 322ee8a from a clean clone with an
 empty HOME.
 
 ## Status
