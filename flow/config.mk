@@ -58,6 +58,8 @@ export HOLD_DELAY_CELLS ?= HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7
 export ROUTE_THREADS ?= 12
 export ROUTE_ADJUSTMENT ?= 0.25
 export ROUTE_SLACK_GATE ?= 30
+# percent of the slew and capacitance limits kept free by the repair at global route
+export SLEW_MARGIN ?= 30
 
 # eco on the routed database
 # the clock-pin slew target sits 2 ps under the sign-off limit of 60 ps at TT, since a round reroutes every signal net

@@ -23,7 +23,10 @@ estimate_parasitics -global_routing
 set summary $reports/route_summary.txt
 file delete $summary
 report_slack $corners "global route, before repair" $summary
-repair_design
+
+# electrical repair with a margin, since a net's slew after detailed routing and extraction came out
+# up to 1.5 times its global-route estimate (403 ps for 266 ps on a net of 109 loads)
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 
 # two rounds, because legalizing the repair and routing its nets again costs about 10 ps of setup and
 # 20 ps of hold
