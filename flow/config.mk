@@ -70,3 +70,5 @@ export ECO_HOLD_MARGIN ?= 6
 export ECO_ROUNDS ?= 0
 # nets whose routing sign-off's own rule check rejected while the router passed it (one M3 corner spacing in run 007)
 export ECO_REROUTE_NETS ?= net2551 net4459
+# a round routes every net again from its guides, as the route stage does
+export ECO_REROUTE_ALL ?= 1

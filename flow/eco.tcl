@@ -263,8 +263,17 @@ for {set round 0} {$round <= $rounds} {incr round} {
   global_connect
   global_route -end_incremental -congestion_report_file $reports/eco_congestion_$round.rpt
 
-  # the incremental global route takes the wires off the nets it changes, and the detailed router keeps
-  # every net that still has its wires
+  # a detailed route over kept wires found 420 violations in untouched routing of run 007 within its first
+  # pass, so every wire is taken off and the whole block is routed again from its guides
+  if {$::env(ECO_REROUTE_ALL)} {
+    foreach net [$block getNets] {
+      set wire [$net getWire]
+      if {[$net getSigType] ni {POWER GROUND} && $wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+
   detailed_route -output_drc $reports/eco_drc_$round.rpt -drc_report_iter_step 10 -verbose 1
   set violations [drt::detailed_route_num_drvs]
   if {$violations > 0} {
