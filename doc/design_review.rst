@@ -698,12 +698,33 @@ by ``make -f tb/review.mk``, outside the sign-off bench, and ``make ci`` runs
        with a run of slots of that half, and each hit needs a write and a
        refill read in the same half.
      - still open
-     - None yet. The bank stores one hit every two cycles from such a list
-       with no readout, against one per cycle, and fewer during its own
-       readout (:doc:`specification`, section Bank intake and FIFO depth).
+     - None built. Three arbitrations were measured: the hit write ahead of
+       the refill, the refill ahead of the hit write (the RTL as it stands),
+       and two free lists per bank, which was tried and not taken (see below).
+       The bank stores one hit every two cycles from such a list with no
+       readout, against one per cycle, and fewer during its own readout
+       (:doc:`specification`, section Bank intake and FIFO depth).
      - ``intake_rate`` probe run, which fails: 0.51 hits per cycle with no
        readout and 0.36 during a readout of 150 hits, with 59 of the first
        60 free slots in one half.
+
+The trial with two free lists gave each bank a second head register and
+length. A splice joined the list named by the half of the chain's head, and a
+refill read the head register of either list, or the link returned by the
+refill in flight, preferring a source whose half left the hit write a slot of
+the other half. On the ``intake_rate`` probe run it raised the rate with no
+readout from 0.51 to 0.95 hits per cycle and during the readout of 150 hits
+from 0.36 to 0.38, so the run still failed. At the start of that readout one
+list held 3 slots and the other 87, most of them in one half. A chain that
+lies in one half and stays live leaves the free slots of the bank in the other
+half, so no order of the free lists restores the balance. In a synthesis of
+the bank alone (ASAP7 LVT at SS, no wires, the estimate of :doc:`hit_store`,
+section Timing estimate) the path from the SRAM read data to the SRAM address
+grew from 775 ps over 16 cells to 1,008 ps over 24 cells, a slack of -4 ps
+against +229 ps, because the refill choice joined the followed link's late
+half select. The trial was therefore not merged, and the bank keeps one free
+list. The twelve bench runs and the ``link_upset`` and
+``latency_raise_expiry`` probe runs passed on it.
 
 R24 Expiry decided across a latency raise
 -----------------------------------------

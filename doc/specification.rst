@@ -807,7 +807,14 @@ must also write, once the prefetch set has no slot of the other half left. The
 ``intake_rate`` probe run measured 0.51 hits per cycle from such a list with no
 readout, and 0.36 during a readout of 150 hits. Keeping both halves in the
 prefetch set would need a free list for each half, or chains that alternate
-halves, and neither is built.
+halves. A trial with two free lists reached 0.95 and 0.38 on the same run and
+added 233 ps to the bank's path from the SRAM output to the next address, so
+it was not taken (:doc:`design_review`, R23). The rate is bounded by the
+halves of the free slots themselves. While a live chain lies in one half, the
+bank's free slots lie mostly in the other, and each hit then costs two
+accesses of that half. The targets stay as the Interface chapter gives them,
+and this case stands as an open item. The shortfall fills the pair's FIFOs,
+and a port whose FIFO is full holds ``cd_ready`` low.
 
 Trigger to header and first hit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
