@@ -258,7 +258,7 @@ both with rumur, then builds the operations model once for each seeded fault
        does not expect is an error.
      - 4 slots, 2 open ages, crossing numbers modulo 4, prefetch set of 1,
        ingress queue of 2, at most 3 hits per crossing; 8.2 million
-       states, 242 s on 2 threads
+       states, 78 s on 6 threads
    * - ``bank_pipeline.m``
      - One bank cycle by cycle: both SRAM halves with one access each and the
        arbitration above, read data one cycle after the read, the followed
@@ -267,12 +267,13 @@ both with rumur, then builds the operations model once for each seeded fault
        forwarding, the shift and close register, the chase with its waiting
        chase and the output FIFO.
      - 4 slots in two halves, one open age, crossing numbers modulo 3, at
-       most 3 hits in the open window, prefetch set of 2, output FIFO of 2;
-       8.1 million states, 161 s on 4 threads
+       most 2 hits in the open window, prefetch set of 2, output FIFO of 2;
+       2.1 million states, 23 s on 6 threads
 
-The Makefile runs rumur on 3 threads by default. On 2 threads the pipeline
-model passes 7.6 million states without error but does not finish within its
-five minutes.
+``make model`` passes the flow's thread count (6) to rumur. With at most 3
+hits in its open window the pipeline model did not finish within its five
+minutes on 3 threads (11.7 million states without error when it stopped), so
+it was cut to 2.
 
 Both check that every slot has exactly one holder (fresh, prefetch set,
 refill in flight, free list, stage 2 or one chain), that free and held slots
@@ -288,7 +289,7 @@ counters. The operations model lets the count run ahead of the bank by two
 crossings only while the bank is full, which is when a discard needs it. Its
 cap of three hits per crossing still fills the bank with hits waiting, and a
 splice can fall anywhere among the discards. The pipeline model has one open
-age and at most three hits in its window, so it never fills the bank, and late
+age and at most two hits in its window, so it never fills the bank, and late
 hits, the discard and the age index of the shift are checked only in the
 operations model. Both models keep the prefetch set as a set, so the order of
 the RTL's entries is not modelled, and the pipeline model chases each crossing

@@ -1,8 +1,8 @@
 -- one hit-store bank, cycle by cycle
 -- four slots in two halves of two words, crossing numbers modulo 3, an open
--- window of one crossing holding at most three hits, prefetch set of two,
+-- window of one crossing holding at most two hits, prefetch set of two,
 -- output FIFO of two. the same model with ages 0 and 1 (AGES 2, IDS 4) or
--- with four hits in the open window runs past five minutes
+-- with three hits in the open window runs past five minutes
 
 const
   SLOTS: 4;
@@ -11,7 +11,7 @@ const
   AGES: 1;
   PREFETCH: 2;
   OUT_DEPTH: 2;
-  OPEN_HITS: 3;
+  OPEN_HITS: 2;
 
 type
   slot_t: 0..SLOTS-1;
