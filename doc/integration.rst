@@ -70,28 +70,28 @@ hold margins of the paths between the domains.
      - Skew
    * - ``clk``
      - SS
-     - 243.7
+     - 244.2
      - 374.1
-     - 130.4
+     - 129.9
    * - ``clk``
      - FF
-     - 142.4
-     - 229.6
-     - 87.2
+     - 142.3
+     - 229.4
+     - 87.0
    * - ``axi_clk``
      - SS
-     - 305.4
+     - 305.3
      - 354.7
-     - 49.3
+     - 49.4
    * - ``axi_clk``
      - FF
-     - 178.4
-     - 206.1
-     - 27.7
+     - 178.3
+     - 206.3
+     - 27.9
 
-The figures come from the routed and extracted database of run 007, rising
-edges. The mean arrival of all registers is 305.6 ps (clk) and 330.6 ps
-(axi_clk) at SS, and 178.1 ps and 192.4 ps at FF. The latest clk arrival is
+The figures come from the routed and extracted database of run 008, rising
+edges. The mean arrival of all registers is 305.9 ps (clk) and 330.5 ps
+(axi_clk) at SS, and 178.2 ps and 192.3 ps at FF. The latest clk arrival is
 an SRAM clock pin, which has a buffer of its own beside the leaf buffer
 nearest to it. The trees were balanced against each other within 8.2 ps after
 the tree with estimated wires, and routing left axi_clk 25 ps later at SS,

@@ -55,7 +55,8 @@ export HOLD_MARGIN ?= 16
 export HOLD_DELAY_CELLS ?= HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # routing
-export ROUTE_THREADS ?= 12
+# pinned to the count of run 008, so that a rebuild repeats its routing
+export ROUTE_THREADS ?= 8
 export ROUTE_ADJUSTMENT ?= 0.25
 export ROUTE_SLACK_GATE ?= 30
 # percent of the slew and capacitance limits kept free by the repair at global route

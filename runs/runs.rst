@@ -122,12 +122,22 @@ deck's from run 007.
      - 1 (M3 corner spacing)
      - 8,988
      - 56,463 with tree and repairs
+   * - 008
+     - 0b87298 (R24), flow of fc3b132, ECO stage of e7ecbfe
+     - sign-off
+     - +0.0152
+     - 0
+     - +0.0055 (FF)
+     - 0
+     - 0
+     - 8,990
+     - 56,465 with tree and repairs
 
-Timing of run 004 is at global route after repair. Runs 005 and 007 give the
-sign-off command's timing, and run 006 the flow's own, on extracted
+Timing of run 004 is at global route after repair. Runs 005, 007 and 008 give
+the sign-off command's timing, and run 006 the flow's own, on extracted
 parasitics.
 
 Records: 001_flow_bring_up.rst, 002_placement_at_size.rst,
 003_clock_tree_and_global_route.rst, 004_scan_reorder_and_detailed_route.rst,
 005_frozen_netlist_to_gds.rst, 006_routed_eco_trial.rst,
-007_clock_rework_to_signoff.rst.
+007_clock_rework_to_signoff.rst, 008_slew_margin_to_signoff.rst.

@@ -1,0 +1,13 @@
+# layout pictures for the documents, scaled from the pictures that the place and finish stages save.
+# runs inside klayout (klayout -zz -r), whose python has the Qt classes.
+import pya
+
+image = pya.QImage(source)
+if image.isNull():
+    raise RuntimeError(f"pictures: cannot read {source}")
+width = int(width)
+if image.width() > width:
+    image = image.scaledToWidth(width, pya.Qt.SmoothTransformation)
+if not image.save(target, "PNG"):
+    raise RuntimeError(f"pictures: cannot write {target}")
+print(f"{target}: {image.width()} x {image.height()}")
