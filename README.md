@@ -56,7 +56,7 @@ bank's intake rate of review finding R23, is missed, as the last row shows.
 
 The project's own checks passed on the finished database of run 008: the
 four-state check, the floorplan check, the SLVT share and the scan shift
-through all 16 chains. CI (`make ci`) passed at commit CI_COMMIT from a clean
+through all 16 chains. CI (`make ci`) passed at commit 3d4c585 from a clean
 clone with an empty HOME.
 
 ## Status
@@ -103,9 +103,11 @@ Open:
   in one SRAM half, as review finding R23 describes: the `intake_rate` probe
   run (`make -f tb/review.mk intake-rate`, outside CI) fails with 0.51 hits
   per cycle with no readout and 0.36 during a readout of 150 hits. Three
-  arbitrations were measured, the last a trial with two free lists per bank
-  (0.95 and 0.38, and -4 ps on the bank's SRAM-to-address path in a synthesis
-  of the bank alone), which was not taken. The limit is the halves of the free
+  arbitrations have been measured: the hit write ahead of the refill (the
+  bank's unit simulation, doc/hit_store.rst, section Intake rates), the refill
+  ahead (the RTL as it stands), and a trial with two free lists per bank,
+  which reached 0.95 and 0.38 on the probe run and left -4 ps on the bank's
+  SRAM-to-address path in a synthesis of the bank alone, so it was not taken. The limit is the halves of the free
   slots themselves (doc/specification.rst, section Bank intake and FIFO
   depth). The shortfall fills the pair's FIFOs and lowers `cd_ready`.
 - Latency bounds that rest on measurement, not derivation: the 19 edges
