@@ -53,7 +53,7 @@
       "+test=workload",
       "+test=burst",
       "+test=ages,strobe_order,empty_window,late_bank,bank_behind",
-      "+test=window,latency_settle,after_queue,expiry_refetch",
+      "+test=window,latency_settle,after_queue,expiry_refetch,expiry_before_raise",
       "+test=queue,trigger_rate",
       "+test=forced_cut",
       "+test=store_full",

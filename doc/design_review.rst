@@ -167,8 +167,11 @@ reference model.
        of the next window, in nine rounds of ``fr_ready`` and trigger timing
        around the strobe. Since the fix for R24 the expiry of that crossing
        no longer reads it after the next frame has fetched it, so the run
-       checks only that the next frame arrives and matches the model
-     - R1, R4, R11, R13
+       checks only that the next frame arrives and matches the model. Last,
+       ``expiry_before_raise``, the same raise with hits in the crossing
+       after the oldest and the held frame released 15 to 22 edges before
+       the strobe, so that the crossing can expire before the raise
+     - R1, R4, R11, R13, R24
    * - ``queue``
      - a ninth and tenth trigger with the queue full, then a frame being sent
        and three queued frames held by ``fr_ready`` until a forced expiry
@@ -801,11 +804,19 @@ before the fix, the expiry of *x* was also decided at *S* + 2 with the old
 test of the ``window`` run plants no hits in its window and cannot show a lost
 crossing.
 
-No run covers a frame that leaves early enough for *x* + 1 to be read under
-the old latency before the raise reaches the ring. The exception in the
-Interface covers that loss, but the reference model admits a loss at a raise
-only for the crossing that reaches the old expiry age at the strobe, so such a
-run would be reported as a miss.
+The reference model treats a due crossing as expired once the last frame
+that holds it has left, under the latency in force after the edge of that
+frame's trailer. A trigger that selects the crossing after a raise of *L* may
+then omit its hits, as the exception in the Interface allows, and any other
+loss is still a miss. The ``expiry_before_raise`` test of the ``window`` run
+repeats the rounds above with *f* of 15 to 22, so that F0 leaves after the
+strobe before *S*. With *f* of 15 and 16, the expiry read of *x* + 1 waits
+for the raised latency and F1 carries its 4 hits. From *f* of 17, the ring
+word of *x* + 1 is read under *L* = 30 at *S* - 2 or earlier, F1's entry
+counts two or three leading expired crossings, and F1 omits all 4 hits with
+the truncation flag clear. With the new rule removed from a scratch copy of
+the model, the run reports the missing hits as a miss in each of the six
+rounds from *f* of 17.
 
 Fetch tag of slot 0
 -------------------

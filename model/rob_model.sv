@@ -180,6 +180,7 @@ package rob_model_pkg;
     int          now;
     crossing_record store[int];
     frame_record frames[$];
+    frame_record left_frame;
     int          event_counter;
     int          frame_serial;
     int          hit_serial;
@@ -319,6 +320,7 @@ package rob_model_pkg;
       now = 0;
       store.delete();
       frames.delete();
+      left_frame = null;
       recent.delete();
       event_counter = 0;
       flush_now = 0;
@@ -913,9 +915,21 @@ package rob_model_pkg;
       return total;
     endfunction
 
+    // A due crossing expires once the last frame that holds it has left, under the latency in force after
+    // the edge of its trailer. A later raise of L can make a trigger select it again, and find it empty.
+    function void expire_left();
+      if (left_frame == null)
+        return;
+      for (int n = left_frame.first; n < left_frame.first + left_frame.window; n++)
+        if (store.exists(n) && !held(n) && now - n >= latency_force + 8)
+          store[n].expiry_unsure = 1;
+      left_frame = null;
+    endfunction
+
     function void end_edge(int e);
       while (recent.size() > 0 && recent[0].edge_taken <= e - STORE_SLACK)
         void'(recent.pop_front());
+      expire_left();
       watch_slots(e);
       snapshot(e);
     endfunction
@@ -946,7 +960,7 @@ package rob_model_pkg;
       last_frame_hits = frame.hits_seen;
       trailer_edge = e;
       ready_low_since_trailer = 0;
-      void'(frames.pop_front());
+      left_frame = frames.pop_front();
       frames_done++;
       return problem;
     endfunction

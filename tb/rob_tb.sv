@@ -2652,6 +2652,84 @@ module rob_tb;
     settle(1);
   endtask
 
+  // The rounds of latency_raise_expiry with fr_ready rising 15 to 22 edges before S. F0 leaves after the
+  // strobe before S and before the write, so x to x + 3 have expired under L = 30 when S takes the raise,
+  // and F1 may carry the hits of x + 1 or omit them.
+  task automatic test_expiry_before_raise();
+    int spacing = 24;
+    int first_round;
+    int n;
+    int strobe;
+    int done;
+    int stored;
+    int sent_before;
+    int sent;
+    int previous;
+    int left_edge;
+    int carried = 0;
+    string outcome;
+    logic [7:0] oldest;
+    start(30, 4, 23);
+    first_round = model.now + model.latency_force + 4;
+    for (int f = 15; f <= 22; f++)
+      planted[first_round + spacing * (f - 15) - model.latency_force + 1] = 1;
+
+    for (int f = 15; f <= 22; f++) begin
+      n = first_round + spacing * (f - 15);
+      while (model.now != n)
+        wait_strobes(1);
+      ready_percent = 0;
+      done = model.frames_done;
+      trigger_at(edge_count + 2);
+      cycles(3);
+      oldest = model.count - 8'(model.latency_force);
+      sent_before = sent_by_tag[oldest + 8'd1];
+      wait_strobes(12);
+
+      previous = last_strobe;
+      strobe = previous + strobe_period;
+      if (!axi_edge_at(strobe - 3))
+        strobe++;
+      next_strobe = strobe;
+      watch_strobe = strobe;
+      watch_expiry = 1;
+      left_edge = -1;
+      trigger_at(strobe + 1);
+      fork
+        begin
+          while (edge_count < strobe - f)
+            @(stepped);
+          ready_percent = 100;
+          while (model.frames_done == done)
+            @(stepped);
+          left_edge = model.trailer_edge;
+        end
+      join_none
+      write_at(ADDR_LATENCY, model.count + 8'd1 - oldest, strobe - 3);
+
+      wait_frames(done + 2);
+      watch_expiry = 0;
+      if (model.frames_done < done + 2) begin
+        fail($sformatf("F1 with fr_ready rising %0d edges before the strobe did not arrive", f));
+        return;
+      end
+      if (left_edge <= previous || left_edge >= last_write_edge)
+        fail($sformatf("F0 left at edge %0d, not between the strobe at %0d and the write at %0d", left_edge, previous,
+                       last_write_edge));
+      stored = stored_by_tag[oldest + 8'd1];
+      sent = sent_by_tag[oldest + 8'd1] - sent_before - stored;
+      outcome = sent == stored ? "carried" : sent == 0 ? "omitted" : "cut short";
+      $display("expiry before raise: fr_ready up at S - %0d, F0 trailer at S - %0d, write at S - %0d, S at edge %0d, F1 trailer at S + %0d, x + 1 = %02h: F1 %s its hits (%0d of %0d)",
+               f, strobe - left_edge, strobe - last_write_edge, strobe, model.trailer_edge - strobe, oldest + 8'd1,
+               outcome, sent, stored);
+      carried += sent == stored;
+      write_register(ADDR_LATENCY, 30);
+      wait_strobes(3);
+    end
+    $display("expiry before raise: F1 carried the hits of x + 1 in %0d of 8 rounds", carried);
+    settle(1);
+  endtask
+
   // A run may chain tests, as in +test=ages,strobe_order. Each test after the first starts from a reset of
   // the clk domain and is seeded by its own name, so it behaves as it does alone.
   typedef string names_t[$];
@@ -2714,6 +2792,7 @@ module rob_tb;
       "trigger_rate": test_trigger_rate();
       "expiry_refetch": test_expiry_refetch();
       "latency_raise_expiry": test_latency_raise_expiry();
+      "expiry_before_raise": test_expiry_before_raise();
       default:        fail($sformatf("unknown test %s", name));
     endcase
   endtask
