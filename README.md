@@ -57,7 +57,9 @@ bank's intake rate of review finding R23, is missed, as the last row shows.
 The project's own checks passed on the finished database of run 008: the
 four-state check, the floorplan check, the SLVT share and the scan shift
 through all 16 chains. CI (`make ci`) passed at commit 3d4c585 from a clean
-clone with an empty HOME.
+clone with an empty HOME. Commit 934f6e3 changed only the bench, the reference
+model and documents after it, and its function part (`make ci-function`)
+passed the same way.
 
 ## Status
 
@@ -94,6 +96,13 @@ Closed:
   database, and its repair round, which routes the whole block again from its
   guides, is written but off (ECO_ROUNDS = 0), since nothing needed it and it
   has not been run in that form.
+- The reference model follows the Interface's exception for a crossing that
+  expired before a rise of the latency made a trigger select it, and the
+  `expiry_before_raise` test of the `window` run builds that case: the RTL
+  omitted the crossing in 6 of its 8 rounds and carried it in 2, both as the
+  Interface allows (doc/design_review.rst, R24). This bench change came after
+  the sign-off runs of run 008; the function checks (design, bench, coverage,
+  mutants) passed on it.
 - The Murphi models of the hit store (`make model`), with the pipeline model
   cut to two hits in its open window so that it finishes inside its time-out.
 
@@ -118,12 +127,8 @@ Open:
   0) stays. doc/design_review.rst, section Fetch tag of slot 0, gives the
   reasoning why no stimulus reaches it since the R24 change. No formal run
   backs it.
-- After R24, the reference model allows a lost crossing only at the strobe
-  that takes a raised latency, while the Interface also allows it for a
-  crossing released by a frame earlier in that interval, so the model is
-  stricter than the document there. The expiry read's return to idle when a
-  raise makes it no longer due is exercised only by the `latency_raise_expiry`
-  probe run.
+- The expiry read's return to idle when a raise makes it no longer due is
+  exercised only by the `latency_raise_expiry` probe run.
 - The power grid has M9 straps over the core and M8 straps over the ring SRAMs
   only, not a full M8 and M9 mesh, because the grid generator could not stack
   from the M2 rails through M8 to M9. The drop is 0.60% on this grid.
