@@ -120,6 +120,26 @@ check (14 of 14), the floorplan check (32 of 32, utilization 61.0%), the SLVT
 share (436 of 56,465 cells, 0.77%) and the scan shift through all 16 chains
 (18 of 18).
 
+Rebuild from a clean clone
+--------------------------
+
+``make signoff`` was started on a clean clone of commit 3d4c585 with an empty
+build folder, at the default thread counts (6, and 8 for routing). Synthesis,
+placement, the clock tree and global routing gave the same summaries as run
+008, the detailed router reported the same violation counts in every pass and
+ended with none, and the detailed-routed database (``7_2_detail.odb``) has the
+same MD5 sum as run 008's. The route stage's SPEF differs only in its date
+line. The finished database (``8_final.odb``) and its DEF also have
+the same MD5 sums, while the two GDS files differ in their bytes and were not
+compared further. The sign-off run of that rebuild gave::
+
+   SIGNOFF PASS rob_top: 28 passed; not applicable: lock, frozen, antenna,
+   rebuilt, levels, record
+
+with the same 18 recorded figures. The lock check does not apply in a clone
+that has no lock folder beside it. The project's own checks of the rebuild
+were still running when this was written.
+
 Not checked
 -----------
 

@@ -89,6 +89,9 @@ Closed:
   content, not of date, and of the settings that their scripts read (the
   thread counts among them, which are pinned to those of run 008). The block
   is one flat level, so flat timing is the sign-off run itself.
+- A rebuild with `make signoff` from a clean clone of commit 3d4c585 and an
+  empty build folder gave the same finished database as run 008 (same MD5 sum
+  of 8_final.odb and its DEF) and SIGNOFF PASS (runs/008_slew_margin_to_signoff.rst).
 - Sign-off of rob_top in the modes func and shift: SIGNOFF PASS on run 008,
   after the global-route repair kept 30% of the slew limit free. Run 007's
   misses (slew on the loads of one net, one M3 corner spacing) are gone and
