@@ -137,8 +137,9 @@ compared further. The sign-off run of that rebuild gave::
    rebuilt, levels, record
 
 with the same 18 recorded figures. The lock check does not apply in a clone
-that has no lock folder beside it. The project's own checks of the rebuild
-were still running when this was written.
+that has no lock folder beside it. The project's own checks passed on the
+rebuild as on run 008 (four-state 14 of 14, floorplan 32 of 32, SLVT share,
+scan shift 18 of 18).
 
 Not checked
 -----------
