@@ -95,7 +95,7 @@ Closed:
 - Sign-off of rob_top in the modes func and shift: SIGNOFF PASS on run 008,
   after the global-route repair kept 30% of the slew limit free. Run 007's
   misses (slew on the loads of one net, one M3 corner spacing) are gone and
-  signoff/pending is empty. The ECO stage extracts and reports the routed
+  no pending row remains (signoff/pending was removed). The ECO stage extracts and reports the routed
   database, and its repair round, which routes the whole block again from its
   guides, is written but off (ECO_ROUNDS = 0), since nothing needed it and it
   has not been run in that form.
