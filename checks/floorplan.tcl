@@ -188,20 +188,29 @@ dict for {bit ways} $fast_or {
 }
 item pins/fast_or [expr {[llength $skewed] == 0}] "fo_in not above fo_out for bits [lrange $skewed 0 7]"
 
-# supplies on M8 and M9 only above the signal layers
-set supply_layers {}
+# supply straps on M8 and M9 only, and M9 straps of both nets
+# the rails and the pads of the via stacks are left out by length
+set strap_length [expr {10 * [$block getDbUnitsPerMicron]}]
+set straps {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} continue
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
-      if {![$wire isVia]} {
-        dict set supply_layers [[$wire getTechLayer] getName] 1
-      }
+      if {[$wire isVia] || [$wire getWireShapeType] eq "FOLLOWPIN"} continue
+      if {max([$wire getDX], [$wire getDY]) < $strap_length} continue
+      dict lappend straps [[$wire getTechLayer] getName] [$net getName]
     }
   }
 }
-set mesh [expr {[dict exists $supply_layers M8] && [dict exists $supply_layers M9]}]
-item grid/mesh $mesh "supply layers [dict keys $supply_layers]"
+set layers_ok [expr {[dict exists $straps M9] && "VDD" in [dict get $straps M9] && "VSS" in [dict get $straps M9]}]
+set strap_layers {}
+dict for {layer nets} $straps {
+  if {$layer ni {M8 M9}} {
+    set layers_ok 0
+  }
+  lappend strap_layers "$layer [llength $nets]"
+}
+item grid/layers $layers_ok "straps of 10 um or more: [join $strap_layers {, }]"
 
 # scan: every flip-flop is a scan flip-flop on scan_en, and every chain ends on its port
 set plain {}

@@ -594,10 +594,18 @@ are placed only where the mesh straps cross the SRAM supply pins. The static
 drop must stay within 3% per rail, taking 2.5 mW for each SRAM (25 mW for the
 ten).
 
-The grid as built has M9 straps over the whole core, joined to the rails by
-via stacks, and M8 straps only over the ring SRAMs. The grid generator could
-not stack vias from the M2 rails through a full M8 layer to M9, so the M8 half
-of the mesh is not built. The drop is judged on this grid.
+The grid as built has the M9 half of the mesh only. The M9 straps run north
+to south over the whole core, 0.32 um wide, with one strap of each net in
+every 5.4 um, and they are the block's supply pins. A via stack joins each M9
+strap to every rail of its own net that it crosses, and to the M4 supply bars
+of each SRAM that it crosses. M8 carries only the pads of these stacks.
+
+The M8 straps are not built. An M8 strap runs parallel to the rails and covers
+them, so it could lie only over a rail of its own net, and the stacks of the
+two rails beside it, which are their only path up, would lie 90 nm from it.
+The layout deck asks 120 nm from an M8 edge of 120 to 500 nm and 1 um from an
+edge of 1 um or more. A full M8 and M9 mesh needs M7 straps under M8, which
+would put power on a signal layer. The drop is judged on the M9 grid.
 
 RTL freeze
 ----------

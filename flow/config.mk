@@ -31,9 +31,6 @@ export SOUTH_PIN_PITCH ?= 0.288
 # power grid
 export PDN_STRAP_WIDTH ?= 0.32
 export PDN_STRAP_PITCH ?= 5.4
-export PDN_RAM_STRAP_WIDTH ?= 1.6
-export PDN_RAM_STRAP_SPACING ?= 1.6
-export PDN_RAM_STRAP_PITCH ?= 6.4
 export SRAM_POWER_MW ?= 2.5
 
 # scan

@@ -8,8 +8,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # rails and M9 straps, joined by via stacks
 # the M9 straps are narrow, because every stack down to a rail is as wide as its strap and blocks the
-# vertical signal layers beneath it. M8 runs only over the SRAMs, since over the rows it would cover
-# rails of the other net and cut them off from M9.
+# vertical signal layers beneath it. there is no M8 strap over the rows: one would run along the rails
+# and come within the deck's spacing of the stacks of the rails beside it.
 set width $::env(PDN_STRAP_WIDTH)
 set pitch $::env(PDN_STRAP_PITCH)
 define_pdn_grid -name core -voltage_domains CORE -pins M9
@@ -24,16 +24,9 @@ add_pdn_connect -grid core -layers {M1 M2}
 set cut_pitch {0.114 0.114}
 add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch $cut_pitch
 
-# the bank SRAMs have their supply bars across the macro, so they meet the M9 straps directly. the ring
-# SRAMs are turned, so their bars run north to south and reach M9 through M8 straps over the macro.
-define_pdn_grid -name bank_rams -macro -cells fakeram7_128x64 -orient {R0 MY R180 MX} -voltage_domains CORE
-add_pdn_connect -grid bank_rams -layers {M4 M9} -cut_pitch $cut_pitch
-define_pdn_grid -name ring_rams -macro -cells fakeram7_128x64 -orient {R90 R270 MXR90 MYR90} \
-  -voltage_domains CORE
-add_pdn_stripe -grid ring_rams -layer M8 -width $::env(PDN_RAM_STRAP_WIDTH) \
-  -spacing $::env(PDN_RAM_STRAP_SPACING) -pitch $::env(PDN_RAM_STRAP_PITCH)
-add_pdn_connect -grid ring_rams -layers {M4 M8} -cut_pitch $cut_pitch
-add_pdn_connect -grid ring_rams -layers {M8 M9} -cut_pitch $cut_pitch
+# the SRAMs' supply bars run across the macro on M4 and meet the M9 straps directly
+define_pdn_grid -name rams -macro -cells fakeram7_128x64 -voltage_domains CORE
+add_pdn_connect -grid rams -layers {M4 M9} -cut_pitch $cut_pitch
 
 pdngen
 check_grid

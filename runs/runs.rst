@@ -132,6 +132,16 @@ deck's from run 007.
      - 0
      - 8,990
      - 56,465 with tree and repairs
+   * - 009
+     - 0b87298 (R24), power grid trials on the floorplan of run 008
+     - power grid, deck on its GDS
+     - not run
+     - not run
+     - not run
+     - not run
+     - 496 M8.S.6 and 996 M8.S.8 markers (trial not taken)
+     - not run
+     - not run
 
 Timing of run 004 is at global route after repair. Runs 005, 007 and 008 give
 the sign-off command's timing, and run 006 the flow's own, on extracted
@@ -140,4 +150,5 @@ parasitics.
 Records: 001_flow_bring_up.rst, 002_placement_at_size.rst,
 003_clock_tree_and_global_route.rst, 004_scan_reorder_and_detailed_route.rst,
 005_frozen_netlist_to_gds.rst, 006_routed_eco_trial.rst,
-007_clock_rework_to_signoff.rst, 008_slew_margin_to_signoff.rst.
+007_clock_rework_to_signoff.rst, 008_slew_margin_to_signoff.rst,
+009_m8_strap_trial.rst.

@@ -95,6 +95,13 @@ says = "FAIL SLVT share"
 needs = ["build/rob_top/5_3_place.odb"]
 
 [[fault]]
+name = "strap_on_m7"
+build = "openroad -no_init -no_splash -threads 1 -exit checks/faults/strap_on_m7.tcl"
+command = "make check-floorplan"
+says = "FAIL grid/layers"
+needs = ["build/rob_top/5_3_place.odb"]
+
+[[fault]]
 name = "bank_macro_turned"
 build = "openroad -no_init -no_splash -threads 1 -exit checks/faults/turn_bank_macro.tcl"
 command = "make check-floorplan"

@@ -56,7 +56,9 @@ bank's intake rate of review finding R23, is missed, as the last row shows.
 
 The project's own checks passed on the finished database of run 008: the
 four-state check, the floorplan check, the SLVT share and the scan shift
-through all 16 chains. CI (`make ci`) passed at commit 3d4c585 from a clean
+through all 16 chains. `make signoff` ran again on that database at commit
+63a507a, after the bench change of commit 934f6e3, and gave SIGNOFF PASS with
+the same figures except the workload's power, 65.343 mW (runs/signoff.csv). CI (`make ci`) passed at commit 3d4c585 from a clean
 clone with an empty HOME. Commit 934f6e3 changed only the bench, the reference
 model and documents after it, and its function part (`make ci-function`)
 passed the same way.
@@ -132,9 +134,13 @@ Open:
   backs it.
 - The expiry read's return to idle when a raise makes it no longer due is
   exercised only by the `latency_raise_expiry` probe run.
-- The power grid has M9 straps over the core and M8 straps over the ring SRAMs
-  only, not a full M8 and M9 mesh, because the grid generator could not stack
-  from the M2 rails through M8 to M9. The drop is 0.60% on this grid.
+- The power grid is the M9 half of the planned M8 and M9 mesh. M8 straps over
+  the rows were tried three ways (runs/009_m8_strap_trial.rst). The grid
+  generator drops the stacks beside them, and straps drawn after the stacks
+  lie 90 nm from the stacks of the neighbouring rails, where the layout deck
+  asks 120 nm to 1 um (496 M8.S.6 and 996 M8.S.8 markers on a sample of the
+  die). A full mesh needs M7 straps, which would put power on a signal
+  layer. The drop is 0.60% on the M9 grid.
 - The locked size setting (`cells = 96000`) is twice the specification's
   48,000, so the size check allows 1.5 times 96,000 synthesized cells; the
   design's synthesized count, 49,580, meets either reading.
