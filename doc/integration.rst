@@ -181,20 +181,22 @@ Static IR drop
 
 The limit of 3% per rail applies from the chip supply to every cell. The drop
 of the top-level grid and the drop inside the block add, so the limit is shared
-between the two levels. The block is analysed from its M8 and M9 mesh with
-2.5 mW for each SRAM and the activity of the workload run, and its drop is its
-share. The top level must hold the drop of its own grid, up to the mesh of the
-block, within the rest of the 3%.
+between the two levels. The block's supply pins are its M9 straps, 0.32 um
+wide, one of each net in every 5.4 um across the whole core. The block is
+analysed as fed over those pins, with 2.5 mW for each SRAM and the activity of
+the workload run, at the typical corner (0.7 V), and its drop is its share. The
+top level must hold the drop of its own grid, up to the M9 straps of the
+block, within the rest of the 3%, and must join every strap.
 
-.. list-table:: Static drop inside the block
+.. list-table:: Static drop inside the block (run 008, sign-off at commit 63a507a, 65.3 mW)
    :header-rows: 1
 
    * - Rail
      - Worst drop (mV)
      - Share of the supply (%)
    * - VDD
-     -
-     -
+     - 4.10
+     - 0.59
    * - VSS
-     -
-     -
+     - 4.23
+     - 0.60

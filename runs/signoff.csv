@@ -12,7 +12,7 @@ rob_top,exceptions,6
 rob_top,hold_slack_ns,0.005468
 rob_top,max_delays_ns,1.087
 rob_top,period_ns,1.087
-rob_top,power_mw,65.3443
+rob_top,power_mw,65.3432
 rob_top,setup_slack_ns,0.015207
 rob_top,synth_cells,49580
 rob_top,timed_endpoints,48946
