@@ -606,12 +606,22 @@ and R17 in the operations model. The testbench follows the new latency rules,
 and its ``forced_cut`` run covers R12. The ``window`` run covers R11 and R13
 and reaches the bounds of 13 + *W* and 14 + *W* edges without passing them, and
 the ``queue`` run covers R16 with no trigger dropped under the derived rate.
-The bound of 19 edges around a forcing strobe in the Interface, section
-Triggers, was measured at *W* = 1 and *L* = 127 with at most two hits dropped
-for each cut, and is not derived. The ``queue`` and ``forced_cut`` runs check a
-forced expiry by the same rule, a prefix per port with the flag set when a hit
-is missing, and neither places a cut on purpose while words wait in the front
-buffers.
+The window around a forcing strobe in the Interface, section Triggers, was
+first set at 19 edges from a measurement at *W* = 1 and *L* = 127. It is now
+derived in the Specification, section Forced expiry and a queued frame, from
+the cycles in which a pending forced expiry holds the start of a queued frame
+and in which a cut holds its header, and runs from 12 + *W* edges before the
+trailer to 8 edges before the header. A simulation of the RTL outside the
+testbench swept the strobe from 25 edges before the trailer to 15 after it for
+*W* = 1 to 4 at *L* = 127 and 64, and saw late headers only inside that window
+and after a cut that drops words of the frame before, whose strobe can come any
+number of edges earlier. Such a cut breaks the 19-edge rule. The
+``forced_drain`` test of the ``forced_cut`` run builds it with the strobe 30
+edges before the trailer and the next header 3 edges past the bound, and the
+Interface now exempts a header after a truncated trailer. The ``queue`` and
+``forced_cut`` runs check a forced expiry by the same rule, a prefix per port
+with the flag set when a hit is missing. Only the ``forced_drain`` test places
+a cut on purpose while words wait in the front buffers.
 
 Second review of the plan
 -------------------------

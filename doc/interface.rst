@@ -292,8 +292,10 @@ While frames wait in the queue, ``fr_ready`` stays high and the banks are not
 behind, the header of each frame is transferred at most 13 + *W* edges after
 the trailer of the frame before it, so the stream carries a frame of *n* hits
 in at most *n* + 14 + *W* cycles. The bound does not apply to a header when a
-strobe that forces a crossing (section Expiry) is sampled between 19 edges
-before that trailer and the header.
+strobe that forces a crossing (section Expiry) is sampled from 12 + *W* edges
+before that trailer, where *W* is the window of the frame before, to 8 edges
+before the header. Nor does it apply when that trailer has the truncation flag
+set, because the forced expiry that cut the frame can end after its trailer.
 Triggers that arrive faster than that fill the queue and are then counted in
 ``TRIGGERS_DROPPED`` (see :doc:`specification`, section Trigger rate).
 

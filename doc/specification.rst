@@ -936,6 +936,141 @@ strobe, with triggers from six edges before to twelve edges after it. The
 largest header delays seen were 13 + *W* edges for frames with hits and 11 +
 *W* for empty frames.
 
+Forced expiry and a queued frame
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A forced expiry delays the header of a queued frame in two ways. While it is
+pending, no readout starts, so it can hold the start of the frame. When the
+frame itself selects the forced crossing and has started, the expiry waits
+for its chases and then cuts the crossing, and the header waits for the cut.
+Edge *S* samples the strobe that takes a crossing to the forced age, and edge
+*E* transfers the trailer of the frame before. Without the expiry the queued
+frame starts at *E* + 2 and is released at *R* = *E* + 8 + *f* after *f*
+fetches (see `Trigger to header and first hit`_).
+
+.. list-table:: Forced expiry of a crossing that no started frame selects
+   :header-rows: 1
+
+   * - Edge
+     - Unit
+     - Action
+   * - *S*
+     - trigger matcher
+     - ``bx_strobe`` enters the boundary register
+   * - *S* + 1
+     - trigger matcher
+     - the count advances, and the oldest crossing reaches age 144
+   * - *S* + 2
+     - crossing ring
+     - the overdue flag is registered, and ``force_pending`` holds every
+       readout start from this cycle on
+   * - *S* + 3
+     - crossing ring
+     - the expiry scheduler enters its force state
+   * - *S* + 5
+     - crossing ring
+     - after one cycle to settle, the scheduler goes to the read
+   * - *S* + 6
+     - crossing ring
+     - the ring word is read
+   * - *S* + 7
+     - crossing ring
+     - the splices are requested, and a queued frame that selects the
+       crossing loses it
+   * - *S* + 8
+     - crossing ring
+     - the banks take the splices, and the next crossing becomes the oldest
+   * - *S* + 9
+     - crossing ring
+     - the overdue flag falls, so a readout can start at *S* + 10
+
+The queued frame decides its start in the cycle after *E* + 1. It is held when
+that cycle falls from *S* + 2 to *S* + 8, which is a strobe sampled from
+*E* - 7 to *E* - 1, and it then starts at *S* + 10, which is *S* - *E* + 8
+edges late. A strobe at *E* - 1 therefore puts the header 20 + *W* edges after
+the trailer. Three cases change when the expiry ends.
+
+* The frame being sent selects the crossing and has issued its chases. The
+  scheduler then passes one cycle in its cut state, and the expiry ends one
+  edge later. The queue entry of that frame holds the crossing until *E* + 1,
+  so this applies to strobes up to *E* - 3 and moves the early end to *E* - 8.
+* The frame before selects the crossing and is still being set up at
+  *S* + 5. The expiry then waits for its chases. That frame started at
+  *S* + 2 at the latest, so its release *R*\ :sub:`0` is at most *S* + 8 +
+  *W*. The cut state begins at *R*\ :sub:`0` + 2 and the overdue flag falls at
+  *R*\ :sub:`0` + 7. A frame before with no hit sends its trailer at
+  *R*\ :sub:`0` + 4, so the queued frame starts two edges late, and this sets
+  the early end at *E* - 12 - *W*, with *W* the window of the frame before. A
+  frame before with a hit sends its trailer at *R*\ :sub:`0` + 7 or later and
+  holds nothing.
+* The frame before still has words of the crossing to read. The cut drops
+  them one per cycle, and its trailer waits until the last is dropped at edge
+  *D*, so *E* is *D* + 2 or later. The scheduler leaves the cut state at
+  *D* + 2 and the overdue flag falls at *D* + 6, so the queued frame starts up
+  to 3 edges late. The strobe can come as many edges before *E* as the drop
+  takes. Each further strobe sampled before the expiry has ended takes the next
+  crossing to the forced age, and its expiry keeps ``force_pending`` high for
+  another 5 edges.
+
+When the queued frame itself selects the crossing and starts before
+``force_pending`` rises (*S* from *E* on), the expiry waits for its chases,
+and the cut state begins at the later of *S* + 5 and *R* + 2. The header of a
+frame with hits enters the output register at *R* + 4, so a cut that begins at
+*R* + 3 or earlier holds it. It then waits until every chain of the crossing
+has been dropped, which takes *m* + 1 edges for *m* words of the crossing in
+one bank, and one edge when the crossing is empty and the cut begins at
+*R* + 3. This sets the late end at *S* = *R* - 2, which is 7 edges before the
+undelayed header and at least 8 edges before the delayed one.
+
+.. list-table:: Strobes that delay the header of a queued frame
+   :header-rows: 1
+
+   * - Strobe sampled at *S*
+     - Case
+     - Header delay
+   * - *E* - 12 - *W* to *E* - 7
+     - the frame before selects the crossing, has no hit, and is set up across
+       *S* + 5
+     - 2 edges
+   * - *E* - 8 to *E* - 1
+     - any forced crossing, held by the frame before up to *E* - 3
+     - *S* - *E* + 8, one more while the frame before holds it, at most 7
+       edges
+   * - *E* to *R* - 2
+     - the queued frame selects the crossing
+     - *m* + 1 edges
+   * - any edge before *E*
+     - the frame before has words of the crossing left at the cut
+     - 3 edges, and 5 more for each further strobe before the expiry ends
+
+Apart from the last row, a forcing strobe delays a queued header only when it
+is sampled from 12 + *W* edges before the trailer, *W* being the window of the
+frame before, to 8 edges before the header. For *W* = 1 to 4 that is 13 to 16
+edges before the trailer. Outside a cut of the queued frame, the header is
+then transferred at most 20 + *W* edges after the trailer (21 to 24 edges).
+This is the window that the Interface chapter gives.
+
+A simulation of the RTL outside the testbench swept *S* from *E* - 25 to
+*E* + 15 for *W* = 1 to 4 at *L* = 127 and 64. The forced crossing was held by
+an empty frame before, by a later queued frame, or by the queued frame itself
+with at most three hits of it in one bank, and in a fourth set the frame
+before was set up across the strobe. Late headers appeared only in the rows of
+the table, with the delays given there. In the first three rows the latest
+header was 20 + *W* edges after the trailer, at *S* = *E* - 1. The frame that
+held its own crossing was 4 edges late for *S* from *E* to *E* + 6 + *W*, and
+the frame before set up across the strobe gave 2 edges from *E* - 13, *E* - 14
+and *E* - 15 at *W* = 1 to 3. Cuts of a frame before with 40 and 80 hits of
+the crossing in bank 3 gave delays of 3, 8, 13, 18 and 22 edges at *W* = 1,
+with the strobe up to 88 edges before the trailer.
+
+The last row has no bound in edges from the strobe, because the drop can take
+any number of cycles. Every such cut sets the truncation flag of the frame
+before, so the Interface exempts a header that follows a truncated trailer
+instead. The ``forced_drain`` test of the ``forced_cut`` run builds this row
+with 30 hits of the crossing in bank 3 and the next strobe 60 edges away. Its
+trailer came 30 edges after the strobe and the next header 17 edges after the
+trailer, 3 edges past the bound of 14.
+
 Trigger rate
 ~~~~~~~~~~~~
 

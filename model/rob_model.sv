@@ -7,9 +7,11 @@ package rob_model_pkg;
   localparam int FORCED_AGE = 144;
 
   // A forced expiry reaches the frame builder seven edges after its strobe, so a header sent up to then may
-  // precede the cut. A queued header can still be held by one forced 19 edges before the trailer ahead of it.
+  // precede the cut. A queued header can be held by a strobe that forces a crossing from 12 + W edges before
+  // the trailer ahead of it (W of that frame) to 8 edges before the header, and after a truncated trailer.
   localparam int CUT_DELAY = 7;
-  localparam int FORCE_SHADOW = 19;
+  localparam int FORCE_BEFORE_TRAILER = 12;
+  localparam int FORCE_BEFORE_HEADER = 8;
   localparam int QUEUE_DEPTH = 8;
   localparam int HISTORY = 1024;
 
@@ -234,8 +236,10 @@ package rob_model_pkg;
     int          backlog_edge[BANKS];
     int          release_edge;
     int          trailer_edge;
+    int          trailer_window;
+    bit          trailer_truncated;
     bit          ready_low_since_trailer;
-    int          force_edge;
+    int          force_edges[$];
 
     // settling time of a latency change
     bit          settle_open;
@@ -295,8 +299,10 @@ package rob_model_pkg;
       frames_overhead = 0;
       release_edge = 0;
       trailer_edge = -100;
+      trailer_window = 1;
+      trailer_truncated = 0;
       ready_low_since_trailer = 1;
-      force_edge = -100000;
+      force_edges.delete();
       settle_open = 0;
       settle_strobe = -1000;
       last_check_serial = -1;
@@ -708,7 +714,8 @@ package rob_model_pkg;
           frames[i].forced[w] = 1;
           frames[i].cut_after_header |= frames[i].receiving;
           frames[i].force_edge = strobe_edge;
-          force_edge = strobe_edge;
+          if (force_edges.size() == 0 || force_edges[$] != strobe_edge)
+            force_edges.push_back(strobe_edge);
         end
     endfunction
 
@@ -959,6 +966,8 @@ package rob_model_pkg;
       problem = trailer(e, frame, data);
       last_frame_hits = frame.hits_seen;
       trailer_edge = e;
+      trailer_window = frame.window;
+      trailer_truncated = data[16];
       ready_low_since_trailer = 0;
       left_frame = frames.pop_front();
       frames_done++;
@@ -1189,15 +1198,22 @@ package rob_model_pkg;
       return "";
     endfunction
 
-    // a queued frame follows the trailer before it within 13 + W edges while fr_ready stays high and no
-    // strobe forces a crossing from FORCE_SHADOW edges before that trailer
+    // A queued frame follows the trailer before it within 13 + W edges while fr_ready stays high and no
+    // strobe forces a crossing from 12 + W edges before that trailer (W of the frame before) to 8 edges
+    // before the header. A truncated trailer can come after a cut whose expiry ends after it.
     function string queue_gap_check(int e, frame_record frame);
       bit behind = frame.backlog;
+      bit forced = 0;
       foreach (backlog_edge[b])
         if (backlog_edge[b] > trailer_edge - 64)
           behind = 1;
-      if (frame.cut || frame.maybe || frame.trigger_edge > trailer_edge || ready_low_since_trailer || behind
-          || force_edge >= trailer_edge - FORCE_SHADOW)
+      while (force_edges.size() > 0 && force_edges[0] < trailer_edge - FORCE_BEFORE_TRAILER - 4)
+        void'(force_edges.pop_front());
+      foreach (force_edges[i])
+        if (force_edges[i] >= trailer_edge - FORCE_BEFORE_TRAILER - trailer_window && force_edges[i] <= e - FORCE_BEFORE_HEADER)
+          forced = 1;
+      if (frame.cut || frame.maybe || frame.trigger_edge > trailer_edge || ready_low_since_trailer || behind || forced
+          || trailer_truncated)
         return "";
       frames_queued_checked++;
       queue_idle[e - trailer_edge - 1 < 63 ? e - trailer_edge - 1 : 63]++;

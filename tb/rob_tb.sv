@@ -1839,6 +1839,62 @@ module rob_tb;
     settle(1);
   endtask
 
+  // At W = 1 and L = 127, F0 holds 30 hits of crossing t in bank 3 and F1 waits behind it for t + 4. fr_ready
+  // rises one edge before the strobe that forces t, so the cut drops most of F0's chain and F0's trailer
+  // waits for it, 30 edges after that strobe. The strobe after it comes 60 edges later, so no other strobe
+  // falls near the trailer. The expiry of t ends three edges after the trailer and holds F1's start, so F1's
+  // header may come 3 edges past the bound of 14, and F0's trailer must carry the truncation flag.
+  task automatic test_forced_drain();
+    int t;
+    int forced;
+    int trailer;
+    int f1;
+    int truncated_before;
+    start(127, 1, 23);
+    t = model.now + 4;
+    planted[t + 4] = 1;
+    while (model.now != t)
+      wait_strobes(1);
+    for (int i = 0; i < 30; i++)
+      offer(6 + i % 2, edge_count + 1, 0, model.count);
+    while (model.now != t + 127)
+      wait_strobes(1);
+    ready_percent = 0;
+    trigger_at(edge_count + 2);
+    wait_strobes(4);
+    trigger_at(edge_count + 2);
+    cycles(3);
+    f1 = model.frame_serial - 1;
+    truncated_before = model.truncated_seen;
+    while (model.now != t + 143)
+      wait_strobes(1);
+    strobe_period = 60;
+    forced = next_strobe;
+    while (edge_count < forced - 2)
+      @(stepped);
+    ready_percent = 100;
+    while (!(model.frames.size() > 0 && model.frames[0].serial == f1 && model.frames[0].receiving)
+           && edge_count - forced < 120)
+      @(stepped);
+    strobe_period = 23;
+    if (!(model.frames.size() > 0 && model.frames[0].serial == f1 && model.frames[0].receiving)) begin
+      fail($sformatf("no header of F1 (frame %0d) within 120 edges of the forcing strobe", f1));
+      return;
+    end
+    trailer = model.trailer_edge;
+    $display("forced drain: F0's trailer %0d edges after the forcing strobe, F1's header %0d edges after that trailer",
+             trailer - forced, model.frames[0].header_edge - trailer);
+    if (trailer - forced <= 12 + 1)
+      fail($sformatf("F0's trailer came %0d edges after the forcing strobe, so the drop did not hold it", trailer - forced));
+    if (model.truncated_seen != truncated_before + 1)
+      fail("F0's trailer after the cut did not carry the truncation flag");
+    if (model.frames[0].header_edge - trailer > 14 + 3)
+      fail($sformatf("F1's header %0d edges after F0's trailer, at most 17 after a cut that ends at the trailer",
+                     model.frames[0].header_edge - trailer));
+    drain_frames();
+    settle(1);
+  endtask
+
   // Bank 0 at count 5: the FIFO of port 0 still holds hits that arrived at count 5 when the strobe to 6
   // comes, while the hit of crossing 6 on port 1 finds its FIFO empty. Bank 1 has the ports the other
   // way round.
@@ -2781,6 +2837,7 @@ module rob_tb;
       "parity":       test_parity();
       "occupancy":    test_occupancy();
       "forced_cut":   test_forced_cut();
+      "forced_drain": test_forced_drain();
       "strobe_order": test_strobe_order();
       "empty_window": test_empty_window();
       "late_bank":    test_late_bank();
