@@ -101,6 +101,11 @@ Closed:
   database, and its repair round, which routes the whole block again from its
   guides, is written but off (ECO_ROUNDS = 0), since nothing needed it and it
   has not been run in that form.
+- The floorplan check's grid item looks at supply straps of 10 um or more:
+  straps only on M8 and M9, and M9 straps of both nets. It had passed on the
+  M8 pads of the via stacks alone. It passes on run 008's final database and
+  fails on a planted M7 strap (fault `strap_on_m7` of the sign-off
+  configuration).
 - The reference model follows the Interface's exception for a crossing that
   expired before a rise of the latency made a trigger select it, and the
   `expiry_before_raise` test of the `window` run builds that case: the RTL
@@ -108,6 +113,19 @@ Closed:
   Interface allows (doc/design_review.rst, R24). This bench change came after
   the sign-off runs of run 008; the function checks (design, bench, coverage,
   mutants) passed on it.
+- The latency bounds of the Interface are derived in the Specification
+  (section Derivations): the header and first-hit bounds and the settling
+  times of R11 and R13 (Trigger to header and first hit), and the window
+  around a forcing strobe in which a queued header may be late (Forced
+  expiry and a queued frame). The window had been a measured 19 edges. The
+  derivation gives 12 + W edges before the trailer to 8 edges before the
+  header, and a cut that drops words of the frame before can end after that
+  frame's trailer however early its strobe came, which the 19-edge rule
+  missed. The Interface now exempts a header after a truncated trailer, and
+  the `forced_drain` test of the `forced_cut` run builds that case (header 3
+  edges past the bound, truncation flag set). A scratch sweep of the RTL
+  (strobe from 25 edges before the trailer to 15 after, W = 1 to 4, L = 127
+  and 64) saw late headers only where the derivation allows them.
 - The Murphi models of the hit store (`make model`), with the pipeline model
   cut to two hits in its open window so that it finishes inside its time-out.
 
@@ -124,10 +142,14 @@ Open:
   SRAM-to-address path in a synthesis of the bank alone, so it was not taken. The limit is the halves of the free
   slots themselves (doc/specification.rst, section Bank intake and FIFO
   depth). The shortfall fills the pair's FIFOs and lowers `cd_ready`.
-- Latency bounds that rest on measurement, not derivation: the 19 edges
-  around a forcing strobe in the Interface, section Triggers, measured at
-  W = 1 and L = 127, and the edge counts of R11 and R13, measured in a sweep
-  of the RTL and held by the bench runs above.
+- The reference model records a forcing strobe only for a held crossing
+  that has stored hits, so a forced empty crossing, or one that goes overdue
+  behind a long expiry, gets no exemption from the queued-header bound. A
+  scratch sweep of the RTL outside the bench met false errors from this; the
+  bench runs do not. The exemption after a truncated trailer also covers a
+  frame that lost a crossing while queued, whose next header is then not
+  checked. The one-edge delay of an empty crossing cut at release plus 3 is
+  derived but was not simulated.
 - Survivor 94 of the mutants (the fetch tag of the readout sequencer's slot
   0) stays. doc/design_review.rst, section Fetch tag of slot 0, gives the
   reasoning why no stimulus reaches it since the R24 change. No formal run
