@@ -618,7 +618,12 @@ and after a cut that drops words of the frame before, whose strobe can come any
 number of edges earlier. Such a cut breaks the 19-edge rule. The
 ``forced_drain`` test of the ``forced_cut`` run builds it with the strobe 30
 edges before the trailer and the next header 3 edges past the bound, and the
-Interface now exempts a header after a truncated trailer. The ``queue`` and
+Interface now exempts the header after a frame that such a cut left short of
+hits. A header after any other truncated trailer is still held to the bound,
+which the ``queued_loss`` test of the same run checks after a frame that lost
+a crossing while queued. The ``forced_empty`` test forces an empty crossing
+inside the window and reaches 20 + *W* edges at the strobe before the trailer.
+The ``queue`` and
 ``forced_cut`` runs check a forced expiry by the same rule, a prefix per port
 with the flag set when a hit is missing. Only the ``forced_drain`` test places
 a cut on purpose while words wait in the front buffers.

@@ -294,8 +294,12 @@ the trailer of the frame before it, so the stream carries a frame of *n* hits
 in at most *n* + 14 + *W* cycles. The bound does not apply to a header when a
 strobe that forces a crossing (section Expiry) is sampled from 12 + *W* edges
 before that trailer, where *W* is the window of the frame before, to 8 edges
-before the header. Nor does it apply when that trailer has the truncation flag
-set, because the forced expiry that cut the frame can end after its trailer.
+before the header. Nor does it apply when a crossing of the frame before was
+forced by a strobe sampled 7 edges before the header of that frame or later,
+and hits of that crossing are missing from it, because the expiry then drops
+the rest of them and can end after the trailer. Any other trailer with the
+truncation flag set, such as that of a frame that lost a crossing while it was
+queued, is held to the bound.
 Triggers that arrive faster than that fill the queue and are then counted in
 ``TRIGGERS_DROPPED`` (see :doc:`specification`, section Trigger rate).
 
@@ -380,7 +384,11 @@ Expiry
 Crossing *t* expires when the count reaches *t* + *L* + 8, returning its
 hits' slots to the free lists. Expiry waits while a queued or active trigger
 selects the crossing, but no longer than the count *t* + 144, at which it is
-forced, because its ring entry is reused at the next strobe.
+forced, because its ring entry is reused at the next strobe. A crossing is
+forced whether or not it holds hits. Crossings expire in order, so a crossing
+that no trigger selects can also reach *t* + 144 unexpired while the forced
+expiry of the crossing before it waits for the frame being sent, and it is
+then forced as well.
 
 A frame that selects a crossing expired by force, whether the frame is being
 sent or still queued, holds for each port a prefix of that port's hits of the

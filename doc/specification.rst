@@ -1064,12 +1064,51 @@ the crossing in bank 3 gave delays of 3, 8, 13, 18 and 22 edges at *W* = 1,
 with the strobe up to 88 edges before the trailer.
 
 The last row has no bound in edges from the strobe, because the drop can take
-any number of cycles. Every such cut sets the truncation flag of the frame
-before, so the Interface exempts a header that follows a truncated trailer
-instead. The ``forced_drain`` test of the ``forced_cut`` run builds this row
-with 30 hits of the crossing in bank 3 and the next strobe 60 edges away. Its
-trailer came 30 edges after the strobe and the next header 17 edges after the
-trailer, 3 edges past the bound of 14.
+any number of cycles. The Interface therefore exempts the header that follows
+a frame cut in this way. Such a frame selects a crossing forced by a strobe
+sampled 7 edges before its header or later, because the cut reaches the frame
+builder 7 edges after the strobe, and hits of that crossing are missing from
+it. The truncation flag alone does not mark this row. A queued frame that
+loses a crossing has the flag set as well, but it starts only after that
+expiry has ended, so the expiry cannot hold the header that follows it. The
+``forced_drain`` test of the ``forced_cut`` run builds the last row with 30
+hits of the crossing in bank 3 and the next strobe 60 edges away. Its trailer
+came 30 edges after the strobe and the next header 17 edges after the trailer,
+3 edges past the bound of 14. The ``queued_loss`` test of the same run lets a
+queued frame at *W* = 2 lose a crossing with four hits, and the header after
+its truncated trailer is held to the bound. It came 15 edges after that
+trailer, at the bound of 13 + *W*.
+
+A crossing is forced whether or not it holds hits, so the rows apply to an
+empty crossing as well. Behind the long expiry of the last row, a crossing
+that no frame selects can also reach the forced age before it has expired,
+which is how the further strobes of that row arise. The testbench counts a
+strobe as forcing in that case while the frame that the expiry waits for is
+still being sent and up to 16 edges after its trailer. The margin covers the
+expiry of the next crossing after the 4 edges derived above and was not
+derived edge by edge. The ``forced_empty`` test of the ``forced_cut`` run
+forces an empty crossing held by the frame before, which also sends 30 hits
+of its second crossing, with the queued frame at *W* = 2. Its 19 rounds move
+the trailer of the frame before from 9 edges before the strobe to 9 edges
+after it.
+
+.. list-table:: Forced empty crossing held by the frame before, *W* = 2
+   :header-rows: 1
+
+   * - Strobe sampled at *S*
+     - Header after the trailer
+   * - *E* to *E* + 9
+     - 15 edges
+   * - *E* - 1
+     - 22 edges
+   * - *E* - 2 and *E* - 3
+     - 21 edges
+   * - *E* - 4 to *E* - 8
+     - 20 down to 16 edges
+   * - *E* - 9
+     - 15 edges
+
+The latest header, at *S* = *E* - 1, is the 20 + *W* edges of the window.
 
 Trigger rate
 ~~~~~~~~~~~~

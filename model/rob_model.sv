@@ -8,10 +8,16 @@ package rob_model_pkg;
 
   // A forced expiry reaches the frame builder seven edges after its strobe, so a header sent up to then may
   // precede the cut. A queued header can be held by a strobe that forces a crossing from 12 + W edges before
-  // the trailer ahead of it (W of that frame) to 8 edges before the header, and after a truncated trailer.
+  // the trailer ahead of it (W of that frame) to 8 edges before the header, and after a frame that such a cut
+  // left short.
   localparam int CUT_DELAY = 7;
   localparam int FORCE_BEFORE_TRAILER = 12;
   localparam int FORCE_BEFORE_HEADER = 8;
+
+  // A forced expiry that waits for the frame being sent ends at most 4 edges after that frame's trailer, and
+  // the crossing behind it still needs its own expiry. A strobe up to 16 edges after that trailer is taken as
+  // forcing, because the crossing that it ages to 144 may not have expired yet.
+  localparam int LONG_EXPIRY_TAIL = 16;
   localparam int QUEUE_DEPTH = 8;
   localparam int HISTORY = 1024;
 
@@ -237,9 +243,11 @@ package rob_model_pkg;
     int          release_edge;
     int          trailer_edge;
     int          trailer_window;
-    bit          trailer_truncated;
+    bit          trailer_short;
     bit          ready_low_since_trailer;
     int          force_edges[$];
+    frame_record long_expiry_frame;
+    int          long_expiry_end;
 
     // settling time of a latency change
     bit          settle_open;
@@ -300,7 +308,7 @@ package rob_model_pkg;
       release_edge = 0;
       trailer_edge = -100;
       trailer_window = 1;
-      trailer_truncated = 0;
+      trailer_short = 0;
       ready_low_since_trailer = 1;
       force_edges.delete();
       settle_open = 0;
@@ -368,6 +376,8 @@ package rob_model_pkg;
       link_flush_due = 0;
       link_errors_seen = 0;
       ring_link_unsure = 0;
+      long_expiry_frame = null;
+      long_expiry_end = -100000;
       clk_reset_edge = e;
     endfunction
 
@@ -704,8 +714,22 @@ package rob_model_pkg;
           free_early(record);
         end
       end
+
+      // A held crossing is forced whether or not it holds hits. Behind a long forced expiry the crossing that
+      // reaches the forced age is overdue even when no frame holds it.
+      if (!store.exists(now - FORCED_AGE) && held(now - FORCED_AGE))
+        force_crossing(now - FORCED_AGE);
+      if (long_expiry_frame != null || strobe_edge <= long_expiry_end)
+        add_force_edge(strobe_edge);
     endfunction
 
+    function void add_force_edge(int e);
+      if (force_edges.size() == 0 || force_edges[$] != e)
+        force_edges.push_back(e);
+    endfunction
+
+    // The expiry waits for the chases of the frame at the head of the queue, so it can last until that
+    // frame's trailer when hits of the crossing are still to be sent.
     function void force_crossing(int number);
       int w;
       foreach (frames[i])
@@ -714,8 +738,11 @@ package rob_model_pkg;
           frames[i].forced[w] = 1;
           frames[i].cut_after_header |= frames[i].receiving;
           frames[i].force_edge = strobe_edge;
-          if (force_edges.size() == 0 || force_edges[$] != strobe_edge)
-            force_edges.push_back(strobe_edge);
+          add_force_edge(strobe_edge);
+          if (i == 0)
+            for (int lane = w * BANKS * 2; lane < (w + 1) * BANKS * 2; lane++)
+              if (frames[0].lane[lane].size() > 0)
+                long_expiry_frame = frames[0];
         end
     endfunction
 
@@ -794,6 +821,7 @@ package rob_model_pkg;
     function void flush(int e);
       int numbers[$];
       flush_edge = e;
+      long_expiry_frame = null;
       link_flush_due = 0;
       ring_link_unsure = 0;
       foreach (link_doubt[b]) begin
@@ -967,8 +995,12 @@ package rob_model_pkg;
       last_frame_hits = frame.hits_seen;
       trailer_edge = e;
       trailer_window = frame.window;
-      trailer_truncated = data[16];
+      trailer_short = frame.cut_after_header && frame.cut_drops > 0;
       ready_low_since_trailer = 0;
+      if (frame == long_expiry_frame) begin
+        long_expiry_frame = null;
+        long_expiry_end = e + LONG_EXPIRY_TAIL;
+      end
       left_frame = frames.pop_front();
       frames_done++;
       return problem;
@@ -1200,7 +1232,8 @@ package rob_model_pkg;
 
     // A queued frame follows the trailer before it within 13 + W edges while fr_ready stays high and no
     // strobe forces a crossing from 12 + W edges before that trailer (W of the frame before) to 8 edges
-    // before the header. A truncated trailer can come after a cut whose expiry ends after it.
+    // before the header. A frame that a forced expiry cut after its header, with hits of the crossing
+    // missing, can send its trailer before that expiry ends. Any other truncated trailer is checked.
     function string queue_gap_check(int e, frame_record frame);
       bit behind = frame.backlog;
       bit forced = 0;
@@ -1213,7 +1246,7 @@ package rob_model_pkg;
         if (force_edges[i] >= trailer_edge - FORCE_BEFORE_TRAILER - trailer_window && force_edges[i] <= e - FORCE_BEFORE_HEADER)
           forced = 1;
       if (frame.cut || frame.maybe || frame.trigger_edge > trailer_edge || ready_low_since_trailer || behind || forced
-          || trailer_truncated)
+          || trailer_short)
         return "";
       frames_queued_checked++;
       queue_idle[e - trailer_edge - 1 < 63 ? e - trailer_edge - 1 : 63]++;

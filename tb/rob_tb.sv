@@ -209,6 +209,7 @@ module rob_tb;
   int           load_crossings_seen = 0;
   int           hits_serial = 0;
   bit           planted[int];
+  bit           planted_bank3[int];
 
   // frame stream
   int           ready_percent = 100;
@@ -602,6 +603,8 @@ module rob_tb;
   function automatic void new_crossing(int e);
     if (planted.exists(model.now))
       plant(e);
+    if (planted_bank3.exists(model.now))
+      plant_bank3(e);
     load_crossing(e);
   endfunction
 
@@ -612,6 +615,13 @@ module rob_tb;
     offer(0, e + 3, 1, 8'd0);
     offer(1, e + 2, 1, 8'd0);
     offer(2, e + 2, 1, 8'd0);
+  endfunction
+
+  // 30 hits on ports 6 and 7, all tagged with the new crossing
+  function automatic void plant_bank3(int e);
+    planted_bank3.delete(model.now);
+    for (int i = 0; i < 30; i++)
+      offer(6 + i % 2, e + 1, 0, model.count);
   endfunction
 
   function automatic void load_crossing(int e);
@@ -1012,6 +1022,7 @@ module rob_tb;
     age_high = 16;
     mid_crossing_only = 0;
     planted.delete();
+    planted_bank3.delete();
     foreach (pending_offers[p]) begin
       pending_offers[p].delete();
       load_hits[p] = 0;
@@ -1891,6 +1902,123 @@ module rob_tb;
     if (model.frames[0].header_edge - trailer > 14 + 3)
       fail($sformatf("F1's header %0d edges after F0's trailer, at most 17 after a cut that ends at the trailer",
                      model.frames[0].header_edge - trailer));
+    drain_frames();
+    settle(1);
+  endtask
+
+  // At W = 2 and L = 127, F0 selects the empty crossing t and crossing t + 1, which holds 30 hits in bank 3, and
+  // F1 selects t + 1 and t + 2 one strobe later, so that it must fetch its window. fr_ready is low until 40 to 22
+  // edges before the strobe that forces t, so F0 is still being sent at that strobe and its trailer falls from
+  // about 9 edges before it to 9 edges after it. The strobe after it comes 80 edges later, so F0 and F1 have
+  // left before t + 1 reaches the forced age.
+  task automatic test_forced_empty();
+    int round_start;
+    int t;
+    int forced;
+    int f1;
+    int gap;
+    int late_rounds = 0;
+    start(127, 2, 16);
+    round_start = model.now + 4;
+    for (int k = 0; k < 19; k++)
+      planted_bank3[round_start + 21 * k + 1] = 1;
+    for (int k = 0; k < 19; k++) begin
+      t = round_start + 21 * k;
+      while (model.now != t + 127)
+        wait_strobes(1);
+      ready_percent = 0;
+      trigger_at(edge_count + 2);
+      wait_strobes(1);
+      trigger_at(edge_count + 2);
+      cycles(4);
+      f1 = model.frame_serial - 1;
+      while (model.now != t + 141)
+        wait_strobes(1);
+      forced = last_strobe + 3 * strobe_period;
+      while (edge_count < forced - 41 + k)
+        @(stepped);
+      ready_percent = 100;
+      while (model.now != t + 143)
+        wait_strobes(1);
+      strobe_period = 80;
+      while (!(model.frames.size() > 0 && model.frames[0].serial == f1 && model.frames[0].receiving)
+             && edge_count - forced < 120)
+        @(stepped);
+      strobe_period = 16;
+      if (!(model.frames.size() > 0 && model.frames[0].serial == f1 && model.frames[0].receiving)) begin
+        fail($sformatf("no header of F1 (frame %0d) within 120 edges of the forcing strobe", f1));
+        return;
+      end
+      gap = model.frames[0].header_edge - model.trailer_edge;
+      $display("forced empty crossing: F0's trailer %0d edges after the forcing strobe, F1's header %0d edges after that trailer",
+               model.trailer_edge - forced, gap);
+      late_rounds += gap > 13 + 2;
+      if (gap > 20 + 2)
+        fail($sformatf("F1's header %0d edges after F0's trailer, at most 22 with the strobe %0d edges from that trailer",
+                       gap, forced - model.trailer_edge));
+      drain_frames();
+    end
+    if (late_rounds == 0)
+      fail("no round put F1's header past the bound of 15, so no forcing strobe fell inside the window");
+    expect_register(ADDR_TRIGGERS_DROPPED, 0);
+    settle(1);
+  endtask
+
+  // At L = 127, F0 (W = 1) selects the empty crossing t - 1, F1 (W = 2) selects t and t + 1, and F2 (W = 2)
+  // selects t + 1 and t + 2, all behind a low fr_ready that rises 4 edges after the strobe that forces t. F1 is
+  // still queued then, so it loses t with its four hits and ends with the truncation flag, although no cut
+  // dropped a word of it. The strobe after that one comes 60 edges later, so nothing exempts F2's header from
+  // the bound of 15 after F1's trailer.
+  task automatic test_queued_loss();
+    int t;
+    int forced;
+    int f1;
+    int f2;
+    int checked_before;
+    int truncated_before;
+    start(127, 1, 23);
+    t = model.now + 4;
+    for (int c = 0; c < 3; c++)
+      planted[t + c] = 1;
+    while (model.now != t + 126)
+      wait_strobes(1);
+    ready_percent = 0;
+    trigger_at(edge_count + 2);
+    write_register(ADDR_WINDOW, 1);
+    wait_strobes(1);
+    trigger_at(edge_count + 2);
+    wait_strobes(1);
+    trigger_at(edge_count + 2);
+    cycles(4);
+    f2 = model.frame_serial - 1;
+    f1 = f2 - 1;
+    while (model.now != t + 143)
+      wait_strobes(1);
+    strobe_period = 60;
+    forced = next_strobe;
+    while (edge_count < forced + 3)
+      @(stepped);
+    ready_percent = 100;
+    while (!(model.frames.size() > 0 && model.frames[0].serial == f1 && model.frames[0].receiving)
+           && edge_count - forced < 120)
+      @(stepped);
+    truncated_before = model.truncated_seen;
+    checked_before = model.frames_queued_checked;
+    while (!(model.frames.size() > 0 && model.frames[0].serial == f2 && model.frames[0].receiving)
+           && edge_count - forced < 160)
+      @(stepped);
+    strobe_period = 23;
+    if (!(model.frames.size() > 0 && model.frames[0].serial == f2 && model.frames[0].receiving)) begin
+      fail($sformatf("no header of F2 (frame %0d) within 160 edges of the forcing strobe", f2));
+      return;
+    end
+    $display("queued loss: F1's trailer %0d edges after the forcing strobe, F2's header %0d edges after that trailer",
+             model.trailer_edge - forced, model.frames[0].header_edge - model.trailer_edge);
+    if (model.truncated_seen != truncated_before + 1)
+      fail("F1 lost t while queued, but its trailer did not carry the truncation flag");
+    if (model.frames_queued_checked != checked_before + 1)
+      fail($sformatf("F2's header %0d edges after F1's truncated trailer was not checked against the bound of 15",
+                     model.frames[0].header_edge - model.trailer_edge));
     drain_frames();
     settle(1);
   endtask
@@ -2838,6 +2966,8 @@ module rob_tb;
       "occupancy":    test_occupancy();
       "forced_cut":   test_forced_cut();
       "forced_drain": test_forced_drain();
+      "forced_empty": test_forced_empty();
+      "queued_loss":  test_queued_loss();
       "strobe_order": test_strobe_order();
       "empty_window": test_empty_window();
       "late_bank":    test_late_bank();
