@@ -125,7 +125,13 @@ Closed:
   the `forced_drain` test of the `forced_cut` run builds that case (header 3
   edges past the bound, truncation flag set). A scratch sweep of the RTL
   (strobe from 25 edges before the trailer to 15 after, W = 1 to 4, L = 127
-  and 64) saw late headers only where the derivation allows them.
+  and 64) saw late headers only where the derivation allows them. The
+  reference model counts every forcing strobe, empty crossings included, and
+  exempts only a frame cut after its header with hits missing, and the
+  `forced_empty` and `queued_loss` tests of the same run show both (22 edges,
+  20 + W, at a strobe one edge before the trailer, and a header after a
+  crossing lost in the queue held to the bound). The `queue` run now checks
+  876 queued headers against the bound, up from 697.
 - The Murphi models of the hit store (`make model`), with the pipeline model
   cut to two hits in its open window so that it finishes inside its time-out.
 
@@ -142,14 +148,14 @@ Open:
   SRAM-to-address path in a synthesis of the bank alone, so it was not taken. The limit is the halves of the free
   slots themselves (doc/specification.rst, section Bank intake and FIFO
   depth). The shortfall fills the pair's FIFOs and lowers `cd_ready`.
-- The reference model records a forcing strobe only for a held crossing
-  that has stored hits, so a forced empty crossing, or one that goes overdue
-  behind a long expiry, gets no exemption from the queued-header bound. A
-  scratch sweep of the RTL outside the bench met false errors from this; the
-  bench runs do not. The exemption after a truncated trailer also covers a
-  frame that lost a crossing while queued, whose next header is then not
-  checked. The one-edge delay of an empty crossing cut at release plus 3 is
-  derived but was not simulated.
+- The reference model's allowance of 16 edges after a trailer for a forced
+  expiry that waits for the frame being sent is derived for its first 4 edges
+  and estimated from the RTL for the rest. No test places a strobe while a
+  crossing goes overdue behind such an expiry. After a rise of the latency,
+  an empty crossing that expired before the rise is still taken as forced at
+  the forced age, which allows a truncation flag and exempts the next header
+  there. Trailers truncated by a flush are held to the queued-header bound,
+  and no run checks a queued header after a flush.
 - Survivor 94 of the mutants (the fetch tag of the readout sequencer's slot
   0) stays. doc/design_review.rst, section Fetch tag of slot 0, gives the
   reasoning why no stimulus reaches it since the R24 change. No formal run
