@@ -121,7 +121,7 @@ Closed:
   derivation gives 12 + W edges before the trailer to 8 edges before the
   header, and a cut that drops words of the frame before can end after that
   frame's trailer however early its strobe came, which the 19-edge rule
-  missed. The Interface now exempts a header after a truncated trailer, and
+  missed. The Interface now exempts the header after such a frame, and
   the `forced_drain` test of the `forced_cut` run builds that case (header 3
   edges past the bound, truncation flag set). A scratch sweep of the RTL
   (strobe from 25 edges before the trailer to 15 after, W = 1 to 4, L = 127
