@@ -141,6 +141,17 @@ that has no lock folder beside it. The project's own checks passed on the
 rebuild as on run 008 (four-state 14 of 14, floorplan 32 of 32, SLVT share,
 scan shift 18 of 18).
 
+A second rebuild ran in the same way on a clean clone of commit 4662a7b,
+after the power grid script lost its unused M8 grid over the ring SRAMs and
+the floorplan check's grid item began to look at straps (run 009). The
+detailed router reported the same violation counts in every pass, and the
+finished DEF has the same MD5 sum as run 008's. The databases themselves
+differ in their bytes from the power grid stage on, whose DEF is the same as
+before, and were not compared further. The sign-off run gave SIGNOFF PASS with
+28 checks passed (the lock not applicable), the five planted faults caught,
+including the new ``strap_on_m7``, and the same 18 recorded figures, and the
+project's own checks passed (floorplan 32 of 32 with ``grid/layers``).
+
 Not checked
 -----------
 

@@ -29,8 +29,9 @@ every timing figure through an SRAM is an estimate.
 
 The sign-off verdict is SIGNOFF PASS, with 29 checks passed, none failed and
 nothing pending (frozen, antenna, rebuilt, levels and record do not apply to
-this block). One target that the sign-off command does not measure, the
-bank's intake rate of review finding R23, is missed, as the last row shows.
+this block). Two targets that the sign-off command does not measure are missed, as the
+table shows: the M8 half of the planned power mesh, and the bank's intake rate
+of review finding R23.
 
 | Target | Specification | Measured | Status |
 | --- | --- | --- | --- |
@@ -44,6 +45,7 @@ bank's intake rate of review finding R23, is missed, as the last row shows.
 | Outline | about 2.5:1, long edges north and south | core 227.8 x 90.7 um (2.51:1), long edges north and south | met |
 | SLVT share | at most 25% | 0.77% | met |
 | Static IR drop | at most 3% per rail, 2.5 mW per SRAM | 0.60% (4.2 mV) at 65.3 mW | met |
+| Power grid layers | power on M8 and M9 (a mesh on both in the plan) | M9 straps with via stacks to the rails and SRAM bars; no M8 strap over the rows, which breaks the deck's M8 spacing (run 009) | open (M8 half) |
 | Routing, DRC, LVS | no violation | 0 router violations, 0 sign-off rule violations, DRC deck clean beyond the stock block's classes, LVS passes | met |
 | Lost hits at average occupancy | 0 | 0 | met (bench) |
 | Trigger to header | at most 7 cycles | 6 | met (bench) |
@@ -58,10 +60,11 @@ The project's own checks passed on the finished database of run 008: the
 four-state check, the floorplan check, the SLVT share and the scan shift
 through all 16 chains. `make signoff` ran again on that database at commit
 63a507a, after the bench change of commit 934f6e3, and gave SIGNOFF PASS with
-the same figures except the workload's power, 65.343 mW (runs/signoff.csv). CI (`make ci`) passed at commit 3d4c585 from a clean
-clone with an empty HOME. Commit 934f6e3 changed only the bench, the reference
-model and documents after it, and its function part (`make ci-function`)
-passed the same way.
+the same figures except the workload's power, 65.343 mW (runs/signoff.csv).
+The bench and reference model changed after that run (the `forced_drain`,
+`forced_empty` and `queued_loss` tests), and CI (`make ci`), which runs the
+function checks, passed on them at commit f9c6b91 from a clean clone with an
+empty HOME. The commits after it change only documents and run records.
 
 ## Status
 
@@ -94,6 +97,9 @@ Closed:
 - A rebuild with `make signoff` from a clean clone of commit 3d4c585 and an
   empty build folder gave the same finished database as run 008 (same MD5 sum
   of 8_final.odb and its DEF) and SIGNOFF PASS (runs/008_slew_margin_to_signoff.rst).
+  A second one from commit 4662a7b, after the power grid script and the grid
+  check changed, gave the same finished DEF, SIGNOFF PASS with the new fault
+  `strap_on_m7` caught, and the project's own checks passing.
 - Sign-off of rob_top in the modes func and shift: SIGNOFF PASS on run 008,
   after the global-route repair kept 30% of the slew limit free. Run 007's
   misses (slew on the loads of one net, one M3 corner spacing) are gone and
