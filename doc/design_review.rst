@@ -623,6 +623,11 @@ hits. A header after any other truncated trailer is still held to the bound,
 which the ``queued_loss`` test of the same run checks after a frame that lost
 a crossing while queued. The ``forced_empty`` test forces an empty crossing
 inside the window and reaches 20 + *W* edges at the strobe before the trailer.
+The ``overdue_behind_cut`` test of the same run places strobes behind a cut of
+60 words, and a build with probes saw crossings that no frame selects forced
+by a strobe 27 edges after the trailer. The testbench had counted such strobes
+only up to 16 edges after it, so the margin is now derived from the length of
+the drop.
 The ``queue`` and
 ``forced_cut`` runs check a forced expiry by the same rule, a prefix per port
 with the flag set when a hit is missing. Only the ``forced_drain`` test places

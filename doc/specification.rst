@@ -1082,11 +1082,123 @@ trailer, at the bound of 13 + *W*.
 A crossing is forced whether or not it holds hits, so the rows apply to an
 empty crossing as well. Behind the long expiry of the last row, a crossing
 that no frame selects can also reach the forced age before it has expired,
-which is how the further strobes of that row arise. The testbench counts a
-strobe as forcing in that case while the frame that the expiry waits for is
-still being sent and up to 16 edges after its trailer. The margin covers the
-expiry of the next crossing after the 4 edges derived above and was not
-derived edge by edge. The ``forced_empty`` test of the ``forced_cut`` run
+which is how the further strobes of that row arise. Crossings expire in
+order, so the crossings after the cut one wait for it, and every one of them
+at an age of *L* + 8 or more is due. When the cut crossing has expired at
+*D* + 5, each of them takes the due path, because no frame holds it, even
+when it has reached the forced age.
+
+.. list-table:: Expiry of the next crossing behind a cut, no frame selecting it
+   :header-rows: 1
+
+   * - Edge
+     - Unit
+     - Action
+   * - *D* + 5
+     - crossing ring
+     - the cut crossing expires, the next crossing becomes the oldest, and
+       the scheduler settles for one cycle
+   * - *D* + 6
+     - crossing ring
+     - the due and overdue flags are registered for the new oldest crossing
+   * - *D* + 7
+     - crossing ring
+     - the scheduler goes to the read, with ``forcing`` low
+   * - *D* + 8
+     - crossing ring
+     - the ring word is read, unless a fetch has the port in this cycle
+   * - *D* + 9
+     - crossing ring
+     - the splices are requested
+   * - *D* + 10
+     - crossing ring
+     - the crossing expires, and the next one becomes the oldest
+   * - *D* + 11
+     - crossing ring
+     - the overdue flag falls unless the next crossing has reached age 144
+
+The *j*-th crossing after the cut one therefore expires at *D* + 5 + 5\ *j*.
+A strobe sampled at *s* ages it at *s* + 1, so it forces that crossing when
+*s* is at most *D* + 3 + 5\ *j*, and ``force_pending`` then stays high until
+*D* + 6 + 5\ *j*. A fetch takes the ring port ahead of the expiry read and
+delays every later expiry by one edge. While ``force_pending`` is high the
+tracking window makes no fetch and no queued frame starts, so a fetch can
+only come in a cycle in which the oldest crossing has not reached the forced
+age. The margin below allows one such fetch for each forced crossing, which
+gives 6 edges a crossing. That allowance is taken from the trace below and
+is not a bound derived from the readout sequencer. The *j*-th crossing
+after the cut one is taken to age 144 by the *j*-th strobe after *S*, which
+is sampled at *S* + 16\ *j* or later. With *E* at *D* + 2 or later, the last
+strobe that forces such a crossing is sampled at most 1 + 6\ *j* edges after
+the trailer, with *j* at most (*E* - *S* + 1) / 10, rounded down. Without a
+fetch the figures are 1 + 5\ *j* edges and (*E* - *S* + 1) / 11.
+
+The margin is not a fixed number of edges. It grows by 5 or 6 edges for each
+strobe that the drop outlasts. The former 16 edges after the trailer cover a
+trailer up to 42 edges after *S* without a fetch, and up to 29 edges after it
+with one fetch for each crossing. The testbench counts a strobe as
+forcing while the frame that the expiry waits for is still being sent and up
+to 1 + 6\ *j* edges after its trailer, with *j* as above and *S* the strobe
+that forced the cut crossing. The figure assumes that the crossings behind
+the cut one are not selected by a frame. A selected one takes the force path,
+which is two edges longer.
+
+The ``overdue_behind_cut`` test of the ``forced_cut`` run builds this case at
+*W* = 1 and *L* = 127. The frame before holds 60 hits of the forced crossing
+in bank 3, and two empty queued frames select crossings 12 and 13 after it,
+so that the 11 crossings in between are selected by no frame. Its trailer
+comes 60 edges after *S*. The strobes after *S* are 16 edges apart up to a
+last one, which 20 rounds move from 24 edges before the trailer to 33 edges
+after it. The header after the cut frame is exempt, and the next header is
+held to 13 + *W*. A build with the hierarchical probes records the last edge
+at which ``force_pending`` is high and the last strobe that found an
+unexpired crossing at age 144.
+
+.. list-table:: Overdue crossings behind a cut of 60 words, *W* = 1
+   :header-rows: 1
+
+   * - Last strobe after the trailer
+     - ``force_pending`` last high
+     - Next header after the trailer
+     - Header after that one
+   * - -24 to -15 edges
+     - 14 edges after the trailer
+     - 25 edges
+     - 12 edges
+   * - -12 to 3 edges
+     - 19 edges
+     - 30 edges
+     - 12 edges
+   * - 6 to 15 edges
+     - 24 edges
+     - 35 edges
+     - 12 edges
+   * - 18 edges
+     - 24 edges
+     - 30 edges
+     - 12 edges
+   * - 21 and 24 edges
+     - 29 edges
+     - 40 and 35 edges
+     - 12 edges
+   * - 27 edges
+     - 30 edges
+     - 35 edges
+     - 12 edges
+   * - 30 and 33 edges
+     - 24 edges
+     - 35 edges
+     - 12 edges
+
+Every last strobe up to 27 edges after the trailer forced a crossing, and
+those at 30 and 33 edges did not. With *j* = 5 the derivation allows 26 edges without
+a fetch and 31 with one for each crossing. A trace of the round at 27 edges
+shows one fetch ahead of the read of the fifth crossing, in a cycle with
+``force_pending`` low. The header after the
+cut frame waited for the whole run of overdue crossings, and the header after
+that one was never late, because a queued frame starts only when
+``force_pending`` has fallen and the crossings after that age by one every 16
+edges or more while they expire one every 5. The ``forced_empty`` test of the ``forced_cut`` run
 forces an empty crossing held by the frame before, which also sends 30 hits
 of its second crossing, with the queued frame at *W* = 2. Its 19 rounds move
 the trailer of the frame before from 9 edges before the strobe to 9 edges

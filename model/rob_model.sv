@@ -14,10 +14,12 @@ package rob_model_pkg;
   localparam int FORCE_BEFORE_TRAILER = 12;
   localparam int FORCE_BEFORE_HEADER = 8;
 
-  // A forced expiry that waits for the frame being sent ends at most 4 edges after that frame's trailer, and
-  // the crossing behind it still needs its own expiry. A strobe up to 16 edges after that trailer is taken as
-  // forcing, because the crossing that it ages to 144 may not have expired yet.
-  localparam int LONG_EXPIRY_TAIL = 16;
+  // Behind a cut that ends at the trailer, the crossings that no frame selects expire one every 5 edges, plus
+  // one edge where a fetch takes the ring port from the read. A strobe forces the next of them while it is
+  // unexpired, so with strobes at least 16 edges apart the last forcing strobe falls up to 1 + 6 j edges after
+  // the trailer, j being at most (trailer - strobe that forced the cut crossing + 1) / 10.
+  localparam int OVERDUE_EXPIRY = 6;
+  localparam int STROBE_SPACING = 16;
   localparam int QUEUE_DEPTH = 8;
   localparam int HISTORY = 1024;
 
@@ -248,6 +250,7 @@ package rob_model_pkg;
     int          force_edges[$];
     frame_record long_expiry_frame;
     int          long_expiry_end;
+    int          long_expiry_strobe;
 
     // settling time of a latency change
     bit          settle_open;
@@ -378,6 +381,7 @@ package rob_model_pkg;
       ring_link_unsure = 0;
       long_expiry_frame = null;
       long_expiry_end = -100000;
+      long_expiry_strobe = -100000;
       clk_reset_edge = e;
     endfunction
 
@@ -741,8 +745,11 @@ package rob_model_pkg;
           add_force_edge(strobe_edge);
           if (i == 0)
             for (int lane = w * BANKS * 2; lane < (w + 1) * BANKS * 2; lane++)
-              if (frames[0].lane[lane].size() > 0)
+              if (frames[0].lane[lane].size() > 0) begin
+                if (long_expiry_frame != frames[0])
+                  long_expiry_strobe = strobe_edge;
                 long_expiry_frame = frames[0];
+              end
         end
     endfunction
 
@@ -999,7 +1006,7 @@ package rob_model_pkg;
       ready_low_since_trailer = 0;
       if (frame == long_expiry_frame) begin
         long_expiry_frame = null;
-        long_expiry_end = e + LONG_EXPIRY_TAIL;
+        long_expiry_end = e + 1 + OVERDUE_EXPIRY * ((e - long_expiry_strobe + 1) / (STROBE_SPACING - OVERDUE_EXPIRY));
       end
       left_frame = frames.pop_front();
       frames_done++;

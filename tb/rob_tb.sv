@@ -210,6 +210,7 @@ module rob_tb;
   int           hits_serial = 0;
   bit           planted[int];
   bit           planted_bank3[int];
+  bit           planted_drain[int];
 
   // frame stream
   int           ready_percent = 100;
@@ -605,6 +606,8 @@ module rob_tb;
       plant(e);
     if (planted_bank3.exists(model.now))
       plant_bank3(e);
+    if (planted_drain.exists(model.now))
+      plant_drain(e);
     load_crossing(e);
   endfunction
 
@@ -622,6 +625,13 @@ module rob_tb;
     planted_bank3.delete(model.now);
     for (int i = 0; i < 30; i++)
       offer(6 + i % 2, e + 1, 0, model.count);
+  endfunction
+
+  // 60 hits on ports 6 and 7 at one per edge, all tagged with the new crossing
+  function automatic void plant_drain(int e);
+    planted_drain.delete(model.now);
+    for (int i = 0; i < 60; i++)
+      offer(6 + i % 2, e + 1, 0, model.count, 1);
   endfunction
 
   function automatic void load_crossing(int e);
@@ -1023,6 +1033,7 @@ module rob_tb;
     mid_crossing_only = 0;
     planted.delete();
     planted_bank3.delete();
+    planted_drain.delete();
     foreach (pending_offers[p]) begin
       pending_offers[p].delete();
       load_hits[p] = 0;
@@ -2023,6 +2034,101 @@ module rob_tb;
     settle(1);
   endtask
 
+  // At W = 1 and L = 127, F0 holds 60 hits of crossing t in bank 3, and F1 and F2 wait behind it for the empty
+  // crossings t + 12 and t + 13, so that t + 1 to t + 11 are selected by no frame. fr_ready rises one edge
+  // before the strobe that forces t, and the cut of F0 runs for about 60 edges. The strobes after it come
+  // every 16 edges, each taking the next unexpired crossing to the forced age, up to a last strobe that is
+  // moved by 3 edges a round from well inside F0 to past 30 edges after F0's trailer. The strobe after that
+  // one comes 80 edges later. Rounds are 52 crossings apart, so that bank 3 never holds more than three of
+  // the planted crossings.
+  task automatic test_overdue_behind_cut();
+    int round_start;
+    int t;
+    int forced;
+    int last;
+    int f0;
+    int f2;
+    int trailer [3];
+    int header [3];
+    int worst;
+    int forcing_last;
+    int pending_last;
+    start(127, 1, 23);
+    round_start = model.now + 4;
+    for (int k = 0; k < 20; k++)
+      planted_drain[round_start + 52 * k] = 1;
+
+    for (int k = 0; k < 20; k++) begin
+      t = round_start + 52 * k;
+      while (model.now != t + 127)
+        wait_strobes(1);
+      ready_percent = 0;
+      trigger_at(edge_count + 2);
+      while (model.now != t + 139)
+        wait_strobes(1);
+      trigger_at(edge_count + 2);
+      wait_strobes(1);
+      trigger_at(edge_count + 2);
+      cycles(4);
+      f2 = model.frame_serial - 1;
+      f0 = f2 - 2;
+      while (model.now != t + 143)
+        wait_strobes(1);
+      forced = next_strobe;
+      last = forced + 36 + 3 * k;
+      while (edge_count < forced - 2)
+        @(stepped);
+      ready_percent = 100;
+
+      // strobes every 16 edges up to the last one, which may follow the one before by up to 31 edges
+      foreach (header[f])
+        header[f] = -1;
+      forcing_last = forced;
+      pending_last = forced;
+      while (header[2] < 0 && edge_count - forced < 400) begin
+        if (last_strobe >= forced) begin
+          if (last_strobe >= last)
+            next_strobe = last_strobe + 80;
+          else if (last - last_strobe < 32)
+            next_strobe = last;
+          else
+            next_strobe = last_strobe + 16;
+        end
+        @(stepped);
+`ifdef ROB_PROBES
+        // the oldest unexpired crossing past 144 means the one that the last strobe took to 144 is unexpired too
+        if (edge_count >= last_strobe + 2 && dut.u_ring.expire_age >= 144)
+          forcing_last = last_strobe;
+        if (dut.force_pending)
+          pending_last = edge_count;
+`endif
+        for (int f = 1; f < 3; f++)
+          if (header[f] < 0 && model.frames.size() > 0 && model.frames[0].serial == f0 + f && model.frames[0].receiving) begin
+            header[f] = model.frames[0].header_edge;
+            trailer[f - 1] = model.trailer_edge;
+          end
+      end
+      strobe_period = 23;
+      next_strobe = last_strobe + 23;
+      if (header[2] < 0) begin
+        fail($sformatf("no header of F2 (frame %0d) within 400 edges of the forcing strobe", f2));
+        return;
+      end
+      worst = header[2] - trailer[1] > header[1] - trailer[0] ? header[2] - trailer[1] : header[1] - trailer[0];
+      $display("overdue behind a cut: F0's trailer %0d edges after the forcing strobe, last strobe %0d edges from that trailer, F1's header %0d edges after it, F2's header %0d edges after F1's trailer, largest %0d",
+               trailer[0] - forced, last - trailer[0], header[1] - trailer[0], header[2] - trailer[1], worst);
+`ifdef ROB_PROBES
+      $display("overdue behind a cut: last strobe to force a crossing %0d edges from F0's trailer, force_pending last high %0d edges after it",
+               forcing_last - trailer[0], pending_last - trailer[0]);
+`endif
+      if (trailer[0] - forced <= 12 + 1)
+        fail($sformatf("F0's trailer came %0d edges after the forcing strobe, so the drop did not hold it", trailer[0] - forced));
+      drain_frames();
+    end
+    expect_register(ADDR_TRIGGERS_DROPPED, 0);
+    settle(1);
+  endtask
+
   // Bank 0 at count 5: the FIFO of port 0 still holds hits that arrived at count 5 when the strobe to 6
   // comes, while the hit of crossing 6 on port 1 finds its FIFO empty. Bank 1 has the ports the other
   // way round.
@@ -2946,6 +3052,7 @@ module rob_tb;
       "latency_settle": return 50000;
       "trigger_rate": return 60000;
       "occupancy":    return 130000;
+      "overdue_behind_cut": return 50000;
       "burst", "window", "sync", "clk_reset", "parity", "bank_behind", "intake_rate": return 30000;
       default:        return 20000;
     endcase
@@ -2968,6 +3075,7 @@ module rob_tb;
       "forced_drain": test_forced_drain();
       "forced_empty": test_forced_empty();
       "queued_loss":  test_queued_loss();
+      "overdue_behind_cut": test_overdue_behind_cut();
       "strobe_order": test_strobe_order();
       "empty_window": test_empty_window();
       "late_bank":    test_late_bank();
