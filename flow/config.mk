@@ -12,10 +12,13 @@ export ABC_LOAD ?= 4
 export DONT_USE = DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R
 
 # floorplan
+# the core is fixed at the outline that 52% starting utilization at an aspect of 2.5 gave at RTL freeze
+# (run 008: cells 7,137 um2 and SRAMs 3,612 um2 over 0.52), so that a later RTL change can't move it;
+# with its margin the die is 229.986 x 92.880 um, 21,361 um2. utilization and aspect only report now.
 export CORE_UTILIZATION ?= 0.52
 export CORE_ASPECT ?= 2.5
-export CORE_WIDTH ?=
-export CORE_HEIGHT ?=
+export CORE_WIDTH ?= 227.826
+export CORE_HEIGHT ?= 90.720
 export CORE_MARGIN ?= 1.08
 export MACRO_HALO ?= 2.16
 export MACRO_STACK_GAP ?= 4.32

@@ -104,3 +104,8 @@ max = 2
 [[goal]]
 figure = "bench_hits_per_port_crossing"
 min = 0.75
+
+# outline at RTL freeze: the core that 52% starting utilization gives, 2.5 to 1, with its margin
+[[goal]]
+figure = "die_area_um2"
+max = 21400
