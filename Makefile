@@ -176,8 +176,8 @@ $(VIEWS)/$(TOP).lef: $(FINAL) $(STAMPS)/abstract | $(VIEWS)
 # the layout pictures of the documents, from the pictures that the place and finish stages save
 .PHONY: pictures
 pictures: $(FINAL)
-	klayout -zz -rd source=$(OUT_DIR)/8_final.png -rd target=doc/images/rob_top_route.png -rd width=1800 -r flow/pictures.py
-	klayout -zz -rd source=$(OUT_DIR)/5_3_place.png -rd target=doc/images/rob_top_place.png -rd width=2392 -r flow/pictures.py
+	klayout -zz -rd source=$(OUT_DIR)/8_final.png -rd target=doc/images/rob_top_route.png -rd width=1200 -r flow/pictures.py
+	klayout -zz -rd source=$(OUT_DIR)/5_3_place.png -rd target=doc/images/rob_top_place.png -rd width=1200 -r flow/pictures.py
 
 early: $(PLACE)
 	signoff run signoff/$(TOP).toml --early $(PLACE) --out build/flow/early -j 4

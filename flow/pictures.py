@@ -8,6 +8,8 @@ if image.isNull():
 width = int(width)
 if image.width() > width:
     image = image.scaledToWidth(width, pya.Qt.SmoothTransformation)
+# a palette of 256 colours keeps the picture of the README under 300 KB
+image = image.convertToFormat(pya.QImage.Format_Indexed8, pya.Qt.ThresholdDither | pya.Qt.AvoidDither)
 if not image.save(target, "PNG"):
     raise RuntimeError(f"pictures: cannot write {target}")
 print(f"{target}: {image.width()} x {image.height()}")
