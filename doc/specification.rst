@@ -600,12 +600,17 @@ every 5.4 um, and they are the block's supply pins. A via stack joins each M9
 strap to every rail of its own net that it crosses, and to the M4 supply bars
 of each SRAM that it crosses. M8 carries only the pads of these stacks.
 
-The M8 straps are not built. An M8 strap runs parallel to the rails and covers
-them, so it could lie only over a rail of its own net, and the stacks of the
-two rails beside it, which are their only path up, would lie 90 nm from it.
-The layout deck asks 120 nm from an M8 edge of 120 to 500 nm and 1 um from an
-edge of 1 um or more. A full M8 and M9 mesh needs M7 straps under M8, which
-would put power on a signal layer. The drop is judged on the M9 grid.
+The M8 straps are not built. Rule M8.S.8 of the layout deck asks 1 um of
+space from any M8 polygon with an edge of 1 um or more. A long M8 strap
+therefore cannot come within 1 um of the M8 pads of the via stacks that feed
+the rails at every M9 crossing, and those pads lie on every rail. A strap
+that keeps the rule must drop the stacks of the four rails on either side of
+it, which leaves those eight rails, about seven rows of cells, without a feed
+along the whole strap. An M8 strap between the rails runs into the same pads.
+The layer rule of the requirements (signals on M1 to M7, power on M8 and M9)
+is met, and the floorplan check holds it. A full M8 and M9 mesh would need
+M7 straps under M8 to carry the rails past the M8 spacing, which would put
+power on a signal layer. The drop is judged on the M9 grid.
 
 RTL freeze
 ----------

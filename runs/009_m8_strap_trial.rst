@@ -32,10 +32,14 @@ Attempts
    ``signoff run --only drc -D stage=...``, which ran the deck on 46 of the
    230 windows.
 
-The deck asks 120 nm from an M8 edge of 120 to 500 nm, and 1 um from an edge
-of 1 um or more. The stacks of the two rails beside a strap carry M8 pads
-90 nm from it, and those stacks are the only way up for their rails, so every
-M8 strap over the rows breaks both rules.
+Rule M8.S.8 of the deck asks 1 um of space from any M8 polygon with an edge
+of 1 um or more, and M8.S.6 asks 120 nm from an edge of 120 to 500 nm. A
+strap over the rows is such a polygon, and the via stacks that feed the rails
+at every M9 crossing carry M8 pads on every rail, the nearest 90 nm from the
+strap. A strap that keeps 1 um must drop the stacks of the four rails on
+either side of it, and those eight rails, about seven rows of cells, are then
+unfed along the whole strap, since those stacks are their only way up. Every
+M8 strap over the rows therefore breaks both rules or cuts off rails.
 
 .. list-table::
    :header-rows: 1
