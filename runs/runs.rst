@@ -147,8 +147,29 @@ Timing of run 004 is at global route after repair. Runs 005, 007 and 008 give
 the sign-off command's timing, and run 006 the flow's own, on extracted
 parasitics.
 
-Records: 001_flow_bring_up.rst, 002_placement_at_size.rst,
-003_clock_tree_and_global_route.rst, 004_scan_reorder_and_detailed_route.rst,
-005_frozen_netlist_to_gds.rst, 006_routed_eco_trial.rst,
-007_clock_rework_to_signoff.rst, 008_slew_margin_to_signoff.rst,
-009_m8_strap_trial.rst.
+Each run has a record of its own, titled with its number. Runs 002a to 002c
+are recorded with run 002.
+
+Sign-off and CI after run 008
+-----------------------------
+
+Run 008 is the RTL of commit 0b87298 through the flow of commit fc3b132 and
+the ECO stage of commit e7ecbfe. ``make signoff`` on it at commit f4c83bb ran
+the full ``signoff run signoff/rob_top.toml --record`` in the modes func and
+shift, and gave SIGNOFF PASS with 29 checks passed, none failed and nothing
+pending. Run 007's misses are gone, and its pending rows were removed with
+the pending file. The ECO stage's repair round is written but off
+(ECO_ROUNDS = 0), since nothing needed it, and it has not been run in the form
+that routes the whole block again.
+
+``make signoff`` ran again on the same database at commit 63a507a, after the
+bench change of commit 934f6e3, and gave SIGNOFF PASS with the same figures
+except the power on the workload, 65.343 mW. The clean rebuilds at commits
+3d4c585 and 4662a7b are in the record of run 008.
+
+The bench and the reference model changed after that (the ``forced_drain``,
+``forced_empty``, ``queued_loss`` and ``overdue_behind_cut`` tests). CI
+(``make ci``), which runs the function checks, passed on them at commit
+5c0a383 from a clean clone with an empty HOME. Commit e12e441 then fixed the
+core at run 008's 227.826 by 90.720 um and added the die area goal to the
+sign-off limits. No run is recorded on it.
