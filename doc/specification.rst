@@ -1747,9 +1747,9 @@ first.
 Area and outline
 ~~~~~~~~~~~~~~~~
 
-The first full synthesis gave 10,580 um\ :sup:`2` with the macros. The ten
-SRAMs take 10 x 16.72 x 21.6 = 3,610 um\ :sup:`2`, which leaves about
-6,970 um\ :sup:`2` of cells. At 52% utilization the core needs about
+The first full synthesis (see `Units`_) gave 10,580 um\ :sup:`2` with the
+macros. The ten SRAMs take 10 x 16.72 x 21.6 = 3,610 um\ :sup:`2`, which
+leaves about 6,970 um\ :sup:`2` of cells. At 52% utilization the core needs about
 20,350 um\ :sup:`2`, which at 2.5 to 1 is about 226 by 90 um. The floorplan
 step computes the core in the same way from the synthesized netlist. The FIFO
 places hold 4,096 of the 12,100 flip-flops at the planned depth, and each step
