@@ -55,7 +55,7 @@
       "+test=ages,strobe_order,empty_window,late_bank,bank_behind",
       "+test=window,latency_settle,after_queue,expiry_refetch,expiry_before_raise",
       "+test=queue,trigger_rate",
-      "+test=forced_cut,forced_drain,forced_empty,queued_loss,overdue_behind_cut",
+      "+test=forced_cut,forced_drain,forced_empty,queued_loss,overdue_behind_cut,overdue_dense",
       "+test=store_full",
       "+test=sync",
       "+test=axi",

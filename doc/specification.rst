@@ -1149,10 +1149,11 @@ in bank 3, and two empty queued frames select crossings 12 and 13 after it,
 so that the 11 crossings in between are selected by no frame. Its trailer
 comes 60 edges after *S*. The strobes after *S* are 16 edges apart up to a
 last one, which 20 rounds move from 24 edges before the trailer to 33 edges
-after it. The header after the cut frame is exempt, and the next header is
-held to 13 + *W*. A build with the hierarchical probes records the last edge
-at which ``force_pending`` is high and the last strobe that found an
-unexpired crossing at age 144.
+after it. The rounds are 52 crossings apart, so bank 3 never holds more than
+three of the planted crossings and stores every hit. The header after the cut
+frame is exempt, and the next header is held to 13 + *W*. A build with the
+hierarchical probes records the last edge at which ``force_pending`` is high
+and the last strobe that found an unexpired crossing at age 144.
 
 .. list-table:: Overdue crossings behind a cut of 60 words, *W* = 1
    :header-rows: 1
@@ -1198,7 +1199,32 @@ shows one fetch ahead of the read of the fifth crossing, in a cycle with
 cut frame waited for the whole run of overdue crossings, and the header after
 that one was never late, because a queued frame starts only when
 ``force_pending`` has fallen and the crossings after that age by one every 16
-edges or more while they expire one every 5. The ``forced_empty`` test of the ``forced_cut`` run
+edges or more while they expire one every 5.
+
+The ``overdue_dense`` test of the same run repeats these rounds 28 crossings
+apart. Bank 3 then holds up to six planted crossings, more hits than its 256
+slots, and the hits of a planted crossing wait for slots and are partly
+discarded (see `Hit store`_). A cut can drop only the hits that the bank
+stored. In the fifth round the bank had 16 free slots when the 60 hits
+arrived, so it stored 16 of them. The frame before had sent the 8 newest when
+the cut reached the frame builder, 7 edges after *S*, and the other 8 were
+dropped one per cycle with ``fr_valid`` low. The trailer came 16 edges after
+*S*, and the frame took 18 cycles for 8 hits, one idle cycle for each dropped
+hit, as the Interface chapter allows in section Expiry. Which of the
+waiting hits a bank stores is left free, so the testbench counts every hit of
+the cut crossing that was neither sent nor passed over by a word that was sent
+as one that the cut may drop.
+
+Over the 20 rounds the bank discarded 312 of the 1,200 planted hits for want
+of a slot. The trailer of the frame before came 16 to 60 edges after *S*, and
+the longest pause within a frame was 52 cycles, for 52 dropped hits. The header
+after the cut frame came 20 to 40 edges after its trailer, and the header
+after that one 12 edges after the trailer before it. The last strobe that
+forced a crossing came at most 21 edges after the trailer, inside 1 + 6\ *j*
+in every round, and ``force_pending`` was last high at most 29 edges after
+it.
+
+The ``forced_empty`` test of the ``forced_cut`` run
 forces an empty crossing held by the frame before, which also sends 30 hits
 of its second crossing, with the queued frame at *W* = 2. Its 19 rounds move
 the trailer of the frame before from 9 edges before the strobe to 9 edges

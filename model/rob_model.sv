@@ -1078,6 +1078,11 @@ package rob_model_pkg;
       for (int k = 0; k < 2; k++)
         foreach (frame.lane[group * 2 + k][i])
           left += !may_discard(frame.lane[group * 2 + k][i]);
+
+      // A cut after the header drops whatever the bank holds of the crossing. That includes hits at risk of a
+      // full bank, because the bank may have found slots for any of them.
+      if (frame.forced[w] && frame.cut_after_header)
+        frame.cut_drops += frame.lane[group * 2].size() + frame.lane[group * 2 + 1].size();
       if (left == 0) begin
         for (int k = 0; k < 2; k++) begin
           if (complete)
@@ -1091,8 +1096,6 @@ package rob_model_pkg;
       // A forced expiry stops the reading anywhere, so each port keeps a prefix of its hits.
       if (frame.forced[w]) begin
         frame.omitted_forced = 1;
-        if (frame.cut_after_header)
-          frame.cut_drops += frame.lane[group * 2].size() + frame.lane[group * 2 + 1].size();
         frame.lane[group * 2].delete();
         frame.lane[group * 2 + 1].delete();
         return "";

@@ -2039,9 +2039,10 @@ module rob_tb;
   // before the strobe that forces t, and the cut of F0 runs for about 60 edges. The strobes after it come
   // every 16 edges, each taking the next unexpired crossing to the forced age, up to a last strobe that is
   // moved by 3 edges a round from well inside F0 to past 30 edges after F0's trailer. The strobe after that
-  // one comes 80 edges later. Rounds are 52 crossings apart, so that bank 3 never holds more than three of
-  // the planted crossings.
-  task automatic test_overdue_behind_cut();
+  // one comes 80 edges later. At a spacing of 52 crossings between rounds bank 3 never holds more than three
+  // of the planted crossings. At 28 (overdue_dense) it runs out of slots, so F0 may hold only part of its 60
+  // hits and the cut drops only what the bank stored.
+  task automatic test_overdue_behind_cut(int spacing);
     int round_start;
     int t;
     int forced;
@@ -2056,10 +2057,10 @@ module rob_tb;
     start(127, 1, 23);
     round_start = model.now + 4;
     for (int k = 0; k < 20; k++)
-      planted_drain[round_start + 52 * k] = 1;
+      planted_drain[round_start + spacing * k] = 1;
 
     for (int k = 0; k < 20; k++) begin
-      t = round_start + 52 * k;
+      t = round_start + spacing * k;
       while (model.now != t + 127)
         wait_strobes(1);
       ready_percent = 0;
@@ -3053,6 +3054,7 @@ module rob_tb;
       "trigger_rate": return 60000;
       "occupancy":    return 130000;
       "overdue_behind_cut": return 50000;
+      "overdue_dense": return 40000;
       "burst", "window", "sync", "clk_reset", "parity", "bank_behind", "intake_rate": return 30000;
       default:        return 20000;
     endcase
@@ -3075,7 +3077,8 @@ module rob_tb;
       "forced_drain": test_forced_drain();
       "forced_empty": test_forced_empty();
       "queued_loss":  test_queued_loss();
-      "overdue_behind_cut": test_overdue_behind_cut();
+      "overdue_behind_cut": test_overdue_behind_cut(52);
+      "overdue_dense": test_overdue_behind_cut(28);
       "strobe_order": test_strobe_order();
       "empty_window": test_empty_window();
       "late_bank":    test_late_bank();
