@@ -64,6 +64,7 @@ $(eval $(call stage_inputs,finish,$(CONSTRAINTS) flow/common.tcl flow/finish.tcl
 $(eval $(call stage_inputs,stream,flow/stream.py))
 $(eval $(call stage_inputs,views,$(CONSTRAINTS) flow/common.tcl flow/corners.tcl flow/views.tcl))
 $(eval $(call stage_inputs,abstract,$(CONSTRAINTS) flow/common.tcl flow/abstract.tcl))
+$(eval $(call stage_inputs,views_sdc,constraints/func.sdc constraints/shift.sdc constraints/common.sdc flow/common.tcl flow/views_sdc.tcl))
 
 $(STAMPS) $(OUT_DIR)/logs $(OUT_DIR)/reports:
 	mkdir -p $@
@@ -122,6 +123,7 @@ FINAL = $(OUT_DIR)/8_final.odb
 GDS = $(OUT_DIR)/8_final.gds
 VIEWS = $(OUT_DIR)/views
 VIEW_CORNERS = SS TT FF
+VIEW_MODES = func shift
 LAYOUT_TECH = $(KIT_DIR)/klayout.lyt
 CELL_GDS = $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
 
@@ -131,7 +133,8 @@ global-route: $(GLOBAL_ROUTE)
 route: $(ROUTE)
 eco: $(ECO)
 finish: $(GDS)
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) $(VIEWS)/$(TOP).lef
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) $(VIEWS)/$(TOP).lef \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP)_$(mode).sdc)
 
 $(CTS): $(PLACE) $(STAMPS)/cts
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/6_cts.log
@@ -172,6 +175,30 @@ $(VIEWS)/$(TOP)_%.lib: $(FINAL) $(STAMPS)/views | $(VIEWS)
 
 $(VIEWS)/$(TOP).lef: $(FINAL) $(STAMPS)/abstract | $(VIEWS)
 	$(OPENROAD) flow/abstract.tcl 2>&1 | tee $(LOGS)/9_abstract.log
+
+$(VIEWS)/$(TOP)_%.sdc: $(FINAL) $(STAMPS)/views_sdc | $(VIEWS)
+	SDC=constraints/$*.sdc VIEW_MODE=$* $(OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(LOGS)/9_views_$*_sdc.log
+
+# read-back of the hand-off set: the timing model in a wrapper against the flat block, and the abstract
+# against the pin orders. one corner a session, and the report fails on any part that failed or did not run.
+READBACK_OUT = build/views_readback
+READBACK_PINS = $(VIEWS)
+READBACK = THREADS=1 READBACK_OUT=$(READBACK_OUT) READBACK_PINS=$(READBACK_PINS) openroad -no_init -no_splash -threads 1 -exit checks/views_readback.tcl
+.PHONY: views-readback
+views-readback:
+	rm -rf $(READBACK_OUT)
+	mkdir -p $(READBACK_OUT)
+	status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  for part in flat model; do \
+	    READBACK_PART=$$part CORNER=$$corner $(READBACK) > $(READBACK_OUT)/$${part}_$$corner.log 2>&1 \
+	      || { echo "views-readback: $$part $$corner failed, see $(READBACK_OUT)/$${part}_$$corner.log"; status=1; }; \
+	  done; \
+	done; \
+	READBACK_PART=abstract $(READBACK) > $(READBACK_OUT)/abstract.log 2>&1 \
+	  || { echo "views-readback: abstract failed, see $(READBACK_OUT)/abstract.log"; status=1; }; \
+	READBACK_PART=report $(READBACK) 2>&1 | grep -v '^\[INFO' || status=1; \
+	exit $$status
 
 # the layout pictures of the documents, from the pictures that the place and finish stages save
 .PHONY: pictures

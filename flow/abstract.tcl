@@ -9,7 +9,6 @@ set views $out/views
 set block [ord::get_db_block]
 
 write_abstract_lef -bloat_occupied_layers $views/$::env(TOP).lef
-write_sdc -no_timestamp $views/$::env(TOP).sdc
 
 # netlist without fill and taps, which have no function
 set physical {}
