@@ -212,8 +212,9 @@ early: $(PLACE)
 clean-flow:
 	rm -rf $(OUT_DIR) $(KIT_DIR)
 
-# sign-off: every stage to GDS and the views, the command in both modes, and the project's own checks on
-# the routed database. every part runs, and the target fails after them if any of them failed.
+# sign-off: every stage to GDS and the views, the command in both modes, the project's own checks on
+# the routed database and the read-back of the views. every part runs,
+# and the target fails after them if any of them failed.
 .PHONY: signoff
 SIGNOFF_OUT = build/signoff/$(TOP)
 signoff:
@@ -222,6 +223,7 @@ signoff:
 	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j 8 --record || status=1; \
 	$(MAKE) --no-print-directory -k check-four-state check-floorplan check-slvt check-scan-shift \
 	  CHECK_NETLIST=$(FINAL) FLOORPLAN_DB=$(FINAL) CHECKS_OUT=build/checks/final || status=1; \
+	$(MAKE) --no-print-directory views-readback || status=1; \
 	exit $$status
 
 # continuous integration: function on the RTL, the flow through placement, and the checks on the placed design
