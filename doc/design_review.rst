@@ -4,9 +4,10 @@ Design review
 The plan was reviewed against its requirements before the RTL was written (R1
 to R10), the changes made after that review were checked against the chapters
 as they then stood (R11 to R17), and a second reading of the plan gave R18 to
-R24. Each finding was shown on a concrete case, and severities were graded in
-the first two reviews only. The runs named below are described in
-:doc:`specification`, section Verification.
+R24. Each finding was shown on a concrete case. A finding is critical when
+hits are corrupted or lost without a flag or the store stops, major when hits
+are lost with a flag or a target is missed, and minor otherwise. The runs
+named below are described in :doc:`specification`, section Verification.
 
 .. list-table::
    :header-rows: 1
@@ -173,7 +174,7 @@ the first two reviews only. The runs named below are described in
      - Both ports of a bank send current hits at peak until open crossings
        hold every slot. Nothing closes or expires, and the bank and its pair's
        ring words stop until a reset.
-     - not graded
+     - critical
      - Already handled. Hits are offered only while the bank has a slot, and a
        held head is discarded after two advances of the count (Specification,
        section Hit store).
@@ -183,7 +184,7 @@ the first two reviews only. The runs named below are described in
      - The bank's count is 5 with hits of count 5 in one FIFO when a strobe
        brings a hit of count 6 into the other. Round robin takes the new hit
        and files it under 5.
-     - not graded
+     - critical
      - Already handled. A head is eligible only when its arrival count equals
        the bank's count.
      - ``strobe_order``, and the arrival assertion of the probe runs, seen to
@@ -192,7 +193,7 @@ the first two reviews only. The runs named below are described in
      - A clear valid flag reads both as not yet closed and as empty. A trigger
        waits about 170 crossings for a crossing never written, or sends a
        crossing that a lagging bank has not closed as empty.
-     - not graded
+     - critical
      - Already handled. A crossing is fetched only once every bank's count
        shows it closed. A queued frame that loses a crossing to a forced
        expiry is truncated.
@@ -201,7 +202,7 @@ the first two reviews only. The runs named below are described in
      - One bank of a pair closes *x* after its partner has closed *x* + 1, and
        a ring word written only when both have closed has nowhere to keep the
        early descriptor.
-     - not graded
+     - critical
      - Already handled. Each bank writes its own half of the ring word through
        its own close slot, and the second merges.
      - ``bank_behind`` (every bank at 256 free slots at the end)
@@ -209,7 +210,7 @@ the first two reviews only. The runs named below are described in
      - An upset turns the link of a free slot into a live slot. Refill reads
        did not check parity, so frames carried hits of other crossings with no
        flag until a reset.
-     - not graded
+     - critical
      - Fixed after the RTL freeze. Every refill read checks parity, a failed
        link is never used, and the store is flushed at the next wrap
        (Specification, section Crossing ring and expiry).
@@ -219,7 +220,7 @@ the first two reviews only. The runs named below are described in
      - Hits of two crossings arrive alternately, so one crossing's slots lie in
        one SRAM half. Once it expires, each hit needs a write and a refill read
        in that half.
-     - not graded
+     - major
      - Open. None of three arbitrations reaches the target (Specification,
        sections Bank intake and FIFO depth and Two free lists per bank).
      - ``intake_rate`` probe run, which fails: 0.51 hits per cycle with no
@@ -228,7 +229,7 @@ the first two reviews only. The runs named below are described in
      - A ``LATENCY`` raise three edges before a strobe, with a frame held by
        ``fr_ready``. The expiry of a crossing that the next frame selects is
        decided with the old latency, and the frame loses its hits.
-     - not graded
+     - major
      - Fixed after the RTL freeze. The ring registers ``due`` against the
        pending latency as well, and the expiry read checks it again
        (Specification, section Expiry across a latency raise).
