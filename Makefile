@@ -215,3 +215,14 @@ ci-flow:
 
 model:
 	$(MAKE) -C protocol model
+
+# formal proof that a slot 0 fetch never goes out with a stale tag, on the matcher, ring and frame
+# builder with their clock gates turned into enables. the target fails unless the proof passes.
+.PHONY: formal
+FORMAL_OUT = build/formal
+FORMAL_TASK = pdr
+formal:
+	python3 formal/ungate.py $(FORMAL_OUT)/model rtl/readout_sequencer.sv rtl/trigger_matcher.sv rtl/crossing_ring.sv rtl/frame_builder.sv
+	cd formal && sby -f -d ../$(FORMAL_OUT)/$(FORMAL_TASK) fetch_tag.sby $(FORMAL_TASK) > /dev/null || true
+	tail -n 4 $(FORMAL_OUT)/$(FORMAL_TASK)/logfile.txt
+	test "$$(cut -d ' ' -f 1 $(FORMAL_OUT)/$(FORMAL_TASK)/status)" = PASS
