@@ -216,13 +216,17 @@ ci-flow:
 model:
 	$(MAKE) -C protocol model
 
-# formal proof that a slot 0 fetch never goes out with a stale tag, on the matcher, ring and frame
-# builder with their clock gates turned into enables. the target fails unless the proof passes.
+# formal checks that no slot 0 fetch leaves with a stale tag, the only place where the mutant with
+# request[0] inverted as the fetch_tag load condition can show. the sequencer lemma and the ring step
+# it assumes are proved alone, then the whole claim on the matcher, ring and frame builder together.
 .PHONY: formal
 FORMAL_OUT = build/formal
-FORMAL_TASK = pdr
+FORMAL_RTL = rtl/readout_sequencer.sv rtl/trigger_matcher.sv rtl/crossing_ring.sv rtl/frame_builder.sv
 formal:
-	python3 formal/ungate.py $(FORMAL_OUT)/model rtl/readout_sequencer.sv rtl/trigger_matcher.sv rtl/crossing_ring.sv rtl/frame_builder.sv
-	cd formal && sby -f -d ../$(FORMAL_OUT)/$(FORMAL_TASK) fetch_tag.sby $(FORMAL_TASK) > /dev/null || true
-	tail -n 4 $(FORMAL_OUT)/$(FORMAL_TASK)/logfile.txt
-	test "$$(cut -d ' ' -f 1 $(FORMAL_OUT)/$(FORMAL_TASK)/status)" = PASS
+	python3 formal/ungate.py $(FORMAL_OUT)/model $(FORMAL_RTL)
+	for task in ring sequencer; do \
+	  (cd formal && sby -f -d ../$(FORMAL_OUT)/slot0_$$task slot0_claim.sby $$task > /dev/null) || \
+	    { tail -n 3 $(FORMAL_OUT)/slot0_$$task/logfile.txt; exit 1; }; \
+	done
+	(cd formal && sby -f -d ../$(FORMAL_OUT)/fetch_tag fetch_tag.sby prove > /dev/null) || \
+	  { tail -n 4 $(FORMAL_OUT)/fetch_tag/logfile.txt; exit 1; }
