@@ -1688,8 +1688,21 @@ sources. It counted expiry claims on slot 0 in every mode and slot 0 requests
 with a stale ``fetch_tag``. Over the twelve sign-off runs and the
 ``latency_raise_expiry`` and ``link_upset`` probe runs at seed 1, it saw
 neither. A random test of latency and window writes was also tried, but it
-stopped early on its own write timing and is not counted. No formal
-reachability run was made.
+stopped early on its own write timing and is not counted.
+
+A formal check of the question is kept under ``formal/`` and run by ``make
+formal`` (SymbiYosys with yices, about 5 minutes). On the sequencer alone,
+k-induction at depth 4 proves that a slot 0 request with a tag that would be
+stale under the mutant needs an expiry claim on ``base`` in the cycle before.
+That proof takes a clear at the start, scan off, and a ``written_tag`` that
+moves by at most one per cycle outside a clear, which a second proof on the
+crossing ring gives. The claim that no expiry claim on ``base`` comes at that
+cycle was checked on the trigger matcher, crossing ring and frame builder,
+with strobes at least 16 edges apart. There k-induction at depth 12 failed its
+induction step from an unreachable start, and PDR gave no result in 50
+minutes, so the question is undecided and ``make formal`` fails. A planted
+fault that drops the hold-off after a moved base
+(``formal/faults/stale_slot0_fetch.patch``) fails both checks at step 2.
 
 Trigger rate
 ~~~~~~~~~~~~
