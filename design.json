@@ -53,11 +53,11 @@
       "+test=workload",
       "+test=burst",
       "+test=ages,strobe_order,empty_window,late_bank,bank_behind",
-      "+test=window,latency_settle,after_queue,expiry_refetch,expiry_before_raise",
+      "+test=window,latency_settle,after_queue,expiry_refetch,expiry_before_raise,expiry_recheck",
       "+test=queue,trigger_rate",
-      "+test=forced_cut,forced_drain,forced_empty,queued_loss,overdue_behind_cut",
+      "+test=forced_cut,forced_drain,forced_empty,queued_loss,overdue_behind_cut,overdue_selected",
       "+test=store_full",
-      "+test=sync",
+      "+test=sync,flush_queue",
       "+test=axi",
       "+test=clk_reset",
       "+test=parity",

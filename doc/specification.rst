@@ -623,7 +623,11 @@ of the plan). The ``link_upset`` probe run failed on the frozen RTL.
 For review finding R24 (see :doc:`design_review`, section R24 Expiry decided
 across a latency raise), ``crossing_ring`` decides expiry against a raised
 latency from the edge after its write, because the ``latency_raise_expiry``
-probe run lost hits on the RTL before that change.
+probe run lost hits on the RTL before that change. The ``expiry_recheck`` test
+of the ``window`` run repeats three of its rounds in the sign-off bench. In
+one of them the expiry of the oldest crossing is no longer due at its read and
+the scheduler goes back to waiting, and the next frame must carry every hit of
+the crossing after it.
 
 Derivations
 -----------
@@ -1077,7 +1081,11 @@ came 30 edges after the strobe and the next header 17 edges after the trailer,
 3 edges past the bound of 14. The ``queued_loss`` test of the same run lets a
 queued frame at *W* = 2 lose a crossing with four hits, and the header after
 its truncated trailer is held to the bound. It came 15 edges after that
-trailer, at the bound of 13 + *W*.
+trailer, at the bound of 13 + *W*. The ``flush_queue`` test of the ``sync``
+run truncates a frame by a flush while ``fr_ready`` is low, with two frames
+sampled after the flush queued behind its trailer. The header after that
+trailer is held to the bound, and it came 1 edge after the trailer in each of
+three rounds.
 
 A crossing is forced whether or not it holds hits, so the rows apply to an
 empty crossing as well. Behind the long expiry of the last row, a crossing
@@ -1117,31 +1125,114 @@ when it has reached the forced age.
      - crossing ring
      - the overdue flag falls unless the next crossing has reached age 144
 
-The *j*-th crossing after the cut one therefore expires at *D* + 5 + 5\ *j*.
-A strobe sampled at *s* ages it at *s* + 1, so it forces that crossing when
-*s* is at most *D* + 3 + 5\ *j*, and ``force_pending`` then stays high until
-*D* + 6 + 5\ *j*. A fetch takes the ring port ahead of the expiry read and
-delays every later expiry by one edge. While ``force_pending`` is high the
-tracking window makes no fetch and no queued frame starts, so a fetch can
-only come in a cycle in which the oldest crossing has not reached the forced
-age. The margin below allows one such fetch for each forced crossing, which
-gives 6 edges a crossing. That allowance is taken from the trace below and
-is not a bound derived from the readout sequencer. The *j*-th crossing
-after the cut one is taken to age 144 by the *j*-th strobe after *S*, which
-is sampled at *S* + 16\ *j* or later. With *E* at *D* + 2 or later, the last
-strobe that forces such a crossing is sampled at most 1 + 6\ *j* edges after
-the trailer, with *j* at most (*E* - *S* + 1) / 10, rounded down. Without a
-fetch the figures are 1 + 5\ *j* edges and (*E* - *S* + 1) / 11.
+The *j*-th crossing after the cut one therefore expires at *D* + 5 + 5\ *j*
+when nothing delays its read. A strobe sampled at *s* ages it at *s* + 1, so
+it forces that crossing when *s* is at least two edges before the crossing
+expires, and ``force_pending`` then stays high until one edge after the
+expiry. The *j*-th crossing reaches age 144 at the *j*-th strobe after *S*,
+which is sampled at *S* + 16\ *j* or later. Two causes can lengthen the run.
 
-The margin is not a fixed number of edges. It grows by 5 or 6 edges for each
-strobe that the drop outlasts. The former 16 edges after the trailer cover a
-trailer up to 42 edges after *S* without a fetch, and up to 29 edges after it
-with one fetch for each crossing. The testbench counts a strobe as
-forcing while the frame that the expiry waits for is still being sent and up
-to 1 + 6\ *j* edges after its trailer, with *j* as above and *S* the strobe
-that forced the cut crossing. The figure assumes that the crossings behind
-the cut one are not selected by a frame. A selected one takes the force path,
-which is two edges longer.
+A crossing that a frame queued behind the cut frame selects is held, so the
+scheduler enters its force state at *D* + 7 instead of going to the read. No
+started frame holds the crossing, so the scheduler goes to the read after the
+cycle to settle, at *D* + 9, and the crossing expires 7 edges after the one
+before it instead of 5. The queued frame loses the crossing.
+
+A readout fetch takes the ring port ahead of an expiry read and delays it by
+one edge. The tracking window fetches only while ``force_pending`` is low, and
+a frame is set up only after a start, which also needs ``force_pending`` low.
+From *S* + 2 on, ``force_pending`` is low only while the oldest crossing is
+below age 144. That happens when a crossing behind the cut expires before the
+strobe that would take the next one to the forced age, which leaves a gap.
+From *E* + 1 on, the frame queued behind the cut frame starts in the first
+cycle of the first gap.
+
+.. list-table:: A queued frame that starts in a gap behind a cut
+   :header-rows: 1
+
+   * - Edge
+     - Unit
+     - Action
+   * - *X*
+     - crossing ring
+     - crossing *j* - 1 expires, and crossing *j* becomes the oldest below
+       age 144
+   * - *X* + 1
+     - crossing ring
+     - the overdue flag falls, so ``force_pending`` is low in the next cycle
+   * - *X* + 2
+     - readout sequencer
+     - the queued frame starts, and a tracking fetch requested in the same
+       cycle is registered. The scheduler goes to the read.
+   * - *X* + 3
+     - crossing ring
+     - the fetch is read, so the expiry read waits, and the sequencer moves
+       the base to the frame's window
+   * - *X* + 4
+     - crossing ring
+     - the ring word of crossing *j* is read
+   * - *X* + 5
+     - readout sequencer
+     - the first fetch of the frame's window is registered, since no request
+       is made in the cycle after a move
+   * - *X* + 6
+     - crossing ring
+     - crossing *j* expires, and the fetches of the frame reach the port from
+       this edge on
+
+After *E* + 1 at most one fetch therefore comes ahead of an expiry read
+before the queued frame starts. Of the strobes that force a crossing after
+the start, only the one that forces crossing *j* can hold its header. That
+strobe is sampled at *X* or later, so the next one comes at *X* + 16 or
+later, while the header of the frame is transferred by *X* + 13 + *W* and
+only strobes up to 8 edges before it count.
+
+Before *E* + 1 no queued frame can start, so a gap holds tracking fetches
+instead. The first crossing behind the cut becomes the oldest at *D* + 5, so
+such a gap needs a trailer at *D* + 5 or later, which happens when the cut
+frame still has words of other crossings to send after the drop. Each slot
+of the window buffer is fetched once after it has emptied. In tracking a slot
+empties only at the shift of a strobe, because every due crossing is older
+than the tracked window and an expiry read cannot hit it. The strobe that
+takes crossing *j* to the forced age shifts the buffer one edge after it is
+sampled and raises ``force_pending`` one edge after that, and no request is
+made in the two cycles after a shift, so its own slot is fetched only after
+crossing *j* has expired. With the buffer complete when *S* is sampled, at
+most *j* fetches come ahead of the reads of the first *j* crossings, one for
+the slot of *S* and one for each of the *j* - 1 strobes after it.
+
+With *m* crossings among the first *j* selected by a queued frame and *T*
+fetches ahead of their reads, crossing *j* expires at *D* + 5 + 5\ *j* + *T*
++ 2\ *m* at the latest, and the last strobe that forces it is sampled two
+edges earlier. With *E* at *D* + 2 or later that gives the following bound
+on the last forcing strobe.
+
+.. list-table:: Last strobe that can force a crossing behind a cut
+   :header-rows: 1
+
+   * - Trailer
+     - Fetches ahead of the reads
+     - Strobe after the trailer, at most
+   * - *D* + 2 to *D* + 4
+     - 1
+     - 2 + 5\ *j* + 2\ *m* edges
+   * - *D* + 5 or later
+     - *j*
+     - 6\ *j* - 2 + 2\ *m* edges
+
+The testbench counts a strobe as forcing while the frame that the expiry
+waits for is still being sent and up to max(2 + 5\ *j*, 6\ *j* - 2) +
+2\ *m* edges after its trailer, because the trailer alone does not show
+*D*. Here *S* is the strobe that forced the cut crossing, *m* counts the
+crossings behind the cut that frames still queued at the trailer select, and
+*j* is the largest number for which *S* + 16\ *j* falls within that
+allowance. Without selected crossings and with the trailer at most 4 edges
+after the drop, *j* is at most (*E* - *S* + 2) / 11, rounded down. The
+allowance rests on a buffer that was complete when *S* was sampled. A cut
+frame that goes back to tracking after *S*, because it was set up across
+*S* or a bank still held back one of its chase requests, can leave all five
+slots empty, and with the trailer at *D* + 5 or later up to four more
+fetches could then come ahead of the reads. No run builds that case.
 
 The ``overdue_behind_cut`` test of the ``forced_cut`` run builds this case at
 *W* = 1 and *L* = 127. The frame before holds 60 hits of the forced crossing
@@ -1191,14 +1282,76 @@ unexpired crossing at age 144.
      - 12 edges
 
 Every last strobe up to 27 edges after the trailer forced a crossing, and
-those at 30 and 33 edges did not. With *j* = 5 the derivation allows 26 edges without
-a fetch and 31 with one for each crossing. A trace of the round at 27 edges
-shows one fetch ahead of the read of the fifth crossing, in a cycle with
-``force_pending`` low. The header after the
-cut frame waited for the whole run of overdue crossings, and the header after
-that one was never late, because a queued frame starts only when
-``force_pending`` has fallen and the crossings after that age by one every 16
-edges or more while they expire one every 5. The ``forced_empty`` test of the ``forced_cut`` run
+those at 30 and 33 edges did not. At *j* = 5 that is the 2 + 5\ *j* of a
+trailer within 4 edges of the drop, with the one fetch of the start of the
+first queued frame. The header after the cut frame waited for the whole run
+of overdue crossings, and the header after that one was never late, because a
+queued frame starts only when ``force_pending`` has fallen and the crossings
+after that age by one every 16 edges or more while they expire one every 5.
+The ``overdue_selected`` test of the same run repeats the case at *W* = 3 with
+the first queued frame on crossings 4 to 6 after the forced one, so that up
+to three crossings behind the cut take the force path. Its 28 rounds move the
+last strobe from 24 edges before the trailer to 57 edges after it.
+
+A sweep of ``overdue_behind_cut`` with the hierarchical probes (target
+``overdue-sweep`` of ``tb/review.mk``) ran *W* = 1 to 4, *L* at *W* + 17 and
+at 127, drops of 20, 60 and 100 hits, and the first queued frame either on
+crossing 12 after the forced one or on the *W* crossings from *W* + 1 after
+it, the second queued frame then on crossing 12. The last strobe moved by one
+edge a round from 24 edges before the trailer to 31, 55 and 79 edges after it
+for the three drops. Drops of 100 hits were offered at one hit every six edges
+on each port, because at the short latency bank 3 takes them from a free list
+in runs of one half (see `Bank intake and FIFO depth`_). Each point records
+the latest strobe that forced a crossing and was sampled at least 8 edges
+before the header after the cut frame, so that it could hold that header. The
+figures were the same at both latencies. The table gives the bound for a
+trailer at most 4 edges after the drop, which the points without selected
+crossings met exactly, beside the allowance of the testbench.
+
+.. list-table:: Last forcing strobe before the next header, in edges after the trailer
+   :header-rows: 1
+
+   * - *W*
+     - First queued frame
+     - Drop of 20
+     - Drop of 60
+     - Drop of 100
+   * - 1 to 4
+     - crossing 12
+     - 12 (bound 12, allowance 12)
+     - 27 (27, 28)
+     - 47 (47, 52)
+   * - 1
+     - crossing 2
+     - 12 (14, 14)
+     - 24 (29, 36)
+     - 44 (49, 60)
+   * - 2
+     - crossings 3 and 4
+     - 12 (12, 12)
+     - 26 (36, 38)
+     - 46 (51, 62)
+   * - 3
+     - crossings 4 to 6
+     - 12 (12, 12)
+     - 36 (38, 40)
+     - 48 (53, 64)
+   * - 4
+     - crossings 5 to 8
+     - 12 (12, 12)
+     - 36 (36, 38)
+     - 50 (60, 66)
+
+No point went past its bound, so the sweep found no fault in the RTL. Without
+selected crossings the bound was met exactly. With the first queued frame
+behind the cut, later strobes also forced crossings, up to 60 edges after the
+trailer, but only after that frame had started, on crossings that it selects
+itself, which the rows above for a frame that selects its forced crossing
+cover. In those points the header after the first queued frame came up to 22
+edges after its trailer, and the testbench found each such header exempt. The
+header after the cut frame came at most 63 edges after its trailer.
+
+The ``forced_empty`` test of the ``forced_cut`` run
 forces an empty crossing held by the frame before, which also sends 30 hits
 of its second crossing, with the queued frame at *W* = 2. Its 19 rounds move
 the trailer of the frame before from 9 edges before the strobe to 9 edges

@@ -14,11 +14,12 @@ package rob_model_pkg;
   localparam int FORCE_BEFORE_TRAILER = 12;
   localparam int FORCE_BEFORE_HEADER = 8;
 
-  // Behind a cut that ends at the trailer, the crossings that no frame selects expire one every 5 edges, plus
-  // one edge where a fetch takes the ring port from the read. A strobe forces the next of them while it is
-  // unexpired, so with strobes at least 16 edges apart the last forcing strobe falls up to 1 + 6 j edges after
-  // the trailer, j being at most (trailer - strobe that forced the cut crossing + 1) / 10.
-  localparam int OVERDUE_EXPIRY = 6;
+  // Behind a cut that ends at the trailer, a crossing that no frame selects expires in 5 edges and one that a
+  // queued frame selects in 7, plus an edge for each fetch that takes the ring port from its read. A strobe
+  // at least 16 j edges after the one that forced the cut crossing takes the j-th of them to the forced age,
+  // and forces it only if it comes at most max(2 + 5 j, 6 j - 2) + 2 m edges after the trailer, m being the
+  // selected crossings among the j.
+  localparam int FORCE_PATH = 2;
   localparam int STROBE_SPACING = 16;
   localparam int QUEUE_DEPTH = 8;
   localparam int HISTORY = 1024;
@@ -251,6 +252,7 @@ package rob_model_pkg;
     frame_record long_expiry_frame;
     int          long_expiry_end;
     int          long_expiry_strobe;
+    int          long_expiry_crossing;
 
     // settling time of a latency change
     bit          settle_open;
@@ -382,6 +384,7 @@ package rob_model_pkg;
       long_expiry_frame = null;
       long_expiry_end = -100000;
       long_expiry_strobe = -100000;
+      long_expiry_crossing = 0;
       clk_reset_edge = e;
     endfunction
 
@@ -746,8 +749,10 @@ package rob_model_pkg;
           if (i == 0)
             for (int lane = w * BANKS * 2; lane < (w + 1) * BANKS * 2; lane++)
               if (frames[0].lane[lane].size() > 0) begin
-                if (long_expiry_frame != frames[0])
+                if (long_expiry_frame != frames[0]) begin
                   long_expiry_strobe = strobe_edge;
+                  long_expiry_crossing = number;
+                end
                 long_expiry_frame = frames[0];
               end
         end
@@ -1006,11 +1011,30 @@ package rob_model_pkg;
       ready_low_since_trailer = 0;
       if (frame == long_expiry_frame) begin
         long_expiry_frame = null;
-        long_expiry_end = e + 1 + OVERDUE_EXPIRY * ((e - long_expiry_strobe + 1) / (STROBE_SPACING - OVERDUE_EXPIRY));
+        long_expiry_end = overdue_end(e);
       end
       left_frame = frames.pop_front();
       frames_done++;
       return problem;
+    endfunction
+
+    // last strobe that can still force a crossing behind the cut, with frames[0] the cut frame at its trailer
+    function int overdue_end(int e);
+      int selected = 0;
+      int margin;
+      int last = e + 1;
+      for (int j = 1; j <= FORCED_AGE; j++) begin
+        for (int i = 1; i < frames.size(); i++)
+          if (frames[i].holds(long_expiry_crossing + j)) begin
+            selected++;
+            break;
+          end
+        margin = (2 + 5 * j > 6 * j - 2 ? 2 + 5 * j : 6 * j - 2) + FORCE_PATH * selected;
+        if (long_expiry_strobe + STROBE_SPACING * j > e + margin)
+          break;
+        last = e + margin;
+      end
+      return last;
     endfunction
 
     function string hit_word(int e, frame_record frame, logic [63:0] data);

@@ -12,7 +12,7 @@ CELL_FILES = model/fakeram7_128x64.sv checks/icg_lvt_alias.v \
 
 BENCH = $(REVIEW_OUT)/obj/bench
 
-.PHONY: intake-rate link-upset bench-probes latency-raise
+.PHONY: intake-rate link-upset bench-probes latency-raise overdue-sweep
 
 # The bench with its hierarchical probes (ROB_PROBES), which the sign-off bench must leave out. The
 # flags follow the sign-off build, except that the kit's ICG model stands in for the one made from Liberty.
@@ -51,4 +51,21 @@ bench-probes: $(BENCH)
 	  $(BENCH) +verilator+seed+1 $$run +period_ns=$(PERIOD_NS) > $(REVIEW_OUT)/$$name.log 2>&1; status=$$?; \
 	  if test $$status -eq 0 && grep -q '^BENCH PASS' $(REVIEW_OUT)/$$name.log && ! grep -q 'BENCH FAIL' $(REVIEW_OUT)/$$name.log; then \
 	    echo "pass $$run"; else echo "FAIL $$run"; failed=1; fi; \
+	done; test $$failed -eq 0
+
+# overdue_behind_cut at W = 1 to 4, L at both ends of its range, drops of 20, 60 and 100 hits, without and
+# with a queued frame on crossings behind the cut. The last strobe moves one edge a round from 24 edges
+# before the cut frame's trailer to past the model's allowance. A point fails when a strobe that forces a
+# crossing before the next header can be held by it falls after that allowance.
+OVERDUE_POINTS := $(foreach w,1 2 3 4,$(foreach l,0 127,$(foreach d,20 60 100,$(foreach s,0 1,$(w)_$(l)_$(d)_$(s)))))
+
+overdue-sweep: $(BENCH)
+	@failed=0; for point in $(OVERDUE_POINTS); do \
+	  set -- $$(echo $$point | tr '_' ' '); \
+	  $(BENCH) +verilator+seed+1 +test=overdue_behind_cut +overdue_window=$$1 +overdue_latency=$$2 +overdue_drop=$$3 \
+	    +overdue_selected=$$4 +overdue_from=$$(($$3 - 24)) +overdue_step=1 +overdue_rounds=$$((44 + 6 * (($$3 + 1) / 10))) \
+	    +period_ns=$(PERIOD_NS) > $(REVIEW_OUT)/overdue_$$point.log 2>&1; status=$$?; \
+	  if test $$status -eq 0 && grep -q '^BENCH PASS' $(REVIEW_OUT)/overdue_$$point.log \
+	    && ! grep -q 'BENCH FAIL' $(REVIEW_OUT)/overdue_$$point.log; then echo "pass $$point"; \
+	  else echo "FAIL $$point"; failed=1; fi; \
 	done; test $$failed -eq 0

@@ -212,6 +212,15 @@ module rob_tb;
   bit           planted_bank3[int];
   bit           planted_drain[int];
 
+  // overdue_behind_cut, changed by plusargs for a sweep
+  int           overdue_window = 1;
+  int           overdue_latency = 127;
+  int           overdue_drop = 60;
+  int           overdue_selected = 0;
+  int           overdue_from = 36;
+  int           overdue_step = 3;
+  int           overdue_rounds = 20;
+
   // frame stream
   int           ready_percent = 100;
   bit           hold_pending = 0;
@@ -627,11 +636,13 @@ module rob_tb;
       offer(6 + i % 2, e + 1, 0, model.count);
   endfunction
 
-  // 60 hits on ports 6 and 7 at one per edge, all tagged with the new crossing
+  // 60 hits (overdue_drop) on ports 6 and 7 at one per edge, all tagged with the new crossing. A larger drop
+  // comes at one hit every six edges on each port, because bank 3 takes it from a free list that short
+  // latencies leave in runs of one half (see the intake_rate probe).
   function automatic void plant_drain(int e);
     planted_drain.delete(model.now);
-    for (int i = 0; i < 60; i++)
-      offer(6 + i % 2, e + 1, 0, model.count, 1);
+    for (int i = 0; i < overdue_drop; i++)
+      offer(6 + i % 2, e + 1, 0, model.count, overdue_drop > 60 ? 6 : 1);
   endfunction
 
   function automatic void load_crossing(int e);
@@ -2034,6 +2045,60 @@ module rob_tb;
     settle(1);
   endtask
 
+  // At W = 2 and L = 30, F0 holds about 40 hits in banks 2 and 3. Once it has sent a few of them, fr_ready falls
+  // and a misplaced bx_sync flushes the store, so F0 ends with a truncated trailer that waits for fr_ready.
+  // F1 and F2 are sampled after the flush and queue behind that trailer, and fr_ready rises 2, 8 or 20 edges
+  // later. The truncation comes from the flush, not from a forced expiry, so F1's header is held to the
+  // bound of 13 + W after F0's trailer.
+  task automatic test_flush_queue();
+    int hold[] = '{2, 8, 20};
+    int first;
+    int f1;
+    int checked_before;
+    int truncated_before;
+    int gap;
+    start(30, 2, 23);
+    wait_strobes(2);
+    foreach (hold[r]) begin
+      first = model.now;
+      burst(4, edge_count + 1, 20, 2, 0, 0);
+      burst(6, edge_count + 1, 20, 2, 0, 0);
+      while (model.now != first + model.latency_force)
+        wait_strobes(1);
+      trigger_at(edge_count + 2);
+      while (!(model.frames.size() > 0 && model.frames[0].receiving && model.frames[0].hits_seen > 4))
+        @(stepped);
+      ready_percent = 0;
+      truncated_before = model.truncated_seen;
+      checked_before = model.frames_queued_checked;
+      sync_next = 1;
+      wait_strobes(1);
+      trigger_at(edge_count + 2);
+      trigger_at(edge_count + 4);
+      cycles(4 + hold[r]);
+      f1 = model.frame_serial - 2;
+      ready_percent = 100;
+      while (!(model.frames.size() > 0 && model.frames[0].serial == f1 && model.frames[0].receiving)
+             && model.frames.size() > 0)
+        @(stepped);
+      if (!(model.frames.size() > 0 && model.frames[0].serial == f1)) begin
+        fail($sformatf("no header of F1 (frame %0d) after the flush", f1));
+        return;
+      end
+      gap = model.frames[0].header_edge - model.trailer_edge;
+      $display("flush and queue: fr_ready up %0d edges after F2, F1's header %0d edges after F0's truncated trailer",
+               hold[r], gap);
+      if (model.truncated_seen != truncated_before + 1)
+        fail("F0's trailer after the flush did not carry the truncation flag");
+      if (model.frames_queued_checked != checked_before + 1)
+        fail($sformatf("F1's header %0d edges after F0's truncated trailer was not checked against the bound of 15", gap));
+      drain_frames();
+      wait_strobes(2);
+    end
+    expect_register(ADDR_SYNC_ERRORS, 3);
+    settle(1);
+  endtask
+
   // At W = 1 and L = 127, F0 holds 60 hits of crossing t in bank 3, and F1 and F2 wait behind it for the empty
   // crossings t + 12 and t + 13, so that t + 1 to t + 11 are selected by no frame. fr_ready rises one edge
   // before the strobe that forces t, and the cut of F0 runs for about 60 edges. The strobes after it come
@@ -2041,33 +2106,69 @@ module rob_tb;
   // moved by 3 edges a round from well inside F0 to past 30 edges after F0's trailer. The strobe after that
   // one comes 80 edges later. Rounds are 52 crossings apart, so that bank 3 never holds more than three of
   // the planted crossings.
+  //
+  // Plusargs change the case for a sweep: +overdue_window, +overdue_latency, +overdue_drop (hits of t), and
+  // +overdue_selected, which moves F1 to the window that starts one crossing after F0's, so that its crossings
+  // take the force path, with F2 at t + 12. +overdue_from, +overdue_step and +overdue_rounds place the last strobe.
+  function automatic void overdue_options();
+    void'($value$plusargs("overdue_window=%d", overdue_window));
+    void'($value$plusargs("overdue_latency=%d", overdue_latency));
+    void'($value$plusargs("overdue_drop=%d", overdue_drop));
+    void'($value$plusargs("overdue_selected=%d", overdue_selected));
+    void'($value$plusargs("overdue_from=%d", overdue_from));
+    void'($value$plusargs("overdue_step=%d", overdue_step));
+    void'($value$plusargs("overdue_rounds=%d", overdue_rounds));
+  endfunction
+
+  // crossings between rounds, so that a round starts after the one before has ended and bank 3 keeps room
+  // for the planted crossings
+  function automatic int overdue_spacing();
+    int spacing = 52;
+    if (150 - overdue_latency > spacing)
+      spacing = 150 - overdue_latency;
+    if (overdue_drop > 60 && spacing < 100)
+      spacing = 100;
+    return spacing;
+  endfunction
+
   task automatic test_overdue_behind_cut();
     int round_start;
+    int spacing;
     int t;
     int forced;
     int last;
     int f0;
     int f2;
+    int first_f1;
+    int first_f2;
     int trailer [3];
     int header [3];
     int worst;
     int forcing_last;
+    int forcing_held;
+    int forcing_strobes[$];
     int pending_last;
-    start(127, 1, 23);
+    int allowance;
+    overdue_options();
+    spacing = overdue_spacing();
+    first_f1 = overdue_selected ? overdue_window + 1 : 12;
+    first_f2 = overdue_selected ? 12 : 13;
+    start(overdue_latency, overdue_window, 23);
     round_start = model.now + 4;
-    for (int k = 0; k < 20; k++)
-      planted_drain[round_start + 52 * k] = 1;
+    for (int k = 0; k < overdue_rounds; k++)
+      planted_drain[round_start + spacing * k] = 1;
 
-    for (int k = 0; k < 20; k++) begin
-      t = round_start + 52 * k;
-      while (model.now != t + 127)
+    for (int k = 0; k < overdue_rounds; k++) begin
+      t = round_start + spacing * k;
+      while (model.now != t + model.latency_force)
         wait_strobes(1);
       ready_percent = 0;
       trigger_at(edge_count + 2);
-      while (model.now != t + 139)
+      while (model.now != t + model.latency_force + first_f1)
         wait_strobes(1);
       trigger_at(edge_count + 2);
-      wait_strobes(1);
+      while (model.now != t + model.latency_force + first_f2)
+        wait_strobes(1);
       trigger_at(edge_count + 2);
       cycles(4);
       f2 = model.frame_serial - 1;
@@ -2075,7 +2176,7 @@ module rob_tb;
       while (model.now != t + 143)
         wait_strobes(1);
       forced = next_strobe;
-      last = forced + 36 + 3 * k;
+      last = forced + overdue_from + overdue_step * k;
       while (edge_count < forced - 2)
         @(stepped);
       ready_percent = 100;
@@ -2084,7 +2185,10 @@ module rob_tb;
       foreach (header[f])
         header[f] = -1;
       forcing_last = forced;
+      forcing_held = forced;
+      forcing_strobes.delete();
       pending_last = forced;
+      allowance = 0;
       while (header[2] < 0 && edge_count - forced < 400) begin
         if (last_strobe >= forced) begin
           if (last_strobe >= last)
@@ -2097,8 +2201,10 @@ module rob_tb;
         @(stepped);
 `ifdef ROB_PROBES
         // the oldest unexpired crossing past 144 means the one that the last strobe took to 144 is unexpired too
-        if (edge_count >= last_strobe + 2 && dut.u_ring.expire_age >= 144)
+        if (edge_count >= last_strobe + 2 && dut.u_ring.expire_age >= 144 && forcing_last != last_strobe) begin
           forcing_last = last_strobe;
+          forcing_strobes.push_back(last_strobe);
+        end
         if (dut.force_pending)
           pending_last = edge_count;
 `endif
@@ -2106,6 +2212,8 @@ module rob_tb;
           if (header[f] < 0 && model.frames.size() > 0 && model.frames[0].serial == f0 + f && model.frames[0].receiving) begin
             header[f] = model.frames[0].header_edge;
             trailer[f - 1] = model.trailer_edge;
+            if (f == 1)
+              allowance = model.long_expiry_end - trailer[0];
           end
       end
       strobe_period = 23;
@@ -2120,6 +2228,17 @@ module rob_tb;
 `ifdef ROB_PROBES
       $display("overdue behind a cut: last strobe to force a crossing %0d edges from F0's trailer, force_pending last high %0d edges after it",
                forcing_last - trailer[0], pending_last - trailer[0]);
+      // strobes up to F1's header minus 8 are the ones that can hold that header
+      foreach (forcing_strobes[i])
+        if (forcing_strobes[i] <= header[1] - 8)
+          forcing_held = forcing_strobes[i];
+      $display("overdue point W %0d L %0d drop %0d selected %0d: trailer %0d after S, last %0d, forcing %0d, forcing before F1 %0d, allowance %0d, F1 %0d, F2 %0d",
+               overdue_window, model.latency_force, overdue_drop, overdue_selected, trailer[0] - forced, last - trailer[0],
+               forcing_last - trailer[0], forcing_held - trailer[0], allowance, header[1] - trailer[0],
+               header[2] - trailer[1]);
+      if (forcing_held - trailer[0] > allowance)
+        fail($sformatf("a strobe %0d edges after F0's trailer forced a crossing before F1's header, past the allowance of %0d",
+                       forcing_held - trailer[0], allowance));
 `endif
       if (trailer[0] - forced <= 12 + 1)
         fail($sformatf("F0's trailer came %0d edges after the forcing strobe, so the drop did not hold it", trailer[0] - forced));
@@ -2127,6 +2246,15 @@ module rob_tb;
     end
     expect_register(ADDR_TRIGGERS_DROPPED, 0);
     settle(1);
+  endtask
+
+  // overdue_behind_cut at W = 3 with F1 on t + 4 to t + 6, so that crossings behind the cut that a queued
+  // frame selects take the force path. The last strobe moves from 24 edges before F0's trailer to 57 after it.
+  task automatic test_overdue_selected();
+    overdue_window = 3;
+    overdue_selected = 1;
+    overdue_rounds = 28;
+    test_overdue_behind_cut();
   endtask
 
   // Bank 0 at count 5: the FIFO of port 0 still holds hits that arrived at count 5 when the strobe to 6
@@ -2625,6 +2753,8 @@ module rob_tb;
                from_strobe(edge_count), dut.u_ring.latency, dut.u_ring.expire_age);
     if (watch_expiry && dut.u_ring.expiry_read)
       $display("- expiry read of %02h at %s", dut.u_ring.expire_tag, from_strobe(edge_count));
+    if (watch_expiry && dut.u_ring.state == 3'd2 && !dut.u_ring.expiry_read && !dut.u_ring.forcing && !dut.u_ring.due)
+      $display("- expiry of %02h no longer due at %s, back to waiting", dut.u_ring.expire_tag, from_strobe(edge_count));
     if (watch_expiry && dut.u_matcher.trigger_take)
       $display("- trigger entry at %s selects %02h, skipping %0d", from_strobe(edge_count),
                dut.u_matcher.window_oldest, dut.u_matcher.expired_first);
@@ -2882,7 +3012,7 @@ module rob_tb;
   // F1 sampled one edge after S. Once F0 has left, x to x + 3 are due under L = 30 and expire one at a time.
   // Under the raised latency x + 1 has age L - 1 in F1's window, so F1 must hold its hits unless its ring
   // word was read before F1 was sampled.
-  task automatic test_latency_raise_expiry();
+  task automatic latency_raise_rounds(int low, int high, output int lost);
     int spacing = 24;
     int first_round;
     int n;
@@ -2890,15 +3020,15 @@ module rob_tb;
     int done;
     int sent_before;
     int sent;
-    int lost = 0;
     logic [7:0] oldest;
+    lost = 0;
     start(30, 4, 23);
     first_round = model.now + model.latency_force + 4;
-    for (int f = 2; f <= 14; f++)
-      planted[first_round + spacing * (f - 2) - model.latency_force + 1] = 1;
+    for (int f = low; f <= high; f++)
+      planted[first_round + spacing * (f - low) - model.latency_force + 1] = 1;
 
-    for (int f = 2; f <= 14; f++) begin
-      n = first_round + spacing * (f - 2);
+    for (int f = low; f <= high; f++) begin
+      n = first_round + spacing * (f - low);
       while (model.now != n)
         wait_strobes(1);
       ready_percent = 0;
@@ -2938,8 +3068,23 @@ module rob_tb;
       write_register(ADDR_LATENCY, 30);
       wait_strobes(3);
     end
-    $display("latency raise: F1 lost hits of x + 1 in %0d of 13 rounds", lost);
+    $display("latency raise: F1 lost hits of x + 1 in %0d of %0d rounds", lost, high - low + 1);
     settle(1);
+  endtask
+
+  task automatic test_latency_raise_expiry();
+    int lost;
+    latency_raise_rounds(2, 14, lost);
+  endtask
+
+  // The rounds of latency_raise_expiry with fr_ready rising 10 to 12 edges before S. With 11 the expiry of x
+  // is decided under L = 30 and finds x no longer due at its read, one edge before S, so the scheduler goes
+  // back to waiting. F1 must carry every hit of x + 1.
+  task automatic test_expiry_recheck();
+    int lost;
+    latency_raise_rounds(10, 12, lost);
+    if (lost > 0)
+      fail($sformatf("F1 lost hits of x + 1 in %0d of 3 rounds after a raise of L", lost));
   endtask
 
   // The rounds of latency_raise_expiry with fr_ready rising 15 to 22 edges before S. F0 leaves after the
@@ -3052,7 +3197,11 @@ module rob_tb;
       "latency_settle": return 50000;
       "trigger_rate": return 60000;
       "occupancy":    return 130000;
-      "overdue_behind_cut": return 50000;
+      "overdue_behind_cut": begin
+        overdue_options();
+        return 25000 + overdue_rounds * overdue_spacing() * 24;
+      end
+      "overdue_selected": return 60000;
       "burst", "window", "sync", "clk_reset", "parity", "bank_behind", "intake_rate": return 30000;
       default:        return 20000;
     endcase
@@ -3076,6 +3225,7 @@ module rob_tb;
       "forced_empty": test_forced_empty();
       "queued_loss":  test_queued_loss();
       "overdue_behind_cut": test_overdue_behind_cut();
+      "overdue_selected": test_overdue_selected();
       "strobe_order": test_strobe_order();
       "empty_window": test_empty_window();
       "late_bank":    test_late_bank();
@@ -3088,6 +3238,8 @@ module rob_tb;
       "expiry_refetch": test_expiry_refetch();
       "latency_raise_expiry": test_latency_raise_expiry();
       "expiry_before_raise": test_expiry_before_raise();
+      "expiry_recheck": test_expiry_recheck();
+      "flush_queue":  test_flush_queue();
       default:        fail($sformatf("unknown test %s", name));
     endcase
   endtask
