@@ -235,3 +235,89 @@ named below are described in :doc:`specification`, section Verification.
        (Specification, section Expiry across a latency raise).
      - ``latency_raise_expiry`` probe run (failed in three rounds before the
        fix, passes after), ``expiry_before_raise`` test of ``window``
+
+Findings after the RTL freeze
+-----------------------------
+
+These cases were found by the runs and checks of the block after the freeze,
+and are graded on the same scale.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - A forcing strobe 1 to 6 edges outside the measured 19-edge window
+       delays a queued header, and a cut that drops words of the frame before
+       ends after that frame's trailer however early its strobe came.
+     - major
+     - The window is derived, 12 + *W* edges before the trailer to 8 before
+       the header, and the Interface exempts the header after a frame cut with
+       hits missing (Specification, section Forced expiry and a queued frame).
+     - ``forced_drain``, ``forced_empty``, ``queued_loss`` of ``forced_cut``
+   * - F2
+     - Behind a cut of the frame before, the RTL forces an overdue crossing
+       27 edges after the trailer, where the testbench allowed 16. The later
+       allowance of 1 + 6\ *j* took its sixth edge from a trace and left out
+       selected crossings.
+     - minor
+     - The testbench allowance is derived through the sequencer and the
+       expiry scheduler, max(2 + 5\ *j*, 6\ *j* - 2) + 2\ *m* edges. A sweep
+       of *W*, *L* and the drop found no strobe past its bound. The case of a
+       cut frame that goes back to tracking after the strobe is derived but
+       not simulated.
+     - ``overdue_behind_cut``, ``overdue_selected`` of ``forced_cut``, the
+       ``overdue-sweep`` probe target (48 points)
+   * - F3
+     - With rounds 28 crossings apart bank 3 fills, and frames cut after their
+       header take up to 62 cycles where the testbench expected 10.
+     - minor
+     - Testbench fault. The RTL pauses one cycle for each stored hit that the
+       cut drops, as the Interface allows. The model counted no dropped hit
+       when none was surely stored, and now counts every unsent hit that the
+       bank may hold.
+     - ``overdue_dense`` of ``forced_cut`` (312 hits discarded, pauses up to
+       52 cycles for 52 dropped hits)
+   * - F4
+     - No run checked a queued header after a trailer truncated by a flush.
+     - minor
+     - A directed test was added.
+     - ``flush_queue`` of ``sync`` (header 1 edge after the trailer, bound
+       13 + *W*)
+   * - F5
+     - The expiry read's return to waiting, when a latency raise makes its
+       crossing no longer due, ran only in a probe run outside the sign-off
+       bench.
+     - minor
+     - The case of the probe run was brought into the bench.
+       ``expiry_before_raise`` already reached the branch in two rounds.
+     - ``expiry_recheck`` and ``expiry_before_raise`` of ``window``
+   * - F6
+     - Mutant 94 (the fetch tag of the sequencer's slot 0) survives the
+       bench.
+     - minor
+     - Open. No stimulus that reaches it was found. A formal check proves
+       half of the argument, and the whole-block proof is undecided
+       (Specification, section Fetch tag of slot 0).
+     - ``make formal``, which fails on the undecided step
+   * - F7
+     - The floorplan check's grid item passed on the M8 pads of the via
+       stacks alone, with no M8 strap built.
+     - minor
+     - The item tests supply straps of 10 um or more, only on M8 and M9, and
+       M9 straps of both nets.
+     - fault ``strap_on_m7`` of the sign-off configuration
+   * - F8
+     - The planned M8 straps over the rows are not built. M8.S.8 asks 1 um
+       from any M8 polygon with an edge of 1 um or more, and the via stacks
+       carry M8 pads on every rail.
+     - major
+     - Open. A strap must drop the stacks of four rails on either side and
+       leaves about seven rows unfed. The grid is the M9 half of the mesh,
+       with a drop of 0.60% (Specification, section Power grid).
+     - run 009
