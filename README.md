@@ -35,7 +35,8 @@ in runs/runs.rst.
 | Die area (outline goal at RTL freeze) | at most 21,400 um2 | 21,361 um2, core 227.826 x 90.720 um with 1.08 um margin | met | 008 | f4c83bb |
 | SLVT share | at most 25% | 0.77% | met | 008 | f4c83bb |
 | Static IR drop | at most 3% per rail, 2.5 mW per SRAM | 0.60% (4.2 mV) at 65.3 mW | met | 008 | f4c83bb |
-| Power grid layers | power on M8 and M9 (a mesh on both in the plan) | M9 straps with via stacks to the rails and SRAM bars, and no M8 strap over the rows, since one breaks the deck's M8 spacing | open (M8 half) | 008, 009 | f4c83bb, acd4984 |
+| Layers | signals on M1 to M7, power on M8 and M9 | signals on M1 to M7, M9 supply straps with via stacks through M8 (floorplan check) | met | 008 | f4c83bb |
+| Planned power mesh | straps on M8 and M9 | M9 straps only; an M8 strap over the rows breaks M8.S.8 | open | 008, 009 | f4c83bb, acd4984 |
 | Routing, DRC, LVS | no violation | 0 router violations, 0 sign-off rule violations, DRC deck clean beyond the stock block's classes, LVS passes | met | 008 | f4c83bb |
 | Lost hits at average occupancy | 0 | 0 | met (bench) | sign-off of 008 | f4c83bb |
 | Trigger to header | at most 7 cycles | 6 | met (bench) | sign-off of 008 | f4c83bb |
@@ -54,17 +55,31 @@ RELEASE: to be filled
 
 ## Open
 
+These items stand in signoff/pending as the project's own rows, which the
+sign-off command does not measure. The block is not signed off on any of
+them.
+
 - Bank intake (review finding R23): 0.51 hits per cycle with no readout and
-  0.36 during a 150-hit readout when the free slots lie in one SRAM half, against
-  1 and 0.5. A trial with two free lists reached 0.95 and 0.38 and cost the
-  bank's SRAM-to-address path 233 ps (-4 ps slack), so it was not taken.
-- Power grid: only the M9 half of the planned M8 and M9 mesh is built. M8
-  straps over the rows break the deck's M8 spacing (run 009), and a full mesh
-  would need supply straps on M7, a signal layer.
-- OPEN-ITEM (overdue mismatch): to be filled
-- OPEN-ITEM (model allowances): to be filled
-- OPEN-ITEM (mutant survivor 94): to be filled
-- OPEN-ITEM (expiry return to idle): to be filled
+  0.36 during a 150-hit readout when the free slots lie in one SRAM half,
+  against 1 and 0.5 (`intake_rate` probe run). A trial with two free lists
+  reached 0.95 and 0.38 and cost the bank's SRAM-to-address path 233 ps
+  (-4 ps slack), so it was not taken.
+- Power grid (F8): only the M9 half of the planned M8 and M9 mesh is built.
+  M8.S.8 asks 1 um from any M8 polygon with an edge of 1 um or more, so an M8
+  strap over the rows must drop the via stacks of four rails on either side,
+  leaving about seven rows unfed (run 009). The layer rule itself, signals on
+  M1 to M7 and power on M8 and M9, is met and held by the floorplan check.
+- Mutant 94 (F6): survives the bench. `make formal` proves the sequencer half
+  of the argument that no stimulus reaches it, and the whole-block proof is
+  undecided (k-induction at depth 12 fails from an unreachable start, PDR gave
+  no result in 50 minutes), so `make formal` fails.
+- Testbench allowance behind a cut (F2): derived as
+  max(2 + 5j, 6j - 2) + 2m edges and swept (48 points, none past its bound),
+  but the 6j - 2 term and a cut frame that goes back to tracking after the
+  strobe are not simulated, and with a full bank the model allows one idle
+  cycle for every unsent hit that the bank may hold.
+- An empty crossing that expired before a latency raise is still taken as
+  forced by the testbench at the forced age.
 
 ## Use
 
