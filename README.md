@@ -88,8 +88,10 @@ them.
 | `make ci` | the test command that CI runs: `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset simulation, the flow through placement, `signoff run --early` on the placed database, and the floorplan, SLVT and scan-shift checks |
 | `make place` | kit, synthesis, floorplan, power grid, scan swap, global placement, chain stitching and detailed placement into build/rob_top |
 | `make cts`, `make route`, `make eco`, `make finish`, `make views` | clock tree with scan reorder and timing repair, global and detailed routing with fill, the ECO stage on the routed database (extraction at SS, TT and FF, and, with ECO_ROUNDS above 0, a repair round for hold, slew, clock-pin slew or the nets named in ECO_REROUTE_NETS that routes the block again), the finished database and GDS, and the hand-off views (Liberty at SS, TT and FF, LEF, netlist, SDC, SPEF, pin orders) |
-| `make signoff` | every stage to GDS and the views, `signoff run signoff/rob_top.toml` in both modes with `--record`, and the project's own checks on the finished database; takes hours, outside CI |
-| `make -f tb/review.mk intake-rate`, `link-upset`, `latency-raise`, `bench-probes` | the probe runs of review findings R23, R22 and R24, and the twelve bench runs with hierarchical probes; `intake-rate` fails (R23 is open), the others run in CI |
+| `make signoff` | every stage to GDS and the views, `signoff run signoff/rob_top.toml` in both modes with `--record`, the project's own checks on the finished database, and `make views-readback`; takes hours, outside CI |
+| `make views-readback` | the timing model of each corner read back into OpenSTA against the flat block, and the abstract against the pin orders (doc/integration.rst) |
+| `make formal` | the SymbiYosys checks of mutant 94's state; fails, since the whole-block proof is undecided |
+| `make -f tb/review.mk intake-rate`, `link-upset`, `latency-raise`, `bench-probes`, `overdue-sweep` | the probe runs of review findings R23, R22 and R24, the twelve bench runs with hierarchical probes, and the sweep of the allowance behind a cut; `intake-rate` fails (R23 is open), `overdue-sweep` is outside CI, the others run in CI |
 | `make model` | the Murphi models of the hit store and their seeded faults (rumur, outside CI, about three minutes at 6 threads) |
 | `make pictures` | the layout pictures in doc/images from the finished database's pictures |
 
@@ -97,8 +99,8 @@ A stage reruns when the content of its inputs or of a setting that its scripts
 read changes, so a build folder can be reused by a fresh checkout.
 
 The project needs the installed `signoff` command (the sign-off), Yosys with
-read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, rumur for
-`make model`, and the ASAP7 platform of OpenROAD-flow-scripts under
+read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, SymbiYosys with
+yices for `make formal`, rumur for `make model`, and the ASAP7 platform of OpenROAD-flow-scripts under
 `$FLOW_HOME` (default /opt/orfs/flow). Only SIGNOFF PASS is signed off.
 
 Documents: doc/specification.rst (the plan with its clocking, floorplan,
