@@ -247,7 +247,8 @@ model:
 
 # formal checks that no slot 0 fetch leaves with a stale tag, the only place where the mutant with
 # request[0] inverted as the fetch_tag load condition can show. the sequencer lemma and the ring step
-# it assumes are proved alone, then the whole claim on the matcher, ring and frame builder together.
+# it assumes are proved alone, then the invariants of the matcher, ring and frame builder together,
+# and last the whole claim on those units with the invariants asserted beside it.
 .PHONY: formal
 FORMAL_OUT = build/formal
 FORMAL_RTL = rtl/readout_sequencer.sv rtl/trigger_matcher.sv rtl/crossing_ring.sv rtl/frame_builder.sv
@@ -257,5 +258,7 @@ formal:
 	  (cd formal && sby -f -d ../$(FORMAL_OUT)/slot0_$$task slot0_claim.sby $$task > /dev/null) || \
 	    { tail -n 3 $(FORMAL_OUT)/slot0_$$task/logfile.txt; exit 1; }; \
 	done
-	(cd formal && sby -f -d ../$(FORMAL_OUT)/fetch_tag fetch_tag.sby prove > /dev/null) || \
-	  { tail -n 4 $(FORMAL_OUT)/fetch_tag/logfile.txt; exit 1; }
+	for task in invariants prove; do \
+	  (cd formal && sby -f -d ../$(FORMAL_OUT)/fetch_tag_$$task fetch_tag.sby $$task > /dev/null) || \
+	    { tail -n 4 $(FORMAL_OUT)/fetch_tag_$$task/logfile.txt; exit 1; }; \
+	done
