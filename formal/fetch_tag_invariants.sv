@@ -40,7 +40,10 @@ module fetch_tag_invariants (
   input logic [7:0] crossing_count,
   input logic       count_top,
   input logic       synchronized,
+  input logic       strobe_in,
+  input logic [4:0] since_strobe,
   input logic [6:0] latency,
+  input logic [1:0] window_size,
   input logic [6:0] sample_latency,
   input logic [1:0] sample_window,
   input logic [7:0] window_oldest,
@@ -92,10 +95,11 @@ module fetch_tag_invariants (
         base_still: assert (new_base == base);
       end
 
-      // queue pointers
+      // queue pointers and frames in flight
       queue_depth: assert (queued <= 4'd8);
       queue_start: assert (begun <= 4'd1 && begun <= queued);
       frames_begun: assert (frames == begun);
+      close_cut: assert ((frame_state == 2'd3) == (cut && frame_state != 2'd0));
 
       // selected window
       if (mode == 2'd1 || mode == 2'd2) begin
@@ -110,14 +114,23 @@ module fetch_tag_invariants (
       end
 
       // crossing count and expiry
+      if (strobe_in) begin
+        strobe_spacing: assert (since_strobe == 5'd1);
+      end
       count_wrap: assert (count_top == (crossing_count == 8'd255));
       if (!synchronized) begin
-        count_idle: assert (crossing_count == 8'd0);
+        count_idle: assert (crossing_count == 8'd0 && expire_tag == 8'd240 && expire_age == 9'd16 && expiry_state == 3'd0);
       end
       window_age: assert (window_oldest == crossing_count - {1'b0, latency});
       latency_floor: assert (sample_latency >= 7'(sample_window) + 7'd18);
+      if (synchronized) begin
+        latency_taken: assert (latency >= 7'(window_size) + 7'd18);
+      end
       if (expiry_state == 3'd1 || expiry_state == 3'd5) begin
         forced_path: assert (forcing);
+      end
+      if (forcing && expiry_state != 3'd0) begin
+        forced_age: assert (expire_age >= 9'd144);
       end
       claim_answer: assert (claim_valid == (expiry_state == 3'd3) && read_expiry == claim_valid);
       if (expiry_state == 3'd3 || expiry_state == 3'd4) begin
@@ -140,6 +153,7 @@ module fetch_tag_invariants (
         entry_in_queue: assert (entry_valid[i] == ({1'b0, place} < queued));
         if (entry_valid[i]) begin
           entry_begun: assert (entry_started[i] == ({1'b0, place} < begun));
+          entry_skipped: assert (entry_skip[i] <= 3'(entry_size[i]) + 3'd1);
         end
       end
     end
