@@ -1844,16 +1844,35 @@ neither. A random test of latency and window writes was also tried, but it
 stopped early on its own write timing and is not counted.
 
 A formal check of the question is kept under ``formal/`` and run by ``make
-formal`` (SymbiYosys with yices, about 5 minutes). On the sequencer alone,
+formal`` (SymbiYosys with yices, about 3 minutes). On the sequencer alone,
 k-induction at depth 4 proves that a slot 0 request with a tag that would be
 stale under the mutant needs an expiry claim on ``base`` in the cycle before.
 That proof takes a clear at the start, scan off, and a ``written_tag`` that
 moves by at most one per cycle outside a clear, which a second proof on the
 crossing ring gives. The claim that no expiry claim on ``base`` comes at that
 cycle was checked on the trigger matcher, crossing ring and frame builder,
-with strobes at least 16 edges apart. There k-induction at depth 12 failed its
-induction step from an unreachable start, and PDR gave no result in 50
-minutes, so the question is undecided and ``make formal`` fails. A planted
+with each clock gate turned into an enable, the ring words and the valid flag
+of a fetch left free, and strobes at least 16 edges apart. Forty-five
+invariants of these units (queue pointers, frames in flight, the selected
+window and base, window and expiry ages against the crossing count, and the
+expiry handshake) are proved by k-induction. With them asserted beside the
+claim, k-induction at depth 12 leaves the claim undecided, because the
+induction step starts from a state in which the expiry age has been held at
+511 and the 8-bit expiry tag no longer follows the count. Whether the ports
+can hold the expiry back that long was not checked, and PDR gave no result in
+50 minutes, so the question is undecided and ``make formal`` fails.
+
+Scratch runs with further assumptions (hits only for chased chains, register
+writes at least three cycles apart, banks that close in order) ended on one
+more step trace, which may be a gap in the tracking case above. A pending
+higher latency moves the base to an older window, the register is written
+back to the present latency, and a strobe three edges later takes the place
+of the move. Fetches on the old base then run three and four cycles after the
+write-back while an unforced expiry, due under the lower latency, claims the
+base. This trace was not reached from reset. A bounded search from reset over
+194 cycles, with triggers off, the latency written between 18 and 27 at most
+every third cycle, strobes every 16 cycles and ``fr_ready`` high, found no
+stale slot 0 fetch. A planted
 fault that drops the hold-off after a moved base
 (``formal/faults/stale_slot0_fetch.patch``) fails both checks at step 2.
 
