@@ -321,3 +321,25 @@ and are graded on the same scale.
        leaves about seven rows unfed. The grid is the M9 half of the mesh,
        with a drop of 0.60% (Specification, section Power grid).
      - run 009
+   * - F9
+     - ``LATENCY`` is raised, which moves the sequencer's base to an older
+       window, and written back to the present value one or two edges before
+       a strobe. The strobe takes the place of the move back, which comes two
+       edges late, and a trigger at *S* + 5 + *W* or *S* + 6 + *W* has its
+       header 9 edges after it. The write leaves the effective latency
+       unchanged, so the trigger is contention-free and the bound is 7.
+     - major
+     - Open, found after the release commit. The RTL misses the Interface's
+       header bound in 14 of 14 such rounds at *W* = 4, *L* = 21. Neither
+       the RTL nor the Interface has been changed.
+     - ``latency-writeback`` probe target, which fails
+   * - F10
+     - In the same test, with the strobe on the write-back's edge and a raise
+       of 9 or more, the oldest crossing of the window is at age *L* + 8 at
+       the strobe that lowered *L*. The testbench expires it there, while the
+       ring, still expiring the backlog one crossing about every 5 edges, is
+       stopped by the raise before it, and the frame carries its hits.
+     - minor
+     - Open. The Interface's expiry rule does not say which side is right
+       when a raise comes while due crossings wait in order.
+     - ``latency-writeback`` probe target (32 of 40 such rounds)

@@ -12,7 +12,7 @@ CELL_FILES = model/fakeram7_128x64.sv checks/icg_lvt_alias.v \
 
 BENCH = $(REVIEW_OUT)/obj/bench
 
-.PHONY: intake-rate link-upset bench-probes latency-raise overdue-sweep
+.PHONY: intake-rate link-upset bench-probes latency-raise overdue-sweep latency-writeback
 
 # The bench with its hierarchical probes (ROB_PROBES), which the sign-off bench must leave out. The
 # flags follow the sign-off build, except that the kit's ICG model stands in for the one made from Liberty.
@@ -43,6 +43,12 @@ link-upset: $(BENCH)
 # next window, with hits in the crossing after it
 latency-raise: $(BENCH)
 	$(call bench_run,+test=latency_raise_expiry,latency_raise_expiry)
+
+# a LATENCY raise written back to the present value one or two edges before a strobe, with one trigger a
+# round after the strobe. Fails on the RTL: the header of a trigger at S + 5 + W or S + 6 + W comes 9 edges
+# after it, and the model expires a crossing at age L + 8 that the frame still carries.
+latency-writeback: $(BENCH)
+	$(call bench_run,+test=latency_writeback,latency_writeback)
 
 # the sign-off runs with the probes, among them the check that every hit a bank takes arrived at its count
 bench-probes: $(BENCH)

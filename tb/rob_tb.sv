@@ -3166,6 +3166,61 @@ module rob_tb;
     settle(1);
   endtask
 
+  // LATENCY is lowered by four at strobe S0, so expiries are still due when it is raised at R, lead edges
+  // after S0. The raise is written back at B, gap edges after R, and the next strobe S comes after edges
+  // later, so it takes the raise only when after is 0. One trigger a round is sampled after S.
+  task automatic writeback_round(int low, int high, int lead, int gap, int after, int offset);
+    int lowered;
+    int raise;
+    int back;
+    int strobe;
+    int done;
+    write_register(ADDR_LATENCY, low + 4);
+    wait_strobes(7);
+    write_register(ADDR_LATENCY, low);
+    lowered = last_strobe + 16;
+    if (lowered < edge_count + 8)
+      lowered = edge_count + 8;
+    if (!axi_edge_at(lowered + lead))
+      lowered++;
+    raise = lowered + lead;
+    back = raise + gap;
+    strobe = back + after;
+    next_strobe = lowered;
+    strobe_period = strobe - lowered;
+    done = model.frames_done;
+    trigger_at(strobe + offset);
+    write_at(ADDR_LATENCY, high, raise);
+    strobe_period = 16;
+    write_at(ADDR_LATENCY, low, back);
+    wait_frames(done + 1);
+    if (last_strobe < strobe || model.frames_done <= done)
+      fail($sformatf("L %0d raised to %0d at edge %0d and written back at %0d, strobe at %0d: no frame for the trigger at %0d",
+                     low, high, raise, back, strobe, strobe + offset));
+  endtask
+
+  task automatic test_latency_writeback();
+    int window = 4;
+    int low = 21;
+    int gaps[] = '{6, 10};
+    int rounds = 0;
+    start(low, window, 16);
+    load(1, 2);
+    wait_strobes(30);
+    for (int high = low + 8; high <= low + 12; high++)
+      foreach (gaps[g])
+        for (int after = 0; after <= 6; after++) begin
+          int shortest = 16 - gaps[g] - after < 4 ? 4 : 16 - gaps[g] - after;
+          for (int lead = shortest; lead <= shortest + 6; lead += 2) begin
+            writeback_round(low, high, lead, gaps[g], after, 1 + rounds % (9 + window));
+            rounds++;
+          end
+        end
+    $display("latency write-back: W = %0d, L = %0d raised to %0d to %0d and written back in %0d rounds", window, low,
+             low + 8, low + 12, rounds);
+    settle(1);
+  endtask
+
   // A run may chain tests, as in +test=ages,strobe_order. Each test after the first starts from a reset of
   // the clk domain and is seeded by its own name, so it behaves as it does alone.
   typedef string names_t[$];
@@ -3204,6 +3259,7 @@ module rob_tb;
       end
       "overdue_selected": return 60000;
       "overdue_dense": return 40000;
+      "latency_writeback": return 80000;
       "burst", "window", "sync", "clk_reset", "parity", "bank_behind", "intake_rate": return 30000;
       default:        return 20000;
     endcase
@@ -3243,6 +3299,7 @@ module rob_tb;
       "expiry_before_raise": test_expiry_before_raise();
       "expiry_recheck": test_expiry_recheck();
       "flush_queue":  test_flush_queue();
+      "latency_writeback": test_latency_writeback();
       default:        fail($sformatf("unknown test %s", name));
     endcase
   endtask
