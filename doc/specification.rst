@@ -768,8 +768,17 @@ In the ``ages`` run, ``strobe_order`` checks crossings 5 and 6 exact (R19),
 carry its hits (R20), and in ``bank_behind`` bank 0 closes *x* 13 edges after
 bank 1 closes *x* + 1, with both crossings exact (R21). The probe runs
 are ``link_upset`` (R22, an upset link of a free slot in bank 0),
-``intake_rate`` (R23, 59 of the first 60 free slots in one half) and
-``latency_raise_expiry`` (R24).
+``intake_rate`` (R23, 59 of the first 60 free slots in one half),
+``latency_raise_expiry`` (R24) and ``latency_writeback``. The last lowers *L*
+to 21 at *W* = 4, raises it by 8 to 12 and writes it back 6 or 10 edges later,
+with the next strobe 0 to 2 edges after the write-back and one trigger a
+round from *S* + 1 to *S* + 13. It fails on the RTL. A trigger at *S* + 5 +
+*W* or *S* + 6 + *W* after a write-back one or two edges before the strobe has
+its header 9 edges after it, against 7, because the strobe takes the place of
+the sequencer's move back from the window that the raise selected. With the
+strobe on the write-back's edge and a raise of 9 or more, a crossing that
+reached *L* + 8 at the lowering strobe is still carried by the next frame,
+while the testbench has expired it.
 
 No failing case of R1 to R10 recurs with the changes made after the first
 review. The latency checks of the ``window`` run follow the settling time of
@@ -1872,7 +1881,20 @@ write-back while an unforced expiry, due under the lower latency, claims the
 base. This trace was not reached from reset. A bounded search from reset over
 194 cycles, with triggers off, the latency written between 18 and 27 at most
 every third cycle, strobes every 16 cycles and ``fr_ready`` high, found no
-stale slot 0 fetch. A planted
+stale slot 0 fetch.
+
+A directed sweep from the ports then built that trace: *W* = 1 and 4, *L*
+from *W* + 17 to 30, up to 11 crossings due at the raise, the raise matched
+to the oldest unexpired crossing, write-backs 6 to 12 edges after it and
+strobes 0 to 6 edges after the write-back. It found no stale slot 0 fetch in
+30,240 rounds (105,156 slot 0 requests), and the mutant passed the same runs.
+An unforced expiry claimed the base in tracking 578 times, always three edges
+after the write-back with the strobe one or two edges after it, and never in
+a cycle in which a higher slot requested. The fetches on the old window run
+without a gap from the second edge after the move, and an expiry read needs a
+cycle in which the ring takes no fetch, so a claim that finds slot 0 fetched
+comes after the last of those requests. The sweep found two other cases,
+which the ``latency-writeback`` probe target keeps (see `Verification`_). A planted
 fault that drops the hold-off after a moved base
 (``formal/faults/stale_slot0_fetch.patch``) fails both checks at step 2.
 

@@ -80,6 +80,14 @@ them.
   cycle for every unsent hit that the bank may hold.
 - An empty crossing that expired before a latency raise is still taken as
   forced by the testbench at the forced age.
+- Latency write-back (F9, found after the release commit): a `LATENCY`
+  raise written back to the present value one or two edges before a strobe
+  puts the header of a contention-free trigger at S + 5 + W or S + 6 + W 9
+  edges after it, against 7 (`make -f tb/review.mk latency-writeback`, which
+  fails). The RTL is not changed.
+- Expiry backlog (F10): in the same probe, a crossing that reached L + 8 at a
+  lowering strobe is sent after a raise stops the ring before it, while the
+  testbench counts it as expired. The Interface does not decide which is right.
 
 ## Use
 
