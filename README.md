@@ -99,7 +99,7 @@ them.
 | `make signoff` | every stage to GDS and the views, `signoff run signoff/rob_top.toml` in both modes with `--record`, the project's own checks on the finished database, and `make views-readback`; takes hours, outside CI |
 | `make views-readback` | the timing model of each corner read back into OpenSTA against the flat block, and the abstract against the pin orders (doc/integration.rst) |
 | `make formal` | the SymbiYosys checks of mutant 94's state; fails, since the whole-block proof is undecided |
-| `make -f tb/review.mk intake-rate`, `link-upset`, `latency-raise`, `bench-probes`, `overdue-sweep` | the probe runs of review findings R23, R22 and R24, the twelve bench runs with hierarchical probes, and the sweep of the allowance behind a cut; `intake-rate` fails (R23 is open), `overdue-sweep` is outside CI, the others run in CI |
+| `make -f tb/review.mk intake-rate`, `link-upset`, `latency-raise`, `latency-writeback`, `bench-probes`, `overdue-sweep` | the probe runs of R23, R22, R24 and F9, the twelve bench runs with hierarchical probes, and the sweep of the allowance behind a cut; `intake-rate` and `latency-writeback` fail (R23 and F9 are open), `overdue-sweep` is outside CI, the others run in CI |
 | `make model` | the Murphi models of the hit store and their seeded faults (rumur, outside CI, about three minutes at 6 threads) |
 | `make pictures` | the layout pictures in doc/images from the finished database's pictures |
 
