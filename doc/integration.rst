@@ -99,8 +99,10 @@ the func constraints of the same corner. The abstract is placed in a die of its
 own size, and every pin must lie on the die edge, and on the north and south
 edges at the position that the pin-order files give.
 
-The figures below come from the run 008 database and its views, read back at
-commit 6f71326. The target takes 3 to 4 minutes on one thread.
+The figures below come from run 010, the release build of commit d471fbb,
+whose ``make signoff`` ends with this read-back. They are the same as those
+of run 008's database read back at commit 6f71326, since the two finished
+databases are the same. The target takes 3 to 4 minutes on one thread.
 
 .. list-table:: Abstract read back
    :header-rows: 1
@@ -126,7 +128,7 @@ and the early one for hold, for example 328.5 ps and 283.2 ps for ``clk`` at
 SS. The difference is the model's slack less the flat slack, once with the
 derates of the constraints and once with no derate on either side.
 
-.. list-table:: Worst port slack in func, run 008 (ps)
+.. list-table:: Worst port slack in func, run 010 (ps)
    :header-rows: 1
 
    * - Check
@@ -236,7 +238,7 @@ derates of the constraints and once with no derate on either side.
      - 10.7
 
 No path runs from an input port to an output port in either view. Where the
-run 008 sign-off reports the same path, the flat figures agree with it (99.0
+run 010 sign-off reports the same path, the flat figures agree with it (99.0
 and 331.8 ps output setup at SS and FF, 42.4 ps output hold at FF, 352.7 ps
 setup from ``bx_sync`` at FF). The report also holds TT and the hold at SS.
 
@@ -313,7 +315,7 @@ paths. In scan shift both clocks run at 100 MHz.
      - 186.4
      - 195.0
 
-The minimum and maximum are over every clock sink of the flat block of run 008,
+The minimum and maximum are over every clock sink of the flat block of run 010,
 with the derates, and the mean is that of the registers, as the port budgets
 use it. The model columns are what the top level sees from the Liberty model
 with the board driver on the clock pin, from the same read-back. The latest
@@ -421,13 +423,13 @@ The limit of 3% per rail applies from the chip supply to every cell. The drop
 of the top-level grid and the drop inside the block add, so the limit is shared
 between the two levels. The block is analysed as fed over its straps at the
 typical corner (0.7 V), with the activity of the workload run, and its drop is
-its share. In run 008 the block drew 65.3 mW in the workload run and its share
+its share. In run 010 the block drew 65.3 mW in the workload run and its share
 is 0.60% of the 3%. The top level must hold the drop of its own grid, up to the
 straps, within the rest. The SRAM figures, 2.5 mW for each SRAM in the drop and
 the SRAM part of the workload power, come from typical-only views and are
 estimates.
 
-.. list-table:: Static drop inside the block (run 008, sign-off at commit 63a507a, 65.3 mW)
+.. list-table:: Static drop inside the block (run 010, sign-off of commit d471fbb, 65.3 mW)
    :header-rows: 1
 
    * - Rail

@@ -142,8 +142,18 @@ deck's from run 007.
      - 496 M8.S.6 and 996 M8.S.8 markers (trial not taken)
      - not run
      - not run
+   * - 010
+     - d471fbb (release 1.0), RTL of 0b87298, core fixed at run 008's
+     - sign-off, clean rebuild
+     - +0.0152
+     - 0
+     - +0.0055 (FF)
+     - 0
+     - 0
+     - 8,990
+     - 56,465 with tree and repairs
 
-Timing of run 004 is at global route after repair. Runs 005, 007 and 008 give
+Timing of run 004 is at global route after repair. Runs 005, 007, 008 and 010 give
 the sign-off command's timing, and run 006 the flow's own, on extracted
 parasitics.
 
@@ -172,4 +182,6 @@ The bench and the reference model changed after that (the ``forced_drain``,
 (``make ci``), which runs the function checks, passed on them at commit
 5c0a383 from a clean clone with an empty HOME. Commit e12e441 then fixed the
 core at run 008's 227.826 by 90.720 um and added the die area goal to the
-sign-off limits. No run is recorded on it.
+sign-off limits. Run 010 rebuilt the block from clean clones of that commit
+and of the release commit d471fbb, each with the same finished DEF as run 008
+and SIGNOFF PASS.

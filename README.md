@@ -10,54 +10,67 @@ ASAP7 at 920 MHz, with ten fakeram7_128x64 SRAMs and about 48,000 placed cells.
 
 ![rob_top after routing](doc/images/rob_top_route.png)
 
-The routed design of run 008. The placed design is in
-doc/images/rob_top_place.png.
+The routed design of run 010, the release build (the same finished database
+as run 008). The placed design is in doc/images/rob_top_place.png.
 
 ## Targets and results
 
-Run 008 is the RTL of commit 0b87298 through the flow of commit fc3b132 and
-the ECO stage of commit e7ecbfe. `make signoff` on it at commit f4c83bb gave
-SIGNOFF PASS in the modes func and shift, with 29 checks passed, none failed
-and nothing pending (runs/signoff.csv). The SRAM Liberty view is typical only,
-so every timing figure through an SRAM is an estimate. The history of runs is
-in runs/runs.rst.
+Figures come from run 010 (runs/010_release_1_0.rst): `make signoff` of
+commit d471fbb from a clean clone with an empty build folder, with the RTL of
+commit 0b87298. It gave SIGNOFF PASS in the modes func and shift, with 29
+checks passed, none failed and no sign-off row pending (runs/signoff.csv),
+and the same finished database as run 008. The SRAM Liberty view is typical
+only, so every timing figure through an SRAM is an estimate. The history of
+runs is in runs/runs.rst.
 
 | Target | Specification | Measured | Status | Run | Commit |
 | --- | --- | --- | --- | --- | --- |
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 33 ps | 920 MHz (1.087 ns) | +15.2 ps worst slack (TT +247.5, FF +331.8) | met | 008 | f4c83bb |
-| Hold at SS, TT and FF, 8 ps | no violation | +17.3 ps at SS, +16.1 ps at TT, +5.5 ps at FF | met | 008 | f4c83bb |
-| Clock-pin slew at TT | at most 60 ps | 56.0 ps on the worst pin (a `splice_desc` register) | met | 008 | f4c83bb |
-| Signal slew | at most 320 ps (Liberty) | 287.5 ps at SS, 307.4 ps at FF | met | 008 | f4c83bb |
-| Port registers near the mean clock arrival | within 5% of the period | 39.1 ps from the mean at SS (limit 54.35 ps for clk) | met | 008 | f4c83bb |
-| Placed cells | about 48,000 | 48,588 before the tree, 56,465 with the tree and the repairs (FIFO_DEPTH 7) | met | 007 (placement), 008 | 69193a0, f4c83bb |
-| Utilization at start | 52% | 52% (core from synthesis), 56.7% after placement, 61.4% routed | met | 007 (placement), 008 | 69193a0, f4c83bb |
-| Outline | about 2.5:1, long edges north and south | core 227.8 x 90.7 um (2.51:1), long edges north and south | met | 008 | f4c83bb |
-| Die area (outline goal at RTL freeze) | at most 21,400 um2 | 21,361 um2, core 227.826 x 90.720 um with 1.08 um margin | met | 008 | f4c83bb |
-| SLVT share | at most 25% | 0.77% | met | 008 | f4c83bb |
-| Static IR drop | at most 3% per rail, 2.5 mW per SRAM | 0.60% (4.2 mV) at 65.3 mW | met | 008 | f4c83bb |
-| Layers | signals on M1 to M7, power on M8 and M9 | signals on M1 to M7, M9 supply straps with via stacks through M8 (floorplan check) | met | 008 | f4c83bb |
-| Planned power mesh | straps on M8 and M9 | M9 straps only; an M8 strap over the rows breaks M8.S.8 | open | 008, 009 | f4c83bb, acd4984 |
-| Routing, DRC, LVS | no violation | 0 router violations, 0 sign-off rule violations, DRC deck clean beyond the stock block's classes, LVS passes | met | 008 | f4c83bb |
-| Lost hits at average occupancy | 0 | 0 | met (bench) | sign-off of 008 | f4c83bb |
-| Trigger to header | at most 7 cycles | 6 | met (bench) | sign-off of 008 | f4c83bb |
-| Trigger to first hit | at most 10 cycles | 7 | met (bench) | sign-off of 008 | f4c83bb |
-| Frame overhead | at most 2 cycles | 2 | met (bench) | sign-off of 008 | f4c83bb |
-| Offered load | 0.75 hits per port per crossing | 0.75 | met (bench) | sign-off of 008 | f4c83bb |
-| Coverage of lines and branches | 90% | 99.2% and 99.0% | met | sign-off of 008 | f4c83bb |
-| Mutants caught | 85% of 30, 70% of 20 in control | 100% and 95% | met | sign-off of 008 | f4c83bb |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 33 ps | 920 MHz (1.087 ns) | +15.2 ps worst slack (TT +247.5, FF +331.8) | met | 010 | d471fbb |
+| Hold at SS, TT and FF, 8 ps | no violation | +17.3 ps at SS, +16.1 ps at TT, +5.5 ps at FF | met | 010 | d471fbb |
+| Clock-pin slew at TT | at most 60 ps | 56.0 ps on the worst pin (a `splice_desc` register) | met | 010 | d471fbb |
+| Signal slew | at most 320 ps (Liberty) | 287.5 ps at SS, 307.4 ps at FF | met | 010 | d471fbb |
+| Port registers near the mean clock arrival | within 5% of the period | 39.1 ps from the mean at SS (limit 54.35 ps for clk) | met | 010 | d471fbb |
+| Placed cells | about 48,000 | 48,588 before the tree, 56,465 with the tree and the repairs (FIFO_DEPTH 7) | met | 010 | d471fbb |
+| Utilization at start | 52% | 52.0% (synthesized cells and SRAMs over the fixed core), 56.7% after placement, 61.4% routed | met | 010 | d471fbb |
+| Outline | about 2.5:1, long edges north and south | core 227.8 x 90.7 um (2.51:1), long edges north and south | met | 010 | d471fbb |
+| Die area (outline goal at RTL freeze) | at most 21,400 um2 | 21,361 um2, core 227.826 x 90.720 um fixed in the settings, 1.08 um margin | met (goals check) | 010 | d471fbb |
+| SLVT share | at most 25% | 0.77% | met | 010 | d471fbb |
+| Static IR drop | at most 3% per rail, 2.5 mW per SRAM | 0.60% (4.2 mV) at 65.3 mW | met | 010 | d471fbb |
+| Layers | signals on M1 to M7, power on M8 and M9 | signals on M1 to M7, M9 supply straps with via stacks through M8 (floorplan check) | met | 010 | d471fbb |
+| Planned power mesh | straps on M8 and M9 | M9 straps only; an M8 strap over the rows breaks M8.S.8 | open | 010, 009 | d471fbb, acd4984 |
+| Routing, DRC, LVS | no violation | 0 router violations, 0 sign-off rule violations, DRC deck clean beyond the stock block's classes, LVS passes | met | 010 | d471fbb |
+| Lost hits at average occupancy | 0 | 0 | met (bench) | 010 | d471fbb |
+| Trigger to header | at most 7 cycles | 6 | met (bench) | 010 | d471fbb |
+| Trigger to first hit | at most 10 cycles | 7 | met (bench) | 010 | d471fbb |
+| Frame overhead | at most 2 cycles | 2 | met (bench) | 010 | d471fbb |
+| Offered load | 0.75 hits per port per crossing | 0.75 | met (bench) | 010 | d471fbb |
+| Coverage of lines and branches | 90% | 99.25% and 98.95% | met | 010 | d471fbb |
+| Mutants caught | 85% of 30, 70% of 20 in control | 100% and 95% | met | 010 | d471fbb |
 | Bank intake, idle and during its own readout | one hit per cycle, and at least one every two cycles | 0.51 with no readout and 0.36 during a 150-hit readout, from a free list that runs in one SRAM half | open | `intake_rate` probe | bab2504, 6f4ca79 |
 
-The bench and the reference model have changed since run 008, and CI
-(`make ci`) passed on them at commit 5c0a383 from a clean clone with an empty
-HOME.
+## Release 1.0
 
-RELEASE: to be filled
+Release 1.0 is commit d471fbb. `make signoff` of a clean clone of it with an
+empty build folder (run 010) gave SIGNOFF PASS, 29 checks passed, and the
+project's own checks passed on its finished database: four-state reset,
+floorplan (32 items), SLVT share (0.77%), scan shift through all 16 chains,
+and the read-back of the views. CI (`make ci`) passed on it from a clean
+clone with an empty HOME. `signoff run signoff/rob_top.toml --release` on the
+same build printed: RELEASE_VERDICT
+
+The hand-off set is built by `make views` (after `make finish`) into
+build/rob_top/views: Liberty at SS, TT and FF, the abstract LEF, the netlist,
+SPEF at each corner, the SDC of func and shift, and the north and south pin
+orders, with the GDS at build/rob_top/8_final.gds. None of it is committed.
+doc/integration.rst lists the set and its read-back figures.
+
+The release is not signed off on the items below. The sign-off command does
+not measure them, so they stand in signoff/pending as the project's own rows.
+The commits after d471fbb add the `latency-writeback` probe target, which
+fails on the RTL (F9 and F10), the formal invariants, and documents and run
+records. They change no RTL, constraint or flow script.
 
 ## Open
-
-These items stand in signoff/pending as the project's own rows, which the
-sign-off command does not measure. The block is not signed off on any of
-them.
 
 - Bank intake (review finding R23): 0.51 hits per cycle with no readout and
   0.36 during a 150-hit readout when the free slots lie in one SRAM half,
