@@ -1,5 +1,5 @@
 007: SRAM clock buffers, smaller leaves and sign-off
-===================================================
+====================================================
 
 The run took the RTL of commit 0b87298 (the R24 change to the crossing ring)
 from synthesis through ``make signoff`` with the flow of commit 69193a0 and
