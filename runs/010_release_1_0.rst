@@ -85,7 +85,14 @@ check did not apply, because no lock folder stood beside that clone.
      - 99.2% and 99.0% (at f4c83bb)
      - 99.25% and 98.95%
 
-RELEASE_PLACEHOLDER
+Release run
+-----------
+
+``signoff run signoff/rob_top.toml --release --out build/signoff/release -j 8``
+on the same build printed::
+
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS rob_top: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 What is open
 ------------
@@ -98,4 +105,5 @@ that no run builds, and the empty crossing before a latency raise. The
 ``latency-writeback`` probe target was added after the release commit and
 fails on the RTL (F9 and F10 of the design review), so those rows are open
 as well. CI (``make ci``) passed on commit d471fbb from a clean clone with an
-empty HOME in 27 min 50 s.
+empty HOME in 27 min 50 s, and on commit c23a272, with the probe test
+added, in 33 min 57 s.

@@ -55,8 +55,11 @@ empty build folder (run 010) gave SIGNOFF PASS, 29 checks passed, and the
 project's own checks passed on its finished database: four-state reset,
 floorplan (32 items), SLVT share (0.77%), scan shift through all 16 chains,
 and the read-back of the views. CI (`make ci`) passed on it from a clean
-clone with an empty HOME. `signoff run signoff/rob_top.toml --release` on the
-same build printed: RELEASE_VERDICT
+clone with an empty HOME (27 min 50 s), and again on commit c23a272, which
+adds the `latency-writeback` probe test (33 min 57 s). `signoff run signoff/rob_top.toml --release` on the
+same build printed `SIGNOFF PASS rob_top: 30 passed; not applicable: frozen,
+antenna, rebuilt, levels` (its record check compared the 20 figures of
+runs/signoff.csv).
 
 The hand-off set is built by `make views` (after `make finish`) into
 build/rob_top/views: Liberty at SS, TT and FF, the abstract LEF, the netlist,
