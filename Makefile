@@ -1,5 +1,6 @@
 include flow/config.mk
 include checks/checks.mk
+include eco/source.mk
 
 DESIGN ?= design.json
 export TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["top"])')
