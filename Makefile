@@ -213,17 +213,32 @@ early: $(PLACE)
 clean-flow:
 	rm -rf $(OUT_DIR) $(KIT_DIR)
 
-# sign-off: every stage to GDS and the views, the command in both modes, the project's own checks on
-# the routed database and the read-back of the views. every part runs,
-# and the target fails after them if any of them failed.
-.PHONY: signoff
-SIGNOFF_OUT = build/signoff/$(TOP)
+# sign-off of release 1.0 and of its ECO: every stage to GDS, the command with --record, and the
+# project's own checks on each finished database; then the ECO stage on release 1.0's database, the
+# hand-off views from the ECO database and their read-back. every part runs, and the target fails after
+# them if any of them failed.
+.PHONY: signoff signoff-release signoff-eco1
 signoff:
-	$(MAKE) --no-print-directory finish views
 	status=0; \
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j 8 --record || status=1; \
+	$(MAKE) --no-print-directory signoff-release || status=1; \
+	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	exit $$status
+
+signoff-release:
+	$(MAKE) --no-print-directory finish
+	status=0; \
+	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) -j 8 --record || status=1; \
 	$(MAKE) --no-print-directory -k check-four-state check-floorplan check-slvt check-scan-shift \
 	  CHECK_NETLIST=$(FINAL) FLOORPLAN_DB=$(FINAL) CHECKS_OUT=build/checks/final || status=1; \
+	exit $$status
+
+signoff-eco1:
+	$(MAKE) --no-print-directory eco1
+	status=0; \
+	signoff run signoff/$(TOP)_eco1.toml --out build/signoff/$(TOP)-eco1 -j 8 --record || status=1; \
+	$(MAKE) --no-print-directory -k check-four-state check-floorplan check-slvt check-scan-shift DESIGN=$(ECO_DESIGN) \
+	  CHECK_NETLIST=$(ECO_DB) FLOORPLAN_DB=$(ECO_DB) CHECKS_OUT=build/checks/eco1 || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory views-readback || status=1; \
 	exit $$status
 
@@ -233,10 +248,13 @@ CI_OUT = build/ci
 ci:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
 
+# the function checks run on the rtl that ships, the patched copy of the eco
 ci-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function -j 6
-	$(MAKE) --no-print-directory check-four-state
-	$(MAKE) --no-print-directory -f tb/review.mk link-upset latency-raise bench-probes REVIEW_OUT=$(CI_OUT)/review
+	$(MAKE) --no-print-directory eco-source
+	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function -j 6
+	$(MAKE) --no-print-directory check-four-state DESIGN=$(ECO_DESIGN)
+	$(MAKE) --no-print-directory -f tb/review.mk link-upset latency-raise bench-probes DESIGN=$(ECO_DESIGN) \
+	  REVIEW_OUT=$(CI_OUT)/review
 
 ci-flow:
 	$(MAKE) --no-print-directory place

@@ -4,6 +4,7 @@
 ECO_OUT = build/eco1
 ECO_SRC = $(ECO_OUT)/src
 ECO_DESIGN = $(ECO_OUT)/design.json
+ECO_DB = $(ECO_OUT)/8_final.odb
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 
 .PHONY: eco-source
