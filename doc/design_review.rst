@@ -343,3 +343,24 @@ and are graded on the same scale.
      - Open. The Interface's expiry rule does not say which side is right
        when a raise comes while due crossings wait in order.
      - ``latency-writeback`` probe target (32 of 40 such rounds)
+   * - F11
+     - ``LATENCY`` is raised by a write taken at edge *w*, one to three edges
+       before the strobe that takes it, while the crossings of a frame that has
+       just left expire in order. The ring reads the next of them at *w* + 1
+       with the ``due`` registered at *w*, which still holds the old latency,
+       and the first trigger after the strobe selects it under the raised *L*
+       and misses its hits in full. The Interface, section Expiry, says that a
+       crossing expires only while it is due under the value written for the
+       next strobe, so that no trigger after that strobe selects an expired
+       crossing.
+     - minor
+     - The Interface should apply the written value to expiry reads from
+       the second edge after the write, as derived in the Specification,
+       section Expiry across a latency raise, and count a crossing read at
+       the edge after the write among those that had expired before the
+       raise. The RTL is not changed. The frame misses the crossing in full
+       with the truncation flag clear, which the same section of the
+       Interface already allows for a crossing of a backlog.
+     - None in the bench. A scratch copy of ``latency_raise_expiry`` with
+       the write one, two and three edges before the strobe read *x* + 1
+       at *w* + 1 in one round each, and F1 sent none of its 4 hits.
