@@ -122,7 +122,12 @@ ROUTE = $(OUT_DIR)/7_route.odb
 ECO = $(OUT_DIR)/7_3_eco.odb
 FINAL = $(OUT_DIR)/8_final.odb
 GDS = $(OUT_DIR)/8_final.gds
-VIEWS = $(OUT_DIR)/views
+# the hand-off views are made from the finished database in VIEWS_FROM, the ECO's by default
+VIEWS_FROM ?= build/eco1
+VIEWS = $(VIEWS_FROM)/views
+VIEWS_MODEL = $(VIEWS_FROM)/views_model
+VIEWS_LOGS = $(VIEWS_FROM)/logs
+VIEWS_DB = $(VIEWS_FROM)/8_final.odb
 VIEW_CORNERS = SS TT FF
 VIEW_MODES = func shift
 LAYOUT_TECH = $(KIT_DIR)/klayout.lyt
@@ -167,24 +172,35 @@ $(GDS): $(FINAL) $(LAYOUT_TECH) $(STAMPS)/stream
 	  -rd top=$(TOP) -rd gds_files="$(CELL_GDS)" -rd black_boxes=fakeram7_128x64 -rd out_file=$@ \
 	  2>&1 | tee $(LOGS)/8_stream.log
 
-$(VIEWS):
+$(VIEWS) $(VIEWS_MODEL) $(VIEWS_LOGS):
 	mkdir -p $@
 
 # one corner a session, since with several loaded the fast model takes the slow clock to output
-$(VIEWS)/$(TOP)_%.lib: $(FINAL) $(STAMPS)/views | $(VIEWS)
-	CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/9_views_$*.log
+$(VIEWS_MODEL)/$(TOP)_%.lib: $(VIEWS_DB) $(STAMPS)/views | $(VIEWS) $(VIEWS_MODEL) $(VIEWS_LOGS)
+	OUT_DIR=$(VIEWS_FROM) VIEWS_STEP=model CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS_LOGS)/9_views_$*.log
 
-$(VIEWS)/$(TOP).lef: $(FINAL) $(STAMPS)/abstract | $(VIEWS)
-	$(OPENROAD) flow/abstract.tcl 2>&1 | tee $(LOGS)/9_abstract.log
+# the model as written is read back against the flat block, and the late and early models of the
+# hand-off set are made from it with the differences as margins
+$(VIEWS)/$(TOP)_%.lib: $(VIEWS_MODEL)/$(TOP)_%.lib $(VIEWS)/$(TOP).lef checks/views_readback.tcl
+	mkdir -p $(VIEWS_MODEL)/measured
+	for part in flat model margins; do \
+	  READBACK_PART=$$part CORNER=$* READBACK_OUT=$(VIEWS_MODEL)/measured READBACK_LIBS=$(VIEWS_MODEL) $(READBACK) \
+	    > $(VIEWS_MODEL)/measured/$${part}_$*.log 2>&1 \
+	    || { echo "views: $$part $* failed, see $(VIEWS_MODEL)/measured/$${part}_$*.log"; exit 1; }; \
+	done
+	OUT_DIR=$(VIEWS_FROM) VIEWS_STEP=margins CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS_LOGS)/9_views_$*_margins.log
 
-$(VIEWS)/$(TOP)_%.sdc: $(FINAL) $(STAMPS)/views_sdc | $(VIEWS)
-	SDC=constraints/$*.sdc VIEW_MODE=$* $(OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(LOGS)/9_views_$*_sdc.log
+$(VIEWS)/$(TOP).lef: $(VIEWS_DB) $(STAMPS)/abstract | $(VIEWS) $(VIEWS_LOGS)
+	OUT_DIR=$(VIEWS_FROM) $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(VIEWS_LOGS)/9_abstract.log
+
+$(VIEWS)/$(TOP)_%.sdc: $(VIEWS_DB) $(STAMPS)/views_sdc | $(VIEWS) $(VIEWS_LOGS)
+	OUT_DIR=$(VIEWS_FROM) SDC=constraints/$*.sdc VIEW_MODE=$* $(OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(VIEWS_LOGS)/9_views_$*_sdc.log
 
 # read-back of the hand-off set: the timing model in a wrapper against the flat block, and the abstract
 # against the pin orders. one corner a session, and the report fails on any part that failed or did not run.
-READBACK_OUT = build/views_readback
+READBACK_OUT = $(VIEWS_FROM)/views_readback
 READBACK_PINS = $(VIEWS)
-READBACK = THREADS=1 READBACK_OUT=$(READBACK_OUT) READBACK_PINS=$(READBACK_PINS) openroad -no_init -no_splash -threads 1 -exit checks/views_readback.tcl
+READBACK = OUT_DIR=$(VIEWS_FROM) THREADS=1 READBACK_PINS=$(READBACK_PINS) openroad -no_init -no_splash -threads 1 -exit checks/views_readback.tcl
 .PHONY: views-readback
 views-readback:
 	rm -rf $(READBACK_OUT)
@@ -192,13 +208,13 @@ views-readback:
 	status=0; \
 	for corner in $(VIEW_CORNERS); do \
 	  for part in flat model; do \
-	    READBACK_PART=$$part CORNER=$$corner $(READBACK) > $(READBACK_OUT)/$${part}_$$corner.log 2>&1 \
+	    READBACK_PART=$$part CORNER=$$corner READBACK_OUT=$(READBACK_OUT) $(READBACK) > $(READBACK_OUT)/$${part}_$$corner.log 2>&1 \
 	      || { echo "views-readback: $$part $$corner failed, see $(READBACK_OUT)/$${part}_$$corner.log"; status=1; }; \
 	  done; \
 	done; \
-	READBACK_PART=abstract $(READBACK) > $(READBACK_OUT)/abstract.log 2>&1 \
+	READBACK_PART=abstract READBACK_OUT=$(READBACK_OUT) $(READBACK) > $(READBACK_OUT)/abstract.log 2>&1 \
 	  || { echo "views-readback: abstract failed, see $(READBACK_OUT)/abstract.log"; status=1; }; \
-	READBACK_PART=report $(READBACK) 2>&1 | grep -v '^\[INFO' || status=1; \
+	READBACK_PART=report READBACK_OUT=$(READBACK_OUT) $(READBACK) 2>&1 | grep -v '^\[INFO' || status=1; \
 	exit $$status
 
 # the layout pictures of the documents, from the pictures that the place and finish stages save

@@ -35,3 +35,10 @@ check-slvt:
 FLOORPLAN_DB ?= build/rob_top/5_3_place.odb
 check-floorplan:
 	CHECK_DB=$(FLOORPLAN_DB) openroad -no_init -no_splash -threads 1 -exit checks/floorplan.tcl
+
+# offset between the roots of clk and axi_clk that a sign-off run tolerates, from the run's output folder
+# (make clock-offset OFFSET_RUN=build/signoff/NAME), into build/clock_offset/NAME
+OFFSET_RUN ?= build/signoff/$(TOP)
+.PHONY: clock-offset
+clock-offset:
+	python3 checks/clock_offset.py $(OFFSET_RUN)

@@ -5,6 +5,7 @@ set results $::env(READBACK_OUT)
 set views $out/views
 set top $::env(TOP)
 set clocks {clk axi_clk}
+set better_allowed 1.0
 
 proc save {name values} {
   global results
@@ -34,7 +35,8 @@ proc path_ends {args} {
     set capture [$end target_clk]
     set capture [expr {$capture in {"" NULL} ? "none" : [sta::get_name $capture]}]
     lappend ends [list [sta::time_sta_ui [$end slack]] [get_full_name [$end pin]] \
-      [lmap pin [lreverse [$path pins]] {get_full_name $pin}] $launch $capture [$end is_path_delay]]
+      [lmap pin [lreverse [$path pins]] {get_full_name $pin}] $launch $capture [$end is_path_delay] \
+      [sta::time_sta_ui [$path arrival]]]
   }
   return $ends
 }
@@ -58,15 +60,25 @@ proc port_slacks {side} {
   foreach end [path_ends -from [all_inputs -no_clocks] -path_delay $side] {
     lassign $end slack pin pins launch capture bound
     set group [expr {[get_ports -quiet $pin] ne "" ? "in2out" : "in2reg"}]
-    record found $group [expr {$bound ? "bound" : $launch}] $slack [lindex $pins 0] $pin
+    set clock [expr {$bound ? "bound" : $launch}]
+    record found $group $clock $slack [lindex $pins 0] $pin
+    record_port found [lindex $pins 0] $group $clock $slack
   }
   foreach end [path_ends -to [all_outputs] -path_delay $side] {
-    lassign $end slack pin pins launch capture bound
+    lassign $end slack pin pins launch capture bound arrival
     set start [start_of $pins]
     if {[get_ports -quiet $start] ne ""} continue
-    record found reg2out $capture $slack $start $pin
+    record found reg2out $capture $slack $start $pin $arrival
+    record_port found $pin reg2out $capture $slack
   }
   return $found
+}
+
+# group and worst slack of each port, under the key ports, which no group takes as a name
+proc record_port {var port group clock slack} {
+  upvar $var found
+  if {[dict exists $found ports $port] && [lindex [dict get $found ports $port] 2] <= $slack} return
+  dict set found ports $port [list $group $clock $slack]
 }
 
 # earliest and latest rising edge at the registers and, apart, at the SRAM clock pins
@@ -131,6 +143,7 @@ proc report_worst {values file} {
   utl::teeStringBegin
   foreach side {max min} {
     dict for {group clocks} [dict get $values $side] {
+      if {$group eq "ports"} continue
       dict for {clock worst} $clocks {
         lassign $worst slack start end
         puts "$group $clock $side"
@@ -146,14 +159,31 @@ proc report_worst {values file} {
   close $channel
 }
 
-proc record {var group clock slack start end} {
+proc record {var group clock slack start end {arrival ""}} {
   upvar $var found
   if {[dict exists $found $group $clock] && [lindex [dict get $found $group $clock] 0] <= $slack} return
-  dict set found $group $clock [list $slack $start $end]
+  dict set found $group $clock [list $slack $start $end $arrival]
 }
 
 proc groups {values group} {
   return [expr {[dict exists $values $group] ? [dict keys [dict get $values $group]] : {}}]
+}
+
+# the model's slack moved by the arrival at the reference register that the flat timing used, since the
+# flat budgets count from that register and the model's from the clock edge at the pin. the difference
+# is the moved model slack less the flat slack.
+proc compare {flat model state side group clock} {
+  lassign [dict get $flat $state $side $group $clock] flat_slack start end
+  set model_slack [lindex [dict get $model $state $side $group $clock] 0]
+  set shift 0.0
+  if {$clock ne "bound"} {
+    set shift [dict get $flat $state reference $clock $side]
+    if {($group eq "in2reg") == ($side eq "max")} {
+      set shift [expr {-$shift}]
+    }
+  }
+  set adjusted [expr {$model_slack + $shift}]
+  return [list $flat_slack $model_slack $shift $adjusted [expr {$adjusted - $flat_slack}] $start $end]
 }
 
 # earliest and latest arrival of a rising clock edge at the sinks, from the latency report
@@ -213,7 +243,19 @@ switch $part {
       }
     }
     read_liberty $kit/fakeram7_128x64.lib
-    read_liberty $views/${top}_$corner.lib
+
+    # the late model for setup and the early one, where there is one, for hold
+    set libraries [expr {[info exists ::env(READBACK_LIBS)] ? $::env(READBACK_LIBS) : $views}]
+    set late $libraries/${top}_$corner.lib
+    set early $libraries/${top}_${corner}_early.lib
+    if {[file exists $early]} {
+      read_liberty -max $late
+      read_liberty -min $early
+      set models [list $late $early]
+    } else {
+      read_liberty $late
+      set models [list $late]
+    }
 
     set netlist [open $views/$top.v]
     set declarations {}
@@ -243,7 +285,7 @@ switch $part {
     set ::clock_tree_built 1
     read_constraints
 
-    set values [dict create corner $corner]
+    set values [dict create corner $corner models $models]
     lassign [clock_latencies] latency text
     dict set values latency $latency
     puts $text
@@ -364,6 +406,42 @@ switch $part {
     }
   }
 
+  margins {
+    # margins for the hand-off model of one corner: each port takes the difference of its group, rounded
+    # up to 0.1 ps, where the model reads better than the flat block. the top level derates the clock to
+    # output arcs, so their margin is divided by the derate, taken from the arrival of the worst path with
+    # and without the derates.
+    set corner $::env(CORNER)
+    set flat [load flat_$corner]
+    set model [load model_$corner]
+    set margins [dict create max {} min {}]
+    set lines {}
+    foreach side {max min} {
+      set modelled [dict get $model derated $side]
+      dict for {port entry} [dict get $modelled ports] {
+        lassign $entry group clock
+        set key "$side $group $clock"
+        if {![info exists margin($key)]} {
+          if {![dict exists $flat derated $side $group $clock]} {
+            error "$side $group $clock: in the model only"
+          }
+          set difference [lindex [compare $flat $model derated $side $group $clock] 4]
+          set derate 1.0
+          if {$group eq "reg2out"} {
+            set derate [expr {[lindex [dict get $modelled $group $clock] 3] /
+                              [lindex [dict get $model underated $side $group $clock] 3]}]
+          }
+          set margin($key) [expr {max(0.0, ceil($difference / $derate * 10.0) / 10.0)}]
+          lappend lines [format "%s %-5s %-7s %-7s difference %7.1f ps, derate %.3f, margin %6.1f ps" $corner \
+            [expr {$side eq "max" ? "setup" : "hold"}] $group $clock $difference $derate $margin($key)]
+        }
+        dict set margins $side $port $margin($key)
+      }
+    }
+    save margins_$corner $margins
+    puts [join $lines \n]
+  }
+
   report {
     set failures {}
     set lines [list "views of $out/8_final.odb in $views" ""]
@@ -424,52 +502,54 @@ switch $part {
       }
     }
 
-    # port slacks. the flat budgets count from the reference register, the model's from the clock
-    # edge at the pin, so the model's slack is moved by the reference arrival of the same check.
+    # port slacks. a top level times the block from the model, so the model must read no better than
+    # the flat block in any group.
     lappend lines "" "port slacks, func (ps)" \
       [format "  %-6s %-5s %-7s %-7s %9s %9s %9s %9s %9s %9s  %s" corner check group clock flat model \
         reference adjusted difference underated "worst flat path"]
+    set largest ""
     foreach corner $corners {
       if {![dict exists $flat $corner] || ![dict exists $model $corner]} continue
       foreach side {max min} {
         set check [expr {$side eq "max" ? "setup" : "hold"}]
-        foreach state {derated underated} {
-          set found($state) [dict get $flat $corner $state $side]
-          set modelled($state) [dict get $model $corner $state $side]
-        }
+        set found [dict get $flat $corner derated $side]
+        set modelled [dict get $model $corner derated $side]
         foreach group {in2reg reg2out in2out} {
-          set keys [lsort -unique [concat [groups $found(derated) $group] \
-                                          [groups $modelled(derated) $group]]]
-          foreach clock $keys {
-            if {![dict exists $found(derated) $group $clock] || ![dict exists $modelled(derated) $group $clock]} {
+          foreach clock [lsort -unique [concat [groups $found $group] [groups $modelled $group]]] {
+            if {![dict exists $found $group $clock] || ![dict exists $modelled $group $clock]} {
               lappend failures "timing $corner $check $group $clock: in one view only"
               continue
             }
-            foreach state {derated underated} {
-              lassign [dict get $found($state) $group $clock] flat_slack start end
-              set model_slack [lindex [dict get $modelled($state) $group $clock] 0]
-              set shift 0.0
-              if {$clock ne "bound"} {
-                set shift [dict get $flat $corner $state reference $clock $side]
-                if {($group eq "in2reg") == ($side eq "max")} {
-                  set shift [expr {-$shift}]
-                }
-              }
-              set adjusted($state) [expr {$model_slack + $shift}]
-              set difference($state) [expr {$adjusted($state) - $flat_slack}]
-              if {$state eq "derated"} {
-                set row [list $flat_slack $model_slack $shift $start $end]
-              }
-            }
-            lassign $row flat_slack model_slack shift start end
+            lassign [compare [dict get $flat $corner] [dict get $model $corner] derated $side $group $clock] \
+              flat_slack model_slack shift adjusted difference start end
+            set underated [lindex [compare [dict get $flat $corner] [dict get $model $corner] underated \
+              $side $group $clock] 4]
             lappend lines [format "  %-6s %-5s %-7s %-7s %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f  %s -> %s" \
-              $corner $check $group $clock $flat_slack $model_slack $shift $adjusted(derated) \
-              $difference(derated) $difference(underated) $start $end]
-            if {($flat_slack < 0) != ($adjusted(derated) < 0)} {
-              lappend failures "timing $corner $check $group $clock: flat $flat_slack ps, model $adjusted(derated) ps"
+              $corner $check $group $clock $flat_slack $model_slack $shift $adjusted \
+              $difference $underated $start $end]
+            if {$largest eq "" || $difference > [lindex $largest 0]} {
+              set largest [list $difference $corner $check $group $clock]
+            }
+            if {($flat_slack < 0) != ($adjusted < 0)} {
+              lappend failures "timing $corner $check $group $clock: flat $flat_slack ps, model $adjusted ps"
+            }
+            if {$difference > $::better_allowed} {
+              lappend failures [format "timing %s %s %s %s: the model reads %.1f ps better than the flat block" \
+                $corner $check $group $clock $difference]
             }
           }
         }
+      }
+    }
+    if {$largest ne ""} {
+      lappend lines [format "  model less flat at most %.1f ps (%s %s %s %s), allowed %.1f ps" {*}$largest \
+        $::better_allowed]
+    }
+
+    # the hand-off set holds a late and an early model at each corner
+    dict for {corner values} $model {
+      if {[llength [dict get $values models]] != 2} {
+        lappend failures "model $corner: no early model beside [dict get $values models]"
       }
     }
 
