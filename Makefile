@@ -140,7 +140,7 @@ route: $(ROUTE)
 eco: $(ECO)
 finish: $(GDS)
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) $(VIEWS)/$(TOP).lef \
-  $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP)_$(mode).sdc)
+  $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP)_$(mode).sdc) $(VIEWS_FROM)/8_final.gds
 
 $(CTS): $(PLACE) $(STAMPS)/cts
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/6_cts.log

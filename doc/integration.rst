@@ -11,16 +11,18 @@ Specification chapter.
 Hand-off views
 --------------
 
-``make views`` writes the set from the finished database into
-``build/rob_top/views``, with one OpenROAD session for each corner of the
-timing model and for each mode of the constraints. The layout comes from
-``make finish``.
+``make views`` writes the set from the finished database in the folder
+``VIEWS_FROM`` into its ``views`` folder, with one OpenROAD session for each
+corner of the timing model and for each mode of the constraints. Release 1.1
+is made from the ECO's database, the default (``build/eco1``), and ``make views
+VIEWS_FROM=build/rob_top`` makes the set of the release build. The layout
+comes with the database.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File under ``build/rob_top``
+     - File under ``VIEWS_FROM``
      - Corner or mode
      - Made by
    * - layout
@@ -39,9 +41,14 @@ timing model and for each mode of the constraints. The layout comes from
      - ``views/rob_top_north.txt``, ``views/rob_top_south.txt``
      - none
      - ``make views``, ``flow/abstract.tcl``
-   * - timing model
+   * - timing model, late
      - ``views/rob_top_SS.lib``, ``views/rob_top_TT.lib``,
        ``views/rob_top_FF.lib``
+     - SS, TT and FF in func
+     - ``make views``, ``flow/views.tcl``
+   * - timing model, early
+     - ``views/rob_top_SS_early.lib``, ``views/rob_top_TT_early.lib``,
+       ``views/rob_top_FF_early.lib``
      - SS, TT and FF in func
      - ``make views``, ``flow/views.tcl``
    * - parasitics
@@ -66,43 +73,197 @@ every figure of the timing model that passes through an SRAM is an estimate.
 Timing model at the top level
 -----------------------------
 
-The port budgets of the constraints count from the mean clock arrival of the
-block's registers, through a reference register near the mean. The model has
-no registers, so on the model every budget counts from the clock edge at the
-block's pin. The top level must add the insertion delay of the block (the mean
-in `Clocks`_) to each input delay and take it off each output delay.
+The model of each corner is a pair of Liberty libraries with the same cell,
+pins and arcs. The late library serves setup and the early library serves
+hold, and the two differ only in their clock to output arcs. OpenSTA reads
+them with ``read_liberty -max`` and ``read_liberty -min``, and other timers
+take them as the late and early library sets of the corner. The model must
+be timed with propagated clocks. With an ideal clock, OpenSTA takes the clock
+tree inside the model off its arcs.
 
-The model must be timed with propagated clocks. With an ideal clock, OpenSTA
-takes the clock tree inside the model off its arcs.
+The port budgets of the constraints count from the clock arrival at a
+reference register near the mean of the block's registers. The model has no
+registers, so on the model every budget counts from the clock edge at the
+block's pin. To check the budgets on the model alone, the top level adds the
+arrival at the reference register to each input delay and takes it off each
+output delay, the late arrival for ``-max`` and the early one for ``-min``.
 
-Three limits of the model were found by the read-back below:
+.. list-table:: Clock arrival at the reference registers, rising edge, with the derates (ps)
+   :header-rows: 1
 
-* Its setup and hold checks on the inputs carry no on-chip variation, and the
-  derates of the top level scale only its clock to output arcs. The inputs
-  therefore read up to 42 ps better than on the flat block.
-* It holds one clock to output delay for each output and edge, the late one,
-  so the hold of the outputs reads about 9 to 21 ps better than on the flat block.
+   * - Clock
+     - Corner
+     - Early
+     - Late
+   * - ``clk``
+     - SS
+     - 283.2
+     - 328.5
+   * - ``clk``
+     - TT
+     - 208.8
+     - 239.2
+   * - ``clk``
+     - FF
+     - 165.6
+     - 190.8
+   * - ``axi_clk``
+     - SS
+     - 307.6
+     - 350.4
+   * - ``axi_clk``
+     - TT
+     - 226.9
+     - 257.8
+   * - ``axi_clk``
+     - FF
+     - 181.0
+     - 205.2
+
+These arrivals are those of release 1.0's build of run 010, and the read-back
+report of each set gives its own.
+
+Limits of the written model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model that OpenSTA's ``write_timing_model`` gives reads better than the
+flat block. The command takes no option beyond the corner and the names
+(``-scene``, ``-library_name``, ``-cell_name``), so the following are limits of
+the tool:
+
+* The setup and hold checks of the inputs are written without derates or
+  on-chip variation, and the derates of the top level scale only the model's
+  delay arcs. The inputs therefore read 13 to 42 ps better at setup and 12 to
+  36 ps better at hold.
+* Each output has one clock to output delay for each edge, the late one, so
+  the hold of the outputs reads 9 to 20 ps better.
 * ``rst_n`` and ``axi_rst_n`` are bounded by ``set_max_delay
   -ignore_clock_latency``. The model folds the clock tree into the setup check
   of these pins, and the bound cannot take it off, so they read better by
-  about the insertion delay. The flat figure (more than 1 ns of slack) holds.
+  about the insertion delay (179 to 286 ps).
+* Given two arcs of the same type between the same pins, OpenSTA times both
+  with the tables of the first, so an early clock to output arc can't be
+  given beside the late one in one library.
+
+Margins
+~~~~~~~
+
+``make views`` therefore makes the model of each corner in two steps.
+``flow/views.tcl`` writes the model as OpenSTA gives it into ``views_model``,
+and the read-back below times that model against the flat block of the same
+database. Wherever the model reads better, the difference of the port group
+(corner, check, path and clock) is rounded up to 0.1 ps and becomes the margin
+of every port of the group:
+
+* on inputs, it is added to the setup or hold tables of the pin in both
+  libraries;
+* on outputs at setup, it is added to the clock to output arcs of the late
+  library;
+* on outputs at hold, it is taken off the clock to output arcs of the early
+  library.
+
+The top level derates the clock to output arcs, so their margin is divided by
+the derate of the constraints (1.05 late, 0.95 early), which the read-back
+takes from the worst path of the group timed with and without the derates.
+The margins are measured again at every ``make views``, and each set carries
+those of its own database. A top level that times the ports as synchronous
+inputs sees ``rst_n`` and ``axi_rst_n`` pessimistic by their margin.
+
+.. list-table:: Margins of the model of release 1.0's build of run 010 (ps)
+   :header-rows: 1
+
+   * - Check
+     - Path
+     - Clock
+     - SS
+     - TT
+     - FF
+   * - setup
+     - input to register
+     - ``clk``
+     - 24.9
+     - 18.2
+     - 13.2
+   * - setup
+     - input to register
+     - ``axi_clk``
+     - 41.6
+     - 29.4
+     - 22.8
+   * - setup
+     - reset to synchronizer
+     - none
+     - 285.8
+     - 217.8
+     - 179.0
+   * - setup
+     - register to output
+     - ``clk``
+     - 6.5
+     - 1.6
+     - 0
+   * - setup
+     - register to output
+     - ``axi_clk``
+     - 0
+     - 0
+     - 0
+   * - hold
+     - input to register
+     - ``clk``
+     - 36.4
+     - 22.5
+     - 15.7
+   * - hold
+     - input to register
+     - ``axi_clk``
+     - 20.8
+     - 15.4
+     - 12.2
+   * - hold
+     - register to output
+     - ``clk``
+     - 11.6
+     - 10.8
+     - 9.3
+   * - hold
+     - register to output
+     - ``axi_clk``
+     - 21.2
+     - 14.3
+     - 10.8
 
 Read-back
 ~~~~~~~~~
 
-``make views-readback`` reads the set back into OpenSTA and OpenROAD, one
-corner for each session, and writes ``build/views_readback/report.txt``. It
-fails on any part that does not run and on any mismatch. The Liberty model is
-instantiated in a wrapper with the same ports and timed with the func
-constraints. The flat block is timed from ``8_final.odb`` with the SPEF and
-the func constraints of the same corner. The abstract is placed in a die of its
-own size, and every pin must lie on the die edge, and on the north and south
-edges at the position that the pin-order files give.
+``make views-readback`` reads the set in ``VIEWS_FROM`` back into OpenSTA and
+OpenROAD, one corner for each session, and writes
+``views_readback/report.txt`` beside the views. The late and early libraries
+are instantiated in a wrapper with the same ports and timed with the func
+constraints. The flat block is timed from the ``8_final.odb`` of the same
+folder with the SPEF and the func constraints of the same corner. The abstract
+is placed in a die of its own size, and every pin must lie on the die edge,
+and on the north and south edges at the position that the pin-order files
+give.
 
-The figures below come from run 010, the release build of commit d471fbb,
-whose ``make signoff`` ends with this read-back. They are the same as those
-of run 008's database read back at commit 6f71326, since the two finished
-databases are the same. The target takes 3 to 4 minutes on one thread.
+The target fails on any part that does not run, on any mismatch, on a corner
+without its early library, and where the model reads better than the flat
+block by more than 1 ps. That limit holds for every port group at every
+corner (SS, TT and FF) and check (setup and hold). The groups are the paths
+from inputs to registers and from registers to outputs, by clock, and the
+paths from the resets to their synchronizers.
+
+For the comparison the model's slack is moved by the arrival at the reference
+register that the flat timing used, as in the table of reference arrivals
+above. The difference is the model's slack less the flat slack, once with the
+derates of the constraints and once with no derate on either side. The limit
+applies to the first.
+
+The figures below come from release 1.0's build of run 010 (finished DEF MD5
+71fcba35...), whose database was copied into ``build/eco1`` and made into
+views at this commit. The model as written is the one that ``make views``
+measures for its margins, and it is the same file as release 1.0's model.
+The read-back took about 8 minutes on one thread.
 
 .. list-table:: Abstract read back
    :header-rows: 1
@@ -122,135 +283,237 @@ databases are the same. The target takes 3 to 4 minutes on one thread.
    * - pins off the edge or off the pin orders
      - 0
 
-For the comparison the model's slack is moved by the arrival at the reference
-register that the flat timing used. That arrival is the late one for setup
-and the early one for hold, for example 328.5 ps and 283.2 ps for ``clk`` at
-SS. The difference is the model's slack less the flat slack, once with the
-derates of the constraints and once with no derate on either side.
-
-.. list-table:: Worst port slack in func, run 010 (ps)
+.. list-table:: Worst port slack in func, and the model's slack less the flat slack, release 1.0's build of run 010 (ps)
    :header-rows: 1
 
-   * - Check
+   * - Corner
+     - Check
      - Path
      - Clock
      - Flat
-     - Model
-     - Difference
-     - Without derates
-   * - SS setup
+     - Model as written
+     - Hand-off model
+   * - SS
+     - setup
      - input to register
      - ``clk``
      - 147.1
-     - 171.9
      - 24.8
-     - -11.6
-   * - SS setup
+     - -0.1
+   * - SS
+     - setup
      - input to register
      - ``axi_clk``
      - 556.4
-     - 597.9
      - 41.5
-     - 0.9
-   * - SS setup
-     - register to output
-     - ``clk``
-     - 99.0
-     - 105.8
-     - 6.8
-     - 6.5
-   * - SS setup
-     - register to output
-     - ``axi_clk``
-     - 905.0
-     - 898.3
-     - -6.7
-     - -6.4
-   * - SS setup
+     - -0.1
+   * - SS
+     - setup
      - reset to synchronizer
      - none
      - 1038.4
-     - 1324.2
      - 285.8
-     - 284.7
-   * - FF setup
+     - 0.0
+   * - SS
+     - setup
+     - register to output
+     - ``clk``
+     - 99.0
+     - 6.8
+     - 0.0
+   * - SS
+     - setup
+     - register to output
+     - ``axi_clk``
+     - 905.0
+     - -6.7
+     - -6.7
+   * - SS
+     - hold
+     - input to register
+     - ``clk``
+     - 44.4
+     - 36.3
+     - -0.1
+   * - SS
+     - hold
+     - input to register
+     - ``axi_clk``
+     - 17.3
+     - 20.8
+     - 0.0
+   * - SS
+     - hold
+     - register to output
+     - ``clk``
+     - 93.6
+     - 11.0
+     - 0.0
+   * - SS
+     - hold
+     - register to output
+     - ``axi_clk``
+     - 90.7
+     - 20.1
+     - -0.1
+   * - TT
+     - setup
+     - input to register
+     - ``clk``
+     - 294.5
+     - 18.1
+     - -0.1
+   * - TT
+     - setup
+     - input to register
+     - ``axi_clk``
+     - 729.4
+     - 29.4
+     - 0.0
+   * - TT
+     - setup
+     - reset to synchronizer
+     - none
+     - 1053.2
+     - 217.7
+     - -0.1
+   * - TT
+     - setup
+     - register to output
+     - ``clk``
+     - 247.5
+     - 1.7
+     - 0.0
+   * - TT
+     - setup
+     - register to output
+     - ``axi_clk``
+     - 978.2
+     - -4.8
+     - -4.8
+   * - TT
+     - hold
+     - input to register
+     - ``clk``
+     - 29.0
+     - 22.4
+     - -0.1
+   * - TT
+     - hold
+     - input to register
+     - ``axi_clk``
+     - 16.3
+     - 15.4
+     - 0.0
+   * - TT
+     - hold
+     - register to output
+     - ``clk``
+     - 63.3
+     - 10.2
+     - -0.1
+   * - TT
+     - hold
+     - register to output
+     - ``axi_clk``
+     - 61.5
+     - 13.6
+     - 0.0
+   * - FF
+     - setup
      - input to register
      - ``clk``
      - 352.7
-     - 365.8
      - 13.2
-     - -2.6
-   * - FF setup
+     - 0.0
+   * - FF
+     - setup
      - input to register
      - ``axi_clk``
      - 824.5
-     - 847.2
      - 22.7
-     - 0.1
-   * - FF setup
-     - register to output
-     - ``clk``
-     - 331.8
-     - 331.1
-     - -0.7
-     - -0.6
-   * - FF setup
-     - register to output
-     - ``axi_clk``
-     - 1021.5
-     - 1017.8
-     - -3.8
-     - -3.6
-   * - FF setup
+     - -0.1
+   * - FF
+     - setup
      - reset to synchronizer
      - none
      - 1060.9
-     - 1239.8
      - 178.9
-     - 178.3
-   * - FF hold
+     - -0.1
+   * - FF
+     - setup
+     - register to output
+     - ``clk``
+     - 331.8
+     - -0.7
+     - -0.7
+   * - FF
+     - setup
+     - register to output
+     - ``axi_clk``
+     - 1021.5
+     - -3.8
+     - -3.8
+   * - FF
+     - hold
      - input to register
      - ``clk``
      - 14.6
-     - 30.3
      - 15.7
-     - 3.9
-   * - FF hold
+     - 0.0
+   * - FF
+     - hold
      - input to register
      - ``axi_clk``
      - 15.9
-     - 28.1
      - 12.2
-     - 0.5
-   * - FF hold
+     - 0.0
+   * - FF
+     - hold
      - register to output
      - ``clk``
      - 46.5
-     - 55.3
      - 8.8
-     - 9.3
-   * - FF hold
+     - 0.0
+   * - FF
+     - hold
      - register to output
      - ``axi_clk``
      - 42.4
-     - 52.6
      - 10.2
-     - 10.7
+     - -0.1
+
+The hand-off model reads no better than the flat block in any group (the
+largest difference is -0.0 ps), and the report ends with ``views read-back
+PASS``. It reads worse by up
+to 6.7 ps on the outputs of ``axi_clk`` at setup, where the written model was
+already pessimistic and keeps a margin of 0. With no derate on either side,
+its inputs read 12 to 41 ps worse than the flat block, which is the on-chip
+variation that the margins carry.
+
+Release 1.0's own set, one library a corner without margins, was read back
+against the same database with ``make views-readback VIEWS_FROM`` set to a
+folder that holds it. The target failed with 26 problems, 23 groups that read
+better by more than 1 ps and three corners without an early library::
+
+   model less flat at most 285.8 ps (SS setup in2reg bound), allowed 1.0 ps
+   FAIL timing SS setup in2reg axi_clk: the model reads 41.5 ps better than the flat block
+   FAIL timing SS hold reg2out axi_clk: the model reads 20.1 ps better than the flat block
+   FAIL timing FF hold reg2out clk: the model reads 8.8 ps better than the flat block
+   FAIL model SS: no early model beside build/rel10/views/rob_top_SS.lib
+   views read-back FAIL, problems: 26
 
 No path runs from an input port to an output port in either view. Where the
 run 010 sign-off reports the same path, the flat figures agree with it (99.0
 and 331.8 ps output setup at SS and FF, 42.4 ps output hold at FF, 352.7 ps
-setup from ``bx_sync`` at FF). The report also holds TT and the hold at SS.
+setup from ``bx_sync`` at FF).
 
-The differences over 1 ps have these causes:
-
-* On the inputs, the part that goes when the derates are removed (12 to 41
-  ps) is the missing on-chip variation of the model's checks.
-* On the outputs at hold, the model uses the late clock to output delay.
-* On the resets, the clock tree is folded into the model's checks.
-* The rest, up to 14.1 ps at SS, was not separated further. The model was
-  written with an ideal edge at every input and clock pin, while the flat
-  block has the board driver on each pin, which is the likely cause.
+Of the written model's differences, the part that stays with no derate on
+either side was not separated further. It is up to 14.1 ps on the inputs at
+SS hold. The model was written with an ideal edge at every input and clock
+pin, while the flat block has the board driver on each pin, which is the
+likely cause. The margins cover it, since they are measured with the derates
+and the board drivers in place.
 
 Clocks
 ------
@@ -325,6 +588,111 @@ tree carries no derate. Against the registers of the flat block with no
 derate it is 1.3 to 14.1 ps early, most at SS on ``clk``. Routing left
 ``axi_clk`` 25 ps later than ``clk`` at SS, which the block's own timing of the
 paths between the domains includes.
+
+Offset between the clock roots
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block times the paths between ``clk`` and ``axi_clk`` with both roots at
+the same time. If the root of ``axi_clk`` arrives later than that of ``clk``,
+the offset comes off the hold slack of the paths from ``clk`` to ``axi_clk``
+and off the setup slack of the paths from ``axi_clk`` to ``clk``. If it
+arrives earlier, the offset comes off the setup slack from ``clk`` to
+``axi_clk`` and the hold slack from ``axi_clk`` to ``clk``. The offset that
+the block tolerates in each direction is the smallest of those slacks, which
+already hold the derates and the uncertainty of the constraints (33 ps at
+setup, 8 ps at hold).
+
+``make clock-offset OFFSET_RUN=build/signoff/NAME`` gives the tables below for
+a sign-off run, from the run's output folder, into
+``build/clock_offset/NAME/report.txt``. The sign-off's timing lists only the
+worst path of each endpoint, and at many endpoints of these paths that is a
+path within one domain, so ``checks/clock_offset.py`` times the paths between
+the domains again in OpenSTA, one corner a session at SS and FF. Each session
+reads the database, the libraries, the SPEF and the constraints that the run's
+timing check named for that corner, and the check fails unless the session's
+worst setup and hold slack agree with the run's within 0.5 ps.
+
+.. list-table:: Paths between the domains in func, release 1.0's build of run 010 (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Check
+     - From
+     - To
+     - Endpoints
+     - Worst slack
+   * - SS
+     - setup
+     - ``clk``
+     - ``axi_clk``
+     - 32
+     - 573.4
+   * - SS
+     - setup
+     - ``axi_clk``
+     - ``clk``
+     - 23
+     - 167.4
+   * - SS
+     - hold
+     - ``clk``
+     - ``axi_clk``
+     - 32
+     - 30.3
+   * - SS
+     - hold
+     - ``axi_clk``
+     - ``clk``
+     - 23
+     - 110.9
+   * - FF
+     - setup
+     - ``clk``
+     - ``axi_clk``
+     - 32
+     - 793.5
+   * - FF
+     - setup
+     - ``axi_clk``
+     - ``clk``
+     - 23
+     - 591.0
+   * - FF
+     - hold
+     - ``clk``
+     - ``axi_clk``
+     - 32
+     - 5.5
+   * - FF
+     - hold
+     - ``axi_clk``
+     - ``clk``
+     - 23
+     - 39.1
+
+.. list-table:: Offset between the roots tolerated, release 1.0's build of run 010 (ps)
+   :header-rows: 1
+
+   * - Root of ``axi_clk``
+     - SS
+     - FF
+     - Limited by
+   * - later than ``clk``
+     - 30.3
+     - 5.5
+     - hold from ``clk`` to ``axi_clk``
+   * - earlier than ``clk``
+     - 110.9
+     - 39.1
+     - hold from ``axi_clk`` to ``clk``
+
+The worst paths from ``clk`` to ``axi_clk`` end at the read data register of
+the AXI4-Lite slave (``s_axi_rdata``), and the worst hold path at both corners
+starts at the counter bit ``hits_dropped[16]``. This path is
+also the worst hold path of the whole block at FF. The top level must
+therefore deliver the root of ``axi_clk`` no more than 5.5 ps after and no
+more than 39.1 ps before that of ``clk`` at FF, and within 30.3 ps and 110.9
+ps at SS. TT was not timed.
 
 Resets and crossing synchronization
 -----------------------------------

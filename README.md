@@ -61,10 +61,13 @@ same build printed `SIGNOFF PASS rob_top: 30 passed; not applicable: frozen,
 antenna, rebuilt, levels` (its record check compared the 20 figures of
 runs/signoff.csv).
 
-The hand-off set is built by `make views` (after `make finish`) into
-build/rob_top/views: Liberty at SS, TT and FF, the abstract LEF, the netlist,
-SPEF at each corner, the SDC of func and shift, and the north and south pin
-orders, with the GDS at build/rob_top/8_final.gds. None of it is committed.
+The hand-off set is built by `make views` from the finished database in the
+folder VIEWS_FROM into its views folder: late and early Liberty at SS, TT and
+FF, the abstract LEF, the netlist, SPEF at each corner, the SDC of func and
+shift, and the north and south pin orders, with the GDS beside the database.
+VIEWS_FROM is build/eco1, the ECO's database, unless set, so the release
+build's set needs `make views VIEWS_FROM=build/rob_top`, and `make signoff`
+of the release build needs the same setting. None of it is committed.
 doc/integration.rst lists the set and its read-back figures.
 
 The release is not signed off on the items below. The sign-off command does
@@ -113,7 +116,8 @@ records. They change no RTL, constraint or flow script.
 | `make place` | kit, synthesis, floorplan, power grid, scan swap, global placement, chain stitching and detailed placement into build/rob_top |
 | `make cts`, `make route`, `make eco`, `make finish`, `make views` | clock tree with scan reorder and timing repair, global and detailed routing with fill, the ECO stage on the routed database (extraction at SS, TT and FF, and, with ECO_ROUNDS above 0, a repair round for hold, slew, clock-pin slew or the nets named in ECO_REROUTE_NETS that routes the block again), the finished database and GDS, and the hand-off views (Liberty at SS, TT and FF, LEF, netlist, SDC, SPEF, pin orders) |
 | `make signoff` | every stage to GDS and the views, `signoff run signoff/rob_top.toml` in both modes with `--record`, the project's own checks on the finished database, and `make views-readback`; takes hours, outside CI |
-| `make views-readback` | the timing model of each corner read back into OpenSTA against the flat block, and the abstract against the pin orders (doc/integration.rst) |
+| `make views-readback` | the timing model of each corner read back into OpenSTA against the flat block of VIEWS_FROM, failing where it reads better by more than 1 ps, and the abstract against the pin orders (doc/integration.rst) |
+| `make clock-offset OFFSET_RUN=build/signoff/NAME` | the paths between clk and axi_clk of a sign-off run timed again at SS and FF, and the offset between the clock roots that they tolerate (doc/integration.rst) |
 | `make formal` | the SymbiYosys checks of mutant 94's state; fails, since the whole-block proof is undecided |
 | `make -f tb/review.mk intake-rate`, `link-upset`, `latency-raise`, `latency-writeback`, `bench-probes`, `overdue-sweep` | the probe runs of R23, R22, R24 and F9, the twelve bench runs with hierarchical probes, and the sweep of the allowance behind a cut; `intake-rate` and `latency-writeback` fail (R23 and F9 are open), `overdue-sweep` is outside CI, the others run in CI |
 | `make model` | the Murphi models of the hit store and their seeded faults (rumur, outside CI, about three minutes at 6 threads) |
