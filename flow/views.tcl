@@ -30,11 +30,10 @@ switch $::env(VIEWS_STEP) {
   }
 
   margins {
-    # the model as written reads better than the flat block (no derate or on-chip variation in its checks,
-    # one clock to output arc, the late one). each port group gets the difference that the read-back of
-    # this database measured: on its setup and hold tables, and on the clock to output arcs of the late
-    # model for setup and of the early model for hold. OpenSTA keeps only the first of two arcs of one
-    # type between the same pins, so the early arcs go into a library of their own.
+    # the written model reads better than the flat block, so each port takes the difference of its group,
+    # as the read-back of this database measured it, on its setup and hold tables and on its clock to
+    # output arcs, late for setup and early for hold. the early arcs go into a library of their own, since
+    # OpenSTA times a second arc between the same pins with the tables of the first.
     set file [open $written/measured/margins_$corner.dict]
     set margins [read $file]
     close $file
@@ -46,8 +45,6 @@ switch $::env(VIEWS_STEP) {
     foreach variant {late early} {
       set name [expr {$variant eq "late" ? "${top}_$corner" : "${top}_${corner}_early"}]
       set result {}
-      set pin ""
-      set kind ""
       set type ""
       set shift 0.0
       foreach line $lines {
@@ -70,7 +67,10 @@ switch $::env(VIEWS_STEP) {
               set shift [expr {$variant eq "late" ? [dict get $margins max $pin] : -[dict get $margins min $pin]}]
             }
           }
-        } elseif {$shift != 0.0 && [regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head numbers tail]} {
+        } elseif {$shift != 0.0 && [regexp {^\s*values\(} $line]} {
+          if {![regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head numbers tail]} {
+            error "$pin: a table of more than one line, which this step does not shift: $line"
+          }
           set numbers [join [lmap value [split $numbers ,] {format %.5f [expr {[string trim $value] + $shift}]}] ,]
           set line $head$numbers$tail
         }
