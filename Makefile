@@ -175,6 +175,9 @@ $(GDS): $(FINAL) $(LAYOUT_TECH) $(STAMPS)/stream
 $(VIEWS) $(VIEWS_MODEL) $(VIEWS_LOGS):
 	mkdir -p $@
 
+# the written models stay beside the hand-off set
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_MODEL)/$(TOP)_$(corner).lib)
+
 # one corner a session, since with several loaded the fast model takes the slow clock to output
 $(VIEWS_MODEL)/$(TOP)_%.lib: $(VIEWS_DB) $(STAMPS)/views | $(VIEWS) $(VIEWS_MODEL) $(VIEWS_LOGS)
 	OUT_DIR=$(VIEWS_FROM) VIEWS_STEP=model CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS_LOGS)/9_views_$*.log

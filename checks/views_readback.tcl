@@ -175,15 +175,31 @@ proc groups {values group} {
 proc compare {flat model state side group clock} {
   lassign [dict get $flat $state $side $group $clock] flat_slack start end
   set model_slack [lindex [dict get $model $state $side $group $clock] 0]
-  set shift 0.0
-  if {$clock ne "bound"} {
-    set shift [dict get $flat $state reference $clock $side]
-    if {($group eq "in2reg") == ($side eq "max")} {
-      set shift [expr {-$shift}]
-    }
-  }
+  set shift [reference_shift $flat $state $side $group $clock]
   set adjusted [expr {$model_slack + $shift}]
   return [list $flat_slack $model_slack $shift $adjusted [expr {$adjusted - $flat_slack}] $start $end]
+}
+
+proc reference_shift {flat state side group clock} {
+  if {$clock eq "bound"} {
+    return 0.0
+  }
+  set shift [dict get $flat $state reference $clock $side]
+  return [expr {($group eq "in2reg") == ($side eq "max") ? -$shift : $shift}]
+}
+
+# the same for each port that both views time. the flat timing names an input only where it starts the
+# worst path of some register, so some inputs are not compared.
+proc port_differences {flat model side} {
+  set found [dict get $flat derated $side ports]
+  set differences {}
+  dict for {port entry} [dict get $model derated $side ports] {
+    if {![dict exists $found $port]} continue
+    lassign $entry group clock slack
+    set shift [reference_shift $flat derated $side $group $clock]
+    dict set differences $port [expr {$slack + $shift - [lindex [dict get $found $port] 2]}]
+  }
+  return $differences
 }
 
 # earliest and latest arrival of a rising clock edge at the sinks, from the latency report
@@ -407,36 +423,48 @@ switch $part {
   }
 
   margins {
-    # margins for the hand-off model of one corner: each port takes the difference of its group, rounded
-    # up to 0.1 ps, where the model reads better than the flat block. the top level derates the clock to
-    # output arcs, so their margin is divided by the derate, taken from the arrival of the worst path with
-    # and without the derates.
+    # margins for the hand-off model of one corner, rounded up to 0.1 ps, where the model reads better than
+    # the flat block: each port takes the difference of its group, or its own where that is larger. the
+    # top level derates the clock to output arcs, so their margin is divided by the derate, taken from the
+    # arrival of the worst path with and without the derates.
     set corner $::env(CORNER)
     set flat [load flat_$corner]
     set model [load model_$corner]
     set margins [dict create max {} min {}]
     set lines {}
     foreach side {max min} {
+      set check [expr {$side eq "max" ? "setup" : "hold"}]
       set modelled [dict get $model derated $side]
-      dict for {port entry} [dict get $modelled ports] {
-        lassign $entry group clock
-        set key "$side $group $clock"
-        if {![info exists margin($key)]} {
-          if {![dict exists $flat derated $side $group $clock]} {
-            error "$side $group $clock: in the model only"
-          }
-          set difference [lindex [compare $flat $model derated $side $group $clock] 4]
-          set derate 1.0
-          if {$group eq "reg2out"} {
-            set derate [expr {[lindex [dict get $modelled $group $clock] 3] /
-                              [lindex [dict get $model underated $side $group $clock] 3]}]
-          }
-          set margin($key) [expr {max(0.0, ceil($difference / $derate * 10.0) / 10.0)}]
-          lappend lines [format "%s %-5s %-7s %-7s difference %7.1f ps, derate %.3f, margin %6.1f ps" $corner \
-            [expr {$side eq "max" ? "setup" : "hold"}] $group $clock $difference $derate $margin($key)]
+      set own [port_differences $flat $model $side]
+      foreach key [lsort -unique [lmap entry [dict values [dict get $modelled ports]] {lrange $entry 0 1}]] {
+        lassign $key group clock
+        if {![dict exists $flat derated $side $group $clock]} {
+          error "$check $group $clock: in the model only"
         }
-        dict set margins $side $port $margin($key)
+        set difference($key) [lindex [compare $flat $model derated $side $group $clock] 4]
+        set derate($key) 1.0
+        if {$group eq "reg2out"} {
+          set derate($key) [expr {[lindex [dict get $modelled $group $clock] 3] /
+                                  [lindex [dict get $model underated $side $group $clock] 3]}]
+        }
+        set ports($key) {}
       }
+      dict for {port entry} [dict get $modelled ports] {
+        set key [lrange $entry 0 1]
+        set difference_of_port $difference($key)
+        if {[dict exists $own $port]} {
+          set difference_of_port [expr {max($difference_of_port, [dict get $own $port])}]
+        }
+        set margin [expr {max(0.0, ceil($difference_of_port / $derate($key) * 10.0) / 10.0)}]
+        dict set margins $side $port $margin
+        lappend ports($key) $margin
+      }
+      foreach key [lsort [array names ports]] {
+        set values [lsort -real $ports($key)]
+        lappend lines [format "%s %-5s %-7s %-7s difference %7.1f ps, derate %.3f, margins %6.1f to %6.1f ps, %d ports" \
+          $corner $check {*}$key $difference($key) $derate($key) [lindex $values 0] [lindex $values end] [llength $values]]
+      }
+      array unset ports
     }
     save margins_$corner $margins
     puts [join $lines \n]
@@ -544,6 +572,32 @@ switch $part {
     if {$largest ne ""} {
       lappend lines [format "  model less flat at most %.1f ps (%s %s %s %s), allowed %.1f ps" {*}$largest \
         $::better_allowed]
+    }
+
+    # each port on its own
+    lappend lines "" "ports, func (ps)" \
+      [format "  %-6s %-5s %8s %10s %9s  %s" corner check compared "not timed" "worst" "port"]
+    foreach corner $corners {
+      if {![dict exists $flat $corner] || ![dict exists $model $corner]} continue
+      foreach side {max min} {
+        set check [expr {$side eq "max" ? "setup" : "hold"}]
+        set differences [port_differences [dict get $flat $corner] [dict get $model $corner] $side]
+        if {![dict size $differences]} {
+          lappend failures "timing $corner $check: no port timed in both views"
+          continue
+        }
+        lassign [lsort -stride 2 -index 1 -real -decreasing $differences] port worst
+        set better [llength [lmap {name difference} $differences {
+          if {$difference <= $::better_allowed} continue
+          set name
+        }]]
+        lappend lines [format "  %-6s %-5s %8d %10d %9.1f  %s" $corner $check [dict size $differences] \
+          [expr {[dict size [dict get $model $corner derated $side ports]] - [dict size $differences]}] $worst $port]
+        if {$better} {
+          lappend failures [format "timing %s %s: %d ports read better than the flat block by more than %.1f ps, %s by %.1f ps" \
+            $corner $check $better $::better_allowed $port $worst]
+        }
+      }
     }
 
     # the hand-off set holds a late and an early model at each corner
