@@ -55,7 +55,7 @@ proc start_of {pins} {
 
 # worst slack of each port path group, by the clock that the budget of the port counts from. a bound
 # set by set_max_delay has no clock and is kept as its own group.
-proc port_slacks {side} {
+proc port_slacks {side {each_input 0}} {
   set found {}
   foreach end [path_ends -from [all_inputs -no_clocks] -path_delay $side] {
     lassign $end slack pin pins launch capture bound
@@ -63,6 +63,18 @@ proc port_slacks {side} {
     set clock [expr {$bound ? "bound" : $launch}]
     record found $group $clock $slack [lindex $pins 0] $pin
     record_port found [lindex $pins 0] $group $clock $slack
+  }
+
+  # an input that starts no register's worst path is timed on its own
+  if {$each_input} {
+    foreach port [all_inputs -no_clocks] {
+      if {[dict exists $found ports [get_full_name $port]]} continue
+      foreach end [path_ends -from $port -path_delay $side] {
+        lassign $end slack pin pins launch capture bound
+        set group [expr {[get_ports -quiet $pin] ne "" ? "in2out" : "in2reg"}]
+        record_port found [lindex $pins 0] $group [expr {$bound ? "bound" : $launch}] $slack
+      }
+    }
   }
   foreach end [path_ends -to [all_outputs] -path_delay $side] {
     lassign $end slack pin pins launch capture bound arrival
@@ -127,7 +139,8 @@ proc port_timing {part} {
     if {$state eq "underated"} {
       unset_timing_derate
     }
-    set values [dict create max [port_slacks max] min [port_slacks min]]
+    set each_input [expr {$part eq "flat" && $state eq "derated"}]
+    set values [dict create max [port_slacks max $each_input] min [port_slacks min $each_input]]
     if {$part eq "flat"} {
       dict set values reference [reference_arrivals]
       dict set values sinks [sink_latencies]
@@ -188,8 +201,7 @@ proc reference_shift {flat state side group clock} {
   return [expr {($group eq "in2reg") == ($side eq "max") ? -$shift : $shift}]
 }
 
-# the same for each port that both views time. the flat timing names an input only where it starts the
-# worst path of some register, so some inputs are not compared.
+# the same for each port that both views time
 proc port_differences {flat model side} {
   set found [dict get $flat derated $side ports]
   set differences {}

@@ -136,11 +136,13 @@ the tool:
   delay arcs. The inputs therefore read 13 to 42 ps better at setup and 12 to
   36 ps better at hold.
 * Each output has one clock to output delay for each edge, the late one, so
-  the hold of the outputs reads 9 to 20 ps better.
+  the hold of the outputs reads 9 to 20 ps better in each group. At a single
+  output whose earliest path is much shorter than its latest, it reads up to
+  240 ps better (``cd_ready[7]`` at SS).
 * ``rst_n`` and ``axi_rst_n`` are bounded by ``set_max_delay
   -ignore_clock_latency``. The model folds the clock tree into the setup check
   of these pins, and the bound cannot take it off, so they read better by
-  about the insertion delay (179 to 286 ps).
+  about the insertion delay (179 to 321 ps).
 * Given two arcs of the same type between the same pins, OpenSTA times both
   with the tables of the first, so an early clock to output arc can't be
   given beside the late one in one library.
@@ -151,9 +153,10 @@ Margins
 ``make views`` therefore makes the model of each corner in two steps.
 ``flow/views.tcl`` writes the model as OpenSTA gives it into ``views_model``,
 and the read-back below times that model against the flat block of the same
-database. Wherever the model reads better, the difference of the port group
-(corner, check, path and clock) is rounded up to 0.1 ps and becomes the margin
-of every port of the group:
+database. Wherever the model reads better, each port takes a margin: the
+difference of its port group (corner, check, path and clock), or its own
+difference where that is larger, rounded up to 0.1 ps. The margin is placed
+as follows:
 
 * on inputs, it is added to the setup or hold tables of the pin in both
   libraries;
@@ -165,73 +168,85 @@ of every port of the group:
 The top level derates the clock to output arcs, so their margin is divided by
 the derate of the constraints (1.05 late, 0.95 early), which the read-back
 takes from the worst path of the group timed with and without the derates.
+The flat timing names an input only where it starts the worst path of some
+register, and an input that it does not name takes the margin of its group.
 The margins are measured again at every ``make views``, and each set carries
-those of its own database. A top level that times the ports as synchronous
-inputs sees ``rst_n`` and ``axi_rst_n`` pessimistic by their margin.
+those of its own database. A top level that times ``rst_n`` and ``axi_rst_n``
+as synchronous inputs sees them pessimistic by their margin.
 
-.. list-table:: Margins of the model of release 1.0's build of run 010 (ps)
+.. list-table:: Margins of the ports, smallest to largest, release 1.0's build of run 010 (ps)
    :header-rows: 1
 
    * - Check
      - Path
      - Clock
+     - Ports
      - SS
      - TT
      - FF
    * - setup
      - input to register
      - ``clk``
+     - 675
      - 24.9
-     - 18.2
-     - 13.2
+     - 18.2 to 21.1
+     - 13.2 to 19.0
    * - setup
      - input to register
      - ``axi_clk``
+     - 34
      - 41.6
      - 29.4
      - 22.8
    * - setup
      - reset to synchronizer
      - none
-     - 285.8
-     - 217.8
-     - 179.0
+     - 2
+     - 285.8 to 321.1
+     - 217.8 to 237.0
+     - 179.0 to 187.6
    * - setup
      - register to output
      - ``clk``
-     - 6.5
-     - 1.6
+     - 281
+     - 6.5 to 6.8
+     - 1.6 to 1.7
      - 0
    * - setup
      - register to output
      - ``axi_clk``
+     - 40
      - 0
      - 0
      - 0
    * - hold
      - input to register
      - ``clk``
-     - 36.4
-     - 22.5
-     - 15.7
+     - 675
+     - 36.4 to 40.9
+     - 22.5 to 27.0
+     - 15.7 to 19.7
    * - hold
      - input to register
      - ``axi_clk``
-     - 20.8
-     - 15.4
-     - 12.2
+     - 34
+     - 20.8 to 25.2
+     - 15.4 to 18.2
+     - 12.2 to 14.4
    * - hold
      - register to output
      - ``clk``
-     - 11.6
-     - 10.8
-     - 9.3
+     - 281
+     - 11.6 to 252.7
+     - 10.8 to 187.9
+     - 9.3 to 153.3
    * - hold
      - register to output
      - ``axi_clk``
-     - 21.2
-     - 14.3
-     - 10.8
+     - 40
+     - 21.2 to 76.3
+     - 14.3 to 53.4
+     - 10.8 to 40.5
 
 Read-back
 ~~~~~~~~~
