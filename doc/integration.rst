@@ -168,8 +168,8 @@ as follows:
 The top level derates the clock to output arcs, so their margin is divided by
 the derate of the constraints (1.05 late, 0.95 early), which the read-back
 takes from the worst path of the group timed with and without the derates.
-The flat timing names an input only where it starts the worst path of some
-register, and an input that it does not name takes the margin of its group.
+An input that starts no register's worst path in the flat timing is timed
+there on its own, so every port has a difference of its own.
 The margins are measured again at every ``make views``, and each set carries
 those of its own database. A top level that times ``rst_n`` and ``axi_rst_n``
 as synchronous inputs sees them pessimistic by their margin.
@@ -195,8 +195,8 @@ as synchronous inputs sees them pessimistic by their margin.
      - input to register
      - ``axi_clk``
      - 34
-     - 41.6
-     - 29.4
+     - 41.6 to 42.1
+     - 29.4 to 29.5
      - 22.8
    * - setup
      - reset to synchronizer
@@ -230,9 +230,9 @@ as synchronous inputs sees them pessimistic by their margin.
      - input to register
      - ``axi_clk``
      - 34
-     - 20.8 to 25.2
-     - 15.4 to 18.2
-     - 12.2 to 14.4
+     - 20.8 to 28.6
+     - 15.4 to 20.7
+     - 12.2 to 16.4
    * - hold
      - register to output
      - ``clk``
@@ -263,10 +263,11 @@ give.
 
 The target fails on any part that does not run, on any mismatch, on a corner
 without its early library, and where the model reads better than the flat
-block by more than 1 ps. That limit holds for every port group at every
-corner (SS, TT and FF) and check (setup and hold). The groups are the paths
-from inputs to registers and from registers to outputs, by clock, and the
-paths from the resets to their synchronizers.
+block by more than 1 ps. That limit holds at every corner (SS, TT and FF) and
+check (setup and hold), for the worst path of every port group and for every
+port on its own. The groups are the paths from inputs to registers and from
+registers to outputs, by clock, and the paths from the resets to their
+synchronizers.
 
 For the comparison the model's slack is moved by the arrival at the reference
 register that the flat timing used, as in the table of reference arrivals
@@ -278,7 +279,8 @@ The figures below come from release 1.0's build of run 010 (finished DEF MD5
 71fcba35...), whose database was copied into ``build/eco1`` and made into
 views at this commit. The model as written is the one that ``make views``
 measures for its margins, and it is the same file as release 1.0's model.
-The read-back took about 8 minutes on one thread.
+``make views`` took about 4 minutes with two sessions at a time, and the
+read-back about 5 minutes on one thread.
 
 .. list-table:: Abstract read back
    :header-rows: 1
@@ -489,7 +491,7 @@ The read-back took about 8 minutes on one thread.
      - ``clk``
      - 46.5
      - 8.8
-     - 0.0
+     - -0.1
    * - FF
      - hold
      - register to output
@@ -498,25 +500,27 @@ The read-back took about 8 minutes on one thread.
      - 10.2
      - -0.1
 
-The hand-off model reads no better than the flat block in any group (the
-largest difference is -0.0 ps), and the report ends with ``views read-back
-PASS``. It reads worse by up
-to 6.7 ps on the outputs of ``axi_clk`` at setup, where the written model was
-already pessimistic and keeps a margin of 0. With no derate on either side,
-its inputs read 12 to 41 ps worse than the flat block, which is the on-chip
-variation that the margins carry.
+The hand-off model reads no better than the flat block in any group or at
+any port (the largest difference is -0.0 ps), and the report ends with
+``views read-back PASS``. Every port was compared, 1,032 at setup and 1,030 at
+hold at each corner. The model reads worse by up to 6.7 ps on the outputs of
+``axi_clk`` at setup, where the written model was already pessimistic and
+keeps a margin of 0. With no derate on either side, its inputs read 12 to 41
+ps worse than the flat block, which is the on-chip variation that the margins
+carry.
 
 Release 1.0's own set, one library a corner without margins, was read back
 against the same database with ``make views-readback VIEWS_FROM`` set to a
-folder that holds it. The target failed with 26 problems, 23 groups that read
-better by more than 1 ps and three corners without an early library::
+folder that holds it. The target failed with 32 problems: 23 groups and six
+corner and check pairs with ports that read better by more than 1 ps, and
+three corners without an early library::
 
    model less flat at most 285.8 ps (SS setup in2reg bound), allowed 1.0 ps
    FAIL timing SS setup in2reg axi_clk: the model reads 41.5 ps better than the flat block
-   FAIL timing SS hold reg2out axi_clk: the model reads 20.1 ps better than the flat block
    FAIL timing FF hold reg2out clk: the model reads 8.8 ps better than the flat block
+   FAIL timing SS hold: 1028 ports read better than the flat block by more than 1.0 ps, cd_ready[7] by 240.0 ps
    FAIL model SS: no early model beside build/rel10/views/rob_top_SS.lib
-   views read-back FAIL, problems: 26
+   views read-back FAIL, problems: 32
 
 No path runs from an input port to an output port in either view. Where the
 run 010 sign-off reports the same path, the flat figures agree with it (99.0
