@@ -132,9 +132,10 @@ flat block. The command takes no option beyond the corner and the names
 the tool:
 
 * The setup and hold checks of the inputs are written without derates or
-  on-chip variation, and the derates of the top level scale only the model's
-  delay arcs. The inputs therefore read 13 to 42 ps better at setup and 12 to
-  36 ps better at hold.
+  on-chip variation, although the session that writes them has the derates of
+  the constraints set, and the derates of the top level scale only the
+  model's delay arcs. The inputs therefore read 13 to 42 ps better at setup
+  and 12 to 36 ps better at hold.
 * Each output has one clock to output delay for each edge, the late one, so
   the hold of the outputs reads 9 to 20 ps better in each group. At a single
   output whose earliest path is much shorter than its latest, it reads up to

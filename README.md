@@ -114,7 +114,7 @@ records. They change no RTL, constraint or flow script.
 | --- | --- |
 | `make ci` | the test command that CI runs: `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset simulation, the flow through placement, `signoff run --early` on the placed database, and the floorplan, SLVT and scan-shift checks |
 | `make place` | kit, synthesis, floorplan, power grid, scan swap, global placement, chain stitching and detailed placement into build/rob_top |
-| `make cts`, `make route`, `make eco`, `make finish`, `make views` | clock tree with scan reorder and timing repair, global and detailed routing with fill, the ECO stage on the routed database (extraction at SS, TT and FF, and, with ECO_ROUNDS above 0, a repair round for hold, slew, clock-pin slew or the nets named in ECO_REROUTE_NETS that routes the block again), the finished database and GDS, and the hand-off views (Liberty at SS, TT and FF, LEF, netlist, SDC, SPEF, pin orders) |
+| `make cts`, `make route`, `make eco`, `make finish`, `make views` | clock tree with scan reorder and timing repair, global and detailed routing with fill, the ECO stage on the routed database (extraction at SS, TT and FF, and, with ECO_ROUNDS above 0, a repair round for hold, slew, clock-pin slew or the nets named in ECO_REROUTE_NETS that routes the block again), the finished database and GDS, and the hand-off views of the database in VIEWS_FROM (late and early Liberty at SS, TT and FF, LEF, netlist, SDC, SPEF, pin orders) |
 | `make signoff` | every stage to GDS and the views, `signoff run signoff/rob_top.toml` in both modes with `--record`, the project's own checks on the finished database, and `make views-readback`; takes hours, outside CI |
 | `make views-readback` | the timing model of each corner read back into OpenSTA against the flat block of VIEWS_FROM, failing where it reads better by more than 1 ps, and the abstract against the pin orders (doc/integration.rst) |
 | `make clock-offset OFFSET_RUN=build/signoff/NAME` | the paths between clk and axi_clk of a sign-off run timed again at SS and FF, and the offset between the clock roots that they tolerate (doc/integration.rst) |
