@@ -390,6 +390,21 @@ that no trigger selects can also reach *t* + 144 unexpired while the forced
 expiry of the crossing before it waits for the frame being sent, and it is
 then forced as well.
 
+A crossing expires only while it is due both under the *L* in force and under
+the value written to ``LATENCY`` for the next strobe, because no crossing may
+expire that a trigger after that strobe selects. Crossings expire one at a
+time and in order, so a crossing that becomes due while older ones still wait,
+as after *L* is lowered or after a frame that held them has left, expires only
+after them.
+
+If a write that raises ``LATENCY`` reaches the clk domain while such a backlog
+of due crossings waits, the crossings that the backlog has not reached are
+kept, and each of them appears in full in every later frame that selects it. A
+crossing that had expired before the raise is missing in full, as listed under
+Frames. The edge at which the backlog reaches a crossing is not specified, so
+a frame after the raise may hold a crossing of the backlog whole or miss it in
+full, but never holds part of it.
+
 A frame that selects a crossing expired by force, whether the frame is being
 sent or still queued, holds for each port a prefix of that port's hits of the
 crossing in newest-first order. The prefix can be empty or complete, and which
@@ -581,6 +596,10 @@ Where requests meet
      - the trigger sees the count before the strobe
    * - the expiry of a crossing and a trigger that selects it
      - the trigger wins while it is queued or active, until the forced age
+   * - a raise of ``LATENCY`` and due crossings that wait to expire in order
+     - crossings that the backlog has not reached are kept, and a later
+       frame holds each crossing of the backlog whole or misses it in full
+       (see Expiry)
    * - a readout and hits arriving for the bank being read
      - the readout keeps one half per cycle; the bank stores at least one hit
        every two cycles
