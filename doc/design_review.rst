@@ -329,10 +329,15 @@ and are graded on the same scale.
        header 9 edges after it. The write leaves the effective latency
        unchanged, so the trigger is contention-free and the bound is 7.
      - major
-     - Open, found after the release commit. The RTL misses the Interface's
-       header bound in 14 of 14 such rounds at *W* = 4, *L* = 21. Neither
-       the RTL nor the Interface has been changed.
-     - ``latency-writeback`` probe target, which fails
+     - Found after the release commit. At a strobe that changes no latency,
+       the sequencer now moves a base that is not on the window to the new
+       window at once (ECO patch of the sequencer). A lowering written back
+       failed in the same way and is fixed with it. The latency sweep gives
+       headers at most 6 edges after such triggers, where the frozen RTL gave
+       9 in 52 rounds (Specification, section Latency changes near a strobe).
+     - ``latency_writeback`` of ``window`` (280 rounds), the
+       ``latency-sweep`` target (40 points), and the ``latency-writeback``
+       probe target, which pass on the patched sources
    * - F10
      - In the same test, with the strobe on the write-back's edge and a raise
        of 9 or more, the oldest crossing of the window is at age *L* + 8 at
@@ -340,6 +345,11 @@ and are graded on the same scale.
        ring, still expiring the backlog one crossing about every 5 edges, is
        stopped by the raise before it, and the frame carries its hits.
      - minor
-     - Open. The Interface's expiry rule does not say which side is right
-       when a raise comes while due crossings wait in order.
-     - ``latency-writeback`` probe target (32 of 40 such rounds)
+     - Testbench fault. The Interface now says that a crossing expires only
+       while due under both the latency in force and the one written, in
+       order behind the crossings before it, so a frame after a raise holds a
+       crossing of the backlog whole or misses it in full. The model keeps
+       such a crossing unsure until the backlog has surely passed it.
+     - ``latency_writeback`` of ``window`` (30 frames, all whole), the raise
+       points of the ``latency-sweep`` target (166 frames, 74 whole and 92
+       missing in full)

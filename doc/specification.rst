@@ -694,9 +694,11 @@ control logic. The survivor is mutant 94 (see `Fetch tag of slot 0`_).
        Then the tests ``latency_settle`` (see `Latency write near a strobe`_),
        ``after_queue`` (see `Trigger after a queued frame`_),
        ``expiry_refetch``, ``expiry_before_raise`` and ``expiry_recheck`` (see
-       `Expiry across a latency raise`_). ``expiry_refetch`` raises *L* so that the oldest
-       crossing of a frame held by ``fr_ready`` becomes the oldest crossing of
-       the next window, in nine rounds of ``fr_ready`` and trigger timing
+       `Expiry across a latency raise`_), and with the ECO patches
+       ``latency_writeback`` (see `Latency changes near a strobe`_).
+       ``expiry_refetch`` raises *L* so that the oldest crossing of a frame
+       held by ``fr_ready`` becomes the oldest crossing of the next window,
+       in nine rounds of ``fr_ready`` and trigger timing
        around the strobe. Since the change for R24 the expiry of that crossing
        no longer reads it after the next frame has fetched it, so the test
        checks only that the next frame arrives and matches the model.
@@ -771,14 +773,16 @@ are ``link_upset`` (R22, an upset link of a free slot in bank 0),
 ``intake_rate`` (R23, 59 of the first 60 free slots in one half),
 ``latency_raise_expiry`` (R24) and ``latency_writeback``. The last lowers *L*
 to 21 at *W* = 4, raises it by 8 to 12 and writes it back 6 or 10 edges later,
-with the next strobe 0 to 2 edges after the write-back and one trigger a
-round from *S* + 1 to *S* + 13. It fails on the RTL. A trigger at *S* + 5 +
-*W* or *S* + 6 + *W* after a write-back one or two edges before the strobe has
-its header 9 edges after it, against 7, because the strobe takes the place of
-the sequencer's move back from the window that the raise selected. With the
-strobe on the write-back's edge and a raise of 9 or more, a crossing that
-reached *L* + 8 at the lowering strobe is still carried by the next frame,
-while the testbench has expired it.
+with the next strobe 0 to 6 edges after the write-back and one trigger a
+round from *S* + 1 to *S* + 13. It fails on the frozen RTL, where a trigger at
+*S* + 5 + *W* or *S* + 6 + *W* after a write-back one or two edges before the
+strobe has its header 9 edges after it, against 7, because the strobe takes
+the place of the sequencer's move back from the window that the raise
+selected (F9). With the ECO patches it passes and joins the ``window`` run.
+With the strobe on the write-back's edge and a raise of 9 or more, a crossing
+that reached *L* + 8 at the lowering strobe is still carried by the next
+frame, which the Interface now allows (F10, see `Latency changes near a
+strobe`_).
 
 No failing case of R1 to R10 recurs with the changes made after the first
 review. The latency checks of the ``window`` run follow the settling time of
@@ -789,8 +793,15 @@ Reference model
 ~~~~~~~~~~~~~~~
 
 The model treats a due crossing as expired once the last frame that holds it
-has left (see `Expiry across a latency raise`_). It counts every strobe that
-forces a crossing, empty crossings included, and exempts a queued header from
+has left (see `Expiry across a latency raise`_). A crossing that falls due
+while older ones still wait for their expiry, after *L* is lowered or a frame
+that held them has left, is taken as surely expired only once 10 edges have
+passed for it and for each crossing ahead of it, twice the 5 edges that one
+expiry takes. Until then a frame after a raise may hold it whole or miss it
+in full. A raise written meanwhile holds that time back until it is written
+back, and a raise that a strobe takes leaves the crossing unsure. Every
+crossing of unsure expiry is checked to be whole or missing in full, never in
+part. The model counts every strobe that forces a crossing, empty crossings included, and exempts a queued header from
 the bound only after a frame that was cut after its header with hits missing
 (commit 8cb4bd6). The ``forced_empty`` and ``queued_loss`` tests show both, with
 22 edges (20 + *W*) at a strobe one edge before the trailer, and a header after
@@ -1809,6 +1820,110 @@ counts two or three leading expired crossings, and F1 omits all 4 hits with
 the truncation flag clear. With the new rule removed from a scratch copy of
 the model, the run reports the missing hits as a miss in each of the six
 rounds from *f* of 17.
+
+Latency changes near a strobe
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``latency_sweep`` test changes ``LATENCY`` shortly before a strobe *S*,
+one point a run, with one trigger a round sampled 1 to 9 + *W* edges after
+*S*. At the floor *W* + 17 the latency is first lowered to the floor by 4 at
+the strobe before *S*, so five crossings fall due at once and expire one at a
+time. It is then raised by 8, 9 or 12, raised and written back 6 or 10 edges
+later, or written below the floor. From 127 it is lowered by the same steps,
+or lowered and written back. The last write is taken 0 to 3 edges before *S*
+(0 being the edge of *S*, so that *S* leaves it to the next strobe), and *S*
+comes 16 to 42 edges after the strobe before it. Each of the 40 points has 42
+rounds, and ``make latency-sweep`` runs them on the patched sources. The table
+gives the latest header, in edges after the trigger, for the last write 0, 1,
+2 and 3 edges before *S*, with the frozen RTL run on the same bench. The last
+column counts, over the four positions of the last write, the frames that
+selected a crossing due behind the backlog.
+
+.. list-table:: Latency sweep, 1,680 rounds
+   :header-rows: 1
+   :widths: 5 21 17 15 22 20
+
+   * - *W*
+     - Change
+     - Settling time (bound 13 + *W*)
+     - Without contention (bound 7)
+     - Frozen RTL
+     - Backlog crossing whole and missing
+   * - 1
+     - 18 written below the floor
+     - none
+     - 6, 6, 6, 6
+     - same
+     - none
+   * - 1
+     - 18 raised
+     - 14, 11, 11, 10
+     - none, 6, 6, 6
+     - same
+     - 16 and 26
+   * - 1
+     - 18 raised and written back
+     - 14, 11, 11, 11
+     - none, 6, 6, 6
+     - 9 edges in 8 rounds at 1 and at 2
+     - 9 and 5
+   * - 1
+     - 127 lowered
+     - 14, 11, 11, 10
+     - none, 6, 6, 6
+     - same
+     - none
+   * - 1
+     - 127 lowered and written back
+     - 14, 11, 11, 11
+     - none, 6, 6, 6
+     - 9 edges in 6 rounds at 1 and at 2
+     - none
+   * - 4
+     - 21 written below the floor
+     - none
+     - 6, 6, 6, 6
+     - same
+     - none
+   * - 4
+     - 21 raised
+     - 17, 15, 15, 14
+     - none, 6, 6, 6
+     - same
+     - 31 and 52
+   * - 4
+     - 21 raised and written back
+     - 17, 15, 15, 15
+     - none, 6, 6, 6
+     - 9 edges in 6 rounds at 1 and at 2
+     - 18 and 9
+   * - 4
+     - 127 lowered
+     - 17, 15, 15, 14
+     - none, 6, 6, 6
+     - same
+     - none
+   * - 4
+     - 127 lowered and written back
+     - 17, 15, 15, 15
+     - none, 6, 6, 6
+     - 9 edges in 6 rounds at 1 and at 2
+     - none
+
+Every point passes on the patched sources. On the frozen RTL the eight points
+with a write-back one or two edges before *S* fail, 52 rounds in all, each
+with the header of a trigger at *S* + 5 + *W* or *S* + 6 + *W* 9 edges after
+it (F9). A lowering written back fails in the same way as a raise. There the
+settling time also reaches 13 and 16 edges where the patched sequencer gives
+11 and 15.
+
+A crossing that fell due behind the backlog was selected by 166 frames, after
+a raise taken at *S*. It was sent whole in 74 and missing in full in 92, and
+never in part. The frozen RTL
+gave the same outcomes, since the sequencer patch does not touch expiry. The
+``latency_writeback`` test, now part of the ``window`` run, has 30 such
+frames in its 280 rounds, all sent whole, where the model before the change
+counted the hits as unexpected (F10).
 
 Fetch tag of slot 0
 ~~~~~~~~~~~~~~~~~~~
