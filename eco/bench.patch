@@ -283,15 +283,26 @@ index 39645cc..ac8eafa 100644
          return $sformatf("frame %0d: trailer %016h has bits 31:18 set", frame.serial, data);
        if (int'(data[15:0]) != frame.hits_seen)
 diff --git a/tb/rob_tb.sv b/tb/rob_tb.sv
-index 1bee2d8..067ece5 100644
+index 1bee2d8..23f734d 100644
 --- a/tb/rob_tb.sv
 +++ b/tb/rob_tb.sv
-@@ -3218,6 +3218,129 @@ module rob_tb;
+@@ -3204,6 +3204,9 @@ module rob_tb;
+     int low = 21;
+     int gaps[] = '{6, 10};
+     int rounds = 0;
++    int backlog_frames = model.backlog_frames;
++    int backlog_sent = model.backlog_sent;
++    int backlog_missing = model.backlog_missing;
+     start(low, window, 16);
+     load(1, 2);
+     wait_strobes(30);
+@@ -3218,6 +3221,130 @@ module rob_tb;
          end
      $display("latency write-back: W = %0d, L = %0d raised to %0d to %0d and written back in %0d rounds", window, low,
               low + 8, low + 12, rounds);
 +    $display("latency write-back: a crossing due behind the backlog was selected in %0d frames, sent whole in %0d and missing in full in %0d",
-+             model.backlog_frames, model.backlog_sent, model.backlog_missing);
++             model.backlog_frames - backlog_frames, model.backlog_sent - backlog_sent,
++             model.backlog_missing - backlog_missing);
 +    settle(1);
 +  endtask
 +
@@ -416,7 +427,7 @@ index 1bee2d8..067ece5 100644
      settle(1);
    endtask
  
-@@ -3260,6 +3383,7 @@ module rob_tb;
+@@ -3260,6 +3387,7 @@ module rob_tb;
        "overdue_selected": return 60000;
        "overdue_dense": return 40000;
        "latency_writeback": return 80000;
@@ -424,7 +435,7 @@ index 1bee2d8..067ece5 100644
        "burst", "window", "sync", "clk_reset", "parity", "bank_behind", "intake_rate": return 30000;
        default:        return 20000;
      endcase
-@@ -3300,6 +3424,7 @@ module rob_tb;
+@@ -3300,6 +3428,7 @@ module rob_tb;
        "expiry_recheck": test_expiry_recheck();
        "flush_queue":  test_flush_queue();
        "latency_writeback": test_latency_writeback();
