@@ -398,9 +398,10 @@ as after *L* is lowered or after a frame that held them has left, expires only
 after them.
 
 If a write that raises ``LATENCY`` reaches the clk domain while such a backlog
-of due crossings waits, the crossings that the backlog has not reached are
-kept, and each of them appears in full in every later frame that selects it. A
-crossing that had expired before the raise is missing in full, as listed under
+of due crossings waits, every crossing that the backlog has not reached and
+that is not due under the raised value is kept until it falls due again. Each
+of them appears in full in every frame that selects it meanwhile. A crossing
+that had expired before the raise is missing in full, as listed under
 Frames. The edge at which the backlog reaches a crossing is not specified, so
 a frame after the raise may hold a crossing of the backlog whole or miss it in
 full, but never holds part of it.
@@ -597,9 +598,9 @@ Where requests meet
    * - the expiry of a crossing and a trigger that selects it
      - the trigger wins while it is queued or active, until the forced age
    * - a raise of ``LATENCY`` and due crossings that wait to expire in order
-     - crossings that the backlog has not reached are kept, and a later
-       frame holds each crossing of the backlog whole or misses it in full
-       (see Expiry)
+     - crossings that the backlog has not reached and that the raise makes
+       undue are kept, and a later frame holds each crossing of the backlog
+       whole or misses it in full (see Expiry)
    * - a readout and hits arriving for the bank being read
      - the readout keeps one half per cycle; the bank stores at least one hit
        every two cycles
