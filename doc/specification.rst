@@ -1925,7 +1925,9 @@ gave the same outcomes, since the sequencer patch does not touch expiry. The
 frames in its 280 rounds, all sent whole, where the model before the change
 counted the hits as unexpected (F10). With the ECO patches every run of the
 sign-off bench passes in 7.7 s of simulation, and the bench covers 99.2% of
-the lines and 99.0% of the branches of the patched RTL.
+the lines and 99.0% of the branches of the patched RTL. The mutant check
+catches all 30 mutants and 19 of the 20 in control logic, and mutant 94 still
+survives.
 
 Fetch tag of slot 0
 ~~~~~~~~~~~~~~~~~~~
