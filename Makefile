@@ -1,6 +1,7 @@
 include flow/config.mk
 include checks/checks.mk
 include eco/source.mk
+include eco/tests.mk
 
 DESIGN ?= design.json
 export TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["top"])')
@@ -272,7 +273,7 @@ ci-function:
 	$(MAKE) --no-print-directory eco-source
 	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function -j 6
 	$(MAKE) --no-print-directory check-four-state DESIGN=$(ECO_DESIGN)
-	$(MAKE) --no-print-directory -f tb/review.mk link-upset latency-raise bench-probes DESIGN=$(ECO_DESIGN) \
+	$(MAKE) --no-print-directory -f tb/review.mk link-upset latency-raise latency-writeback bench-probes DESIGN=$(ECO_DESIGN) \
 	  REVIEW_OUT=$(CI_OUT)/review
 
 ci-flow:
