@@ -254,12 +254,16 @@ signoff-release:
 
 signoff-eco1:
 	$(MAKE) --no-print-directory eco1
+	mkdir -p $(VIEWS_LOGS)
 	status=0; \
+	{ $(MAKE) --no-print-directory -j 2 views THREADS=1 && $(MAKE) --no-print-directory views-readback; } \
+	  > $(VIEWS_LOGS)/9_views_and_readback.log 2>&1 & views=$$!; \
 	signoff run signoff/$(TOP)_eco1.toml --out build/signoff/$(TOP)-eco1 -j 8 --record || status=1; \
 	$(MAKE) --no-print-directory -k check-four-state check-floorplan check-slvt check-scan-shift DESIGN=$(ECO_DESIGN) \
 	  CHECK_NETLIST=$(ECO_DB) FLOORPLAN_DB=$(ECO_DB) CHECKS_OUT=build/checks/eco1 || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
-	$(MAKE) --no-print-directory views-readback || status=1; \
+	wait $$views || status=1; \
+	grep -v '^\[INFO' $(VIEWS_LOGS)/9_views_and_readback.log | tail -n 40; \
+	$(MAKE) --no-print-directory clock-offset OFFSET_RUN=build/signoff/$(TOP)-eco1 || status=1; \
 	exit $$status
 
 # continuous integration: function on the RTL, the flow through placement, and the checks on the placed design
