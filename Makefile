@@ -263,3 +263,5 @@ formal:
 	  (cd formal && sby -f -d ../$(FORMAL_OUT)/fetch_tag_$$task fetch_tag.sby $$task > /dev/null) || \
 	    { tail -n 4 $(FORMAL_OUT)/fetch_tag_$$task/logfile.txt; exit 1; }; \
 	done
+
+include eco/eco.mk
