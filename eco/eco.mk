@@ -14,6 +14,9 @@ ECO_RTL_FILES = python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DE
 export ECO_PREFIX ?= eco1_
 # hold slack kept on every path between clk and axi_clk, at FF and SS
 export ECO_CROSSING_HOLD ?= 15
+# a scan enable branch beside the new cells, one of whose pins the router found without access point
+# (DRT-1231) when only the touched nets lost their wires
+export ECO_REROUTE_NETS ?= net4471
 
 .PHONY: eco1
 eco1: $(ECO_GDS)

@@ -138,6 +138,8 @@ foreach {name where} $edges {
     constant {
       set value [lindex $where 1]
       set tie [odb::dbInst_create $block [[ord::get_db] findMaster [expr {$value ? "TIEHIx1_ASAP7_75t_L" : "TIELOx1_ASAP7_75t_L"}]] ${prefix}tie$value]
+      $tie setLocation {*}[[find_inst [lindex $registers 0]] getLocation]
+      $tie setPlacementStatus PLACED
       set net [odb::dbNet_create $block ${prefix}tie_net$value]
       [$tie findITerm [expr {$value ? "H" : "L"}]] connect $net
       lappend cells [list ${prefix}tie$value TIE {}]
@@ -152,6 +154,9 @@ dict for {name new_name} $cone_nets {
   dict set nets $name [odb::dbNet_create $block $new_name]
 }
 
+# a new cell is placed before it is connected: the incremental global router crashes on a pin of an
+# unplaced cell. it starts on the first changed register and finds its own place further down.
+set start [[find_inst [lindex $registers 0]] getLocation]
 set added {}
 foreach cell $cells {
   lassign $cell name master connections
@@ -160,6 +165,8 @@ foreach cell $cells {
     continue
   }
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation {*}$start
+  $inst setPlacementStatus PLACED
   foreach {pin net} $connections {
     [$inst findITerm $pin] connect [dict get $nets $net]
   }
@@ -173,14 +180,15 @@ foreach {register root} $registers {
   set old [$iterm getNet]
   $iterm disconnect
   $iterm connect [dict get $nets $root]
-  lappend dead $old
+  lappend dead [$old getName]
   dict set touched [$old getName] 1
 }
 set removed {}
+# nets go by name on the list, since one may be destroyed before its turn comes
 while {[llength $dead]} {
-  set net [lindex $dead 0]
+  set net [$block findNet [lindex $dead 0]]
   set dead [lrange $dead 1 end]
-  if {[llength [loads_of $net]] || [llength [$net getBTerms]]} continue
+  if {$net eq "NULL" || [llength [loads_of $net]] || [llength [$net getBTerms]]} continue
   set driver ""
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -207,7 +215,7 @@ while {[llength $dead]} {
   foreach iterm [$driver getITerms] {
     set other [$iterm getNet]
     if {[$iterm isInputSignal] && $other ne "NULL"} {
-      lappend inputs $other
+      lappend inputs [$other getName]
       dict set touched [$other getName] 1
     }
   }
@@ -252,7 +260,8 @@ for {set round 0} {$round < 4} {incr round} {
     set cell [expr {$missing > 12 ? "HB2xp67_ASAP7_75t_L" : "HB1xp67_ASAP7_75t_L"}]
     insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] \
       -buffer_name ${prefix}hold$count -net_name ${prefix}hold_net$count
-    lappend hold_cells [list ${prefix}hold$count $cell $pin [format %.1f $slack]]
+    set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+    lappend hold_cells [list [get_full_name [get_cells -of_objects $driver]] $cell $pin [format %.1f $slack]]
   }
 }
 set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
@@ -261,15 +270,6 @@ foreach item $hold_cells {
   puts $file [join $item " "]
 }
 close $file
-foreach item $hold_cells {
-  set inst [$block findInst [lindex $item 0]]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] 1
-    }
-  }
-}
 puts "eco: [llength $hold_cells] delay cells between the clock domains"
 
 # placement
@@ -290,7 +290,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
       foreach other [$net getITerms] {
         set neighbour [$other getInst]
-        if {$neighbour eq $inst || (![dict exists $before [$neighbour getName]] && [$neighbour getPlacementStatus] eq "NONE")} continue
+        if {$neighbour eq $inst || (![dict exists $before [$neighbour getName]] && $pass == 0)} continue
         set box [$neighbour getBBox]
         incr x [expr {([$box xMin] + [$box xMax]) / 2}]
         incr y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -339,6 +339,12 @@ foreach inst [$block getInsts] {
 }
 
 # routing of the touched nets only
+foreach name $::env(ECO_REROUTE_NETS) {
+  if {[find_net $name] eq "NULL"} {
+    error "eco: no net $name to route again"
+  }
+  dict set touched [[find_net $name] getName] 1
+}
 set rerouted 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
@@ -353,8 +359,30 @@ puts "eco: $moved cells moved, $rerouted nets routed again"
 global_connect
 global_route -end_incremental -congestion_report_file $reports/eco1_congestion.rpt
 
+# a pin left without access point stops the router (DRT-1231), also on nets that were not touched.
+# the wires of those nets are taken off and the router runs again.
 set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $reports/eco1_drc.rpt -drc_report_iter_step 10 -verbose 1
+for {set attempt 0} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $reports/eco1_drc.rpt -drc_report_iter_step 10 -verbose 1} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+  if {$attempt == 2 || ![llength $pins]} {
+    error "eco: detailed routing failed, $message"
+  }
+  foreach {match pin} $pins {
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $name]
+    set net [[$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]] getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+    puts "eco: [$net getName] routed again for the access to $pin"
+  }
+}
 set violations [drt::detailed_route_num_drvs]
 if {$violations > 0} {
   write_db $out/eco1_drc.odb
@@ -397,7 +425,7 @@ foreach {register root} $registers {
     [sta::time_sta_ui [[lindex [find_timing_paths -to $pin -scenes FF -path_delay min] 0] slack]]]
 }
 puts $report "  cells added [llength $added], removed [llength $removed], delay cells [llength $hold_cells]"
-puts $report "  cells moved $moved, nets routed again $rerouted"
+puts $report "  cells resized 0, cells moved $moved, nets routed again $rerouted"
 close $report
 report_checks -path_delay min -group_path_count 10 -scenes FF -digits 1 > $reports/eco1_hold.txt
 report_checks -path_delay max -group_path_count 10 -scenes SS -digits 1 > $reports/eco1_setup.txt
