@@ -2,16 +2,15 @@
 
 usage: cones.py OLD_NETLIST NEW_NETLIST OLD_DEF KIT_DIR OUT_DIR
 
-The two netlists are cut at every register, clock gate and SRAM, so that each next-state function
-becomes an output of a combinational netlist whose inputs are ports and register outputs. Yosys proves
-the outputs equal in pairs, and those left unproved name the changed registers.
+Both netlists are cut at every register, clock gate and SRAM, and simulated on the same random values
+at the cuts and ports. A register whose next state differs on any of the 16,384 vectors has changed.
+This is no proof: the equiv check of sign-off proves the finished database against the new netlist.
 """
 
 import glob
 import os
 import random
 import re
-import subprocess
 import sys
 from collections import defaultdict, deque
 
@@ -314,7 +313,7 @@ def main():
     FUNCTIONS.update(read_functions(comb_libraries))
     rename = match_registers(old, new)
     os.makedirs(f"{out}/logs", exist_ok=True)
-    points, (total, proved, left) = differing(old, new, rename)
+    points, (total, equal, left) = differing(old, new, rename)
 
     # a point is a state cell's input pin or an output port
     changed = set()
@@ -375,25 +374,31 @@ def main():
                 sys.exit(f"cones: net {net} of {gate} has no driver in the cone or on its edge")
 
     with open(f"{out}/eco_changed.txt", "w") as file:
-        file.write(f"next-state functions compared: {total}, proved equal {proved}, unproved {left}\n")
+        file.write(f"functions compared: {total}, equal on every vector {equal}, different {left}\n")
         file.write(f"{'register':64s} {'cone cells':>10s}\n")
         for register, size in report:
             file.write(f"{register:64s} {size:10d}\n")
         file.write(f"{'cells in the union of the cones':64s} {len(cells):10d}\n")
-    with open(f"{out}/eco_cones.tcl", "w") as file:
-        for net, where in sorted(boundary.items()):
-            file.write(" ".join(["edge", tcl_word(net)] + [tcl_word(word) for word in where]) + "\n")
-        for net, name in nets.items():
-            file.write(f"net {tcl_word(net)} {name}\n")
-        for gate, name in cells.items():
-            master, pins = new.cells[gate]
-            connections = " ".join(f"{pin} {tcl_word(net)}" for pin, net in sorted(pins.items()))
-            file.write(f"cell {name} {master} {{{connections}}}\n")
-        for register in sorted(changed):
-            root = new.cells[register][1]["D"]
-            if root in kept:
-                file.write(f"edge {tcl_word(root)} net {tcl_word(kept[root])}\n")
-            file.write(f"register {tcl_word(rename.get(register, register))} {tcl_word(root)}\n")
+    # the cone file is only replaced when its content changes, so the layout stage reruns on a new cone only
+    lines = []
+    for net, where in sorted(boundary.items()):
+        lines.append(" ".join(["edge", tcl_word(net)] + [tcl_word(word) for word in where]) + "\n")
+    for net, name in nets.items():
+        lines.append(f"net {tcl_word(net)} {name}\n")
+    for gate, name in cells.items():
+        master, pins = new.cells[gate]
+        connections = " ".join(f"{pin} {tcl_word(net)}" for pin, net in sorted(pins.items()))
+        lines.append(f"cell {name} {master} {{{connections}}}\n")
+    for register in sorted(changed):
+        root = new.cells[register][1]["D"]
+        if root in kept:
+            lines.append(f"edge {tcl_word(root)} net {tcl_word(kept[root])}\n")
+        lines.append(f"register {tcl_word(rename.get(register, register))} {tcl_word(root)}\n")
+    text = "".join(lines)
+    path = f"{out}/eco_cones.tcl"
+    if not os.path.exists(path) or open(path).read() != text:
+        with open(path, "w") as file:
+            file.write(text)
     print(open(f"{out}/eco_changed.txt").read(), end="")
 
 
