@@ -21,7 +21,8 @@ export ECO_REROUTE_NETS ?= net4471
 .PHONY: eco1
 eco1: $(ECO_GDS)
 
-$(ECO_STAMPS) $(ECO_OUT)/logs $(ECO_OUT)/reports:
+# the views section makes the logs folder when the views come from this database
+$(ECO_STAMPS) $(ECO_OUT)/reports $(filter-out $(VIEWS_LOGS),$(ECO_OUT)/logs):
 	mkdir -p $@
 
 # stage inputs as in the main flow, with the patched sources read once eco-source has written them
