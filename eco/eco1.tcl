@@ -359,29 +359,52 @@ puts "eco: $moved cells moved, $rerouted nets routed again"
 global_connect
 global_route -end_incremental -congestion_report_file $reports/eco1_congestion.rpt
 
-# a pin left without access point stops the router (DRT-1231), also on nets that were not touched.
-# the wires of those nets are taken off and the router runs again.
+# A pin left without access point stops the router (DRT-1231), also on nets that were not touched. The
+# wires of that pin's net and of every net with a pin on a cell within 2 um of the pin's cell are taken
+# off, so that the router computes their access afresh, and the router runs again.
+write_db $out/eco1_global.odb
 set_thread_count $::env(ROUTE_THREADS)
+set margin [expr {2 * [$block getDbUnitsPerMicron]}]
 for {set attempt 0} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $reports/eco1_drc.rpt -drc_report_iter_step 10 -verbose 1} message]
   set text [utl::teeStringEnd]
   if {!$failed} break
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-  if {$attempt == 2 || ![llength $pins]} {
+  if {$attempt == 4 || ![llength $pins]} {
     error "eco: detailed routing failed, $message"
   }
+  set cleared {}
   foreach {match pin} $pins {
-    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set name [string map {\\ {}} [string range $pin 0 [expr {[string last / $pin] - 1}]]]
     set inst [$block findInst $name]
-    set net [[$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]] getNet]
+    if {$inst eq "NULL"} {
+      error "eco: no cell $name for the pin without access point"
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $margin}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    foreach neighbour [$block getInsts] {
+      set other [$neighbour getBBox]
+      if {[$other xMin] > $x1 || [$other xMax] < $x0 || [$other yMin] > $y1 || [$other yMax] < $y0} continue
+      foreach iterm [$neighbour getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        dict set cleared [$net getName] 1
+      }
+    }
+  }
+  foreach name [dict keys $cleared] {
+    set net [$block findNet $name]
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
+      incr rerouted
     }
-    incr rerouted
-    puts "eco: [$net getName] routed again for the access to $pin"
   }
+  puts "eco: attempt [expr {$attempt + 1}] stopped on [expr {[llength $pins] / 2}] pins without access point, [dict size $cleared] nets around them routed again"
 }
 set violations [drt::detailed_route_num_drvs]
 if {$violations > 0} {
