@@ -376,7 +376,7 @@ for {set attempt 0} {1} {incr attempt} {
   }
   set cleared {}
   foreach {match pin} $pins {
-    set name [string map {\\ {}} [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
       error "eco: no cell $name for the pin without access point"
