@@ -303,13 +303,6 @@ for {set pass 0} {$pass < 3} {incr pass} {
     }
   }
 }
-# a new cell keeps a site free on each side: abutted to a kept register it took the access to the
-# register's scan enable pin, and the router stopped (DRT-1231)
-set new_names {}
-foreach inst $new_insts {
-  lappend new_names [$inst getName]
-}
-set_placement_padding -instances [get_cells $new_names] -left 1 -right 1
 set locked {}
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {

@@ -41,10 +41,13 @@ first pass on::
        Completing 40% with 565 violations.
 
 The same pin failed on a run at 4 threads in which ``net4471`` kept its
-wires, and again in a second detailed route with that net's wires taken off.
-The register is not touched by the fix, but it has free sites beside it, so a
-new cell placed against it is the likely cause. The stage now keeps one site
-free on each side of every new cell. That version has not been run.
+wires, and again in a second detailed route in the same session. The register
+is not touched by the fix, and a placement of the new cells, repeated with and
+without a free site beside each, put none of them within 5 um of it. The
+cause was not found. Two ways remain untried: recomputing the pin access of
+every cell before the detailed route, or taking the wires off every signal
+net and routing them again from their guides, as the release's own ECO stage
+does with ``ECO_REROUTE_ALL``.
 
 What is open
 ------------
