@@ -40,14 +40,14 @@ first pass on::
    [ERROR DRT-1231] Pin u_matcher.entry_count\[11\]$_DFF_P_/SE does not have access point
        Completing 40% with 565 violations.
 
-The same pin failed on a run at 4 threads in which ``net4471`` kept its
-wires, and again in a second detailed route in the same session. The register
-is not touched by the fix, and a placement of the new cells, repeated with and
-without a free site beside each, put none of them within 5 um of it. The
-cause was not found. Two ways remain untried: recomputing the pin access of
-every cell before the detailed route, or taking the wires off every signal
-net and routing them again from their guides, as the release's own ECO stage
-does with ``ECO_REROUTE_ALL``.
+The same pin failed on a run at 4 threads in which ``net4471`` kept its wires,
+and again in a second detailed route in the same session. The register is not
+touched by the fix, and a placement of the new cells, repeated with and
+without a free site beside each, put none of them in its row or the rows
+beside it within 4.5 um of it. The cause was not found. Two ways remain
+untried: recomputing the pin access of every cell before the detailed route,
+or taking the wires off every signal net and routing them again from their
+guides, as the release's own ECO stage does with ``ECO_REROUTE_ALL``.
 
 What is open
 ------------
