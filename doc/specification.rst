@@ -713,6 +713,58 @@ three of its rounds in the sign-off bench. In one of them the expiry of the
 oldest crossing is no longer due at its read and the scheduler goes back to
 waiting, and the next frame must carry every hit of the crossing after it.
 
+ECO 1
+-----
+
+Release 1.0 (commit d471fbb) is the block that chip integration holds, so
+the fix for F9 (see :doc:`design_review`) is made by ECO on its finished
+database, and the frozen RTL, testbench and flow still rebuild that database
+exactly. The changes to the RTL and the testbench are patches in ``eco/``,
+which ``make eco-source`` applies to a copy under ``build/eco1/src``. The
+copy is the RTL that ships, and CI's function checks run on it.
+
+At a strobe that changes no latency, the sequencer used to shift its window
+buffer only when the base was on the window, and a base left elsewhere, on
+the window of a latency written back before the strobe or of a queued frame,
+was moved two edges later by the retarget. The patch moves such a base to the
+next window at the strobe, as a latency change does, so the settling time of
+a write that leaves the effective latency unchanged is that of a real change.
+The same patch covers a lowering written back. The testbench patch makes the
+model follow the Interface's expiry rule for a raise that meets a backlog of
+due crossings (F10, F11), adds ``latency_writeback`` to the ``window`` run and
+adds the ``latency_sweep`` test (see `Latency changes near a strobe`_).
+
+``make eco1`` is the scripted stage on ``build/rob_top/8_final.odb``:
+
+#. The patched copy is synthesized with the frozen synthesis script.
+#. Both netlists are cut at every register, clock gate and SRAM, and each
+   next-state function is simulated on 16,384 random vectors. Of 13,033
+   functions 14 differ, all in the sequencer: ``base[7:0]``,
+   ``base_moved``, ``pending[3]``, ``pending[4]``, ``ready[0]``, ``ready[1]``
+   and ``ready[4]``. The simulation only selects the cones. The equivalence
+   check of sign-off proves the finished netlist against the new one.
+#. The fan-in cones of those registers are copied into the database, 80
+   gates with 18 to 25 for each register, since a net of the new netlist that
+   matches a net the database still holds is taken from the database. The
+   gates of the old cones that nothing else reads, 58 of them, are removed.
+#. Every path between ``clk`` and ``axi_clk`` that holds less than 15 ps of
+   hold slack at FF or SS gets one delay cell at its capture pin, so that the
+   block tolerates an offset of at least 10 ps between the two clock roots
+   (see :doc:`integration`). In release 1.0 these are 25 pins of
+   ``s_axi_rdata``.
+#. The new cells are placed in free sites with every other cell locked, and
+   the nets of the new, removed and delay cells lose their wires and are
+   routed again from an incremental global route.
+
+The router stops with DRT-1231 (a pin without access point) on
+``u_matcher.entry_count[11]`` SE, a register that the fix does not touch,
+whenever the scan enable branch through it is routed again. The stage then
+takes the wires off the nets of every cell within 2 um of that pin and routes
+again, which clears it. A metal-only fix was not possible, because the block
+has no spare cells. It would have needed about 80 spare gates near the
+sequencer, mostly AO21, OA211, NAND2 and XNOR2, and 25 delay cells beside the
+read-data registers, all placed and tied off before release 1.0 was routed.
+
 Verification
 ------------
 
@@ -1231,7 +1283,10 @@ fetches run moves the buffer down one slot, drops the fetch of the slot that
 leaves it and stops requests for two cycles, which delays the last answer to
 edge *E* + 6 + *W* at most. A trigger sampled from edge *E* + 6 + *W* on
 therefore finds its window ready. Strobes at least 16 edges apart allow only
-one such strobe.
+one such strobe. With the patch of `ECO 1`_ a strobe sampled before the move
+takes its place and moves the buffer to the next window at once. The review of
+the patch swept the ``fr_ready`` phases and triggers from *E* to *E* + 15 at
+*W* = 1 and 4, and found the same worst headers as on the frozen RTL.
 
 After a write that changes the effective latency, the sequencer sees the
 pending value two edges later and moves the buffer to the window that the next
@@ -1240,7 +1295,11 @@ edges before the strobe at *S*, the move coincides with the strobe and happens
 at *S* + 1. The fetches are then registered at *S* + 3 to *S* + 2 + *W*, and
 the window is complete at *S* + 5 + *W*. An earlier write completes the window
 earlier. A trigger sampled between the write and the strobe finds the buffer on
-the pending window and takes the slow path back to its own window.
+the pending window and takes the slow path back to its own window. A write
+back to the effective value one or two edges before the strobe left the buffer
+on the pending window on the frozen RTL, and the retarget two edges after the
+strobe was late for a trigger at *S* + 5 + *W* (F9). With the patch of
+`ECO 1`_ the strobe moves the buffer to the next window, as after a change.
 
 A simulation of the RTL outside the testbench confirmed both rows edge by edge
 for *W* = 1 to 4: after a frame queued across 1 to 6 strobes, with a strobe at
