@@ -17,6 +17,9 @@ export ECO_CROSSING_HOLD ?= 15
 # a scan enable branch beside the new cells, one of whose pins the router found without access point
 # (DRT-1231) when only the touched nets lost their wires
 export ECO_REROUTE_NETS ?= net4471
+# every signal net routed again from its guides, since routing the touched nets alone stopped on DRT-1231
+# at pins of nets that it ripped up (run 011)
+export ECO1_ROUTE_ALL ?= 1
 
 .PHONY: eco1
 eco1: $(ECO_GDS)

@@ -359,6 +359,24 @@ puts "eco: $moved cells moved, $rerouted nets routed again"
 global_connect
 global_route -end_incremental -congestion_report_file $reports/eco1_congestion.rpt
 
+# With ECO1_ROUTE_ALL the wires of every other signal net are taken off too, and the router works from
+# the guides as the release's route stage did, because routing the touched nets alone stopped again and
+# again on DRT-1231 at pins of untouched nets that it ripped up (run 011).
+if {$::env(ECO1_ROUTE_ALL)} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      if {![dict exists $touched [$net getName]]} {
+        dict set touched [$net getName] 1
+        incr rerouted
+      }
+    }
+  }
+  puts "eco: every signal net routed again, $rerouted in all"
+}
+
 # A pin left without access point stops the router (DRT-1231), also on nets that were not touched. The
 # wires of that pin's net and of every net with a pin on a cell within 2 um of the pin's cell are taken
 # off, so that the router computes their access afresh, and the router runs again.
