@@ -753,14 +753,21 @@ adds the ``latency_sweep`` test (see `Latency changes near a strobe`_).
    (see :doc:`integration`). In release 1.0 these are 25 pins of
    ``s_axi_rdata``.
 #. The new cells are placed in free sites with every other cell locked, and
-   the nets of the new, removed and delay cells lose their wires and are
-   routed again from an incremental global route.
+   the nets of the new, removed and delay cells get an incremental global
+   route.
+#. Every signal net is routed again from its guides, as in the route stage
+   of release 1.0.
 
-The router stops with DRT-1231 (a pin without access point) on
-``u_matcher.entry_count[11]`` SE, a register that the fix does not touch,
-whenever the scan enable branch through it is routed again. The stage then
-takes the wires off the nets of every cell within 2 um of that pin and routes
-again, which clears it. A metal-only fix was not possible, because the block
+Routing only the touched nets was tried first (run 011). The router ripped up
+untouched nets around the new wires and stopped with DRT-1231, a pin without
+access point, on a register that the fix does not touch
+(``u_matcher.entry_count[11]`` SE). With the wires of the nets around that pin
+taken off as well, it stopped again later in the same way on two other pins
+(``u_bank0.desc_tail[49]`` SE and ``answer_tag[7]`` SI). The stage therefore
+routes every signal net again, which keeps the placement and the clock tree
+but not the release's wires.
+
+A metal-only fix was not possible, because the block
 has no spare cells. It would have needed about 80 spare gates near the
 sequencer, mostly AO21, OA211, NAND2 and XNOR2, and 25 delay cells beside the
 read-data registers, all placed and tied off before release 1.0 was routed.

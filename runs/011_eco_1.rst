@@ -1,68 +1,85 @@
 011: ECO 1 on the release 1.0 database
 ======================================
 
-ECO 1 puts the F9 fix of the sequencer (the ``jump`` term in mode TRACK,
-``eco/rtl.patch``) into the finished database of release 1.0 without a
-rebuild. ``make eco1`` synthesizes the patched copy with the frozen synthesis
-script, finds the registers whose next-state function changed, copies their
-new fan-in cones into ``build/rob_top/8_final.odb``, adds delay cells on the
-paths between the clock domains, and routes the touched nets again. The
-result is written to ``build/eco1``.
+ECO 1 puts the F9 fix of the sequencer (``eco/rtl.patch``) and the hold
+margin between the clock domains into the finished database of release 1.0
+without a rebuild. The run started from a clean clone of commit 8a05419 with
+an empty build folder (``/var/cache`` build, THREADS 6, ROUTE_THREADS 8). The
+frozen RTL, testbench and flow scripts are those of release 1.0, so the later
+commits pulled into the same clone changed no input of a release stage, and
+the stage stamps kept every release stage.
 
-Changed registers
+Release 1.0 again
 -----------------
 
-Both netlists were cut at every register, clock gate and SRAM and simulated
-on 16,384 random vectors. Of 13,033 compared functions, 14 differed, all in
-the sequencer: ``base[7:0]``, ``base_moved``, ``pending[3]``, ``pending[4]``,
-``ready[0]``, ``ready[1]`` and ``ready[4]``. A net of the new netlist whose
-values match a net that the database still holds is taken from the database,
-so only 80 gates were copied (18 to 25 for each register). The sweep then
-removed 58 gates of the old cones, which nothing else read.
+``make finish`` rebuilt release 1.0 with the same detailed-route violation
+sequence as run 010 and the same finished DEF (MD5 71fcba35...).
+``make signoff-release`` at commit a4f65c1 printed::
 
-Hold between the clock domains
-------------------------------
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  goals        6 of 6 items passed
+   SIGNOFF PASS rob_top: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
-Release 1.0 held +5.5 ps at FF on ``hits_dropped[16]`` to
-``s_axi_rdata[16]``. With a margin of 15 ps on every path between ``clk``
-and ``axi_clk`` at FF and SS, 25 capture pins of ``s_axi_rdata`` got one
-HB1xp67 cell each.
+The project's own checks passed on its finished database: four-state reset
+(14 of 14), floorplan, SLVT share and scan shift through all 16 chains (18 of
+18). runs/signoff.csv did not change.
 
-Placement and routing
----------------------
+Changed registers and cones
+---------------------------
 
-The new cells were placed beside their connections with every other cell
-locked, and no cell of the release moved. 229 nets lost their wires: the nets
-of the new and removed cells and of the delay cells, and one scan enable
-branch (``net4471``). Detailed routing at 8 threads then stopped 40% into its
-first pass on::
+``make eco1`` synthesized the patched copy with the frozen script (46 s).
+``eco/cones.py`` cut both netlists at every register, clock gate and SRAM and
+simulated each next-state function on 16,384 random vectors::
 
+   functions compared: 13033, equal on every vector 13019, different 14
+   u_matcher.u_sequencer.base[0]$_DFFE_PP_                                  20
+   ...
+   u_matcher.u_sequencer.ready[4]$_SDFF_PP0_                                23
+   cells in the union of the cones                                          80
+
+The 14 registers are ``base[7:0]``, ``base_moved``, ``pending[3]``,
+``pending[4]``, ``ready[0]``, ``ready[1]`` and ``ready[4]``, with cones of 18
+to 25 gates. A first attempt with Yosys equivalence points left all 103,870
+points unproved after 27 minutes, so the cones are selected by simulation and
+the equivalence check of sign-off is the proof. The stage copied 80 gates,
+swept 58 gates of the old cones (``reports/eco1_removed.txt``, the frozen
+table's exceptions) and put one HB1xp67 cell on each of the 25 ``s_axi_rdata``
+capture pins that held less than 15 ps of hold slack at FF between ``clk``
+and ``axi_clk`` (5.5 ps at ``s_axi_rdata[16]`` before). No cell of the
+release moved.
+
+Routing the touched nets
+------------------------
+
+The first runs routed only the touched nets (229, with the scan enable branch
+``net4471``, on which an earlier trial had failed). Each stopped on a pin of
+a net that the fix does not touch, at 4 and at 8 threads::
+
+   Completing 30% with 565 violations.
    [ERROR DRT-1231] Pin u_matcher.entry_count\[11\]$_DFF_P_/SE does not have access point
-       Completing 40% with 565 violations.
 
-The same pin failed on a run at 4 threads in which ``net4471`` kept its wires,
-and again in a second detailed route in the same session. The register is not
-touched by the fix, and a placement of the new cells, repeated with and
-without a free site beside each, put none of them in its row or the rows
-beside it within 4.5 um of it. The cause was not found. Two ways remain
-untried: recomputing the pin access of every cell before the detailed route,
-or taking the wires off every signal net and routing them again from their
-guides, as the release's own ECO stage does with ``ECO_REROUTE_ALL``.
+The stored access points of the database were intact on that pin before
+routing. A trial with every stored access point cleared computed pin access
+for the same 2,181 pins of 292 unique cells, and was stopped before the
+failing point. A retry that took off the
+wires of the 150 nets of the cells within 2 um of the pin passed that point,
+and the first pass ended with 2,619 violations, the second with 1,788. The
+third stopped in the same way on two pins far from the new cells::
 
-What is open
-------------
+   [ERROR DRT-1231] Pin u_bank0.desc_tail\[49\]$_SDFFE_PP0P_/SE does not have access point
+   [ERROR DRT-1231] Pin answer_tag\[7\]$_DFF_P_/SI does not have access point
 
-No ECO database has been written yet, so extraction, the timing after the
-ECO, the GDS, the picture and the sign-off of ``signoff/rob_top_eco1.toml``
-were not run. The goals in that file are bounds set before the run: 80 cone
-cells and 25 delay cells for ``cells_added`` (at most 120), the old cones for
-``cells_removed`` (at most 80), no moved cell, and the 303 pin connections of
-the cone cells plus two nets for each delay cell for ``nets_rerouted`` (at
-most 360). The ``except`` list of the frozen table is empty until the check
-has printed the names of the 58 removed gates. No cell was resized, because
-the timing of the new cones was never read on an extracted layout.
+The likely cause is that the new cells lie on free sites that the release's
+wires cross, so the router rips up untouched nets, and a ripped-up pin whose
+access the remaining wires block stops it. Spreading the reroute then meets
+more such pins, not fewer. This was not confirmed in the router.
 
-A metal-only change would have needed about 80 spare gates of the kinds in
-``build/eco1/reports/eco1_added.txt`` (mostly AO21, OA211, NAND2 and XNOR2)
-near the sequencer, and 25 spare delay cells beside the read data registers,
-placed and tied off before the release was routed. The block has none.
+Routing every net
+-----------------
+
+The stage now takes the wires of every signal net off after the incremental
+global route and routes them from their guides, as the route stage of release
+1.0 did (ECO1_ROUTE_ALL). Placement and the clock tree are kept, the release's
+wires are not, and the bound of 360 rerouted nets set before the run cannot
+hold. That run had not finished when this record was written.

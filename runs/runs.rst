@@ -152,8 +152,29 @@ deck's from run 007.
      - 0
      - 8,990
      - 56,465 with tree and repairs
+   * - 011a
+     - 8a05419 to a4f65c1, release 1.0 rebuilt from a clean clone
+     - sign-off, clean rebuild
+     - +0.0152
+     - 0
+     - +0.0055 (FF)
+     - 0
+     - 0
+     - 8,990
+     - 56,465 with tree and repairs
+   * - 011b
+     - 6216af7, ECO 1 on run 011a's database, touched nets routed
+     - detailed route stopped on DRT-1231 twice (1,788 violations after the
+       second pass)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 56,512 (80 and 25 added, 58 removed)
 
-Timing of run 004 is at global route after repair. Runs 005, 007, 008 and 010 give
+Timing of run 004 is at global route after repair. Runs 005, 007, 008, 010 and 011a give
 the sign-off command's timing, and run 006 the flow's own, on extracted
 parasitics.
 
