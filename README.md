@@ -30,7 +30,7 @@ runs is in runs/runs.rst.
 | Clock-pin slew at TT | at most 60 ps | 56.0 ps on the worst pin (a `splice_desc` register) | met | 010 | d471fbb |
 | Signal slew | at most 320 ps (Liberty) | 287.5 ps at SS, 307.4 ps at FF | met | 010 | d471fbb |
 | Port registers near the mean clock arrival | within 5% of the period | 39.1 ps from the mean at SS (limit 54.35 ps for clk) | met | 010 | d471fbb |
-| Placed cells | about 48,000 | 48,588 before the tree, 56,465 with the tree and the repairs (FIFO_DEPTH 7) | met | 010 | d471fbb |
+| Placed cells | about 48,000 | 45,667 logic cells by the sign-off's size check (buffers and ties aside; 49,580 synthesized in all); the flow places 48,588 before the tree and 56,465 with the tree and the repairs (FIFO_DEPTH 7) | met | 010 | d471fbb |
 | Utilization at start | 52% | 52.0% (synthesized cells and SRAMs over the fixed core), 56.7% after placement, 61.4% routed | met | 010 | d471fbb |
 | Outline | about 2.5:1, long edges north and south | core 227.8 x 90.7 um (2.51:1), long edges north and south | met | 010 | d471fbb |
 | Die area (outline goal at RTL freeze) | at most 21,400 um2 | 21,361 um2, core 227.826 x 90.720 um fixed in the settings, 1.08 um margin | met (goals check) | 010 | d471fbb |
@@ -41,11 +41,14 @@ runs is in runs/runs.rst.
 | Routing, DRC, LVS | no violation | 0 router violations, 0 sign-off rule violations, DRC deck clean beyond the stock block's classes, LVS passes | met | 010 | d471fbb |
 | Lost hits at average occupancy | 0 | 0 | met (bench) | 010 | d471fbb |
 | Trigger to header | at most 7 cycles | 6 | met (bench) | 010 | d471fbb |
+| Trigger to header after a `LATENCY` write near a strobe (F9) | at most 7 cycles outside the settling time | 9 on the frozen RTL; 6 on the ECO 1 sources over the 1,680 rounds of `make latency-sweep` and 280 of the `window` run | met on the ECO 1 sources, not yet in a signed-off layout | 011 | ccec1b4 |
 | Trigger to first hit | at most 10 cycles | 7 | met (bench) | 010 | d471fbb |
 | Frame overhead | at most 2 cycles | 2 | met (bench) | 010 | d471fbb |
 | Offered load | 0.75 hits per port per crossing | 0.75 | met (bench) | 010 | d471fbb |
 | Coverage of lines and branches | 90% | 99.25% and 98.95% | met | 010 | d471fbb |
 | Mutants caught | 85% of 30, 70% of 20 in control | 100% and 95% | met | 010 | d471fbb |
+| Offset between the clock roots tolerated | at least 10 ps each way at SS and FF | 5.5 ps with the `axi_clk` root late at FF (hold, `clk` to `axi_clk`), 39.1 ps early; 30.3 and 110.9 ps at SS (`make clock-offset`) | open until ECO 1 (25 delay cells) is signed off | 010 | d471fbb |
+| Timing model against the flat block | no better than flat by more than 1 ps | at most -0.0 ps at every corner, check and port, with late and early libraries (`make views-readback` on release 1.0's database) | met on release 1.0's database | 010 | a4f65c1 |
 | Bank intake, idle and during its own readout | one hit per cycle, and at least one every two cycles | 0.51 with no readout and 0.36 during a 150-hit readout, from a free list that runs in one SRAM half | open | `intake_rate` probe | bab2504, 6f4ca79 |
 
 ## Release 1.0
@@ -54,30 +57,58 @@ Release 1.0 is commit d471fbb. `make signoff` of a clean clone of it with an
 empty build folder (run 010) gave SIGNOFF PASS, 29 checks passed, and the
 project's own checks passed on its finished database: four-state reset,
 floorplan (32 items), SLVT share (0.77%), scan shift through all 16 chains,
-and the read-back of the views. CI (`make ci`) passed on it from a clean
-clone with an empty HOME (27 min 50 s), and again on commit c23a272, which
-adds the `latency-writeback` probe test (33 min 57 s). `signoff run signoff/rob_top.toml --release` on the
-same build printed `SIGNOFF PASS rob_top: 30 passed; not applicable: frozen,
-antenna, rebuilt, levels` (its record check compared the 20 figures of
-runs/signoff.csv).
+and the read-back of the views. CI passed on it from a clean clone with an
+empty HOME. `signoff run signoff/rob_top.toml --release` on the same build
+printed `SIGNOFF PASS rob_top: 30 passed`. Run 011 rebuilt it again from a
+clean clone of this branch with an empty build folder: the same finished DEF
+(MD5 71fcba35...), SIGNOFF PASS with 29 checks passed, and the project's own
+checks passing.
 
-The hand-off set is built by `make views` from the finished database in the
-folder VIEWS_FROM into its views folder: late and early Liberty at SS, TT and
-FF, the abstract LEF, the netlist, SPEF at each corner, the SDC of func and
-shift, and the north and south pin orders, with the GDS beside the database.
-VIEWS_FROM is build/eco1, the ECO's database, unless set, so the release
-build's set needs `make views VIEWS_FROM=build/rob_top`, and `make signoff`
-of the release build needs the same setting. None of it is committed.
-doc/integration.rst lists the set and its read-back figures.
+## ECO 1 (release 1.1, not yet made)
 
-The release is not signed off on the items below. The sign-off command does
-not measure them, so they stand in signoff/pending as the project's own rows.
-The commits after d471fbb add the `latency-writeback` probe target, which
-fails on the RTL (F9 and F10), the formal invariants, and documents and run
-records. They change no RTL, constraint or flow script.
+ECO 1 fixes F9 on release 1.0's database without a rebuild, and adds hold
+margin on the paths between the clock domains. Its sources are patches in
+eco/ (the sequencer's move at a strobe, and the testbench with the expiry rule
+of F10 and F11 and the `latency_writeback` and `latency_sweep` tests), which
+`make eco-source` applies to a copy under build/eco1/src. CI's function
+checks run on that copy: lock, design, bench (16 of 16), coverage (99.25% of
+lines, 98.95% of branches) and mutants (30 of 30, 19 of 20 in control) passed
+at commit 9cc5dd1 from a clean clone with an empty HOME, in 21 min 19 s.
+The Interface now decides F10 in its expiry rule, and the review of the patch
+(F11) corrected that rule. doc/specification.rst, section ECO 1, describes
+the change and the stage.
+
+`make eco1` synthesizes the copy with the frozen script, finds the 14
+changed registers of the sequencer, copies their cones (80 gates) into
+build/rob_top/8_final.odb, removes 58 gates of the old cones, puts 25 delay
+cells on the `s_axi_rdata` capture pins, places the new cells with every other
+cell locked, and routes. Routing only the touched nets stopped on DRT-1231 at
+pins of untouched nets (run 011), so the stage routes every signal net again
+from its guides. That routing and the sign-off of `signoff/rob_top_eco1.toml`
+(a [frozen] table on release 1.0's database and goals on the frozen figures)
+had not finished at this commit, so release 1.1 is not made, and the hand-off
+set is still release 1.0's.
+
+`make views` builds the hand-off set from the finished database in the folder
+VIEWS_FROM (build/eco1 unless set) into its views folder: late and early
+Liberty at SS, TT and FF, the abstract LEF, the netlist, SPEF at each corner,
+the SDC of func and shift, and the pin orders, with the GDS beside the
+database. OpenSTA's write_timing_model gives input checks without on-chip
+variation and one late clock-to-output arc, so the late and early libraries
+carry margins that the read-back of the same database measures, and the
+read-back fails where the model reads better than the flat block by more than
+1 ps. doc/integration.rst gives the set, the margins, the read-back and the
+offset between the clock roots. None of the set is committed.
 
 ## Open
 
+- ECO 1 and release 1.1: the routing of every net, the sign-off of the ECO
+  database, its own checks, and its views and read-back had not finished at
+  this commit. Routing only the touched nets, as planned, stopped on DRT-1231
+  (run 011), so the goal of at most 360 rerouted nets cannot be met.
+- Offset between the clock roots: release 1.0 tolerates 5.5 ps with the
+  `axi_clk` root late at FF, under the 10 ps asked. ECO 1's delay cells are
+  meant to raise it; not yet measured.
 - Bank intake (review finding R23): 0.51 hits per cycle with no readout and
   0.36 during a 150-hit readout when the free slots lie in one SRAM half,
   against 1 and 0.5 (`intake_rate` probe run). A trial with two free lists
@@ -88,10 +119,14 @@ records. They change no RTL, constraint or flow script.
   strap over the rows must drop the via stacks of four rails on either side,
   leaving about seven rows unfed (run 009). The layer rule itself, signals on
   M1 to M7 and power on M8 and M9, is met and held by the floorplan check.
-- Mutant 94 (F6): survives the bench. `make formal` proves the sequencer half
-  of the argument that no stimulus reaches it, and the whole-block proof is
-  undecided (k-induction at depth 12 fails from an unreachable start, PDR gave
-  no result in 50 minutes), so `make formal` fails.
+  The 56 PDN-0110 warnings at the east edge of the bank 1 SRAMs are explained
+  in the Specification, section Power grid, with the floorplan change for the
+  next full build.
+- Mutant 94 (F6): survives the bench, also on the ECO 1 sources. `make
+  formal` proves the sequencer half of the argument that no stimulus reaches
+  it, and the whole-block proof is undecided (k-induction at depth 12 fails
+  from an unreachable start, PDR gave no result in 50 minutes), so `make
+  formal` fails.
 - Testbench allowance behind a cut (F2): derived as
   max(2 + 5j, 6j - 2) + 2m edges and swept (48 points, none past its bound),
   but the 6j - 2 term and a cut frame that goes back to tracking after the
@@ -99,14 +134,8 @@ records. They change no RTL, constraint or flow script.
   cycle for every unsent hit that the bank may hold.
 - An empty crossing that expired before a latency raise is still taken as
   forced by the testbench at the forced age.
-- Latency write-back (F9, found after the release commit): a `LATENCY`
-  raise written back to the present value one or two edges before a strobe
-  puts the header of a contention-free trigger at S + 5 + W or S + 6 + W 9
-  edges after it, against 7 (`make -f tb/review.mk latency-writeback`, which
-  fails). The RTL is not changed.
-- Expiry backlog (F10): in the same probe, a crossing that reached L + 8 at a
-  lowering strobe is sent after a raise stops the ring before it, while the
-  testbench counts it as expired. The Interface does not decide which is right.
+- F11: no bench run places an expiry read on the edge after a `LATENCY`
+  write; the model accepts its outcome, and the Interface now states it.
 
 ## Use
 
@@ -115,11 +144,13 @@ records. They change no RTL, constraint or flow script.
 | `make ci` | the test command that CI runs: `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset simulation, the flow through placement, `signoff run --early` on the placed database, and the floorplan, SLVT and scan-shift checks |
 | `make place` | kit, synthesis, floorplan, power grid, scan swap, global placement, chain stitching and detailed placement into build/rob_top |
 | `make cts`, `make route`, `make eco`, `make finish`, `make views` | clock tree with scan reorder and timing repair, global and detailed routing with fill, the ECO stage on the routed database (extraction at SS, TT and FF, and, with ECO_ROUNDS above 0, a repair round for hold, slew, clock-pin slew or the nets named in ECO_REROUTE_NETS that routes the block again), the finished database and GDS, and the hand-off views of the database in VIEWS_FROM (late and early Liberty at SS, TT and FF, LEF, netlist, SDC, SPEF, pin orders) |
-| `make signoff` | every stage to GDS and the views, `signoff run signoff/rob_top.toml` in both modes with `--record`, the project's own checks on the finished database, and `make views-readback`; takes hours, outside CI |
+| `make signoff` | `make signoff-release` (every stage to GDS, `signoff run signoff/rob_top.toml` with `--record` and the project's own checks on release 1.0's database), then `make signoff-eco1` (the ECO stage, `signoff run signoff/rob_top_eco1.toml` with `--record`, the own checks on the ECO database, its views, their read-back and the offset between the clock roots); takes hours, outside CI |
+| `make eco-source`, `make eco1` | the patched copy of the RTL and testbench under build/eco1/src, and the ECO stage on release 1.0's finished database into build/eco1 |
+| `make latency-sweep` | the 40 points of LATENCY changes near a strobe on the ECO 1 sources (outside CI) |
 | `make views-readback` | the timing model of each corner read back into OpenSTA against the flat block of VIEWS_FROM, failing where it reads better by more than 1 ps, and the abstract against the pin orders (doc/integration.rst) |
 | `make clock-offset OFFSET_RUN=build/signoff/NAME` | the paths between clk and axi_clk of a sign-off run timed again at SS and FF, and the offset between the clock roots that they tolerate (doc/integration.rst) |
 | `make formal` | the SymbiYosys checks of mutant 94's state; fails, since the whole-block proof is undecided |
-| `make -f tb/review.mk intake-rate`, `link-upset`, `latency-raise`, `latency-writeback`, `bench-probes`, `overdue-sweep` | the probe runs of R23, R22, R24 and F9, the twelve bench runs with hierarchical probes, and the sweep of the allowance behind a cut; `intake-rate` and `latency-writeback` fail (R23 and F9 are open), `overdue-sweep` is outside CI, the others run in CI |
+| `make -f tb/review.mk intake-rate`, `link-upset`, `latency-raise`, `latency-writeback`, `bench-probes`, `overdue-sweep` | the probe runs of R23, R22, R24 and F9, the twelve bench runs with hierarchical probes, and the sweep of the allowance behind a cut; with DESIGN=build/eco1/design.json they run on the ECO 1 sources, as CI runs them; `intake-rate` fails (R23 is open) and `latency-writeback` fails on the frozen sources and passes on the ECO 1 sources; `overdue-sweep` and `intake-rate` are outside CI |
 | `make model` | the Murphi models of the hit store and their seeded faults (rumur, outside CI, about three minutes at 6 threads) |
 | `make pictures` | the layout pictures in doc/images from the finished database's pictures |
 
@@ -134,5 +165,5 @@ yices for `make formal`, rumur for `make model`, and the ASAP7 platform of OpenR
 Documents: doc/specification.rst (the plan with its clocking, floorplan,
 verification and derivations, and the RTL freeze), doc/interface.rst (ports,
 registers and frames), doc/hit_store.rst (the bank and its protocol models),
-doc/design_review.rst (the review findings), doc/integration.rst. Runs are
+doc/design_review.rst (the review findings), doc/integration.rst (the hand-off set). The patches and the stage of ECO 1 are in eco/. Runs are
 recorded in runs/, and the sign-off figures in runs/signoff.csv.
