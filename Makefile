@@ -221,10 +221,10 @@ views-readback:
 	READBACK_PART=report READBACK_OUT=$(READBACK_OUT) $(READBACK) 2>&1 | grep -v '^\[INFO' || status=1; \
 	exit $$status
 
-# the layout pictures of the documents, from the pictures that the place and finish stages save
+# the layout pictures of the documents: the finished database in VIEWS_FROM, and release 1.0's placement
 .PHONY: pictures
-pictures: $(FINAL)
-	klayout -zz -rd source=$(OUT_DIR)/8_final.png -rd target=doc/images/rob_top_route.png -rd width=1200 -r flow/pictures.py
+pictures: $(VIEWS_FROM)/8_final.odb
+	klayout -zz -rd source=$(VIEWS_FROM)/8_final.png -rd target=doc/images/rob_top_route.png -rd width=1200 -r flow/pictures.py
 	klayout -zz -rd source=$(OUT_DIR)/5_3_place.png -rd target=doc/images/rob_top_place.png -rd width=1200 -r flow/pictures.py
 
 early: $(PLACE)
