@@ -79,7 +79,48 @@ Routing every net
 -----------------
 
 The stage now takes the wires of every signal net off after the incremental
-global route and routes them from their guides, as the route stage of release
-1.0 did (ECO1_ROUTE_ALL). Placement and the clock tree are kept, the release's
-wires are not, and the bound of 360 rerouted nets set before the run cannot
-hold. That run had not finished when this record was written.
+global route and routes all 57,209 from their guides, as the route stage of
+release 1.0 did (ECO1_ROUTE_ALL, commit 8b81c6f). Placement and the
+clock tree are kept, the release's wires are not, and the goal of at most 360
+rerouted nets, set from the patch for the touched nets alone, is missed and
+listed. Detailed routing at 8 threads took 57 minutes, with the violations
+after each pass at 17,711, 2,202, 1,485, 46, 5, 5 and 0, against 17,813,
+2,279, 1,511, 66, 1, 1 and 0 for release 1.0. The total wire length is
+318,031 um with 591,522 vias, against 317,686 um and 591,194.
+
+The stage's own report after extraction (flow timing, one set of extraction
+rules for every corner)::
+
+   eco 1, extracted
+     SS max worst slack 7.5 ps, tns 0.0 ps
+     SS min worst slack 20.1 ps, tns 0.0 ps
+     FF min worst slack 10.8 ps, tns 0.0 ps
+     SS hold between clk and axi_clk 48.6 ps
+     FF hold between clk and axi_clk 15.8 ps
+     cells added 80, removed 58, delay cells 25
+     cells resized 0, cells moved 0, nets routed again 57209
+
+.. list-table:: Flow timing before and after ECO 1 (ps)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - ECO 1
+   * - setup at SS
+     - +15.2
+     - +7.5
+   * - hold at SS, TT and FF
+     - +20.2, +16.1, +5.5
+     - +20.1, +17.1, +10.8
+   * - hold between ``clk`` and ``axi_clk`` at SS and FF
+     - +30.3, +5.5
+     - +48.6, +15.8
+   * - setup at SS of the 14 changed registers
+     - not reported
+     - +57.0 to +180.7
+
+The worst setup path at SS now runs from ``u_matcher.sample_latency[4]`` to
+``fetch_tag[3]``, outside the changed cones, whose registers keep 57 ps or
+more. This record does not separate the share of the new routing in the
+7.7 ps lost from that of the new loads on nets that the cones share.
+
