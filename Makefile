@@ -256,7 +256,7 @@ signoff-eco1:
 	$(MAKE) --no-print-directory eco1
 	mkdir -p $(VIEWS_LOGS)
 	status=0; \
-	{ $(MAKE) --no-print-directory -j 2 views THREADS=1 && $(MAKE) --no-print-directory views-readback; } \
+	{ $(MAKE) --no-print-directory -j 2 views && $(MAKE) --no-print-directory views-readback; } \
 	  > $(VIEWS_LOGS)/9_views_and_readback.log 2>&1 & views=$$!; \
 	signoff run signoff/$(TOP)_eco1.toml --out build/signoff/$(TOP)-eco1 -j 8 --record || status=1; \
 	$(MAKE) --no-print-directory -k check-four-state check-floorplan check-slvt check-scan-shift DESIGN=$(ECO_DESIGN) \
