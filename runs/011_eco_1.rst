@@ -52,9 +52,12 @@ release moved.
 Routing the touched nets
 ------------------------
 
-The first runs routed only the touched nets (229, with the scan enable branch
-``net4471``, on which an earlier trial had failed). Each stopped on a pin of
-a net that the fix does not touch, at 4 and at 8 threads::
+The first runs routed only the touched nets, 229 of them. The scan enable
+branch ``net4471``, on which an earlier trial had failed, was meant to be
+among them, but ``ECO_REROUTE_NETS`` of ``eco/eco.mk`` is set with ``?=`` after
+the flow's settings, which give the release's own two nets under that name,
+so those two were routed instead. Each run stopped on a pin of a net that the
+fix does not touch, at 4 and at 8 threads::
 
    Completing 30% with 565 violations.
    [ERROR DRT-1231] Pin u_matcher.entry_count\[11\]$_DFF_P_/SE does not have access point
