@@ -127,3 +127,41 @@ The worst setup path at SS now runs from ``u_matcher.sample_latency[4]`` to
 more. This record does not separate the share of the new routing in the
 7.7 ps lost from that of the new loads on nets that the cones share.
 
+Sign-off of the ECO database
+----------------------------
+
+``make signoff-eco1`` at commit 6623f0f ran ``signoff run
+signoff/rob_top_eco1.toml --record`` on the database above. Timing, the
+frozen table, placement, LVS and the electrical checks passed, and the
+equivalence check failed::
+
+   PASS  slack        36 of 36 items passed
+   PASS  frozen       7 of 7 items passed
+   PASS  lvs          7 of 7 items passed
+   FAIL  equiv        5 of 6 items passed
+           fail registers: 15 of 11660 registers' next states differ from the
+           synthesised netlist: fetch_tag[0], fetch_tag[1], fetch_tag[2],
+           fetch_tag[3], fetch_tag[4] and 10 more
+
+The 15 registers are ``fetch_tag[7:0]``, ``fetch_valid``, ``pending[3:0]``,
+``ready[2]`` and ``ready[3]`` of the sequencer. Their next states depend on
+the new ``jump`` term through the fetch requests, but only when several 8-bit
+comparisons hold at once, which none of the 16,384 random vectors of
+``eco/cones.py`` reached, so the script took them as unchanged. The same
+random values also decide which nets of the release database a new cone may
+reuse, so a reused net can carry the old function where the two differ as
+rarely (``pending[3]`` was copied and still differs). The ECO database
+therefore does not carry the fix in full, and release 1.1 is not made from
+it. The selection needs a proof rather than random vectors: either a SAT
+check of each register's next state, or no reuse of release nets with the
+whole cones of every register of the sequencer that reads the patched logic
+copied. That change, a new routing of every net and a new sign-off were not
+run.
+
+``make signoff-eco1`` also built the views beside the sign-off with
+THREADS=1, which the ECO stage's stamp holds, so the views target started the
+ECO stage again in the same folder. It was stopped before it wrote any
+finished file (the database, DEF, GDS and SPEF kept the times of the first
+run), the Makefile was changed to leave THREADS alone, and the views and
+their read-back were run again by hand with the database marked old
+(``make views -o build/eco1/8_final.odb``).

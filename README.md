@@ -64,7 +64,7 @@ clean clone of this branch with an empty build folder: the same finished DEF
 (MD5 71fcba35...), SIGNOFF PASS with 29 checks passed, and the project's own
 checks passing.
 
-## ECO 1 (release 1.1, not yet made)
+## ECO 1 (release 1.1 not made)
 
 ECO 1 fixes F9 on release 1.0's database without a rebuild, and adds hold
 margin on the paths between the clock domains. Its sources are patches in
@@ -78,16 +78,22 @@ The Interface now decides F10 in its expiry rule, and the review of the patch
 (F11) corrected that rule. doc/specification.rst, section ECO 1, describes
 the change and the stage.
 
-`make eco1` synthesizes the copy with the frozen script, finds the 14
-changed registers of the sequencer, copies their cones (80 gates) into
-build/rob_top/8_final.odb, removes 58 gates of the old cones, puts 25 delay
-cells on the `s_axi_rdata` capture pins, places the new cells with every other
-cell locked, and routes. Routing only the touched nets stopped on DRT-1231 at
-pins of untouched nets (run 011), so the stage routes every signal net again
-from its guides. That routing and the sign-off of `signoff/rob_top_eco1.toml`
-(a [frozen] table on release 1.0's database and goals on the frozen figures)
-had not finished at this commit, so release 1.1 is not made, and the hand-off
-set is still release 1.0's.
+`make eco1` synthesizes the copy with the frozen script, selects the
+changed registers of the sequencer, copies their cones into
+build/rob_top/8_final.odb, removes the gates of the old cones, puts 25 delay
+cells on the `s_axi_rdata` capture pins, places the new cells with every
+other cell locked, and routes. Routing only the touched nets stopped on
+DRT-1231 at pins of untouched nets, so the stage routes every signal net
+again from its guides. Run 011 built the ECO database this way (80 gates
+added, 58 removed, no cell moved, 0 router violations, setup +7.5 ps at SS and
+hold +10.8 ps at FF in the flow's timing). Its sign-off passed timing, the
+frozen table and LVS, but the equivalence check found 15 registers of the
+sequencer (`fetch_tag`, `fetch_valid`, `pending[3:0]`, `ready[2]`,
+`ready[3]`) whose next state differs from the patched netlist, because the
+stage selects changed registers and reusable nets by random simulation, which
+missed differences that need several 8-bit comparisons to hold. The ECO
+database therefore does not carry the fix in full, release 1.1 is not made,
+and the hand-off set of record is still release 1.0's.
 
 `make views` builds the hand-off set from the finished database in the folder
 VIEWS_FROM (build/eco1 unless set) into its views folder: late and early
@@ -102,10 +108,13 @@ offset between the clock roots. None of the set is committed.
 
 ## Open
 
-- ECO 1 and release 1.1: the routing of every net, the sign-off of the ECO
-  database, its own checks, and its views and read-back had not finished at
-  this commit. Routing only the touched nets, as planned, stopped on DRT-1231
-  (run 011), so the goal of at most 360 rerouted nets cannot be met.
+- ECO 1 and release 1.1 (run 011): the ECO database fails the equivalence
+  check on 15 registers of the sequencer, since `eco/cones.py` selects the
+  changed registers and the reusable nets by random simulation. The selection
+  needs a proof (a SAT check of each next state, or whole cones without reuse
+  of release nets), then a new routing of every net and a new sign-off.
+  Routing only the touched nets, as planned, stopped on DRT-1231, so the goal
+  of at most 360 rerouted nets is missed.
 - Offset between the clock roots: release 1.0 tolerates 5.5 ps with the
   `axi_clk` root late at FF, under the 10 ps asked. ECO 1's delay cells are
   meant to raise it; not yet measured.
