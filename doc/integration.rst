@@ -283,6 +283,12 @@ measures for its margins, and it is the same file as release 1.0's model.
 ``make views`` took about 4 minutes with two sessions at a time, and the
 read-back about 5 minutes on one thread.
 
+The same target on ECO 1's database of run 011 also passed, with every
+difference at -0.0 ps or less over 1,032 setup and 1,030 hold ports at each
+corner. That database fails the equivalence check of its sign-off and is not
+released, so the hand-off set of record, and the figures below, remain those
+of release 1.0.
+
 .. list-table:: Abstract read back
    :header-rows: 1
 
