@@ -131,17 +131,33 @@ Sign-off of the ECO database
 ----------------------------
 
 ``make signoff-eco1`` at commit 6623f0f ran ``signoff run
-signoff/rob_top_eco1.toml --record`` on the database above. Timing, the
-frozen table, placement, LVS and the electrical checks passed, and the
-equivalence check failed::
+signoff/rob_top_eco1.toml --record`` on the database above::
 
    PASS  slack        36 of 36 items passed
    PASS  frozen       7 of 7 items passed
    PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
    FAIL  equiv        5 of 6 items passed
            fail registers: 15 of 11660 registers' next states differ from the
            synthesised netlist: fetch_tag[0], fetch_tag[1], fetch_tag[2],
            fetch_tag[3], fetch_tag[4] and 10 more
+   FAIL  gatesim      22 of 24 items passed
+   FAIL  rtl          5 of 6 items passed
+   SIGNOFF FAIL rob_top-eco1 (not signed off): 26 passed; failed: gatesim,
+   equiv, rtl; open: goals; not applicable: antenna, rebuilt, levels, record
+
+The goal on rerouted nets was open as listed, and the other goals passed.
+The gate-level bench fails in the ``window`` run, on the ``latency_writeback``
+rounds that F9 is about, and in the forced-expiry run, where a frame misses
+three hits of a crossing, and ``rtl`` lists the same 15 registers as
+``equiv``. The project's own checks passed on the ECO database: four-state
+reset (14 of 14), floorplan (32 of 32), SLVT share (0.77%) and scan shift
+through all 16 chains (18 of 18). The views and their read-back passed (every
+port at -0.0 ps or less), and ``make clock-offset`` on this run gave the
+offset that the database tolerates between the clock roots: 15.8 ps with the
+``axi_clk`` root later at FF and 48.6 ps at SS, and 38.4 and 109.7 ps with it
+earlier, against 5.5, 30.3, 39.1 and 110.9 ps for release 1.0. The figures
+went to runs/signoff.csv under ``rob_top-eco1``.
 
 The 15 registers are ``fetch_tag[7:0]``, ``fetch_valid``, ``pending[3:0]``,
 ``ready[2]`` and ``ready[3]`` of the sequencer. Their next states depend on

@@ -173,6 +173,17 @@ deck's from run 007.
      - not run
      - not run
      - 56,512 (80 and 25 added, 58 removed)
+   * - 011c
+     - 6623f0f, ECO 1 with every signal net routed again
+     - sign-off, SIGNOFF FAIL on equiv, rtl and gatesim (15 registers of the
+       sequencer)
+     - +0.0075 (flow)
+     - 0
+     - +0.0108 (FF, flow)
+     - 0
+     - 0
+     - see runs/signoff.csv
+     - 56,512
 
 Timing of run 004 is at global route after repair. Runs 005, 007, 008, 010 and 011a give
 the sign-off command's timing, and run 006 the flow's own, on extracted

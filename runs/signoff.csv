@@ -17,3 +17,21 @@ rob_top,setup_slack_ns,0.015207
 rob_top,synth_cells,49580
 rob_top,timed_endpoints,48946
 rob_top,wire_length_um,317686
+rob_top-eco1,bench_first_hit_latency_cycles,7
+rob_top-eco1,bench_frame_overhead_cycles,2
+rob_top-eco1,bench_header_latency_cycles,6
+rob_top-eco1,bench_hits_per_port_crossing,0.75
+rob_top-eco1,bench_lost_hits,0
+rob_top-eco1,cell_area_um2,8994.15
+rob_top-eco1,core_area_um2,20668.4
+rob_top-eco1,die_area_um2,21361.1
+rob_top-eco1,excepted_endpoints,8
+rob_top-eco1,exceptions,6
+rob_top-eco1,hold_slack_ns,0.010846
+rob_top-eco1,max_delays_ns,1.087
+rob_top-eco1,period_ns,1.087
+rob_top-eco1,power_mw,65.3408
+rob_top-eco1,setup_slack_ns,0.00755
+rob_top-eco1,synth_cells,49563
+rob_top-eco1,timed_endpoints,48946
+rob_top-eco1,wire_length_um,318031

@@ -47,7 +47,7 @@ runs is in runs/runs.rst.
 | Offered load | 0.75 hits per port per crossing | 0.75 | met (bench) | 010 | d471fbb |
 | Coverage of lines and branches | 90% | 99.25% and 98.95% | met | 010 | d471fbb |
 | Mutants caught | 85% of 30, 70% of 20 in control | 100% and 95% | met | 010 | d471fbb |
-| Offset between the clock roots tolerated | at least 10 ps each way at SS and FF | 5.5 ps with the `axi_clk` root late at FF (hold, `clk` to `axi_clk`), 39.1 ps early; 30.3 and 110.9 ps at SS (`make clock-offset`) | open until ECO 1 (25 delay cells) is signed off | 010 | d471fbb |
+| Offset between the clock roots tolerated | at least 10 ps each way at SS and FF | release 1.0: 5.5 ps with the `axi_clk` root late at FF (hold, `clk` to `axi_clk`), 39.1 ps early, 30.3 and 110.9 ps at SS; ECO 1's database with 25 delay cells: 15.8 and 38.4 ps at FF, 48.6 and 109.7 ps at SS (`make clock-offset`) | open (the ECO database is not released) | 010, 011 | d471fbb, 6623f0f |
 | Timing model against the flat block | no better than flat by more than 1 ps | at most -0.0 ps at every corner, check and port, with late and early libraries (`make views-readback` on release 1.0's database) | met on release 1.0's database | 010 | a4f65c1 |
 | Bank intake, idle and during its own readout | one hit per cycle, and at least one every two cycles | 0.51 with no readout and 0.36 during a 150-hit readout, from a free list that runs in one SRAM half | open | `intake_rate` probe | bab2504, 6f4ca79 |
 
@@ -87,13 +87,15 @@ DRT-1231 at pins of untouched nets, so the stage routes every signal net
 again from its guides. Run 011 built the ECO database this way (80 gates
 added, 58 removed, no cell moved, 0 router violations, setup +7.5 ps at SS and
 hold +10.8 ps at FF in the flow's timing). Its sign-off passed timing, the
-frozen table and LVS, but the equivalence check found 15 registers of the
-sequencer (`fetch_tag`, `fetch_valid`, `pending[3:0]`, `ready[2]`,
-`ready[3]`) whose next state differs from the patched netlist, because the
+frozen table, LVS and DRC, and it printed `SIGNOFF FAIL rob_top-eco1: 26
+passed; failed: gatesim, equiv, rtl`. The equivalence check found 15
+registers of the sequencer (`fetch_tag`, `fetch_valid`, `pending[3:0]`,
+`ready[2]`, `ready[3]`) whose next state differs from the patched netlist,
+and the gate-level bench fails on the `latency_writeback` rounds, because the
 stage selects changed registers and reusable nets by random simulation, which
-missed differences that need several 8-bit comparisons to hold. The ECO
-database therefore does not carry the fix in full, release 1.1 is not made,
-and the hand-off set of record is still release 1.0's.
+missed differences that need several 8-bit comparisons to hold. The project's
+own checks passed on the ECO database. It therefore does not carry the fix in
+full, release 1.1 is not made, and the hand-off set of record is still release 1.0's.
 
 `make views` builds the hand-off set from the finished database in the folder
 VIEWS_FROM (build/eco1 unless set) into its views folder: late and early
