@@ -60,7 +60,7 @@ floorplan (32 items), SLVT share (0.77%), scan shift through all 16 chains,
 and the read-back of the views. CI passed on it from a clean clone with an
 empty HOME. `signoff run signoff/rob_top.toml --release` on the same build
 printed `SIGNOFF PASS rob_top: 30 passed`. Run 011 rebuilt it again from a
-clean clone of this branch with an empty build folder: the same finished DEF
+clean clone of commit 8a05419 with an empty build folder: the same finished DEF
 (MD5 71fcba35...), SIGNOFF PASS with 29 checks passed, and the project's own
 checks passing.
 
@@ -73,7 +73,8 @@ of F10 and F11 and the `latency_writeback` and `latency_sweep` tests), which
 `make eco-source` applies to a copy under build/eco1/src. CI's function
 checks run on that copy: lock, design, bench (16 of 16), coverage (99.25% of
 lines, 98.95% of branches) and mutants (30 of 30, 19 of 20 in control) passed
-at commit 9cc5dd1 from a clean clone with an empty HOME, in 21 min 19 s.
+at commit 9cc5dd1 from a clean clone with an empty HOME, in 21 min 19 s, and
+again at commit 8f1aa98 in 21 min 29 s.
 The Interface now decides F10 in its expiry rule, and the review of the patch
 (F11) corrected that rule. doc/specification.rst, section ECO 1, describes
 the change and the stage.
@@ -106,7 +107,8 @@ variation and one late clock-to-output arc, so the late and early libraries
 carry margins that the read-back of the same database measures, and the
 read-back fails where the model reads better than the flat block by more than
 1 ps. doc/integration.rst gives the set, the margins, the read-back and the
-offset between the clock roots. None of the set is committed.
+offset between the clock roots. Release 1.0's set, the set of record, is
+built with `make views VIEWS_FROM=build/rob_top`. None of the set is committed.
 
 ## Open
 
