@@ -1,7 +1,6 @@
 include flow/config.mk
 include checks/checks.mk
-include eco/source.mk
-include eco/tests.mk
+include tb/sweep.mk
 
 DESIGN ?= design.json
 export TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["top"])')
@@ -123,8 +122,8 @@ ROUTE = $(OUT_DIR)/7_route.odb
 ECO = $(OUT_DIR)/7_3_eco.odb
 FINAL = $(OUT_DIR)/8_final.odb
 GDS = $(OUT_DIR)/8_final.gds
-# the hand-off views are made from the finished database in VIEWS_FROM, the ECO's by default
-VIEWS_FROM ?= build/eco1
+# the hand-off views are made from the finished database in VIEWS_FROM
+VIEWS_FROM ?= $(OUT_DIR)
 VIEWS = $(VIEWS_FROM)/views
 VIEWS_MODEL = $(VIEWS_FROM)/views_model
 VIEWS_LOGS = $(VIEWS_FROM)/logs
@@ -221,7 +220,7 @@ views-readback:
 	READBACK_PART=report READBACK_OUT=$(READBACK_OUT) $(READBACK) 2>&1 | grep -v '^\[INFO' || status=1; \
 	exit $$status
 
-# the layout pictures of the documents: the finished database in VIEWS_FROM, and release 1.0's placement
+# the layout pictures of the documents: the finished database in VIEWS_FROM, and the placement
 .PHONY: pictures
 pictures: $(VIEWS_FROM)/8_final.odb
 	klayout -zz -rd source=$(VIEWS_FROM)/8_final.png -rd target=doc/images/rob_top_route.png -rd width=1200 -r flow/pictures.py
@@ -233,37 +232,22 @@ early: $(PLACE)
 clean-flow:
 	rm -rf $(OUT_DIR) $(KIT_DIR)
 
-# sign-off of release 1.0 and of its ECO: every stage to GDS, the command with --record, and the
-# project's own checks on each finished database; then the ECO stage on release 1.0's database, the
-# hand-off views from the ECO database and their read-back. every part runs, and the target fails after
-# them if any of them failed.
-.PHONY: signoff signoff-release signoff-eco1
+# sign-off: every stage to GDS, the command with --record, and the project's own checks on the finished
+# database, with the hand-off views, their read-back and the offset between the clock roots built beside
+# the command. every part runs, and the target fails after them if any of them failed.
+.PHONY: signoff
 signoff:
-	status=0; \
-	$(MAKE) --no-print-directory signoff-release || status=1; \
-	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
-	exit $$status
-
-signoff-release:
 	$(MAKE) --no-print-directory finish
-	status=0; \
-	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) -j 8 --record || status=1; \
-	$(MAKE) --no-print-directory -k check-four-state check-floorplan check-slvt check-scan-shift \
-	  CHECK_NETLIST=$(FINAL) FLOORPLAN_DB=$(FINAL) CHECKS_OUT=build/checks/final || status=1; \
-	exit $$status
-
-signoff-eco1:
-	$(MAKE) --no-print-directory eco1
 	mkdir -p $(VIEWS_LOGS)
 	status=0; \
 	{ $(MAKE) --no-print-directory -j 2 views && $(MAKE) --no-print-directory views-readback; } \
 	  > $(VIEWS_LOGS)/9_views_and_readback.log 2>&1 & views=$$!; \
-	signoff run signoff/$(TOP)_eco1.toml --out build/signoff/$(TOP)-eco1 -j 8 --record || status=1; \
-	$(MAKE) --no-print-directory -k check-four-state check-floorplan check-slvt check-scan-shift DESIGN=$(ECO_DESIGN) \
-	  CHECK_NETLIST=$(ECO_DB) FLOORPLAN_DB=$(ECO_DB) CHECKS_OUT=build/checks/eco1 || status=1; \
+	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) -j 8 --record || status=1; \
+	$(MAKE) --no-print-directory -k check-four-state check-floorplan check-slvt check-scan-shift \
+	  CHECK_NETLIST=$(FINAL) FLOORPLAN_DB=$(FINAL) CHECKS_OUT=build/checks/final || status=1; \
 	wait $$views || status=1; \
 	grep -v '^\[INFO' $(VIEWS_LOGS)/9_views_and_readback.log | tail -n 40; \
-	$(MAKE) --no-print-directory clock-offset OFFSET_RUN=build/signoff/$(TOP)-eco1 || status=1; \
+	$(MAKE) --no-print-directory clock-offset OFFSET_RUN=build/signoff/$(TOP) || status=1; \
 	exit $$status
 
 # continuous integration: function on the RTL, the flow through placement, and the checks on the placed design
@@ -272,12 +256,10 @@ CI_OUT = build/ci
 ci:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
 
-# the function checks run on the rtl that ships, the patched copy of the eco
 ci-function:
-	$(MAKE) --no-print-directory eco-source
-	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function -j 6
-	$(MAKE) --no-print-directory check-four-state DESIGN=$(ECO_DESIGN)
-	$(MAKE) --no-print-directory -f tb/review.mk link-upset latency-raise latency-writeback bench-probes DESIGN=$(ECO_DESIGN) \
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function -j 6
+	$(MAKE) --no-print-directory check-four-state
+	$(MAKE) --no-print-directory -f tb/review.mk link-upset latency-raise latency-writeback bench-probes \
 	  REVIEW_OUT=$(CI_OUT)/review
 
 ci-flow:
@@ -306,4 +288,3 @@ formal:
 	    { tail -n 4 $(FORMAL_OUT)/fetch_tag_$$task/logfile.txt; exit 1; }; \
 	done
 
-include eco/eco.mk

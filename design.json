@@ -53,7 +53,7 @@
       "+test=workload",
       "+test=burst",
       "+test=ages,strobe_order,empty_window,late_bank,bank_behind",
-      "+test=window,latency_settle,after_queue,expiry_refetch,expiry_before_raise,expiry_recheck",
+      "+test=window,latency_settle,after_queue,expiry_refetch,expiry_before_raise,expiry_recheck,latency_writeback",
       "+test=queue,trigger_rate",
       "+test=forced_cut,forced_drain,forced_empty,queued_loss,overdue_behind_cut,overdue_selected,overdue_dense",
       "+test=store_full",

@@ -5,9 +5,13 @@ set_clock_uncertainty -hold 8 [get_clocks {clk axi_clk}]
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
-# the SRAM has a typical view only, so it is derated twice as much
+# the SRAM has a typical view only, so it is derated twice as much: its delays by 10% either way, and its
+# own setup and hold checks made 10% longer. OpenSTA scales a check by the derate of the path it ends, late
+# for setup and early for hold, and only with -cell_check, so both sides take 1.10.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_128x64]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram7_128x64]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram7_128x64]
 
 # board
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

@@ -61,6 +61,16 @@ proc read_constraints {} {
   }
 }
 
+# for the hold repair only: the hold uncertainty of the paths between clk and axi_clk raised by
+# CROSSING_HOLD_MARGIN over the 8 ps of the constraints, so that those paths keep hold slack for an offset
+# between the two clock roots at the top (Integration notes, Offset between the clock roots). The reports
+# of the stages that call it include the raise; the sign-off and the hand-off constraints do not.
+proc raise_crossing_hold {} {
+  set hold [expr {8 + $::env(CROSSING_HOLD_MARGIN)}]
+  set_clock_uncertainty -hold $hold -from [get_clocks clk] -to [get_clocks axi_clk]
+  set_clock_uncertainty -hold $hold -from [get_clocks axi_clk] -to [get_clocks clk]
+}
+
 # until the chains are stitched, open scan inputs are the only endpoints allowed to be unconstrained.
 proc check_constrained {{open_scan_inputs 0}} {
   utl::teeStringBegin

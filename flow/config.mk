@@ -24,6 +24,7 @@ export MACRO_HALO ?= 2.16
 export MACRO_STACK_GAP ?= 4.32
 export MACRO_BAND_FROM_SOUTH ?= 0.22
 export RING_CHANNEL ?= 4.32
+export BANK1_EAST_SITES ?= 6
 export TAP_DISTANCE ?= 25
 export ROW_MIN_WIDTH ?= 2.16
 export PIN_LAYER_PORTS ?= M5
@@ -52,6 +53,9 @@ export CLOCK_DELAY_BUFFER ?= BUFx4_ASAP7_75t_L
 export PORT_SKEW_TARGET ?= 20
 export SETUP_MARGIN ?= 0
 export HOLD_MARGIN ?= 16
+# hold margin over HOLD_MARGIN's on the paths between clk and axi_clk, for an offset between the clock roots;
+# release 1.0 without it tolerated 5.5 ps with the axi_clk root late at FF
+export CROSSING_HOLD_MARGIN ?= 16
 export HOLD_DELAY_CELLS ?= HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # routing

@@ -190,6 +190,7 @@ detailed_placement
 # port budgets follow the tree from here on
 set ::clock_tree_built 1
 read_constraints
+raise_crossing_hold
 estimate_parasitics -placement
 
 set reports $out/reports

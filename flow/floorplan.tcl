@@ -125,6 +125,11 @@ foreach inst $macros {
   if {[regexp {u_bank(\d)[./]u_half(\d)[./]} $name -> bank half]} {
     if {$bank < 2} {
       set x [tile_west $bank]
+      # bank 1's pair moves east until the core-grid VSS strap at its east edge lies wholly on the
+      # SRAMs' bars, which it overlapped by 38 nm, too little for a stack (Specification, Power grid)
+      if {$bank == 1} {
+        set x [expr {$x + $::env(BANK1_EAST_SITES) * $site_width}]
+      }
       set orient MY
     } else {
       set x [expr {[tile_west $bank] + $tile_width - $ram_width}]

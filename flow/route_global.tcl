@@ -9,6 +9,7 @@ open_corners 6_cts.odb $corners
 set_parasitics
 set ::clock_tree_built 1
 read_constraints
+raise_crossing_hold
 set reports $out/reports
 set block [ord::get_db_block]
 

@@ -1,8 +1,8 @@
 # Pitohui-ROB hit reorder buffer and trigger matcher: the specification's limits
 kind = "block"
 kit = "asap7"
-# about 48,000 placed cells; the ceiling is twice that, since synthesis settings alone move the count by half
-cells = 96000
+# about 48,000 placed cells
+cells = 48000
 
 [limits]
 ir_drop_pct = 3

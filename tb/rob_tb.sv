@@ -3204,6 +3204,9 @@ module rob_tb;
     int low = 21;
     int gaps[] = '{6, 10};
     int rounds = 0;
+    int backlog_frames = model.backlog_frames;
+    int backlog_sent = model.backlog_sent;
+    int backlog_missing = model.backlog_missing;
     start(low, window, 16);
     load(1, 2);
     wait_strobes(30);
@@ -3218,6 +3221,130 @@ module rob_tb;
         end
     $display("latency write-back: W = %0d, L = %0d raised to %0d to %0d and written back in %0d rounds", window, low,
              low + 8, low + 12, rounds);
+    $display("latency write-back: a crossing due behind the backlog was selected in %0d frames, sent whole in %0d and missing in full in %0d",
+             model.backlog_frames - backlog_frames, model.backlog_sent - backlog_sent,
+             model.backlog_missing - backlog_missing);
+    settle(1);
+  endtask
+
+  // the latency check that the model made on the frame of the last change_round
+  int round_check;
+  int round_header;
+
+  // LATENCY goes from previous to present at strobe S0, so that expiries may still be due when first is written
+  // at R, lead edges after S0. With back at 0 or more, back is written at B, gap edges after R. The next
+  // strobe S comes after edges after the last write, so S takes first only when nothing is written back or
+  // after is 0. One trigger is sampled at S + offset.
+  task automatic change_round(int previous, int present, int first, int back, int lead, int gap, int after, int offset);
+    int lowered;
+    int raise;
+    int last_write;
+    int strobe;
+    int done;
+    int serial;
+    write_register(ADDR_LATENCY, previous);
+    wait_strobes(7);
+    write_register(ADDR_LATENCY, present);
+    lowered = last_strobe + 16;
+    if (lowered < edge_count + 8)
+      lowered = edge_count + 8;
+    if (!axi_edge_at(lowered + lead))
+      lowered++;
+    raise = lowered + lead;
+    last_write = back >= 0 ? raise + gap : raise;
+    strobe = last_write + after;
+    next_strobe = lowered;
+    strobe_period = strobe - lowered;
+    done = model.frames_done;
+    serial = model.frame_serial;
+    trigger_at(strobe + offset);
+    write_at(ADDR_LATENCY, first, raise);
+    strobe_period = 16;
+    if (back >= 0)
+      write_at(ADDR_LATENCY, back, last_write);
+    wait_frames(done + 1);
+    round_check = model.last_check_serial == serial ? model.last_check_kind : CHECK_NONE;
+    round_header = model.last_check_header;
+    if (last_strobe < strobe || model.frames_done <= done)
+      fail($sformatf("L %0d written at edge %0d%s, strobe at %0d: no frame for the trigger at %0d", first, raise,
+                     back >= 0 ? $sformatf(" and %0d at %0d", back, last_write) : "", strobe, strobe + offset));
+  endtask
+
+  // One point of the latency sweep: +sweep_window, +sweep_latency (0 for the floor W + 17), +sweep_change
+  // (lower, raise, raise_back or lower_back) and +sweep_after, the edges from the last write to the strobe.
+  // Steps of 8, 9 and 12 with 14 leads make 42 rounds. At the floor L is first lowered to it by 4, so that
+  // five crossings are due at once and a raise of 9 or more can select the last of them at W = 1 and 4.
+  task automatic test_latency_sweep();
+    int window = 4;
+    int present = 0;
+    string change = "raise_back";
+    int after = 0;
+    int steps[] = '{8, 9, 12};
+    int gaps[$];
+    int lead_step;
+    int previous;
+    int first;
+    int back;
+    int shortest;
+    int rounds = 0;
+    int checked[2] = '{0, 0};
+    int worst[2] = '{-1, -1};
+    int unchecked = 0;
+    int backlog_frames;
+    int backlog_sent;
+    int backlog_missing;
+    void'($value$plusargs("sweep_window=%d", window));
+    void'($value$plusargs("sweep_latency=%d", present));
+    void'($value$plusargs("sweep_change=%s", change));
+    void'($value$plusargs("sweep_after=%d", after));
+    if (present < window + 17)
+      present = window + 17;
+    previous = present + 4 > 127 ? present : present + 4;
+    if (change == "raise_back" || change == "lower_back") begin
+      gaps = '{6, 10};
+      lead_step = 4;
+    end else begin
+      gaps = '{0};
+      lead_step = 2;
+    end
+    start(previous, window, 16);
+    load(1, 2);
+    wait_strobes(30);
+    backlog_frames = model.backlog_frames;
+    backlog_sent = model.backlog_sent;
+    backlog_missing = model.backlog_missing;
+    foreach (steps[s])
+      foreach (gaps[g]) begin
+        shortest = 16 - gaps[g] - after < 4 ? 4 : 16 - gaps[g] - after;
+        for (int lead = shortest; lead < shortest + 28; lead += lead_step) begin
+          case (change)
+            "lower": begin first = present - steps[s]; back = -1; end
+            "raise": begin first = present + steps[s]; back = -1; end
+            "raise_back": begin first = present + steps[s]; back = present; end
+            "lower_back": begin first = present - steps[s]; back = present; end
+            default: begin
+              fail($sformatf("unknown latency change %s", change));
+              return;
+            end
+          endcase
+          if (first > 127 || first < 0) begin
+            fail($sformatf("L %0d cannot be written %s by %0d", present, change, steps[s]));
+            return;
+          end
+          change_round(previous, present, first, back, lead, gaps[g], after, 1 + rounds % (9 + window));
+          rounds++;
+          if (round_check == CHECK_FREE || round_check == CHECK_SLOW) begin
+            checked[round_check - 1]++;
+            if (round_header > worst[round_check - 1])
+              worst[round_check - 1] = round_header;
+          end else
+            unchecked++;
+        end
+      end
+    $display("latency sweep: W = %0d, L = %0d, %s, last write %0d edges before the strobe: %0d rounds, %0d triggers free of contention with the header at most %0d edges after the trigger (bound 7), %0d in the settling time with the header at most %0d (bound %0d), %0d not checked",
+             window, present, change, after, rounds, checked[0], worst[0], checked[1], worst[1], 13 + window, unchecked);
+    $display("latency sweep: a crossing due behind the backlog was selected in %0d frames, sent whole in %0d and missing in full in %0d",
+             model.backlog_frames - backlog_frames, model.backlog_sent - backlog_sent, model.backlog_missing - backlog_missing);
     settle(1);
   endtask
 
@@ -3260,6 +3387,7 @@ module rob_tb;
       "overdue_selected": return 60000;
       "overdue_dense": return 40000;
       "latency_writeback": return 80000;
+      "latency_sweep": return 40000;
       "burst", "window", "sync", "clk_reset", "parity", "bank_behind", "intake_rate": return 30000;
       default:        return 20000;
     endcase
@@ -3300,6 +3428,7 @@ module rob_tb;
       "expiry_recheck": test_expiry_recheck();
       "flush_queue":  test_flush_queue();
       "latency_writeback": test_latency_writeback();
+      "latency_sweep": test_latency_sweep();
       default:        fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -1,6 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
-ECO_DESIGN ?= build/eco1/design.json
-SWEEP_OUT ?= build/eco1/sweep
+DESIGN ?= design.json
+SWEEP_OUT ?= build/sweep
 SWEEP_JOBS ?= 2
 PERIOD_NS ?= 1.087
 
@@ -10,12 +10,12 @@ SWEEP_BENCH = $(SWEEP_OUT)/obj/bench
 
 .PHONY: sweep-bench latency-sweep
 
-# the sign-off view of the bench (no ROB_PROBES) on the patched copy. the copy is rewritten by eco-source, so
-# the bench is rebuilt when the content of its sources changes rather than their dates.
-sweep-bench: eco-source
+# the sign-off view of the bench (no ROB_PROBES), rebuilt when the content of its sources changes rather
+# than their dates
+sweep-bench:
 	mkdir -p $(SWEEP_OUT)
-	files=$$(python3 -c 'import json; d = json.load(open("$(ECO_DESIGN)")); print(" ".join(d["files"] + d["bench"]["files"]))'); \
-	md5sum $(SWEEP_CELLS) $$files eco/tests.mk > $(SWEEP_OUT)/sources.new; \
+	files=$$(python3 -c 'import json; d = json.load(open("$(DESIGN)")); print(" ".join(d["files"] + d["bench"]["files"]))'); \
+	md5sum $(SWEEP_CELLS) $$files tb/sweep.mk > $(SWEEP_OUT)/sources.new; \
 	if test -x $(SWEEP_BENCH) && cmp -s $(SWEEP_OUT)/sources.new $(SWEEP_OUT)/sources.md5; then \
 	  rm $(SWEEP_OUT)/sources.new; \
 	else \
