@@ -67,8 +67,10 @@ the x of its centre in um. The RTL ties ``scan_out`` to 0, and the chains exist
 in the layout netlist alone. An equivalence check at the top level holds
 ``scan_en`` at 0.
 
-The SRAM Liberty exists for the typical corner only and is derated by 10%, so
-every figure of the timing model that passes through an SRAM is an estimate.
+The SRAM Liberty exists for the typical corner only, so the constraints derate
+its delays by 10% either way and lengthen its own setup and hold checks by
+10%. Every figure of the timing model that passes through an SRAM is an
+estimate.
 
 Timing model at the top level
 -----------------------------

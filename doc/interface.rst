@@ -235,8 +235,11 @@ age.
 Ports 2\ *b* and 2\ *b* + 1 share hit-store bank *b*. A bank stores one hit
 per cycle while it is not being read out, and at least one every two cycles
 while it is, apart from one cycle in each crossing interval that an expiry
-splice takes. A bank with no free slot stores nothing, and its FIFOs fill
-until ``cd_ready`` falls.
+splice takes. While its bank has a free slot, a hit of age 0 to 16 taken at
+edge *e* is included in ``HITS_STORED`` and ``FREE_SLOTS`` read from edge
+*e* + 6 on, later by the cycles that these rates give to a splice and to the
+hits of its pair that the bank stores first. A bank with no free slot stores
+nothing, and its FIFOs fill until ``cd_ready`` falls.
 
 Let *c* be the count that a hit sees when it is taken, so that a strobe sampled
 at the taking edge is the first to advance the count past it. A hit that is
@@ -265,7 +268,8 @@ to *c* - *L* + *W* - 1 (modulo 256), oldest first. Up to eight triggers wait
 in the queue, the one being read out included. A trigger that finds eight
 already waiting is discarded and counted in ``TRIGGERS_DROPPED``. Every
 trigger that is taken adds one to ``TRIGGERS_ACCEPTED`` and to the event
-counter, and gives exactly one frame. Frames leave in trigger order.
+counter, and gives exactly one frame unless a flush discards it (see Flush).
+Frames leave in trigger order.
 
 A readout starts once every selected crossing has closed in all four banks,
 which with *L* of at least *W* + 17 has happened before the trigger unless
@@ -282,6 +286,12 @@ following hold:
   the effective latency to edge *S* + 4 + *W*, where *S* is the edge that
   samples the strobe that takes the new value
 
+A bank is behind when, by the bound under Column-drain ports, a hit of age 0
+to 16 that its ports took by the strobe before the last one sampled before
+edge 0 may be missing from a ``HITS_STORED`` read taken 9 edges before that
+last strobe, or 5 edges earlier for each strobe sampled between the hit and
+the one before the last.
+
 The header of a contention-free trigger is transferred at edge 7 at the
 latest, and the first hit word of a non-empty frame at edge 10 at the latest.
 A trigger that fails only the first or the last condition, with no earlier
@@ -290,14 +300,15 @@ latest and its first hit word at edge 14 + *W*.
 
 While frames wait in the queue, ``fr_ready`` stays high and the banks are not
 behind, the header of each frame is transferred at most 13 + *W* edges after
-the trailer of the frame before it, so the stream carries a frame of *n* hits
-in at most *n* + 14 + *W* cycles. The bound does not apply to a header when a
-strobe that forces a crossing (section Expiry) is sampled from 12 + *W* edges
-before that trailer, where *W* is the window of the frame before, to 8 edges
-before the header. Nor does it apply when a crossing of the frame before was
-forced by a strobe sampled 7 edges before the header of that frame or later,
-and hits of that crossing are missing from it, because the expiry then drops
-the rest of them and can end after the trailer. Any other trailer with the
+the trailer of the frame before it, with *W* the window of that frame, so the
+stream carries a frame of *n* hits in at most *n* + 14 + *W* cycles. The bound
+does not apply to a header when a strobe that forces a crossing (section
+Expiry) is sampled from 12 + *W* edges before that trailer, where *W* is the
+window of the frame before, to 8 edges before the header. Nor does it apply
+when a crossing of the frame before was forced by a strobe sampled 7 edges
+before the header of that frame or later, and hits of that crossing are
+missing from it, because the expiry then drops the rest of them and can end
+after the trailer. Any other trailer with the
 truncation flag set, such as that of a frame that lost a crossing while it was
 queued, is held to the bound.
 Triggers that arrive faster than that fill the queue and are then counted in
@@ -309,8 +320,8 @@ Frames
 A frame is one header word, its *n* hit words and one trailer word, with
 ``fr_last`` high on the trailer alone. While ``fr_ready`` stays high the frame
 takes exactly *n* + 2 consecutive cycles, except a frame cut by a forced
-expiry after its header (section Expiry). While ``fr_valid`` is high and
-``fr_ready`` is low, ``fr_data`` and ``fr_last`` hold.
+expiry after its header (section Expiry) or ended by a flush. While
+``fr_valid`` is high and ``fr_ready`` is low, ``fr_data`` and ``fr_last`` hold.
 
 .. list-table:: Header word
    :header-rows: 1
@@ -353,7 +364,8 @@ expiry after its header (section Expiry). While ``fr_valid`` is high and
    * - 15:0
      - hit count *n*
    * - 16
-     - truncated: a selected crossing had been expired by force
+     - truncated: a selected crossing had been expired by force, or a flush
+       ended the frame
    * - 17
      - parity error: a stored word read for this frame failed its parity
    * - 31:18
@@ -370,7 +382,7 @@ two ports of a bank interleave within one crossing is free.
 Every hit taken at age 0 to 16 appears in every frame that selects its
 crossing, with these exceptions:
 
-* the store was flushed or reset between the hit and the trigger
+* the store was flushed or reset between the hit and the frame's trailer
 * the crossing was expired by force (see Expiry)
 * the hit was discarded for want of a slot (see Column-drain ports)
 * the crossing had expired before a rise of *L* made the trigger select it
@@ -409,6 +421,12 @@ that had expired before the raise is missing in full, as listed under
 Frames. The edge at which the backlog reaches a crossing is not specified, so
 a frame after the raise may hold a crossing of the backlog whole or miss it in
 full, but never holds part of it.
+
+While no trigger waits, a crossing that falls due at the strobe sampled at
+edge *s* has returned its slots in time for a ``FREE_SLOTS`` read taken at edge
+*s* + 9 + 5\ *j*, where *j* counts the older crossings still to expire at that
+strobe. Each later strobe sampled before then adds at most one edge, and a
+write that changes the effective latency at most five.
 
 A frame that selects a crossing expired by force, whether the frame is being
 sent or still queued, holds for each port a prefix of that port's hits of the
@@ -458,9 +476,19 @@ Flush
 A misplaced ``bx_sync`` flushes the clk domain: the FIFOs, the hit store, the
 ring and the trigger queue are emptied, as a reset would, but the status
 counters, the event counter and the configuration are kept and the block stays
-synchronized, with count 0 after that strobe. A frame that is being sent ends
-at once with its trailer, which has the truncation flag set and counts the
-hits already sent. Hits taken at the flush edge are discarded.
+synchronized, with count 0 after that strobe. Hits taken at the flush edge are
+discarded.
+
+A frame whose header has reached ``fr_data`` by the edge that samples the
+flushing strobe ends with its trailer, which counts the hits already sent and
+is transferred by the third edge after that strobe while ``fr_ready`` is high.
+The trailer has the truncation flag set, although a frame that had already
+sent every hit may keep it clear. Every other frame, including one being set
+up, is discarded. The one exception is a frame set up behind a trailer that an
+earlier flush left on ``fr_data`` with ``fr_ready`` low, which may also be
+sent, ending with a truncated trailer. A trigger sampled at the edge of the
+flushing strobe is counted in ``TRIGGERS_ACCEPTED`` and the event counter and
+gives no frame.
 
 A link error (see Parity) flushes the clk domain in the same way at the next
 strobe that takes the count from 255 to 0, except that ``SYNC_ERRORS`` does
@@ -475,6 +503,7 @@ Addresses are byte addresses; bits 1:0 are ignored. A write changes only the
 bytes whose ``s_axi_wstrb`` bit is set. Mapped addresses answer ``OKAY``
 (``2'b00``). Writes to read-only registers are ignored and answer ``OKAY``.
 Any other address answers ``SLVERR`` (``2'b10``), and a read of it returns 0.
+Bits that the table does not list read as 0, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -559,7 +588,11 @@ Any other address answers ``SLVERR`` (``2'b10``), and a read of it returns 0.
 
 The counters are 32 bits, wrap, and are cleared by a reset of the clk domain
 alone. They are kept in the clk domain and count every event, including
-events on consecutive edges. A read returns values at most four edges old.
+events on consecutive edges. A read taken at edge *A* includes every trigger,
+misplaced ``bx_sync`` and hit discarded for its age that was sampled by edge
+*A* - 4, and every trailer transferred by edge *A* - 1. A trailer may be
+counted before it is transferred. Stored hits and returned slots are included
+as given under Column-drain ports and Expiry.
 Free slots count slots in no crossing's chain, so with no hits stored every
 bank shows 256.
 
@@ -621,6 +654,9 @@ Where requests meet
      - the readout waits until the crossing is closed in all four banks
    * - an AXI4-Lite write and read of one register at one edge
      - the read returns the old value
+   * - a trigger and a flushing strobe at one edge
+     - the trigger is counted in ``TRIGGERS_ACCEPTED`` and the event counter
+       and gives no frame (see Flush)
    * - a register write and a strobe at one edge
      - the new value is taken at the following strobe
    * - a write that changes the effective latency and a trigger

@@ -497,8 +497,9 @@ The macro samples its address, enable and write data at the rising edge and
 drives the read data 218 ps later (typical). Setup and hold are 50 ps on every
 input. The kit ships only an empty stub, so the simulation model of the project
 is ``model/fakeram7_128x64.sv``. The Liberty view exists for the typical corner
-alone (0.7 V, 25 C) and is derated by 10% for sign-off. Every figure that rests
-on it, the link-chase budget among them, is an estimate.
+alone (0.7 V, 25 C), so sign-off derates its delays by 10% either way and
+lengthens its own setup and hold checks by 10%. Every figure that rests on it,
+the link-chase budget among them, is an estimate.
 
 The hold time of 50 ps is longer than the clock-to-output of a flip-flop at
 the FF corner (about 36 ps for SDFHx1), so the paths from flip-flops to the
@@ -1158,7 +1159,7 @@ order in which hits arrive, so when two crossings arrive alternately, each
 crossing's chain lies in one half, and its splice puts a run of that half at
 the head of the free list. Each refill then reads the half that the next hit
 must also write, once the prefetch set has no slot of the other half left. The
-``intake_rate`` probe run measured 0.51 hits per cycle from such a list with no
+``intake_rate`` probe run measured 0.5 hits per cycle from such a list with no
 readout, and 0.36 during a readout of 150 hits. Keeping both halves in the
 prefetch set would need a free list for each half, or chains that alternate
 halves. A trial with two free lists reached 0.95 and 0.38 on the same run and
@@ -1181,7 +1182,7 @@ A trial gave each bank a second free-list head register and length. A splice
 joined the list named by the half of the chain's head, and a refill read the
 head register of either list, or the link returned by the refill in flight,
 preferring a source whose half left the hit write a slot of the other half.
-On the ``intake_rate`` probe run it raised the rate with no readout from 0.51
+On the ``intake_rate`` probe run it raised the rate with no readout from 0.5
 to 0.95 hits per cycle, and during the readout of 150 hits from 0.36 to 0.38,
 so the run still failed. At the start of that readout one list held 3 slots
 and the other 87, most of them in one half. A chain that lies in one half and
@@ -1196,6 +1197,59 @@ refill choice joined the late half select of the followed link. The trial was
 therefore not merged, and the bank keeps one free list. The twelve bench runs
 and the ``link_upset`` and ``latency_raise_expiry`` probe runs passed on it.
 The trial is recorded with commit 6f4ca79.
+
+Counter and slot timing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A status counter registers the events of a cycle before it adds them, so an
+event raised in the cycle after edge *k* is counted at edge *k* + 2, and a read
+returns what was counted before the edge that takes it. A hit discarded for its
+age is flagged in the cycle after the FIFO's check, so a hit taken at edge *e*
+is counted at *e* + 3. Triggers and sync errors are counted earlier. A trailer
+is counted one edge after the frame builder puts it out, which is no later
+than the edge that transfers it.
+
+A hit taken at edge *e* is in its FIFO at *e* + 1. A bank at the hit's count
+with room in stage 1 takes it at *e* + 2 and writes it to the SRAM at *e* + 3.
+Stage 2 then takes its slot out of ``FREE_SLOTS`` at *e* + 4, and
+``HITS_STORED`` counts it at *e* + 5. Every hit that the bank takes first from
+its pair's FIFOs delays it by the cycle or two that the intake rate gives. The
+strobe stall of `Bank intake and FIFO depth`_ comes on top of this whenever
+hits of the crossing before still wait at a strobe, and was 3 cycles in a
+directed simulation with both ports of bank 0 offering in every cycle.
+
+A crossing that falls due at the strobe sampled at edge *s* is flagged due at
+*s* + 2. The expiry scheduler reads its ring word at *s* + 4 and requests the
+splices at *s* + 5, and each bank takes its splice at *s* + 6. The splice
+write, and the return of the slots to ``FREE_SLOTS``, follow at *s* + 7, or at
+*s* + 8 when a refill is in flight, since no further refill starts while a
+splice waits. The scheduler settles for one cycle after each crossing, so a
+backlog expires one crossing every 5 edges. A readout fetch takes the ring
+port ahead of an expiry read and delays it by one edge. With no trigger
+waiting, the window buffer makes one fetch after each strobe and at most five
+after a change of the effective latency. In a directed simulation, 137
+crossings that fell due singly with refills running returned their slots at
+*s* + 7 or *s* + 8, and 43 that fell due at once after ``LATENCY`` was lowered
+from 60 to 18 stayed within these figures.
+
+A trigger sampled at count *c* with *L* = *W* + 17 selects crossing *c* - 18
+last, which a bank closes when its count passes *c* - 2, after it has stored
+every hit taken up to the strobe that ended crossing *c* - 2. A bank that is
+the second of its pair to close the crossing reads the ring word back and
+merges its half, which takes 4 edges. The crossing counts as written one edge
+later, and the tracking fetch fills its slot 5 edges after that, unless the
+strobe before the trigger shifts the buffer first, after which no fetch is
+made for two cycles. In a directed simulation bank 0 took 1 to 16 hits of
+crossing *c* - 2 up to that strobe, strobes came 16 edges apart, and one
+trigger a round was sampled 1 to 14 edges after the next strobe *S*. When
+the last of those hits was counted 9 or more edges before *S*, every header
+came 6 edges after its trigger. When it was counted 8 edges before *S*, the
+trigger 1 edge after *S* had its header at 9 edges. At 7 edges, triggers up to
+2 edges after *S* had it at 9 edges, and at 5 or 6 edges, triggers up to 5
+edges after *S* had it at 9 to 11 edges. The Interface adds one edge for an
+expiry read that takes the ring port ahead of the merge, and 5 edges for each
+further crossing that the bank must close first, 4 for its merge and one for
+an expiry read.
 
 Trigger to header and first hit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2256,7 +2310,6 @@ reported. With its margin of 1.08 um the die is 229.986 by 92.880 um, or
 21,361 um\ :sup:`2` in run 008, against an outline goal of at most
 21,400 um\ :sup:`2` in the sign-off limits.
 
-The locked size setting of the sign-off configuration (``cells = 96000``) is
-twice the planned 48,000, so the size check allows 1.5 times 96,000
-synthesized cells. The synthesized count of run 008, 49,580, meets either
-reading.
+The size setting of the locked sign-off limits is ``cells = 48000``, and the
+size check allows 1.5 times that number of synthesized cells. The 49,580
+synthesized cells of run 010 are within that limit.
