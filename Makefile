@@ -172,7 +172,7 @@ $(GDS): $(FINAL) $(LAYOUT_TECH) $(STAMPS)/stream
 	  -rd top=$(TOP) -rd gds_files="$(CELL_GDS)" -rd black_boxes=fakeram7_128x64 -rd out_file=$@ \
 	  2>&1 | tee $(LOGS)/8_stream.log
 
-$(VIEWS) $(VIEWS_MODEL) $(VIEWS_LOGS):
+$(VIEWS) $(VIEWS_MODEL) $(filter-out $(OUT_DIR)/logs,$(VIEWS_LOGS)):
 	mkdir -p $@
 
 # the written models stay beside the hand-off set

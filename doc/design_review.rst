@@ -223,7 +223,7 @@ named below are described in :doc:`specification`, section Verification.
      - major
      - Open. None of three arbitrations reaches the target (Specification,
        sections Bank intake and FIFO depth and Two free lists per bank).
-     - ``intake_rate`` probe run, which fails: 0.51 hits per cycle with no
+     - ``intake_rate`` probe run, which fails: 0.5 hits per cycle with no
        readout, 0.36 during a readout of 150 hits
    * - R24
      - A ``LATENCY`` raise three edges before a strobe, with a frame held by
