@@ -55,12 +55,12 @@
       "+test=ages,strobe_order,empty_window,late_bank,bank_behind",
       "+test=window,latency_settle,after_queue,expiry_refetch,expiry_before_raise,expiry_recheck,latency_writeback",
       "+test=queue,trigger_rate",
-      "+test=forced_cut,forced_drain,forced_empty,queued_loss,overdue_behind_cut,overdue_selected,overdue_dense",
+      "+test=forced_cut,forced_drain,forced_empty,queued_loss,overdue_behind_cut,overdue_selected,overdue_dense,cut_intake",
       "+test=store_full",
       "+test=sync,flush_queue",
       "+test=axi",
       "+test=clk_reset",
-      "+test=parity",
+      "+test=parity,parity_pair,parity_gap,inject_merge",
       "+test=occupancy"
     ]
   },

@@ -252,6 +252,13 @@ module rob_tb;
   bit           watch_expiry = 0;
   int           watch_strobe = 0;
 
+  // frame words and taken hits (in hit-word format) while logging, and the edges at which intake_bank takes a hit
+  bit           logging = 0;
+  logic [63:0]  frame_log[$];
+  logic [63:0]  hit_log[$];
+  int           intake_bank = -1;
+  int           intake_edges[$];
+
   // fast-OR history
   logic [191:0] fo_sent[4];
 
@@ -542,6 +549,10 @@ module rob_tb;
       if (offering[p] && seen_cd_ready[p]) begin
         offering[p] = 0;
         last_take[p] = e;
+        if (logging && !discard)
+          hit_log.push_back({offer_word[p][55:48], 5'd0, 3'(p), offer_word[p][47:0]});
+        if (p / 2 == intake_bank && !discard)
+          intake_edges.push_back(e);
         if (!discard && model.hit(e, p, offer_word[p]))
           stored_by_tag[offer_word[p][55:48]]++;
       end
@@ -575,6 +586,8 @@ module rob_tb;
     was_receiving = head != null && head.receiving;
     was_cut = head != null && head.cut;
     words_seen++;
+    if (logging)
+      frame_log.push_back(seen_fr_data);
     problem = model.word(e, seen_fr_data, seen_fr_last);
     if (problem != "") begin
       fail(problem);
@@ -1042,6 +1055,11 @@ module rob_tb;
     age_low = 0;
     age_high = 16;
     mid_crossing_only = 0;
+    logging = 0;
+    frame_log.delete();
+    hit_log.delete();
+    intake_bank = -1;
+    intake_edges.delete();
     planted.delete();
     planted_bank3.delete();
     planted_drain.delete();
@@ -2706,6 +2724,314 @@ module rob_tb;
     expect_no_slot_drops();
   endtask
 
+  // At W = 4 and L = 21, with strobes 32 edges apart, the one hit of bank b in crossing x and the one in x + 1
+  // are stored with wrong parity, and the one hit of x + 2 with good parity. A trigger selects x to x + 3, so
+  // two failed words stand ahead of the good one in the bank's stream. The frame must carry the hit of x + 2
+  // alone, with the parity-error flag, and PARITY_ERRORS must count both failed words.
+  task automatic test_parity_pair();
+    logic [7:0]  x;
+    logic [31:0] parity_before;
+    logic [31:0] parity_after;
+    int done;
+    start(21, 4, 32);
+    wait_strobes(2);
+    logging = 1;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      hit_log.delete();
+      write_register(ADDR_INJECT, 32'(1 << bank));
+      wait_strobes(1);
+      x = model.count;
+      offer(2 * bank, last_strobe + 8, 0, x, 1);
+      wait_strobes(1);
+      offer(2 * bank, last_strobe + 8, 0, x + 8'd1, 1);
+      cycles(10);
+      write_register(ADDR_INJECT, 0);
+      wait_strobes(1);
+      offer(2 * bank, last_strobe + 8, 0, x + 8'd2, 1);
+      wait_count(x + 8'd20);
+      read_register(ADDR_PARITY_ERRORS, parity_before);
+      wait_count(x + 8'd21);
+
+      frame_log.delete();
+      done = model.frames_done;
+      trigger_at(last_strobe + 4);
+      wait_frames(done + 1, 200);
+      read_register(ADDR_PARITY_ERRORS, parity_after);
+      if (model.frames_done <= done || frame_log.size() < 2 || hit_log.size() != 3) begin
+        fail($sformatf("bank %0d, x = %02h: %0d hits taken and %0d frame words, expected 3 hits and one frame", bank, x,
+                       hit_log.size(), frame_log.size()));
+        continue;
+      end
+      $display("parity pair: bank %0d, x = %02h: %0d hit words, trailer %016h, PARITY_ERRORS rose by %0d", bank, x,
+               frame_log.size() - 2, frame_log[frame_log.size() - 1], parity_after - parity_before);
+      if (frame_log.size() != 3 || frame_log[1] !== hit_log[2])
+        fail($sformatf("the frame for x = %02h to %02h held %0d hit words, expected the hit of x + 2 (%016h) alone", x,
+                       x + 8'd3, frame_log.size() - 2, hit_log[2]));
+      if (!frame_log[frame_log.size() - 1][17])
+        fail($sformatf("the frame for x = %02h read two failed hit words, but its parity-error flag is clear", x));
+      if (parity_after - parity_before != 2)
+        fail($sformatf("PARITY_ERRORS rose by %0d over the frame for x = %02h, expected 2", parity_after - parity_before, x));
+    end
+    logging = 0;
+    settle(1);
+  endtask
+
+  // At W = 4 and L = 21, with strobes 32 edges apart, the one hit of bank b in crossing x is stored with wrong
+  // parity and the one hit of x + 1 with good parity, and a trigger on an idle stream selects x to x + 3. The
+  // failed word must cost the frame no cycle, so the model holds it to the contention-free bounds and to n + 2
+  // cycles. Then the ports carry random traffic while PARITY_INJECT changes at strobes, and triggers come in
+  // bursts of three, so that most frames wait behind another, at W = 2 and at W = 4.
+  task automatic test_parity_gap();
+    logic [7:0] x;
+    int serial;
+    int done;
+    int lengths_before;
+    int queued_before;
+    int free_before;
+    int flags_before;
+    int errors_before;
+    int trigger_edge;
+    start(21, 4, 32);
+    wait_strobes(2);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      write_register(ADDR_INJECT, 32'(1 << bank));
+      wait_strobes(1);
+      x = model.count;
+      offer(2 * bank, last_strobe + 8, 0, x, 1);
+      cycles(10);
+      write_register(ADDR_INJECT, 0);
+      wait_strobes(1);
+      offer(2 * bank, last_strobe + 8, 0, x + 8'd1, 1);
+      wait_count(x + 8'd21);
+
+      done = model.frames_done;
+      serial = model.frame_serial;
+      lengths_before = model.frames_overhead;
+      errors_before = errors;
+      trigger_at(last_strobe + 4);
+      wait_frames(done + 1, 200);
+      $display("parity gap: bank %0d, x = %02h: header %0d edges and first hit %0d edges after the trigger", bank, x,
+               model.last_check_header, model.last_check_first);
+      if (model.frames_done <= done || model.last_check_serial != serial || model.last_check_kind != CHECK_FREE
+          || model.last_check_first < 0)
+        fail($sformatf("the frame for x = %02h was not checked as a contention-free frame with a hit", x));
+      if (errors == errors_before && model.frames_overhead != lengths_before + 1)
+        fail($sformatf("the length of the frame for x = %02h was not checked", x));
+    end
+
+    // random traffic, injection changed at strobes, bursts of triggers
+    strobe_period = 23;
+    write_register(ADDR_LATENCY, 30);
+    mid_crossing_only = 1;
+    load(1, 2);
+    free_before = model.frames_checked_latency;
+    queued_before = model.frames_queued_checked;
+    lengths_before = model.frames_overhead;
+    flags_before = trailers_parity;
+    for (int window = 2; window <= 4; window += 2) begin
+      write_register(ADDR_WINDOW, window - 1);
+      wait_strobes(2);
+      for (int i = 0; i < 60; i++) begin
+        wait_strobes(1);
+        if (i % 3 == 0) begin
+          trigger_edge = last_strobe + 2 + below(8);
+          for (int k = 0; k < 3; k++) begin
+            trigger_at(trigger_edge);
+            trigger_edge += 1 + below(3);
+          end
+        end
+        if (chance(1, 2))
+          write_register(ADDR_INJECT, 32'(4'(random64() & random64())));
+      end
+    end
+    load_on = 0;
+    write_register(ADDR_INJECT, 0);
+    drain_ports();
+    drain_frames();
+    mid_crossing_only = 0;
+    $display("parity gap: %0d frames with the parity-error flag, %0d free of contention, %0d queued headers (at most %0d edges after the trailer before them), %0d lengths checked",
+             trailers_parity - flags_before, model.frames_checked_latency - free_before,
+             model.frames_queued_checked - queued_before, model.max_queue_gap, model.frames_overhead - lengths_before);
+    if (trailers_parity - flags_before < 10)
+      fail($sformatf("only %0d frames of the random traffic read a failed word", trailers_parity - flags_before));
+    if (model.frames_queued_checked - queued_before < 40)
+      fail($sformatf("only %0d queued headers of the random traffic were checked", model.frames_queued_checked - queued_before));
+    settle(1);
+  endtask
+
+  // At W = 1 and L = 25, with strobes 24 edges apart, crossing x holds one hit on each of ports 0, 2, 4 and 6.
+  // PARITY_INJECT bit 4 is in force from the strobe to x + 16 to the strobe to x + 20, so the ring words of x to
+  // x + 3 are stored with wrong parity. In the 10 edges before the strobe that closes x, every port offers a hit
+  // of the current crossing with a chance of one half, which delays the close of x in some banks. A trigger then
+  // selects x alone. Four rounds run between two wraps of the count, so the slots of every x stay out of the
+  // free lists until the flush at the wrap, and a crossing stored before the wrap and selected after it must
+  // come empty. Two such periods make eight rounds.
+  task automatic test_inject_merge();
+    int starts[] = '{20, 76, 132, 188};
+    logic [7:0] flushed = 8'd244;
+    int held[BANKS];
+    logic [7:0]  x;
+    logic [31:0] parity_before;
+    logic [31:0] parity_after;
+    int done;
+    start(25, 1, 24);
+    logging = 1;
+    for (int period = 0; period < 2; period++) begin
+      foreach (held[b])
+        held[b] = 0;
+      foreach (starts[r]) begin
+        x = 8'(starts[r]);
+        wait_count(x);
+        for (int p = 0; p < PORTS; p += 2) begin
+          offer(p, last_strobe + 6, 0, x, 1);
+          held[p / 2]++;
+        end
+        wait_count(x + 8'd14);
+        read_register(ADDR_PARITY_ERRORS, parity_before);
+        wait_count(x + 8'd15);
+        write_register(ADDR_INJECT, 32'h10);
+        wait_count(x + 8'd16);
+        for (int p = 0; p < PORTS; p++)
+          for (int d = 10; d >= 1; d--)
+            if (chance(1, 2))
+              offer(p, next_strobe - d, 0, x + 8'd16, 1);
+        wait_count(x + 8'd20);
+        write_register(ADDR_INJECT, 0);
+        wait_count(x + 8'd25);
+
+        done = model.frames_done;
+        frame_log.delete();
+        trigger_at(last_strobe + 3);
+        wait_frames(done + 1, 200);
+        read_register(ADDR_PARITY_ERRORS, parity_after);
+        if (model.frames_done <= done || frame_log.size() < 2) begin
+          fail($sformatf("no frame for the trigger that selects x = %02h", x));
+          continue;
+        end
+        $display("inject merge: x = %02h, %0d hit words, trailer %016h, PARITY_ERRORS rose by %0d", x, frame_log.size() - 2,
+                 frame_log[frame_log.size() - 1], parity_after - parity_before);
+        if (frame_log.size() != 2)
+          fail($sformatf("the frame for x = %02h carried %0d hits, although its ring words were stored with wrong parity", x,
+                         frame_log.size() - 2));
+        if (!frame_log[frame_log.size() - 1][17])
+          fail($sformatf("the frame for x = %02h came without the parity-error flag", x));
+        if (parity_after == parity_before)
+          fail($sformatf("PARITY_ERRORS did not count the failed ring words of x = %02h", x));
+
+        // x has expired at x + 33 and kept its slots, the hits of x + 16 are back at x + 49
+        wait_count(x + 8'd52);
+        expect_register(ADDR_FREE_01, {7'd0, 9'(SLOTS - held[1]), 7'd0, 9'(SLOTS - held[0])});
+        expect_register(ADDR_FREE_23, {7'd0, 9'(SLOTS - held[3]), 7'd0, 9'(SLOTS - held[2])});
+      end
+
+      // flush at the wrap
+      planted[model.now + int'(8'(flushed - model.count))] = 1;
+      wait_count(8'd2);
+      expect_register(ADDR_FREE_01, 32'h0100_0100);
+      expect_register(ADDR_FREE_23, 32'h0100_0100);
+      expect_register(ADDR_SYNC_ERRORS, 0);
+      wait_count(flushed + 8'd25);
+      done = model.frames_done;
+      frame_log.delete();
+      trigger_at(last_strobe + 3);
+      wait_frames(done + 1, 200);
+      if (frame_log.size() != 2)
+        fail($sformatf("the frame for crossing %02h after the wrap held %0d words, expected a header and a trailer, because the flush emptied the store",
+                       flushed, frame_log.size()));
+    end
+    logging = 0;
+    settle(1);
+  endtask
+
+  // At W = 1 and L = 127, with strobes 16 edges apart, ports 0 and 1 deliver 200 hits of crossing x. Its frame
+  // sends a few dozen of them and stalls behind fr_ready, which rises again at the strobe that forces x, so that
+  // the cut drops most of the chain. From that strobe on, ports 4 and 5 offer a hit in every cycle. Bank 2, which
+  // no frame reads at the time, must store at least one hit every two cycles in every 40-edge window while they
+  // offer, and the frames that select its crossings later must carry every hit.
+  task automatic test_cut_intake();
+    int window = 40;
+    logic [7:0] x;
+    logic [7:0] first_tag;
+    int last_tag = 0;
+    int forced;
+    int last;
+    int taken;
+    int next;
+    int fewest = window;
+    int fewest_at = -1;
+    int stored = 0;
+    int sent = 0;
+    start(127, 1, 16);
+    wait_strobes(2);
+    x = model.count;
+    for (int i = 0; i < 100; i++) begin
+      offer(0, edge_count + 1, 0, x, 2);
+      offer(1, edge_count + 2, 0, x, 2);
+    end
+    wait_count(x + 8'd127);
+    trigger_at(edge_count + 1);
+    cycles(23);
+    ready_percent = 0;
+    wait_count(x + 8'd143);
+    forced = next_strobe;
+    while (edge_count < forced - 1)
+      @(stepped);
+    ready_percent = 100;
+    intake_bank = 2;
+    intake_edges.delete();
+    for (int i = 0; i < 120; i++) begin
+      offer(4, forced, 1, 8'd0, 1);
+      offer(5, forced, 1, 8'd0, 1);
+    end
+    drain_ports();
+    drain_frames();
+    intake_bank = -1;
+
+    // hits taken on ports 4 and 5 in every 40-edge window up to the last one
+    last = intake_edges[intake_edges.size() - 1];
+    next = 0;
+    for (int edge_from = forced; edge_from + window <= last + 1; edge_from++) begin
+      while (next < intake_edges.size() && intake_edges[next] < edge_from)
+        next++;
+      taken = 0;
+      for (int i = next; i < intake_edges.size() && intake_edges[i] < edge_from + window; i++)
+        taken++;
+      if (taken < fewest) begin
+        fewest = taken;
+        fewest_at = edge_from - forced;
+      end
+    end
+    $display("cut intake: %0d hits taken on ports 4 and 5 in %0d edges after the forcing strobe, at least %0d in every %0d-edge window (fewest from edge %0d)",
+             intake_edges.size(), last - forced + 1, fewest, window, fewest_at);
+    if (fewest * 2 < window)
+      fail($sformatf("bank 2 took only %0d hits in the %0d edges from %0d edges after the forcing strobe, under one every two cycles",
+                     fewest, window, fewest_at));
+
+    // frames for the crossings of bank 2
+    first_tag = x + 8'd143;
+    for (int k = 0; k < 64; k++)
+      if (stored_by_tag[first_tag + 8'(k)] > 0)
+        last_tag = k;
+    wait_count(first_tag + 8'd127);
+    strobe_period = 48;
+    trigger_after = 2;
+    wait_strobes(last_tag);
+    cycles(3);
+    trigger_after = 0;
+    drain_frames();
+    strobe_period = 16;
+    for (int k = 0; k <= last_tag; k++) begin
+      stored += stored_by_tag[first_tag + 8'(k)];
+      sent += sent_by_tag[first_tag + 8'(k)];
+    end
+    $display("cut intake: crossings %02h to %02h sent %0d of the %0d hits of bank 2", first_tag, first_tag + 8'(last_tag),
+             sent, stored);
+    if (sent != stored || stored != intake_edges.size())
+      fail($sformatf("%0d hits were taken on ports 4 and 5, %0d stored and %0d sent", intake_edges.size(), stored, sent));
+    expect_register(ADDR_HITS_DROPPED, 0);
+    settle(1);
+  endtask
+
   // Hierarchical probes of the banks, built only with ROB_PROBES because the sign-off bench must not
   // reach inside the design.
 `ifdef ROB_PROBES
@@ -3388,6 +3714,7 @@ module rob_tb;
       "overdue_dense": return 40000;
       "latency_writeback": return 80000;
       "latency_sweep": return 40000;
+      "inject_merge": return 40000;
       "burst", "window", "sync", "clk_reset", "parity", "bank_behind", "intake_rate": return 30000;
       default:        return 20000;
     endcase
@@ -3429,6 +3756,10 @@ module rob_tb;
       "flush_queue":  test_flush_queue();
       "latency_writeback": test_latency_writeback();
       "latency_sweep": test_latency_sweep();
+      "parity_pair":  test_parity_pair();
+      "parity_gap":   test_parity_gap();
+      "inject_merge": test_inject_merge();
+      "cut_intake":   test_cut_intake();
       default:        fail($sformatf("unknown test %s", name));
     endcase
   endtask
