@@ -332,16 +332,19 @@ stored tag differs. Parity is kept per word. A word that fails its parity
 empties the crossing for its pair of banks only, flags the frame that uses
 it, and counts one in ``PARITY_ERRORS`` for each frame that uses it and for the
 expiry read. A merge keeps a parity error that the first half was written
-with. A word that fails at its expiry read is treated as empty, so nothing is
-spliced and the slots of its chains are not returned. This is a link error for
-the pair.
+with. While ``PARITY_INJECT`` bit 4 is in force, every write stores wrong
+parity, a merge included, whatever the first half carried. A word that fails
+at its expiry read is treated as empty, so nothing is spliced and the slots
+of its chains are not returned. This is a link error for the pair.
 
 A closed crossing *t* is due when the count reaches *t* + *L* + 8. The expiry
 scheduler then reads its ring word, clears its valid flag and splices the chain
 of each bank onto that bank's free list, one crossing at a time. Expiry waits
 while a queued or started trigger selects the crossing, up to the forced age
 of 144. Expiry treats a chase as running from its request until its last
-word, so no chain is spliced while it is chased.
+word, so no chain is spliced while it is chased. The one exception is a chain
+cut from the frame being sent (below), whose slots are kept from allocation
+instead.
 
 Because a queued frame starts only once the trailers of all earlier frames
 have left, a forced expiry meets at most one started frame, the frame being
@@ -349,16 +352,46 @@ sent. If that frame selects the crossing and its readout is still being set
 up, the expiry waits. Once its chases are requested, the frame builder cuts
 the crossing from it. The cut removes the crossing from the frame's map of
 non-empty chains, and the rest of each of its chains is read from the bank and
-dropped, words already in the front buffers included. The expiry goes on when
-the last of those chains has ended, so a frame held by ``fr_ready`` cannot
-hold the ring entry that the next close needs. Frames queued behind it that
-select the crossing lose it. While a forced expiry is pending, no readout
-starts, so a backlog of expiries drains first. The outcome at the port, a
-prefix of each port's hits of the crossing with the truncation flag set when a
-hit is missing, is given in the Interface chapter, section Expiry. The flag is
-set for a cut of the frame being sent when a chain of the crossing had words
-left to send, and for a queued frame whenever it loses a crossing, even an
-empty one.
+dropped, words already in the front buffers included. The expiry goes on as
+soon as every chain of the crossing is marked for dropping, and does not wait
+for the drop, which takes one cycle per word whatever ``fr_ready`` does.
+Neither a frame held by ``fr_ready`` nor a long drop can therefore hold the
+ring entry that the next close needs, and every bank goes on closing and
+storing. Frames queued behind the frame being sent that select the crossing
+lose it. While a forced expiry is pending, no readout starts, so a backlog of expiries drains
+first.
+
+A chain that is being dropped is still read, so none of its slots may be
+allocated before its last word has been read. The frame builder shows each
+bank whether a cut chain of that bank still has words to drop
+(``cut_draining``), and the expiry marks the splices of a cut crossing
+(``splice_cut``). A bank holds the splice of one cut chain in a register of
+its own until ``cut_draining`` has fallen, and then splices it like any
+other. Its slots count as free from the expiry, so hits that wait for a slot
+meanwhile are held, not discarded. If a second cut chain reaches a bank that
+already holds one, it is spliced at once, and the bank starts no refill until
+``cut_draining`` has fallen, because its free list then leads into that
+chain. That splice writes only the link of the chain's last word, which the
+drop reads as the end of the chain and does not send. The bank goes on
+storing hits in the slots of its prefetch set and its fresh slots.
+
+Let edge *S* sample the strobe that takes a crossing to the forced age. The
+hold on readout starts (``force_pending``) ends at edge *S* + 9 when no
+started frame selects the crossing, and at *S* + 10, or *S* + 11 when chains
+of the crossing are left to drop, when the frame being sent selects it and
+has requested its chases. A frame that is still being set up is released at
+*S* + 8 + *W* at the latest, and the hold then ends 8 edges after its
+release, at *S* + 16 + *W* at the latest. Only in that case can the next
+strobe find the following crossing unexpired at the forced age, and the hold
+then ends at *S* + 25 + *W* at the latest. No further crossing can follow,
+and neither bound depends on ``fr_ready`` or on the length of a drop (see
+`Forced expiry and a queued frame`_).
+
+The outcome at the port, a prefix of each port's hits of the crossing with the
+truncation flag set when a hit is missing, is given in the Interface chapter,
+section Expiry. The flag is set for a cut of the frame being sent when a chain
+of the crossing had words left to send, and for a queued frame whenever it
+loses a crossing, even an empty one.
 
 The first ``bx_sync`` after a reset sets the count to 0. A later ``bx_sync``
 that does not fall where the count wraps to 0 means that the stored tags no
@@ -1172,7 +1205,10 @@ and a port whose FIFO is full holds ``cd_ready`` low.
 
 A forced cut adds a further case of the same kind. A dropped chain is read at
 one entry per cycle whatever ``fr_ready`` does, so it holds a half for as long
-as a readout of the same length.
+as a readout of the same length. Its slots return to the free list only when
+the drop has ended (see `Crossing ring and expiry`_), so meanwhile the bank
+stores in its other free slots, and after a second cut chain of the same bank
+only in its prefetch set and its fresh slots. The other banks are not held.
 
 Two free lists per bank
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1458,29 +1494,31 @@ The queued frame decides its start in the cycle after *E* + 1. It is held when
 that cycle falls from *S* + 2 to *S* + 8, which is a strobe sampled from
 *E* - 7 to *E* - 1, and it then starts at *S* + 10, which is *S* - *E* + 8
 edges late. A strobe at *E* - 1 therefore puts the header 20 + *W* edges after
-the trailer. Three cases change when the expiry ends.
+the trailer. Two cases change when the expiry ends.
 
 * The frame being sent selects the crossing and has issued its chases. The
-  scheduler then passes one cycle in its cut state, and the expiry ends one
-  edge later. The queue entry of that frame holds the crossing until *E* + 1,
-  so this applies to strobes up to *E* - 3 and moves the early end to *E* - 8.
+  scheduler then passes one cycle in its cut state when the frame has no
+  chain of the crossing left, and two when it has, because the frame builder
+  shows the cut as taken one edge after it marks the chains. The expiry ends
+  one or two edges later. The queue entry of that frame holds the crossing
+  until *E* + 1, so one edge applies to strobes up to *E* - 3 and moves the
+  early end to *E* - 8. Words of the crossing that are left at the cut are
+  dropped from *S* + 7 on, and the trailer follows the last of them, so *E*
+  is then *S* + 8 or later, and the two edges move the early end to *E* - 9.
 * The frame before selects the crossing and is still being set up at
   *S* + 5. The expiry then waits for its chases. That frame started at
   *S* + 2 at the latest, so its release *R*\ :sub:`0` is at most *S* + 8 +
   *W*. The cut state begins at *R*\ :sub:`0` + 2 and the overdue flag falls at
-  *R*\ :sub:`0` + 7. A frame before with no hit sends its trailer at
+  *R*\ :sub:`0` + 7, or at *R*\ :sub:`0` + 8 when the frame has chains of the
+  crossing. A frame before with no hit sends its trailer at
   *R*\ :sub:`0` + 4, so the queued frame starts two edges late, and this sets
   the early end at *E* - 12 - *W*, with *W* the window of the frame before. A
   frame before with a hit sends its trailer at *R*\ :sub:`0` + 7 or later and
   holds nothing.
-* The frame before still has words of the crossing to read. The cut drops
-  them one per cycle, and its trailer waits until the last is dropped at edge
-  *D*, so *E* is *D* + 2 or later. The scheduler leaves the cut state at
-  *D* + 2 and the overdue flag falls at *D* + 6, so the queued frame starts up
-  to 3 edges late. The strobe can come as many edges before *E* as the drop
-  takes. Each further strobe sampled before the expiry has ended takes the next
-  crossing to the forced age, and its expiry keeps ``force_pending`` high for
-  another 5 edges.
+
+The drop itself does not hold the expiry. It goes on after the expiry has
+ended, and the trailer of the frame before waits for it, so a long drop only
+moves *E*.
 
 When the queued frame itself selects the crossing and starts before
 ``force_pending`` rises (*S* from *E* on), the expiry waits for its chases,
@@ -1502,23 +1540,21 @@ undelayed header and at least 8 edges before the delayed one.
      - the frame before selects the crossing, has no hit, and is set up across
        *S* + 5
      - 2 edges
-   * - *E* - 8 to *E* - 1
+   * - *E* - 9 to *E* - 1
      - any forced crossing, held by the frame before up to *E* - 3
-     - *S* - *E* + 8, one more while the frame before holds it, at most 7
-       edges
+     - *S* - *E* + 8, one more while the frame before holds it and two more
+       when it had words of the crossing left, at most 7 edges
    * - *E* to *R* - 2
      - the queued frame selects the crossing
      - *m* + 1 edges
-   * - any edge before *E*
-     - the frame before has words of the crossing left at the cut
-     - 3 edges, and 5 more for each further strobe before the expiry ends
 
-Apart from the last row, a forcing strobe delays a queued header only when it
-is sampled from 12 + *W* edges before the trailer, *W* being the window of the
-frame before, to 8 edges before the header. For *W* = 1 to 4 that is 13 to 16
-edges before the trailer. Outside a cut of the queued frame, the header is
-then transferred at most 20 + *W* edges after the trailer (21 to 24 edges).
-This is the window that the Interface chapter gives.
+A forcing strobe therefore delays a queued header only when it is sampled
+from 12 + *W* edges before the trailer, *W* being the window of the frame
+before, to 8 edges before the header. For *W* = 1 to 4 that is 13 to 16 edges
+before the trailer. Outside a cut of the queued frame, one such strobe puts
+the header at most 20 + *W* edges after the trailer (21 to 24 edges). This is
+the window that the Interface chapter gives. A second strobe 16 edges after
+the first can fall in the same window, and the delays then add.
 
 A simulation of the RTL outside the testbench swept *S* from *E* - 25 to
 *E* + 15 for *W* = 1 to 4 at *L* = 127 and 64. The forced crossing was held by
@@ -1529,38 +1565,35 @@ the table, with the delays given there. In the first three rows the latest
 header was 20 + *W* edges after the trailer, at *S* = *E* - 1. The frame that
 held its own crossing was 4 edges late for *S* from *E* to *E* + 6 + *W*, and
 the frame before set up across the strobe gave 2 edges from *E* - 13, *E* - 14
-and *E* - 15 at *W* = 1 to 3. Cuts of a frame before with 40 and 80 hits of
-the crossing in bank 3 gave delays of 3, 8, 13, 18 and 22 edges at *W* = 1,
-with the strobe up to 88 edges before the trailer.
+and *E* - 15 at *W* = 1 to 3.
 
-The last row has no bound in edges from the strobe, because the drop can take
-any number of cycles. The Interface therefore exempts the header that follows
-a frame cut in this way. Such a frame selects a crossing forced by a strobe
-sampled 7 edges before its header or later, because the cut reaches the frame
-builder 7 edges after the strobe, and hits of that crossing are missing from
-it. The truncation flag alone does not mark this row. A queued frame that
-loses a crossing has the flag set as well, but it starts only after that
-expiry has ended, so the expiry cannot hold the header that follows it. The
-``forced_drain`` test of the ``forced_cut`` run builds the last row with 30
-hits of the crossing in bank 3 and the next strobe 60 edges away. Its trailer
-came 30 edges after the strobe and the next header 17 edges after the trailer,
-3 edges past the bound of 14. The ``queued_loss`` test of the same run lets a
-queued frame at *W* = 2 lose a crossing with four hits, and the header after
-its truncated trailer is held to the bound. It came 15 edges after that
-trailer, at the bound of 13 + *W*. The ``flush_queue`` test of the ``sync``
-run truncates a frame by a flush while ``fr_ready`` is low, with two frames
-sampled after the flush queued behind its trailer. The header after that
-trailer is held to the bound, and it came 1 edge after the trailer in each of
-three rounds.
+A further simulation at *W* = 1 and *L* = 127 cut a frame before with 6 and
+with 20 hits of the crossing in bank 3, ``fr_ready`` rising from 8 edges
+before the strobe to 8 edges after it, and a frame on a later crossing queued
+behind it. ``force_pending`` fell at *S* + 11 in every round, whatever was
+left to drop. With words left at the cut the trailer came at *S* + 8 to
+*S* + 27, and the queued header was 2 and 1 edges late for trailers at *S* + 8
+and *S* + 9 and at the bound of 13 + *W* for every later trailer.
+
+The ``forced_drain`` test of the ``forced_cut`` run cuts a frame with 30 hits
+of the crossing in bank 3, with the next strobe 60 edges away. Its trailer
+came 30 edges after the strobe and the next header 14 edges after the
+trailer, at the bound of 13 + *W*. The ``queued_loss`` test of the same run
+lets a queued frame at *W* = 2 lose a crossing with four hits. The header
+after its truncated trailer came 15 edges after that trailer, at the bound of
+13 + *W*. The ``flush_queue`` test of the ``sync`` run truncates a frame by a
+flush while ``fr_ready`` is low, with two frames sampled after the flush
+queued behind its trailer. The header after that trailer came 1 edge after
+the trailer in each of three rounds.
 
 A crossing is forced whether or not it holds hits, so the rows apply to an
-empty crossing as well. Behind the long expiry of the last row, a crossing
-that no frame selects can also reach the forced age before it has expired,
-which is how the further strobes of that row arise. Crossings expire in
-order, so the crossings after the cut one wait for it, and every one of them
-at an age of *L* + 8 or more is due. When the cut crossing has expired at
-*D* + 5, each of them takes the due path, because no frame holds it, even
-when it has reached the forced age.
+empty crossing as well. Crossings expire in order, so a crossing that no
+frame selects reaches the forced age unexpired only when the expiry before it
+has not ended by the time the next strobe, sampled at *S* + 16 or later, has
+registered it as overdue, which is at *S* + 18. Of the cases above, this
+happens only when the frame being sent was set up across *S* + 5 and
+released after *S* + 9. The cut crossing then expires at *X* = *R*\ :sub:`0` + 7 at the
+latest, and the next crossing follows the table below.
 
 .. list-table:: Expiry of the next crossing behind a cut, no frame selecting it
    :header-rows: 1
@@ -1568,278 +1601,117 @@ when it has reached the forced age.
    * - Edge
      - Unit
      - Action
-   * - *D* + 5
+   * - *X*
      - crossing ring
      - the cut crossing expires, the next crossing becomes the oldest, and
        the scheduler settles for one cycle
-   * - *D* + 6
-     - crossing ring
-     - the due and overdue flags are registered for the new oldest crossing
-   * - *D* + 7
-     - crossing ring
-     - the scheduler goes to the read, with ``forcing`` low
-   * - *D* + 8
-     - crossing ring
-     - the ring word is read, unless a fetch has the port in this cycle
-   * - *D* + 9
-     - crossing ring
-     - the splices are requested
-   * - *D* + 10
-     - crossing ring
-     - the crossing expires, and the next one becomes the oldest
-   * - *D* + 11
-     - crossing ring
-     - the overdue flag falls unless the next crossing has reached age 144
-
-The *j*-th crossing after the cut one therefore expires at *D* + 5 + 5\ *j*
-when nothing delays its read. A strobe sampled at *s* ages it at *s* + 1, so
-it forces that crossing when *s* is at least two edges before the crossing
-expires, and ``force_pending`` then stays high until one edge after the
-expiry. The *j*-th crossing reaches age 144 at the *j*-th strobe after *S*,
-which is sampled at *S* + 16\ *j* or later. Two causes can lengthen the run.
-
-A crossing that a frame queued behind the cut frame selects is held, so the
-scheduler enters its force state at *D* + 7 instead of going to the read. No
-started frame holds the crossing, so the scheduler goes to the read after the
-cycle to settle, at *D* + 9, and the crossing expires 7 edges after the one
-before it instead of 5. The queued frame loses the crossing.
-
-A readout fetch takes the ring port ahead of an expiry read and delays it by
-one edge. The tracking window fetches only while ``force_pending`` is low, and
-a frame is set up only after a start, which also needs ``force_pending`` low.
-From *S* + 2 on, ``force_pending`` is low only while the oldest crossing is
-below age 144. That happens when a crossing behind the cut expires before the
-strobe that would take the next one to the forced age, which leaves a gap.
-From *E* + 1 on, the frame queued behind the cut frame starts in the first
-cycle of the first gap.
-
-.. list-table:: A queued frame that starts in a gap behind a cut
-   :header-rows: 1
-
-   * - Edge
-     - Unit
-     - Action
-   * - *X*
-     - crossing ring
-     - crossing *j* - 1 expires, and crossing *j* becomes the oldest below
-       age 144
    * - *X* + 1
      - crossing ring
-     - the overdue flag falls, so ``force_pending`` is low in the next cycle
+     - the due and overdue flags are registered for the new oldest crossing
    * - *X* + 2
-     - readout sequencer
-     - the queued frame starts, and a tracking fetch requested in the same
-       cycle is registered. The scheduler goes to the read.
+     - crossing ring
+     - the scheduler goes to the read, with ``forcing`` low
    * - *X* + 3
      - crossing ring
-     - the fetch is read, so the expiry read waits, and the sequencer moves
-       the base to the frame's window
+     - the ring word is read
    * - *X* + 4
      - crossing ring
-     - the ring word of crossing *j* is read
+     - the splices are requested
    * - *X* + 5
-     - readout sequencer
-     - the first fetch of the frame's window is registered, since no request
-       is made in the cycle after a move
+     - crossing ring
+     - the crossing expires
    * - *X* + 6
      - crossing ring
-     - crossing *j* expires, and the fetches of the frame reach the port from
-       this edge on
+     - the overdue flag falls
 
-After *E* + 1 at most one fetch therefore comes ahead of an expiry read
-before the queued frame starts. Of the strobes that force a crossing after
-the start, only the one that forces crossing *j* can hold its header. That
-strobe is sampled at *X* or later, so the next one comes at *X* + 16 or
-later, while the header of the frame is transferred by *X* + 13 + *W* and
-only strobes up to 8 edges before it count.
+A queued frame that selects the next crossing sends the scheduler to its
+force state at *X* + 2 and to the read at *X* + 4, so the crossing expires at
+*X* + 7 and the queued frame loses it. When the frame being sent selects it
+as well, the scheduler cuts it, which takes two more edges, and the overdue
+flag falls at *X* + 10 at the latest. With *R*\ :sub:`0` at most *S* + 8 +
+*W*, ``force_pending`` falls by *S* + 25 + *W*. The strobe after that one comes
+at *S* + 32 or later, after the flag has fallen, so no third crossing follows
+and no backlog of forced crossings builds up. Readout fetches cannot delay
+these reads, because the tracking window fetches only while ``force_pending``
+is low and a frame is set up only after a start.
 
-Before *E* + 1 no queued frame can start, so a gap holds tracking fetches
-instead. The first crossing behind the cut becomes the oldest at *D* + 5, so
-such a gap needs a trailer at *D* + 5 or later, which happens when the cut
-frame still has words of other crossings to send after the drop. Each slot
-of the window buffer is fetched once after it has emptied. In tracking a slot
-empties only at the shift of a strobe, because every due crossing is older
-than the tracked window and an expiry read cannot hit it. The strobe that
-takes crossing *j* to the forced age shifts the buffer one edge after it is
-sampled and raises ``force_pending`` one edge after that, and no request is
-made in the two cycles after a shift, so its own slot is fetched only after
-crossing *j* has expired. With the buffer complete when *S* is sampled, at
-most *j* fetches come ahead of the reads of the first *j* crossings, one for
-the slot of *S* and one for each of the *j* - 1 strobes after it.
+A simulation of the RTL outside the testbench set up a queued frame of *W* = 1
+to 4 crossings with three hits each in bank 1 across the strobe that forces
+its first crossing, behind a frame held by ``fr_ready``, which rose from 24
+edges before the strobe to 8 edges after it, one edge a round.
 
-With *m* crossings among the first *j* selected by a queued frame and *T*
-fetches ahead of their reads, crossing *j* expires at *D* + 5 + 5\ *j* + *T*
-+ 2\ *m* at the latest, and the last strobe that forces it is sampled two
-edges earlier. With *E* at *D* + 2 or later that gives the following bound
-on the last forcing strobe.
-
-.. list-table:: Last strobe that can force a crossing behind a cut
-   :header-rows: 1
-
-   * - Trailer
-     - Fetches ahead of the reads
-     - Strobe after the trailer, at most
-   * - *D* + 2 to *D* + 4
-     - 1
-     - 2 + 5\ *j* + 2\ *m* edges
-   * - *D* + 5 or later
-     - *j*
-     - 6\ *j* - 2 + 2\ *m* edges
-
-The testbench counts a strobe as forcing while the frame that the expiry
-waits for is still being sent and up to max(2 + 5\ *j*, 6\ *j* - 2) +
-2\ *m* edges after its trailer, because the trailer alone does not show
-*D*. Here *S* is the strobe that forced the cut crossing, *m* counts the
-crossings behind the cut that frames still queued at the trailer select, and
-*j* is the largest number for which *S* + 16\ *j* falls within that
-allowance. Without selected crossings and with the trailer at most 4 edges
-after the drop, *j* is at most (*E* - *S* + 2) / 11, rounded down. The
-allowance rests on a buffer that was complete when *S* was sampled. A cut
-frame that goes back to tracking after *S*, because it was set up across
-*S* or a bank still held back one of its chase requests, can leave all five
-slots empty, and with the trailer at *D* + 5 or later up to four more
-fetches could then come ahead of the reads. No run builds that case.
-
-The ``overdue_behind_cut`` test of the ``forced_cut`` run builds this case at
-*W* = 1 and *L* = 127. The frame before holds 60 hits of the forced crossing
-in bank 3, and two empty queued frames select crossings 12 and 13 after it,
-so that the 11 crossings in between are selected by no frame. Its trailer
-comes 60 edges after *S*. The strobes after *S* are 16 edges apart up to a
-last one, which 20 rounds move from 24 edges before the trailer to 33 edges
-after it. The rounds are 52 crossings apart, so bank 3 never holds more than
-three of the planted crossings and stores every hit. The header after the cut
-frame is exempt, and the next header is held to 13 + *W*. A build with the
-hierarchical probes records the last edge at which ``force_pending`` is high
-and the last strobe that found an unexpired crossing at age 144.
-
-.. list-table:: Overdue crossings behind a cut of 60 words, *W* = 1
-   :header-rows: 1
-
-   * - Last strobe after the trailer
-     - ``force_pending`` last high
-     - Next header after the trailer
-     - Header after that one
-   * - -24 to -15 edges
-     - 14 edges after the trailer
-     - 25 edges
-     - 12 edges
-   * - -12 to 3 edges
-     - 19 edges
-     - 30 edges
-     - 12 edges
-   * - 6 to 15 edges
-     - 24 edges
-     - 35 edges
-     - 12 edges
-   * - 18 edges
-     - 24 edges
-     - 30 edges
-     - 12 edges
-   * - 21 and 24 edges
-     - 29 edges
-     - 40 and 35 edges
-     - 12 edges
-   * - 27 edges
-     - 30 edges
-     - 35 edges
-     - 12 edges
-   * - 30 and 33 edges
-     - 24 edges
-     - 35 edges
-     - 12 edges
-
-Every last strobe up to 27 edges after the trailer forced a crossing, and
-those at 30 and 33 edges did not. At *j* = 5 that is the 2 + 5\ *j* of a
-trailer within 4 edges of the drop, with the one fetch of the start of the
-first queued frame. The header after the cut frame waited for the whole run
-of overdue crossings, and the header after that one was never late, because a
-queued frame starts only when ``force_pending`` has fallen and the crossings
-after that age by one every 16 edges or more while they expire one every 5.
-The ``overdue_selected`` test of the same run repeats the case at *W* = 3 with
-the first queued frame on crossings 4 to 6 after the forced one, so that up
-to three crossings behind the cut take the force path. Its 28 rounds move the
-last strobe from 24 edges before the trailer to 57 edges after it.
-
-A sweep of ``overdue_behind_cut`` with the hierarchical probes (target
-``overdue-sweep`` of ``tb/review.mk``) ran *W* = 1 to 4, *L* at *W* + 17 and
-at 127, drops of 20, 60 and 100 hits, and the first queued frame either on
-crossing 12 after the forced one or on the *W* crossings from *W* + 1 after
-it, the second queued frame then on crossing 12. The last strobe moved by one
-edge a round from 24 edges before the trailer to 31, 55 and 79 edges after it
-for the three drops. Drops of 100 hits were offered at one hit every six edges
-on each port, because at the short latency bank 3 takes them from a free list
-in runs of one half (see `Bank intake and FIFO depth`_). Each point records
-the latest strobe that forced a crossing and was sampled at least 8 edges
-before the header after the cut frame, so that it could hold that header. The
-figures were the same at both latencies. The table gives the bound for a
-trailer at most 4 edges after the drop, which the points without selected
-crossings met exactly, beside the allowance of the testbench.
-
-.. list-table:: Last forcing strobe before the next header, in edges after the trailer
+.. list-table:: ``force_pending`` behind a frame set up across the forcing strobe
    :header-rows: 1
 
    * - *W*
-     - First queued frame
-     - Drop of 20
-     - Drop of 60
-     - Drop of 100
-   * - 1 to 4
-     - crossing 12
-     - 12 (bound 12, allowance 12)
-     - 27 (27, 28)
-     - 47 (47, 52)
+     - Last high, forced crossing alone
+     - Last high, next crossing forced behind it
    * - 1
-     - crossing 2
-     - 12 (14, 14)
-     - 24 (29, 36)
-     - 44 (49, 60)
+     - *S* + 16
+     - none behind it, *S* + 21 for the next strobe's own expiry
    * - 2
-     - crossings 3 and 4
-     - 12 (12, 12)
-     - 26 (36, 38)
-     - 46 (51, 62)
+     - *S* + 16
+     - *S* + 26
    * - 3
-     - crossings 4 to 6
-     - 12 (12, 12)
-     - 36 (38, 40)
-     - 48 (53, 64)
+     - *S* + 16
+     - *S* + 27
    * - 4
-     - crossings 5 to 8
-     - 12 (12, 12)
-     - 36 (36, 38)
-     - 50 (60, 66)
+     - *S* + 16
+     - *S* + 28
 
-No point went past its bound, so the sweep found no fault in the RTL. Without
-selected crossings the bound was met exactly. With the first queued frame
-behind the cut, later strobes also forced crossings, up to 60 edges after the
-trailer, but only after that frame had started, on crossings that it selects
-itself, which the rows above for a frame that selects its forced crossing
-cover. In those points the header after the first queued frame came up to 22
-edges after its trailer, and the testbench found each such header exempt. The
-header after the cut frame came at most 63 edges after its trailer.
+The last high edges at *W* = 2 to 4 are one edge before *S* + 25 + *W*. The
+latest queued header, 27 edges after the trailer at *W* = 4 with the strobe
+one edge before the trailer, combines that strobe with the next one, which
+forces the second crossing of the queued frame while it is being set up.
 
-The ``overdue_dense`` test of the same run repeats these rounds 28 crossings
-apart. Bank 3 then holds up to six planted crossings, more hits than its 256
-slots, and the hits of a planted crossing wait for slots and are partly
-discarded (see `Hit store`_). A cut can drop only the hits that the bank
-stored. In the fifth round the bank had 16 free slots when the 60 hits
-arrived, so it stored 16 of them. The frame before had sent the 8 newest when
-the cut reached the frame builder, 7 edges after *S*, and the other 8 were
-dropped one per cycle with ``fr_valid`` low. The trailer came 16 edges after
-*S*, and the frame took 18 cycles for 8 hits, one idle cycle for each dropped
-hit, as the Interface chapter allows in section Expiry. Which of the
-waiting hits a bank stores is left free, so the testbench counts every hit of
-the cut crossing that was neither sent nor passed over by a word that was sent
-as one that the cut may drop.
+The ``overdue_behind_cut``, ``overdue_selected`` and ``overdue_dense`` tests
+of the ``forced_cut`` run cut a frame with 60 hits of the forced crossing in
+bank 3, with its trailer 60 edges after *S* and the strobes after *S* 16
+edges apart, and queue two frames behind it on crossings 12 and 13 after the
+forced one, or at *W* = 3 on crossings 4 to 6 after it. A build with the
+hierarchical probes records the last strobe that forced a crossing and the
+last edge at which ``force_pending`` was high.
 
-Over the 20 rounds the bank discarded 312 of the 1,200 planted hits for want
-of a slot. The trailer of the frame before came 16 to 60 edges after *S*, and
-the longest pause within a frame was 52 cycles, for 52 dropped hits. The header
-after the cut frame came 20 to 40 edges after its trailer, and the header
-after that one 12 edges after the trailer before it. The last strobe that
-forced a crossing came at most 21 edges after the trailer, inside the
-allowance of the testbench in every round, and ``force_pending`` was last high at most 29 edges after
-it.
+.. list-table:: Forced crossings behind a cut of 60 words
+   :header-rows: 1
+
+   * - Test
+     - Rounds
+     - Last forcing strobe after the cut frame's trailer
+     - ``force_pending`` last high after that trailer
+     - Next two headers after their trailers
+   * - ``overdue_behind_cut``, *W* = 1
+     - 20
+     - -60 edges, the strobe at *S* alone
+     - -49 edges, *S* + 11
+     - 12 and 12 edges
+   * - ``overdue_selected``, *W* = 3
+     - 28
+     - -28 to 21 edges
+     - -18 to 24 edges
+     - 14, and 14 to 20 edges
+   * - ``overdue_dense``, *W* = 3
+     - 28
+     - -28 to 21 edges
+     - -18 to 24 edges
+     - 14 to 19, and 14 to 20 edges
+
+In ``overdue_behind_cut`` no crossing behind the cut reached the forced age.
+In the other two tests every strobe after *S* that forced a crossing forced
+one that the first queued frame selects, after that frame had started, and
+every header later than 13 + *W* edges after its trailer had a forcing strobe
+in the window given above. ``overdue_dense`` repeats the rounds
+28 crossings apart, so bank 3 runs out of slots, discards 410 of the 1,680
+hits for want of a slot, and holds only part of the 60 hits of a planted
+crossing. The cut frame's trailer then came 16 to 60 edges after *S*, and
+the longest pause within a cut frame was 52 cycles, for 52 dropped hits.
+
+The testbench lets a forced expiry run up to max(2 + 5\ *j*, 6\ *j* - 2) +
+2\ *m* edges past the trailer of a cut frame, for *j* crossings that come
+overdue behind it, *m* of them selected by a queued frame. That allowance
+covers an expiry that waits for the whole drop. The RTL ends the expiry of the
+cut crossing before the trailer, and lets at most one crossing follow it, so
+it stays inside the allowance.
 
 The ``forced_empty`` test of the ``forced_cut`` run
 forces an empty crossing held by the frame before, which also sends 30 hits

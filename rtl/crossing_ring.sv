@@ -14,6 +14,7 @@ module crossing_ring (
   // expiry splices
   output logic [3:0]  splice_valid,
   output logic [99:0] splice_desc,
+  output logic        splice_cut,
   input  logic [3:0]  splice_ready,
   // readout fetch: read at the next edge, answered one edge later
   input  logic        fetch_valid,
@@ -202,8 +203,9 @@ module crossing_ring (
       end
     end
 
-    // a merge keeps a parity error that the first half was written with
-    assign ram_wdata[p] = {5'd0, ^write_tag ^ ^half_parity ^ parity_inject ^ (merge_write && merge_failed), body};
+    // A merge keeps a parity error that the first half was written with, and injection makes the
+    // parity wrong whether or not the first half already carried an error.
+    assign ram_wdata[p] = {5'd0, ^write_tag ^ ^half_parity ^ (parity_inject || merge_write && merge_failed), body};
     assign ram_addr[p] = read ? read_tag[6:0] : write ? write_tag[6:0] : merge_read_odd ? slot_tag[ODD][6:0] : slot_tag[EVEN][6:0];
     assign ram_ce[p] = read || write || merge_read;
     assign ram_we[p] = write;
@@ -340,6 +342,7 @@ module crossing_ring (
   logic       overdue;
   logic       settling;
   logic       force_waited;
+  logic       cut_taken;
   logic       expire_advance;
   logic [3:0] splice_left;
 
@@ -374,6 +377,7 @@ module crossing_ring (
       settling <= 1'b1;
       forcing <= 1'b0;
       force_waited <= 1'b0;
+      cut_taken <= 1'b0;
       splice_valid <= '0;
       claim_valid <= 1'b0;
       parity_error <= '0;
@@ -385,6 +389,7 @@ module crossing_ring (
 
       case (state)
         EXPIRY_IDLE: begin
+          cut_taken <= 1'b0;
           if (!settling && due && !expire_hold) begin
             state <= EXPIRY_READ;
             forcing <= 1'b0;
@@ -402,11 +407,13 @@ module crossing_ring (
             state <= EXPIRY_READ;
           end else if (force_waited && expire_issued) begin
             state <= EXPIRY_CUT;
+            cut_taken <= 1'b1;
           end
         end
 
-        // The frame being sent stops reading the crossing and drains the rest of its chains, so
-        // a stalled fr_ready cannot hold the ring entry that the next close needs.
+        // The expiry goes on once the frame being sent has marked every chain of the crossing for
+        // dropping, without waiting for the drop. The banks keep the slots of a chain that may
+        // still be read out of allocation until its drop has ended.
         EXPIRY_CUT: begin
           if (!cut_busy) begin
             state <= EXPIRY_READ;
@@ -454,6 +461,7 @@ module crossing_ring (
     for (int b = 0; b < 4; b++) begin
       splice_desc[25*b +: 25] <= read_desc[b];
     end
+    splice_cut <= cut_taken;
   end
 
   always_ff @(posedge clk) begin

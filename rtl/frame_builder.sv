@@ -20,6 +20,7 @@ module frame_builder (
   input  logic         cut_valid,
   input  logic [7:0]   cut_tag,
   output logic         cut_busy,
+  output logic [3:0]   cut_draining,
   // chase streams, {bank3, bank2, bank1, bank0}
   input  logic [3:0]   hit_valid,
   input  logic [195:0] hit_data,
@@ -415,12 +416,23 @@ module frame_builder (
     end
   end
 
-  // a crossing is still read while the current or the waiting frame has a chain of it left
+  // A cut is busy while a chain of the crossing is not yet marked for dropping. The banks keep
+  // the slots of a dropped chain from allocation while it drains.
+  logic [15:0] marked;
+
+  for (genvar k = 0; k < 4; k++) begin : g_marked
+    assign marked[4*k +: 4] = cutting[k] || cut_start && !load && cut_lead[1:0] == 2'(k) ? 4'hf : 4'd0;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       cut_busy <= 1'b0;
+      cut_draining <= '0;
     end else begin
-      cut_busy <= (state != IDLE && (remaining & cut_mask) != '0) || (waiting && (waiting_chains & waiting_mask) != '0);
+      cut_busy <= (state != IDLE && (remaining & cut_mask & ~marked) != '0) || (waiting && (waiting_chains & waiting_mask) != '0);
+      for (int b = 0; b < 4; b++) begin
+        cut_draining[b] <= (state == OPEN || state == CHAIN) && (cut_chains[b] || cut_chains[4+b] || cut_chains[8+b] || cut_chains[12+b]);
+      end
     end
   end
 

@@ -18,7 +18,9 @@ module hit_bank #(
   output logic [7:0]  bank_count,
   input  logic        splice_valid,
   input  logic [24:0] splice_desc,
+  input  logic        splice_cut,
   output logic        splice_ready,
+  input  logic        cut_draining,
   input  logic        chase_valid,
   input  logic [24:0] chase_desc,
   output logic        chase_ready,
@@ -109,6 +111,15 @@ module hit_bank #(
   logic [7:0] splice_tail;
   logic [8:0] splice_count;
 
+  logic        draining;
+  logic        held_valid;
+  logic [24:0] held_desc;
+  logic        hold_splice;
+  logic        release_held;
+  logic        held_new;
+  logic        splice_held;
+  logic        refill_hold;
+
   logic [8:0] chase_left;
   logic [7:0] chase_address;
   logic       pending_valid;
@@ -173,7 +184,7 @@ module hit_bank #(
   logic refill_register;
   logic refill_any;
 
-  assign want_refill = fresh[8] && free_nonempty && !splice_pending && refill_room && !link_failed;
+  assign want_refill = fresh[8] && free_nonempty && !splice_pending && refill_room && !link_failed && !refill_hold;
   assign refill_follow = want_refill && refill_inflight && follow_valid && !follow_chase;
   assign refill_register = want_refill && !refill_inflight;
   assign refill_any = refill_follow || refill_register;
@@ -578,7 +589,8 @@ module hit_bank #(
     end else begin
       free_length <= free_length_next;
       free_nonempty <= free_length_next != 9'd0;
-      free_slots <= free_slots - 9'(s2_valid) + (splice_go ? splice_count : 9'd0);
+      free_slots <= free_slots - 9'(s2_valid) + (splice_go && !splice_held ? splice_count : 9'd0)
+                    + (held_new ? held_desc[24:16] : 9'd0);
       refill_inflight <= refill_go;
       if (refill_failed) begin
         link_failed <= 1'b1;
@@ -586,7 +598,7 @@ module hit_bank #(
       link_error <= refill_failed;
       if (splice_go) begin
         splice_pending <= 1'b0;
-      end else if (splice_valid) begin
+      end else if (splice_valid && !hold_splice || release_held) begin
         splice_pending <= 1'b1;
       end
     end
@@ -601,7 +613,11 @@ module hit_bank #(
     if (refill_go) begin
       refill_slot <= refill_target;
     end
-    if (splice_valid && !splice_pending) begin
+    if (release_held) begin
+      splice_head <= held_desc[7:0];
+      splice_tail <= held_desc[15:8];
+      splice_count <= held_desc[24:16];
+    end else if (splice_valid && !splice_pending) begin
       splice_head <= splice_desc[7:0];
       splice_tail <= splice_desc[15:8];
       splice_count <= splice_desc[24:16];
@@ -609,6 +625,43 @@ module hit_bank #(
   end
 
   assign splice_ready = !splice_pending;
+
+  // A chain cut from the frame being sent may still be read while the frame builder drops it, so
+  // its splice is held until the drop has ended. Its slots count as free from the start, so that
+  // waiting hits are not discarded for want of a slot. A second cut chain meanwhile is spliced at
+  // once, and refills then wait for the drop instead, because the free list now leads into it.
+  assign hold_splice = splice_valid && !splice_pending && splice_cut && !held_valid;
+  assign release_held = held_valid && !draining && !splice_pending && !splice_valid;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      draining <= 1'b0;
+      held_valid <= 1'b0;
+      held_new <= 1'b0;
+      splice_held <= 1'b0;
+      refill_hold <= 1'b0;
+    end else begin
+      draining <= cut_draining;
+      held_new <= hold_splice;
+      if (hold_splice) begin
+        held_valid <= 1'b1;
+      end else if (release_held) begin
+        held_valid <= 1'b0;
+      end
+      if (release_held) begin
+        splice_held <= 1'b1;
+      end else if (splice_go) begin
+        splice_held <= 1'b0;
+      end
+      refill_hold <= draining && (refill_hold || splice_valid && !splice_pending && splice_cut && held_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hold_splice) begin
+      held_desc <= splice_desc;
+    end
+  end
 
   // chase
   logic [8:0] left_after;
@@ -735,7 +788,8 @@ module hit_bank #(
 
   always_comb begin
     free_parts = 10'd256 - 10'(fresh) + 10'(prefetch_count) + 10'(refill_inflight)
-                 + 10'(free_length) + 10'(s2_valid);
+                 + 10'(free_length) + 10'(s2_valid) + (held_valid && !held_new ? 10'(held_desc[24:16]) : 10'd0)
+                 + (splice_pending && splice_held ? 10'(splice_count) : 10'd0);
   end
 
   always_ff @(posedge clk) begin
@@ -757,6 +811,7 @@ module hit_bank #(
       assert (refill_room == (prefetch_count + (PREFETCH_BITS+1)'(refill_inflight) < (PREFETCH_BITS+1)'(PREFETCH)));
       assert (fill_room == (prefetch_count < (PREFETCH_BITS+1)'(PREFETCH)));
       assert (free_nonempty == (free_length != 9'd0));
+      assert (!(refill_hold && (refill_go || refill_inflight && !splice_pending)));
     end
   end
 

@@ -253,6 +253,8 @@ module rob_top #(
   logic [3:0]   splice_valid;
   logic [99:0]  splice_desc;
   logic [3:0]   splice_ready;
+  logic         splice_cut;
+  logic [3:0]   cut_draining;
   logic [3:0]   chase_valid;
   logic [99:0]  chase_desc;
   logic [3:0]   chase_ready;
@@ -335,7 +337,9 @@ module rob_top #(
     .bank_count    (),
     .splice_valid  (splice_valid[0]),
     .splice_desc   (splice_desc[24:0]),
+    .splice_cut    (splice_cut),
     .splice_ready  (splice_ready[0]),
+    .cut_draining  (cut_draining[0]),
     .chase_valid   (chase_valid[0]),
     .chase_desc    (chase_desc[24:0]),
     .chase_ready   (chase_ready[0]),
@@ -372,7 +376,9 @@ module rob_top #(
     .bank_count    (),
     .splice_valid  (splice_valid[1]),
     .splice_desc   (splice_desc[49:25]),
+    .splice_cut    (splice_cut),
     .splice_ready  (splice_ready[1]),
+    .cut_draining  (cut_draining[1]),
     .chase_valid   (chase_valid[1]),
     .chase_desc    (chase_desc[49:25]),
     .chase_ready   (chase_ready[1]),
@@ -409,7 +415,9 @@ module rob_top #(
     .bank_count    (),
     .splice_valid  (splice_valid[2]),
     .splice_desc   (splice_desc[74:50]),
+    .splice_cut    (splice_cut),
     .splice_ready  (splice_ready[2]),
+    .cut_draining  (cut_draining[2]),
     .chase_valid   (chase_valid[2]),
     .chase_desc    (chase_desc[74:50]),
     .chase_ready   (chase_ready[2]),
@@ -446,7 +454,9 @@ module rob_top #(
     .bank_count    (),
     .splice_valid  (splice_valid[3]),
     .splice_desc   (splice_desc[99:75]),
+    .splice_cut    (splice_cut),
     .splice_ready  (splice_ready[3]),
+    .cut_draining  (cut_draining[3]),
     .chase_valid   (chase_valid[3]),
     .chase_desc    (chase_desc[99:75]),
     .chase_ready   (chase_ready[3]),
@@ -501,6 +511,7 @@ module rob_top #(
     .close_desc     (close_desc),
     .splice_valid   (splice_valid),
     .splice_desc    (splice_desc),
+    .splice_cut     (splice_cut),
     .splice_ready   (splice_ready),
     .fetch_valid    (fetch_valid),
     .fetch_tag      (fetch_tag),
@@ -631,6 +642,7 @@ module rob_top #(
     .cut_valid         (cut_valid),
     .cut_tag           (expire_tag),
     .cut_busy          (cut_busy),
+    .cut_draining      (cut_draining),
     .hit_valid         (hit_valid),
     .hit_data          (hit_data),
     .hit_last          (hit_last),
