@@ -439,18 +439,35 @@ Frame builder
 The frame builder holds the description of one waiting frame beside the frame
 being sent. Each bank's hit stream enters a front buffer of two words. The
 builder takes the hits by crossing, oldest first, then by bank 0 to 3, and
-within a chain in chain order, which is newest first. The header is released
-when the first hit word is in the front buffer or about to enter it, or at once
-for a frame with no hit left to send, so that the first hit follows the header
-in the next cycle. The rule reads the map of non-empty chains as a cut has left
-it, so a frame whose only chains were cut still sends its header. A header not
-yet released also waits until the chains dropped by a cut have ended, so that
-the frame keeps no gap. The trailer follows the last hit, and the trailer of a
-cut frame also waits until every dropped chain has ended. The next frame's
-chase requests then never queue behind a draining chase, and its words never
-follow dropped words in the same hit stream. An error token ends its chain and
-is dropped in a cycle in which a hit is sent, so the frame keeps no gap and
-takes *n* + 2 cycles while ``fr_ready`` stays high.
+within a chain in chain order, which is newest first. The chain being sent is
+always the first chain left in its bank, so its next word is the first word of
+that bank's front buffer. The header is released when that word is in the
+front buffer or about to enter it from the bank's output FIFO, or at once for a
+frame with no hit left to send, so that the first hit follows the header in the
+next cycle. The rule reads the map of non-empty chains as a cut has left it, so
+a frame whose only chains were cut still sends its header. A header not yet
+released also waits until the chains dropped by a cut have ended, so that the
+frame keeps no gap. The trailer follows the last hit, and the trailer of a cut
+frame also waits until every dropped chain has ended. The next frame's chase
+requests then never queue behind a draining chase, and its words never follow
+dropped words in the same hit stream.
+
+An error token never enters the front buffer. The builder takes it in the
+cycle in which the bank offers it, also when the front buffer is full, and sets
+the frame's parity-error flag. The token belongs to the chain after those that
+end in the front buffer. When the word ahead of it is still in the front buffer
+and belongs to that chain, the word is marked as the last of its chain.
+Otherwise nothing of the chain is left to send, and the chain is passed over in
+the same cycle, so that neither a hit nor the header waits for a token.
+
+A token still takes a read of its bank, and a token that ends a chain with
+further words takes two, because the bank discards the read behind it. The
+next word of that bank arrives one or two cycles later. Ahead of the frame's
+first hit word this delays the header by as much (see `Trigger to header and
+first hit`_). Between two hits that follow each other in the frame and come
+from the same bank, it leaves a pause of one or two cycles unless that bank
+had read ahead while hits of other banks were sent. The frame then takes more
+than *n* + 2 cycles.
 
 The output register drives ``fr_data``, ``fr_valid`` and ``fr_last``. A skid
 buffer behind it holds the word in flight when ``fr_ready`` falls.
@@ -1243,6 +1260,17 @@ The testbench measures 6 and 7 edges in the workload run, against limits of 7
 and 10. The header of a frame with no hit enters the output register at edge 3
 and is transferred at edge 4.
 
+An error token read ahead of the first hit word in the same bank takes that
+bank's read at edge 3. It enters the output FIFO at edge 4 and is dropped at
+edge 5, when the hit word read behind it enters the FIFO, so the header and the
+first hit are transferred at edges 7 and 8. Every further token in that bank
+adds one edge, and a token that ends a chain with further words adds two.
+Two tokens therefore give edges 8 and 9, past the limit of 7 for the header. A
+token in another bank delays nothing, because its chain is passed over in the
+cycle in which it is dropped. A frame whose chains all end in tokens sends its
+header in the cycle in which the last token is dropped, so *k* single-word
+chains in one bank give the header at edge 5 + *k*.
+
 A frame is released when its description enters the frame builder's waiting
 register, which is edge 1 in the table. With the banks idle and ``fr_ready``
 high, its header is transferred 5 edges after the release and its first hit
@@ -1266,7 +1294,10 @@ frame before it, which is one edge after that frame's trailer is transferred,
 and then takes the same path. With its window still in the buffer it is
 released 4 edges after that trailer, so its header follows after 8 idle cycles
 (6 for a frame with no hit). When the buffer must fetch *f* of its slots first,
-the idle time is 12 + *f* cycles, at most 12 + *W*.
+the idle time is 12 + *f* cycles, at most 12 + *W*. Error tokens ahead of the
+first hit word add to the idle time as they add to the header delay above, so
+a frame that needs all *W* fetches and has one such token sends its header 14
++ *W* edges after the trailer before it.
 
 .. list-table:: Window buffer away from the current window
    :header-rows: 1

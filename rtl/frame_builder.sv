@@ -186,23 +186,29 @@ module frame_builder (
     assign cut_chains[4*k +: 4] = cutting[k] ? remaining[4*k +: 4] : 4'd0;
   end
 
-  // Front buffers hold the next two words of each bank. A word that failed its parity carries
-  // no hit, so it is dropped in the cycle in which a hit is sent, and the frame keeps no gap.
+  // Front buffers hold the next two good words of each bank. An error token is taken as it arrives,
+  // even into a full buffer, and ends its chain at once. It marks the word ahead of it as the last
+  // of the chain, or clears its chain from remaining when that word has left or ends a chain itself.
   logic [1:0]  front_valid [4];
-  logic [50:0] front_word [4][2];
-  logic [3:0]  front_error [2];
+  logic [48:0] front_word [4];
+  logic [1:0]  front_last [4];
   logic [1:0]  first [4];
-  logic [1:0]  second [4];
   logic [3:0]  has_first;
-  logic [3:0]  has_second;
-  logic [15:0] skippable;
+  logic [3:0]  token;
+  logic [3:0]  last_now;
+  logic [15:0] token_ended;
+  logic [15:0] arrival;
   logic [3:0]  blocked;
   logic [3:0]  cut_drop;
   logic [15:0] cut_ended;
 
   for (genvar b = 0; b < 4; b++) begin : g_order
     logic [3:0] column;
-    logic [3:0] later;
+    logic [3:0] after_first;
+    logic [3:0] after_second;
+    logic [3:0] chain_one_hot [3];
+    logic [1:0] ends;
+    logic       tail;
 
     for (genvar k = 0; k < 4; k++) begin : g_column
       assign column[k] = remaining[4*k+b];
@@ -210,11 +216,28 @@ module frame_builder (
 
     assign first[b] = lowest(column);
     assign has_first[b] = column != '0;
-    assign later = column & ~(4'd1 << first[b]);
-    assign second[b] = lowest(later);
-    assign has_second[b] = later != '0;
-    assign front_error[0][b] = front_valid[b][0] && front_word[b][0][50];
-    assign front_error[1][b] = front_valid[b][1] && front_word[b][1][50];
+
+    // first, second and third remaining chain of the bank
+    assign chain_one_hot[0] = column & -column;
+    assign after_first = column & ~chain_one_hot[0];
+    assign chain_one_hot[1] = after_first & -after_first;
+    assign after_second = after_first & ~chain_one_hot[1];
+    assign chain_one_hot[2] = after_second & -after_second;
+
+    // the next word from the bank belongs to the chain after those that end in the front buffer
+    assign ends = 2'(front_valid[b][0] && front_last[b][0]) + 2'(front_valid[b][1] && front_last[b][1]);
+
+    for (genvar k = 0; k < 4; k++) begin : g_arrival
+      assign arrival[4*k+b] = ends == 2'd0 ? chain_one_hot[0][k] : ends == 2'd1 ? chain_one_hot[1][k] : chain_one_hot[2][k];
+    end
+
+    assign token[b] = hit_valid[b] && hit_error[b];
+    assign tail = token[b] && front_valid[b][0] && !(front_valid[b][1] ? front_last[b][1] : front_last[b][0]);
+    assign last_now[b] = front_last[b][0] || (token[b] && !front_valid[b][1]);
+
+    for (genvar k = 0; k < 4; k++) begin : g_token
+      assign token_ended[4*k+b] = token[b] && !tail && arrival[4*k+b];
+    end
 
     // a bank whose front belongs to a cut chain drops one word per cycle and sends none
     assign blocked[b] = (state == OPEN || state == CHAIN) && has_first[b] && cutting[first[b]];
@@ -224,38 +247,24 @@ module frame_builder (
   always_comb begin
     cut_ended = '0;
     for (int b = 0; b < 4; b++) begin
-      if (cut_drop[b] && front_word[b][0][49]) begin
+      if (cut_drop[b] && last_now[b]) begin
         cut_ended[4*first[b]+b] = 1'b1;
       end
     end
-  end
-
-  always_comb begin
-    skippable = '0;
-    for (int b = 0; b < 4; b++) begin
-      if (has_first[b] && front_error[0][b]) begin
-        skippable[4*first[b]+b] = 1'b1;
-      end
-      if (has_second[b] && front_error[0][b] && front_error[1][b]) begin
-        skippable[4*second[b]+b] = 1'b1;
-      end
-    end
-    skippable = skippable & ~cut_chains;
   end
 
   // next chain with a hit to send, crossing order then bank order
   logic [15:0] open_chains;
   logic [3:0]  pick;
   logic        found;
-  logic [15:0] skipped;
   logic [1:0]  pick_bank;
   logic [1:0]  pick_crossing;
-  logic        pick_first;
   logic        source_valid;
-  logic [50:0] source;
+  logic [48:0] source;
   logic        arriving;
 
-  assign open_chains = remaining & ~skippable & ~cut_chains;
+  // a chain that a token ends in this cycle is passed over at once
+  assign open_chains = remaining & ~cut_chains & ~token_ended;
   assign found = open_chains != '0;
 
   always_comb begin
@@ -267,21 +276,18 @@ module frame_builder (
     end
   end
 
-  // a chain that fails at its first word sends nothing, so it ends wherever it stands in the order
-  assign skipped = state == CHAIN && room ? remaining & skippable : 16'd0;
+  // a picked chain with a word to send is the first one left in its bank, so the word is front word 0
   assign pick_bank = pick[1:0];
   assign pick_crossing = pick[3:2];
-  assign pick_first = pick_crossing == first[pick_bank];
-  assign source_valid = !blocked[pick_bank] && (pick_first ? front_valid[pick_bank][0] : front_valid[pick_bank][1]);
-  assign source = pick_first ? front_word[pick_bank][0] : front_word[pick_bank][1];
+  assign source_valid = !blocked[pick_bank] && front_valid[pick_bank][0];
+  assign source = front_word[pick_bank];
   // a first word still in the bank register moves to the front buffer with the header
-  assign arriving = pick_first && hit_valid[pick_bank] && !hit_error[pick_bank];
+  assign arriving = hit_valid[pick_bank] && !hit_error[pick_bank];
 
   // word selection
   logic        send_header;
   logic        send_hit;
   logic        send_trailer;
-  logic        absorb;
   logic        chain_done;
   logic [7:0]  tag;
   logic [63:0] hit_word;
@@ -291,10 +297,9 @@ module frame_builder (
   assign send_header = state == OPEN && room && !cut_new && cut_chains == '0 && (!found || source_valid || arriving);
   assign send_hit = state == CHAIN && room && found && source_valid;
   assign send_trailer = room && (state == CLOSE || (state == CHAIN && !found && cut_chains == '0));
-  assign absorb = send_hit && pick_first && !source[49] && front_error[1][pick_bank];
-  assign chain_done = source[49] || absorb;
+  assign chain_done = last_now[pick_bank];
   assign tag = oldest + 8'(pick_crossing);
-  assign hit_word = {tag, 5'd0, pick_bank, source[48:0]};
+  assign hit_word = {tag, 5'd0, pick_bank, source};
   assign load = waiting && !flush && (state == IDLE || send_trailer);
   assign truncated_sent = send_trailer && truncated;
 
@@ -306,56 +311,55 @@ module frame_builder (
     if (send_header) begin
       push_data = header;
     end else if (send_trailer) begin
-      push_data = {parity, 14'd0, failed || skipped != '0, truncated, hits};
+      push_data = {parity, 14'd0, failed || token != '0, truncated, hits};
     end else begin
       push_data = hit_word;
     end
   end
 
   // front buffer moves
-  logic [1:0] removed [4];
+  logic [3:0] removed;
 
   for (genvar b = 0; b < 4; b++) begin : g_front
-    logic skip_first;
-    logic skip_second;
-    logic taken;
-    logic dropped;
-
-    assign skip_first = has_first[b] && skipped[4*first[b]+b];
-    assign skip_second = has_second[b] && skipped[4*second[b]+b];
-    assign taken = send_hit && pick_bank == 2'(b);
-    assign dropped = absorb && pick_bank == 2'(b);
-    assign removed[b] = 2'(skip_first) + 2'(skip_second) + 2'(taken) + 2'(dropped) + 2'(cut_drop[b]);
-    assign hit_ready[b] = !front_valid[b][1] || removed[b] != 2'd0;
-
+    logic        accept;
+    logic        last_behind;
     logic [1:0]  kept;
-    logic [50:0] incoming;
     logic [1:0]  valid_q;
-    logic [50:0] word_q [2];
+    logic [1:0]  last_q;
+    logic [48:0] word_q [2];
 
-    assign kept = valid_q >> removed[b];
-    assign incoming = {hit_error[b], hit_last[b], hit_data[49*b +: 49]};
+    assign removed[b] = (send_hit && pick_bank == 2'(b)) || cut_drop[b];
+    // a token needs no slot, so it is taken from a full front buffer as well
+    assign hit_ready[b] = !valid_q[1] || removed[b] || hit_error[b];
+    assign accept = hit_valid[b] && hit_ready[b] && !hit_error[b];
+    assign kept = removed[b] ? {1'b0, valid_q[1]} : valid_q;
+    assign last_behind = last_q[1] || token[b];
 
     always_ff @(posedge clk) begin
       if (reset || flush) begin
         valid_q <= '0;
       end else begin
         valid_q <= kept;
-        if (hit_valid[b] && hit_ready[b]) begin
+        if (accept) begin
           valid_q[kept[0]] <= 1'b1;
         end
       end
-      if (removed[b] == 2'd1) begin
+      if (removed[b]) begin
         word_q[0] <= word_q[1];
+        last_q[0] <= last_behind;
+      end else begin
+        last_q[0] <= last_now[b];
       end
-      if (hit_valid[b] && hit_ready[b]) begin
-        word_q[kept[0]] <= incoming;
+      last_q[1] <= last_behind;
+      if (accept) begin
+        word_q[kept[0]] <= hit_data[49*b +: 49];
+        last_q[kept[0]] <= hit_last[b];
       end
     end
 
     assign front_valid[b] = valid_q;
-    assign front_word[b][0] = word_q[0];
-    assign front_word[b][1] = word_q[1];
+    assign front_word[b] = word_q[0];
+    assign front_last[b] = last_q;
   end
 
   always_ff @(posedge clk) begin
@@ -389,13 +393,11 @@ module frame_builder (
         state <= CHAIN;
       end
 
-      if (state == CHAIN && room && !load) begin
-        remaining <= remaining & ~skipped & ~cut_ended & ~(send_hit && chain_done ? 16'd1 << pick : 16'd0);
-        if (skipped != '0 || absorb) begin
+      if (!load) begin
+        remaining <= remaining & ~cut_ended & ~token_ended & ~(send_hit && chain_done ? 16'd1 << pick : 16'd0);
+        if (token != '0) begin
           failed <= 1'b1;
         end
-      end else if (!load) begin
-        remaining <= remaining & ~cut_ended;
       end
 
       if (cut_start && !load) begin
@@ -433,8 +435,11 @@ module frame_builder (
     if (!reset) begin
       assert (!frame_valid || !waiting);
       assert (!push || !skid_valid);
+      assert (!send_hit || pick_crossing == first[pick_bank]);
       for (int b = 0; b < 4; b++) begin
-        assert (removed[b] <= 2'(front_valid[b][0]) + 2'(front_valid[b][1]));
+        assert (!removed[b] || front_valid[b][0]);
+        // every word and token taken from a bank belongs to a chain of the frame
+        assert (!(hit_valid[b] && hit_ready[b]) || flush || (arrival & (16'h1111 << b)) != '0);
       end
     end
   end
