@@ -184,8 +184,19 @@ deck's from run 007.
      - 0
      - see runs/signoff.csv
      - 56,512
+   * - 012
+     - fffe61a, ECO 1's sources with the derated SRAM checks, the crossing
+       hold margin and bank 1's pair moved
+     - routed, sign-off of timing, layout and logic groups only
+     - +0.0161
+     - 0
+     - +0.0081 (FF)
+     - 0
+     - deck not run (router 0)
+     - 9,003
+     - 56,519 with tree and repairs
 
-Timing of run 004 is at global route after repair. Runs 005, 007, 008, 010 and 011a give
+Timing of run 004 is at global route after repair. Runs 005, 007, 008, 010, 011a and 012 give
 the sign-off command's timing, and run 006 the flow's own, on extracted
 parasitics.
 

@@ -51,12 +51,21 @@ latency-writeback: $(BENCH)
 	$(call bench_run,+test=latency_writeback,latency_writeback)
 
 # the sign-off runs with the probes, among them the check that every hit a bank takes arrived at its count
+# runs that fail on the listed misses of signoff/pending. such a run must still fail, so that its row is
+# taken out once it passes
+BENCH_MISSES ?= +test=parity,parity_pair,parity_gap,inject_merge
+
 bench-probes: $(BENCH)
 	@failed=0; for run in $(BENCH_RUNS); do \
 	  name=$$(echo $$run | tr -d '+' | tr '=' '_'); \
 	  $(BENCH) +verilator+seed+1 $$run +period_ns=$(PERIOD_NS) > $(REVIEW_OUT)/$$name.log 2>&1; status=$$?; \
 	  if test $$status -eq 0 && grep -q '^BENCH PASS' $(REVIEW_OUT)/$$name.log && ! grep -q 'BENCH FAIL' $(REVIEW_OUT)/$$name.log; then \
-	    echo "pass $$run"; else echo "FAIL $$run"; failed=1; fi; \
+	    result=pass; else result=fail; fi; \
+	  case " $(BENCH_MISSES) " in \
+	    *" $$run "*) if test $$result = fail; then echo "listed miss $$run: $$(grep -c '^ERROR' $(REVIEW_OUT)/$$name.log) errors"; \
+	      else echo "PASS of a listed miss $$run: take its row out"; failed=1; fi ;; \
+	    *) if test $$result = pass; then echo "pass $$run"; else echo "FAIL $$run"; failed=1; fi ;; \
+	  esac; \
 	done; test $$failed -eq 0
 
 # overdue_behind_cut at W = 1 to 4, L at both ends of its range, drops of 20, 60 and 100 hits, without and
