@@ -13,10 +13,9 @@ Hand-off views
 
 ``make views`` writes the set from the finished database in the folder
 ``VIEWS_FROM`` into its ``views`` folder, with one OpenROAD session for each
-corner of the timing model and for each mode of the constraints. Release 1.1
-is made from the ECO's database, the default (``build/eco1``), and ``make views
-VIEWS_FROM=build/rob_top`` makes the set of the release build. The layout
-comes with the database.
+corner of the timing model and for each mode of the constraints. The default
+folder is the release build's, ``build/rob_top``. The layout comes with the
+database.
 
 .. list-table::
    :header-rows: 1

@@ -677,23 +677,24 @@ power on a signal layer. The drop is judged on the M9 grid.
 Strap at the edge of the bank 1 SRAMs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The grid stage of release 1.0 logs 56 PDN-0110 warnings, 28 for each of the
-bank 1 SRAMs (``u_bank1.u_half0.u_ram`` and ``u_bank1.u_half1.u_ram``), one
-for each of their VSS bars. Every warning is for a stack from M4 to M9 under
-the core-grid VSS strap from x = 67.07 to 67.39 um. The SRAM grid has no
-straps of its own and only joins the M4 bars to the core straps. The bank 1
-SRAMs are mirrored and span 50.436 to 67.156 um, and their bars stop 48 nm
-inside the macro edge, at 67.108 um, so the strap covers only the last 38 nm
-of each bar. A stack begins with a via from M4 to M5, and neither the
-generated vias nor VIA45, whose M4 pad is 46 nm wide, fit into the overlap of
-38 by 96 nm. The grid generator then leaves out the whole stack. The M4
-blockage of the macro plays no part, because it also lies under the stacks
-that are built.
+The bank 1 SRAMs (``u_bank1.u_half0.u_ram`` and ``u_bank1.u_half1.u_ram``)
+are placed six sites (0.324 um) east of their tile's west edge
+(BANK1_EAST_SITES). At the tile edge they would span 50.436 to 67.156 um, and
+their VSS bars, which stop 48 nm inside the macro edge, would end at
+67.108 um, under the first 38 nm of the core-grid VSS strap from x = 67.07
+to 67.39 um. A stack from M4 to M9 begins with a via from M4 to M5, and
+neither the generated vias nor VIA45, whose M4 pad is 46 nm wide, fit into an
+overlap of 38 by 96 nm, so the grid generator leaves out the stack with a
+PDN-0110 warning, 28 for each SRAM. Moved, the bars end at 67.432 um, the
+strap lies wholly on them, and the grid stage logs no PDN-0110 warning. The
+SRAM grid has no straps of its own and only joins the M4 bars to the core
+straps.
 
-Every SRAM, the bank 1 pair included, has three straps of each net wholly on
-its bars and 28 stacks on each of them, 84 per net. A stack has three cuts on
-V4, V6, V7 and V8 and one on V5. Bank 0 has no warning because its next VSS
-strap begins 0.67 um east of the macro.
+Every SRAM has three straps of each net wholly on its bars and 28 stacks on
+each of them, 84 per net, except the bank 1 pair, whose VSS bars carry a
+fourth strap and 112 stacks. A stack has three cuts on V4, V6, V7 and V8 and
+one on V5. Bank 0 needs no move because its next VSS strap begins 0.67 um
+east of the macro.
 
 .. list-table::
    :header-rows: 1
@@ -704,8 +705,8 @@ strap begins 0.67 um east of the macro.
      - Stacks per SRAM
    * - bank 1
      - VSS
-     - 50.87, 56.27 and 61.67, with 67.07 on the last 38 nm and no stack
-     - 84
+     - 50.87, 56.27, 61.67 and 67.07
+     - 112
    * - bank 1
      - VDD
      - 53.57, 58.97 and 64.37
@@ -719,29 +720,12 @@ strap begins 0.67 um east of the macro.
      - 4.97, 10.37 and 15.77
      - 84
 
-The worst static drop of release 1.0, 4.23 mV (0.60%) on VSS at
-``u_bank1.u_half1.u_ram``, does not come from the missing stacks. The
-analysis holds the M9 straps at the supply and reports each SRAM at one point
-near its centre, and on both nets the ten SRAMs rank by drop as they rank by
-the distance from that point to the nearest stack. For VSS this distance is
-2.37 um in bank 1 and 0.87 um at the ring SRAMs, which drop 3.70 mV. An
-analysis of the power-grid database with the sign-off loads of the ten SRAMs
-and no other load gives the sign-off figures of all ten to the microvolt, and
-the estimates below were made with it.
-
-The next full build should place the bank 1 pair six sites (0.324 um)
-further east. Its bars then end at 67.432 um, the strap at 67.07 um lies
-wholly on them, and each SRAM gets 112 VSS stacks. The grid commands of the
-flow, run on the release floorplan with the pair moved, gave no PDN-0110
-warning and connected both nets. The estimated VSS drop of the pair falls
-from 4.23 to 3.87 mV, against 4.29 mV for the moved pair without the fourth
-strap. The worst SRAM of the block is then ``u_bank3.u_half1.u_ram`` at
-4.17 mV (0.60%) on VSS, while the worst cell of release 1.0 drops 3.50 mV. A
-core-grid offset of 1.04 um instead of 1.35 um also gives the pair a fourth
-VSS strap, but it moves every supply pin of the block and raises the
-estimate for bank 3 to 4.24 mV. The moved pair has not
-been placed, routed or signed off, and the drop of the cells around it was
-not estimated. The grid itself stays as it is in the ECO of release 1.1.
+The analysis holds the M9 straps at the supply and reports each SRAM at one
+point near its centre, and on both nets the ten SRAMs rank by drop as they
+rank by the distance from that point to the nearest stack. With the pair at
+the tile edge (release 1.0) the worst drop was 4.23 mV (0.60%) on VSS at
+``u_bank1.u_half1.u_ram``. With the pair moved, the worst VSS drop is 4.17 mV
+(0.60%) at ``u_bank3.u_half1.u_ram`` (run 012).
 
 RTL freeze
 ----------
