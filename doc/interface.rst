@@ -298,6 +298,41 @@ A trigger that fails only the first or the last condition, with no earlier
 frame left in the queue, has its header transferred at edge 13 + *W* at the
 latest and its first hit word at edge 14 + *W*.
 
+A strobe that forces a crossing (section Expiry) holds back the readout of
+triggers sampled after it. Let edge *S* sample such a strobe, and let *W'* be
+the window of the first frame whose trailer is transferred after edge *S*. A
+trigger sampled in the range that the table below gives, with no earlier
+frame left in the queue, is neither contention-free nor held to 13 + *W*.
+With ``fr_ready`` high from edge 0 on and the banks not behind, its header is
+transferred by the edge that the table gives, and its first hit word one
+edge later. When hits of the forced crossing are missing from the frame with
+the window *W'*, the range ends 2 edges after that frame's trailer at the
+latest, or 9 edges in the last row, and the header also comes at most
+15 + *W* edges after that trailer, or 22 + *W* edges in the last row.
+
+.. list-table:: Triggers held by a forced expiry
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Forced crossing
+     - Trigger sampled
+     - Header by edge
+   * - not selected by the frame with the window *W'*, or no such frame
+     - *S* + 1 to *S* + 8
+     - *S* + 21 + *W*
+   * - selected by that frame, and the next strobe forces no crossing
+     - *S* + 1 to *S* + 15 + *W'*
+     - *S* + 28 + *W'* + *W*
+   * - selected by that frame, and the next strobe forces a crossing as well
+     - *S* + 1 to *S* + 24 + *W'*
+     - *S* + 37 + *W'* + *W*
+
+A trigger sampled in the 6 + *W* edges after that range can still find its
+window being fetched. It is not contention-free either, but it is held to
+13 + *W*. The hold and the path from a readout start to the header are
+derived in :doc:`specification`, sections Crossing ring and expiry and
+Trigger to header and first hit.
+
 While frames wait in the queue, ``fr_ready`` stays high and the banks are not
 behind, the header of each frame is transferred at most 13 + *W* edges after
 the trailer of the frame before it, with *W* the window of that frame, so the

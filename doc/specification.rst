@@ -897,8 +897,11 @@ control logic. The survivor is mutant 94 (see `Fetch tag of slot 0`_).
        complete frame after the cut. Then the tests ``forced_drain``,
        ``queued_loss``, ``forced_empty``, ``overdue_behind_cut``,
        ``overdue_selected`` and ``overdue_dense`` (see `Forced expiry and a
-       queued frame`_). Only ``forced_drain`` places a cut
-       on purpose while words wait in the front buffers.
+       queued frame`_), and ``cut_intake``, in which bank 2 is offered a hit
+       in every cycle while a cut drops about 170 words of bank 0 and must
+       take at least 20 hits in every 40 edges and send all of them later.
+       Only ``forced_drain`` and ``cut_intake`` place a cut on purpose while
+       words wait in the front buffers.
      - R12, R14
    * - ``store_full``
      - bank 0 filled until ``cd_ready`` falls, a burst into the full bank,
@@ -935,7 +938,14 @@ control logic. The survivor is mutant 94 (see `Fetch tag of slot 0`_).
    * - ``parity``
      - wrong hit parity in banks 0 and 2, then 1 and 3, then wrong ring
        parity, an injected hit word refilled after expiry, and injected ring
-       words at expiry, each followed by the flush at the wrap
+       words at expiry, each followed by the flush at the wrap. Then
+       ``parity_pair`` (two failed hit words ahead of a good one in one bank,
+       with the good hit sent alone and both failures counted),
+       ``parity_gap`` (a failed word that costs its frame no cycle, then
+       injection changed amid random traffic with triggers in bursts) and
+       ``inject_merge`` (ring words stored with wrong parity through a merged
+       close, read as empty and flagged, their slots kept until the flush at
+       the wrap).
      - R22
    * - ``occupancy``
      - *L* = 127, *W* = 4 and 16-cycle strobes for 2,500 crossings with
