@@ -116,6 +116,11 @@ run at commit ddc3c87 (`make eco1`, `signoff run signoff/rob_top_eco1.toml`).
   Specification's 20 + W for one strobe; no bench run builds the case.
 - The bench takes a bank as behind only when `cd_ready` was low with a port
   offering, which is looser than the Interface's rule (Triggers).
+- A frame cut by a forced expiry while its header waits on `fr_data` with
+  `fr_ready` low takes more than n + 2 cycles (a scratch sweep; no bench run
+  builds it).
+- The reference model still holds a trigger sampled while a forced expiry is
+  pending to 7 and 13 + W edges, which the Interface no longer asks for it.
 - An empty crossing that expired before a latency raise is still taken as
   forced by the testbench at the forced age.
 - F11: no bench run places an expiry read on the edge after a `LATENCY`
