@@ -195,8 +195,19 @@ deck's from run 007.
      - deck not run (router 0)
      - 9,003
      - 56,519 with tree and repairs
+   * - 013
+     - 6206917, sources of release 1.1, clean clone and empty build folder
+     - sign-off, SIGNOFF FAIL on rtl (797 registers not matched), bench,
+       coverage, mutants and gatesim open on the parity run
+     - +0.0087
+     - 0
+     - +0.0060 (FF)
+     - 0
+     - 0
+     - 9,025
+     - 56,532 with tree and repairs
 
-Timing of run 004 is at global route after repair. Runs 005, 007, 008, 010, 011a and 012 give
+Timing of run 004 is at global route after repair. Runs 005, 007, 008, 010, 011a, 012 and 013 give
 the sign-off command's timing, and run 006 the flow's own, on extracted
 parasitics.
 

@@ -10,16 +10,39 @@ ASAP7 at 920 MHz, with ten fakeram7_128x64 SRAMs and about 48,000 placed cells.
 
 ![rob_top after routing](doc/images/rob_top_route.png)
 
-The routed design of run 010, the release build (the same finished database
-as run 008). The placed design is in doc/images/rob_top_place.png.
+The routed design of run 013, the build of release 1.1's sources. The placed
+design is in doc/images/rob_top_place.png.
 
 ## Sources and releases
 
 The sources of this commit are those of release 1.1: release 1.0's RTL with
-ECO 1's sequencer change (F9) and the mends below, built by a full run of the
-flow. They are not yet laid out and signed off as such at this commit, so the
-hand-off set of record is still release 1.0's, and the layout figures below
-are release 1.0's (run 010, commit d471fbb, SIGNOFF PASS with 29 checks).
+ECO 1's sequencer change (F9) and the mends below, laid out by a full run of
+the flow. Run 013 (runs/013_release_1_1_build.rst) built them from a clean
+clone of commit 6206917 with an empty build folder, and `make signoff` there
+printed `SIGNOFF FAIL rob_top: 24 passed; failed: rtl; open: bench, coverage,
+mutants, gatesim`. The open checks are the parity run's listed misses below.
+The rtl check left 797 registers not matched to the RTL, for a cause not yet
+found, while the outputs, clocks, resets and macro inputs were proved equal and
+the gate-level bench agreed with the RTL bench on every run. Release 1.1 is
+therefore not made, and the hand-off set of record is still release 1.0's.
+The commits after 6206917 change documents and signoff/pending only.
+
+| Target | Specification | Run 013 | Release 1.0 (run 010) | Status |
+| --- | --- | --- | --- | --- |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 33 ps, SRAM delays and checks derated 10% | 920 MHz (1.087 ns) | +8.7 ps (TT +251.2, FF +333.8) | +15.2 ps, SRAM checks not derated | met |
+| Hold at SS, TT and FF, 8 ps | no violation | +8.1, +8.9 and +6.0 ps | +17.3, +16.1 and +5.5 ps | met |
+| Clock-pin slew at TT | at most 60 ps | 44.1 ps | 56.0 ps | met |
+| Signal slew | at most 320 ps (Liberty) | 275.3 ps at SS, 276.0 ps at FF | 287.5, 307.4 ps | met |
+| Port registers near the mean clock arrival | within 5% of the period | 40.2 ps from the mean at SS (limit 54.35 ps) | 39.1 ps | met |
+| Placed cells | about 48,000 | 46,277 logic cells by the size check against the setting of 48,000 (50,171 synthesized); 48,969 placed before the tree, 56,532 with the tree and repairs | 45,667; 48,588 and 56,465 | met |
+| Outline and die area | about 2.5:1, at most 21,400 um2 | core 227.8 x 90.7 um, die 21,361 um2 | the same | met |
+| SLVT share | at most 25% | 0.67% | 0.77% | met |
+| Static IR drop | at most 3% per rail | 0.60% (4.17 mV) at 65.5 mW | 0.60% (4.23 mV) | met |
+| Routing, DRC, LVS | no violation | 0 router and 0 deck violations, LVS passes | the same | met |
+| Netlist against RTL (rtl check) | proved | 797 of 11,758 registers not matched | proved | open |
+| Offset between the clock roots tolerated | at least 10 ps each way at SS and FF | 21.3 and 43.8 ps at FF, 60.4 and 98.0 ps at SS | 5.5 and 39.1 ps at FF | met in run 013 |
+| Timing model against the flat block | no better than flat by more than 1 ps | -0.0 ps at every corner, check and port | -0.0 ps | met |
+| Planned power mesh | straps on M8 and M9 | M9 straps only | the same | open |
 
 Changes since release 1.0:
 
@@ -94,6 +117,8 @@ run at commit ddc3c87 (`make eco1`, `signoff run signoff/rob_top_eco1.toml`).
 
 ## Open
 
+- The rtl check of run 013: 797 of 11,758 registers not matched to the RTL,
+  cause not found (runs/013_release_1_1_build.rst). Release 1.1 waits on it.
 - The parity run's two misses of the frame builder, and with them coverage,
   mutants and the gate-level bench (above).
 - Bank intake (review finding R23): 0.5 hits per cycle with no readout and
@@ -126,8 +151,8 @@ run at commit ddc3c87 (`make eco1`, `signoff run signoff/rob_top_eco1.toml`).
 - F11: no bench run places an expiry read on the edge after a `LATENCY`
   write; the model accepts its outcome, and the Interface now states it.
 - Release 1.0 tolerates an offset of 5.5 ps between the clock roots with the
-  `axi_clk` root late at FF, under the 10 ps asked (run 012 reached 23.0 ps
-  with the flow's crossing margin).
+  `axi_clk` root late at FF, under the 10 ps asked. Run 013's database
+  tolerates 21.3 ps with the flow's crossing margin, but is not released.
 
 ## Use
 
