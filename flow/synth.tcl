@@ -27,8 +27,9 @@ read_slang -D SYNTHESIS --top $::env(TOP) -G FIFO_DEPTH=$::env(FIFO_DEPTH) \
   --ignore-assertions {*}$::env(RTL_FILES)
 hierarchy -check -top $::env(TOP)
 
-# generic synthesis, flat
-synth -flatten -top $::env(TOP) -noabc -run :check
+# generic synthesis, flat. registers ahead of a memory read port stay where the rtl has them, since
+# merging a read pointer into the port maps it again as an unnamed copy that the rtl check cannot pair.
+synth -flatten -nordff -top $::env(TOP) -noabc -run :check
 opt -purge
 
 # register names follow the rtl
