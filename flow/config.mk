@@ -70,10 +70,10 @@ export SLEW_MARGIN ?= 30
 # the clock-pin slew target sits 2 ps under the sign-off limit of 60 ps at TT, since a round reroutes every signal net
 export ECO_CLOCK_SLEW ?= 58
 export ECO_HOLD_MARGIN ?= 6
-# the repair round is off: on run 007 its incremental detailed route left 1,104 violations after two passes
-# and stopped on DRT-1231, so the stage only extracts, reports and passes the routed database on
-export ECO_ROUNDS ?= 0
-# nets whose routing sign-off's own rule check rejected while the router passed it (one M3 corner spacing in run 007)
-export ECO_REROUTE_NETS ?= net2551 net4459
-# a round routes every net again from its guides, as the route stage does
-export ECO_REROUTE_ALL ?= 1
+export ECO_SETUP_MARGIN ?= 5
+# one repair round for the slew, setup and hold misses that extraction shows. it routes only the nets of
+# new, moved or resized cells again, since routing every net from its guides takes as long as the route stage.
+export ECO_ROUNDS ?= 1
+# nets to route again in the first round whatever it changes
+export ECO_REROUTE_NETS ?=
+export ECO_REROUTE_ALL ?= 0

@@ -146,6 +146,7 @@ for {set round 0} {$round <= $rounds} {incr round} {
   report_slack $corners "routed, eco round $round" $summary
   set slow [slow_clock_pins $clock_target]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   utl::redirectStringBegin
   report_check_types -max_slew -violators
   set slew_pins [regexp -all {VIOLATED} [utl::redirectStringEnd]]
@@ -157,7 +158,7 @@ for {set round 0} {$round <= $rounds} {incr round} {
   }
   close $report
   set reroute [expr {$round == 0 ? $::env(ECO_REROUTE_NETS) : {}}]
-  if {$round == $rounds || (![llength $slow] && $hold >= 0 && !$slew_pins && ![llength $reroute])} break
+  if {$round == $rounds || (![llength $slow] && $hold >= 0 && $setup >= 0 && !$slew_pins && ![llength $reroute])} break
 
   # placement before the edits, to find what they move
   set before {}
@@ -171,6 +172,11 @@ for {set round 0} {$round <= $rounds} {incr round} {
   # electrical
   # a net that placement buffered for its estimated wire can exceed the slew limit once routed
   repair_design
+
+  # setup
+  # the route stage repairs setup on global-route parasitics with no margin, so extraction can take a few
+  # paths just past it. the round repairs them with a small margin.
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 
   # hold
   # the route stage repairs hold on global-route parasitics, and extraction moves a few paths by some ps.
