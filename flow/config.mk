@@ -71,9 +71,10 @@ export SLEW_MARGIN ?= 30
 export ECO_CLOCK_SLEW ?= 58
 export ECO_HOLD_MARGIN ?= 6
 export ECO_SETUP_MARGIN ?= 5
-# one repair round for the slew, setup and hold misses that extraction shows. it routes only the nets of
-# new, moved or resized cells again, since routing every net from its guides takes as long as the route stage.
+# one repair round for the slew, setup and hold misses that extraction shows
 export ECO_ROUNDS ?= 1
 # nets to route again in the first round whatever it changes
 export ECO_REROUTE_NETS ?=
-export ECO_REROUTE_ALL ?= 0
+# a round routes every net again from its guides, as the route stage does. a detailed route over the kept
+# wires of run 014 found 1,130 violations in untouched routing in its first pass and 1,061 after the second.
+export ECO_REROUTE_ALL ?= 1

@@ -10,39 +10,32 @@ ASAP7 at 920 MHz, with ten fakeram7_128x64 SRAMs and about 48,000 placed cells.
 
 ![rob_top after routing](doc/images/rob_top_route.png)
 
-The routed design of run 013, the build of release 1.1's sources. The placed
-design is in doc/images/rob_top_place.png.
+The routed design of run 014, the build of these sources. The placed design
+is in doc/images/rob_top_place.png.
 
-## Sources and releases
+## Sources and layout
 
-The sources of this commit are those of release 1.1: release 1.0's RTL with
-ECO 1's sequencer change (F9) and the mends below, laid out by a full run of
-the flow. Run 013 (runs/013_release_1_1_build.rst) built them from a clean
-clone of commit 6206917 with an empty build folder, and `make signoff` there
-printed `SIGNOFF FAIL rob_top: 24 passed; failed: rtl; open: bench, coverage,
-mutants, gatesim`. The open checks are the parity run's listed misses below.
-The rtl check left 797 registers not matched to the RTL, for a cause not yet
-found, while the outputs, clocks, resets and macro inputs were proved equal and
-the gate-level bench agreed with the RTL bench on every run. Release 1.1 is
-therefore not made, and the hand-off set of record is still release 1.0's.
-The commits after 6206917 change documents and signoff/pending only.
+The sources of this commit are release 1.0's RTL with ECO 1's sequencer change
+(F9) and the mends below. Run 014 (runs/014_register_names_and_eco_round.rst)
+built them from a clean clone of commit 6d1d2e9 with an empty build folder,
+and one ECO round of the flow's ECO stage (commit 4c57436) repaired the routed
+database's last setup and slew misses. `make signoff` at commit 8a31053 then
+printed `SIGNOFF_LINE`. The open checks are the parity run's listed misses
+below. The commits after 8a31053 change documents only.
 
-| Target | Specification | Run 013 | Release 1.0 (run 010) | Status |
+Run 013's rtl check failed on 797 registers because synthesis merged each
+bank's output FIFO read pointer into the FIFO's read port and built it again
+as an unnamed copy, which the check could not pair with the RTL. Synthesis now
+keeps registers in front of read ports (`synth -nordff`), and the netlist of
+run 014 is proved equal to the RTL.
+
+Release 1.0 stays the hand-off set of record and the only signed-off one. Run
+014's database carries the mends, but it is not signed off while the parity
+run fails, so it is not a release.
+
+| Target | Specification | Run 014 | Release 1.0 (run 010) | Status |
 | --- | --- | --- | --- | --- |
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 33 ps, SRAM delays and checks derated 10% | 920 MHz (1.087 ns) | +8.7 ps (TT +251.2, FF +333.8) | +15.2 ps, SRAM checks not derated | met |
-| Hold at SS, TT and FF, 8 ps | no violation | +8.1, +8.9 and +6.0 ps | +17.3, +16.1 and +5.5 ps | met |
-| Clock-pin slew at TT | at most 60 ps | 44.1 ps | 56.0 ps | met |
-| Signal slew | at most 320 ps (Liberty) | 275.3 ps at SS, 276.0 ps at FF | 287.5, 307.4 ps | met |
-| Port registers near the mean clock arrival | within 5% of the period | 40.2 ps from the mean at SS (limit 54.35 ps) | 39.1 ps | met |
-| Placed cells | about 48,000 | 46,277 logic cells by the size check against the setting of 48,000 (50,171 synthesized); 48,969 placed before the tree, 56,532 with the tree and repairs | 45,667; 48,588 and 56,465 | met |
-| Outline and die area | about 2.5:1, at most 21,400 um2 | core 227.8 x 90.7 um, die 21,361 um2 | the same | met |
-| SLVT share | at most 25% | 0.67% | 0.77% | met |
-| Static IR drop | at most 3% per rail | 0.60% (4.17 mV) at 65.5 mW | 0.60% (4.23 mV) | met |
-| Routing, DRC, LVS | no violation | 0 router and 0 deck violations, LVS passes | the same | met |
-| Netlist against RTL (rtl check) | proved | 797 of 11,758 registers not matched | proved | open |
-| Offset between the clock roots tolerated | at least 10 ps each way at SS and FF | 21.3 and 43.8 ps at FF, 60.4 and 98.0 ps at SS | 5.5 and 39.1 ps at FF | met in run 013 |
-| Timing model against the flat block | no better than flat by more than 1 ps | -0.0 ps at every corner, check and port | -0.0 ps | met |
-| Planned power mesh | straps on M8 and M9 | M9 straps only | the same | open |
+TABLE_ROWS
 
 Changes since release 1.0:
 
@@ -53,21 +46,16 @@ Changes since release 1.0:
 | Injected parity is wrong whether or not the close of the pair merges | crossing ring | `inject_merge` in the parity run |
 | The expiry goes on once the frame has marked the cut chains for dropping, and the banks keep those chains' slots out of allocation until the drop ends, so the banks go on storing | crossing ring, frame builder, hit bank | `cut_intake` in the forced_cut run |
 | The SRAM's own setup and hold checks are derated by 10%, as its delays are | constraints | sign-off timing |
+| Registers in front of a memory read port stay where the RTL has them (`synth -nordff`) | synthesis | sign-off rtl check |
 | 16 ps of extra hold margin on the paths between `clk` and `axi_clk` in the flow's hold repair | flow | `make clock-offset` |
+| One ECO round on the routed database for slew, setup (5 ps margin) and hold, routing only the nets it touches | flow | sign-off electrical and slack |
 | The bank 1 SRAM pair six sites east, so that the VSS strap at its edge gets its stacks | floorplan | no PDN-0110 warning |
 | The locked size setting is 48,000 cells | sign-off limits | size check |
 
-Run 012 (runs/012_flow_trial_release_1_1.rst) took the flow changes through
-the whole flow on the sources before the mends: setup +16.1 ps at SS, hold
-+8.1 ps at FF, and an offset of 23.0 ps tolerated with the `axi_clk` root late
-at FF.
-
 ## Function on these sources
 
-`signoff run signoff/rob_top.toml --only lock,design,bench,coverage,mutants`
-at commit 0f54b21 (the same RTL and bench as this commit) passed lock and
-design, and the bench in 15 of 16 items. The parity run fails on two listed
-misses of the frame builder:
+The sign-off of run 014 passed lock and design, and the bench in 15 of 16
+items. The parity run fails on two listed misses:
 
 - Two failed hit words ahead of the first hit in one bank give the header 8
   edges after the trigger (`parity_pair`), against 7.
@@ -75,11 +63,15 @@ misses of the frame builder:
   frame one or two cycles, past n + 2, and queued headers come up to 14 + W
   edges after the trailer before them (`parity_gap`).
 
-A failed word still costs its bank a read, which the frame builder cannot win
-back, so the mend needs a look-ahead at the bank's read stage. The coverage
-and mutant checks run every bench run and stop on the failing one, so neither
-is measured on these sources (listed in signoff/pending). On the sources
-before the parity tests, coverage was 99.46% of lines and 99.16% of branches.
+A failed word still takes its bank's read cycle, and the next word of that
+bank cannot be read before it. The header path has one edge of slack, which
+absorbs a single failed word, and no mend within the planned link chase of one
+read per bank and cycle is known. The coverage and mutant checks run every
+bench run and stop on the failing one, so neither has a sign-off figure on
+these sources. A scratch configuration beside run 014, whose parity run leaves
+out `parity_pair` and `parity_gap`, reached 99.48% of lines and 99.18% of
+branches and caught 30 of 30 mutants and 19 of 20 in control logic (mutant 94
+survives). These are not sign-off figures.
 
 | Target | Specification | Measured on these sources | Status |
 | --- | --- | --- | --- |
@@ -88,8 +80,8 @@ before the parity tests, coverage was 99.46% of lines and 99.16% of branches.
 | Trigger to first hit | at most 10 cycles | 7 | met (bench) |
 | Frame overhead | at most 2 cycles | 2; more with a failed word between two hits of a bank | open |
 | Offered load | 0.75 hits per port per crossing | 0.75 | met (bench) |
-| Coverage of lines and branches | 90% | not measured (the parity run fails) | open |
-| Mutants caught | 85% of 30, 70% of 20 in control | not measured (the parity run fails) | open |
+| Coverage of lines and branches | 90% | no sign-off figure (the parity run fails); 99.48% and 99.18% in the scratch configuration | open |
+| Mutants caught | 85% of 30, 70% of 20 in control | no sign-off figure (the parity run fails); 30 of 30 and 19 of 20 in the scratch configuration | open |
 | Bank intake, idle and during its own readout | one hit per cycle, and at least one every two cycles | 0.5 with no readout and 0.36 during a 150-hit readout, from a free list that runs in one SRAM half | open |
 
 ## Release 1.0
@@ -117,10 +109,9 @@ run at commit ddc3c87 (`make eco1`, `signoff run signoff/rob_top_eco1.toml`).
 
 ## Open
 
-- The rtl check of run 013: 797 of 11,758 registers not matched to the RTL,
-  cause not found (runs/013_release_1_1_build.rst). Release 1.1 waits on it.
 - The parity run's two misses of the frame builder, and with them coverage,
-  mutants and the gate-level bench (above).
+  mutants and the gate-level bench (above). A release from run 014 waits on
+  them.
 - Bank intake (review finding R23): 0.5 hits per cycle with no readout and
   0.36 during a 150-hit readout when the free slots lie in one SRAM half,
   against 1 and 0.5 (`intake_rate` probe run). A bank whose own chain is being
@@ -130,9 +121,9 @@ run at commit ddc3c87 (`make eco1`, `signoff run signoff/rob_top_eco1.toml`).
   strap over the rows must drop the via stacks of four rails on either side,
   leaving about seven rows unfed (run 009). The layer rule itself, signals on
   M1 to M7 and power on M8 and M9, is met and held by the floorplan check.
-- Mutant 94 (F6): survived the bench when last measured. `make formal` proves
-  the sequencer half of the argument that no stimulus reaches it, and the
-  whole-block proof is undecided, so `make formal` fails.
+- Mutant 94 (F6): survives the bench. `make formal` proves the sequencer half
+  of the argument that no stimulus reaches it, and the whole-block proof is
+  undecided, so `make formal` fails.
 - Testbench allowance behind a cut (F2): derived as max(2 + 5j, 6j - 2) + 2m
   edges, now looser than the design needs since the cut no longer waits for
   the drop; the 6j - 2 term is not simulated.
@@ -151,8 +142,7 @@ run at commit ddc3c87 (`make eco1`, `signoff run signoff/rob_top_eco1.toml`).
 - F11: no bench run places an expiry read on the edge after a `LATENCY`
   write; the model accepts its outcome, and the Interface now states it.
 - Release 1.0 tolerates an offset of 5.5 ps between the clock roots with the
-  `axi_clk` root late at FF, under the 10 ps asked. Run 013's database
-  tolerates 21.3 ps with the flow's crossing margin, but is not released.
+  `axi_clk` root late at FF, under the 10 ps asked. OFFSET_SENTENCE
 
 ## Use
 
