@@ -713,12 +713,11 @@ worst setup and hold slack agree with the run's within 0.5 ps.
      - 39.1
      - hold from ``axi_clk`` to ``clk``
 
-The build of run 013 has 16 ps of extra hold margin on these paths in the
-flow's hold repair (CROSSING_HOLD_MARGIN). It tolerates the root of
-``axi_clk`` 21.3 ps later and 43.8 ps earlier than ``clk`` at FF, and 60.4 and
-98.0 ps at SS, with the worst hold path from ``hits_dropped[28]`` to
-``s_axi_rdata[28]``. That build is not released, so the figures of release
-1.0 above still bind the top level.
+The build of run 014 has 16 ps of extra hold margin on these paths in the
+flow's hold repair (CROSSING_HOLD_MARGIN). It tolerates the
+root of ``axi_clk`` 19.2 ps later and 49.4 ps earlier than ``clk`` at FF, and
+54.5 and 115.9 ps at SS. That build is not
+released, so the figures of release 1.0 above still bind the top level.
 
 The worst paths from ``clk`` to ``axi_clk`` end at the read data register of
 the AXI4-Lite slave (``s_axi_rdata``), and the worst hold path at both corners

@@ -206,8 +206,20 @@ deck's from run 007.
      - 0
      - 9,025
      - 56,532 with tree and repairs
+   * - 014
+     - 6d1d2e9, synthesis with -nordff, clean clone and empty build folder
+     - sign-off of the routed database, SIGNOFF FAIL on slack (one endpoint)
+       and electrical (30 pins of one net), bench, coverage, mutants and
+       gatesim open on the parity run; the ECO round not finished
+     - -0.0000
+     - -0.0000
+     - +0.0045 (FF)
+     - 0
+     - 0
+     - 9,042
+     - 56,702 with tree and repairs
 
-Timing of run 004 is at global route after repair. Runs 005, 007, 008, 010, 011a, 012 and 013 give
+Timing of run 004 is at global route after repair. Runs 005, 007, 008, 010, 011a, 012, 013 and 014 give
 the sign-off command's timing, and run 006 the flow's own, on extracted
 parasitics.
 

@@ -18,10 +18,14 @@ is in doc/images/rob_top_place.png.
 The sources of this commit are release 1.0's RTL with ECO 1's sequencer change
 (F9) and the mends below. Run 014 (runs/014_register_names_and_eco_round.rst)
 built them from a clean clone of commit 6d1d2e9 with an empty build folder,
-and one ECO round of the flow's ECO stage (commit 4c57436) repaired the routed
-database's last setup and slew misses. `make signoff` at commit 8a31053 then
-printed `SIGNOFF_LINE`. The open checks are the parity run's listed misses
-below. The commits after 8a31053 change documents only.
+and `signoff run signoff/rob_top.toml --record` on its routed database, with
+the pending rows of commit 8a31053, printed `SIGNOFF FAIL rob_top: 23 passed; failed: slack, electrical; open: bench, coverage, mutants, gatesim`. The routed database
+misses setup by 0.05 ps on one endpoint and the 320 ps slew limit on 30 pins of
+one net. The flow's ECO stage now has a repair round for both (commit 186d712,
+which routes the whole block again), but that round had not finished when
+these figures were taken, so both misses are listed in signoff/pending. The
+other open checks are the parity run's listed misses below. The commits after
+186d712 change documents, pictures and pending rows only.
 
 Run 013's rtl check failed on 797 registers because synthesis merged each
 bank's output FIFO read pointer into the FIFO's read port and built it again
@@ -30,12 +34,25 @@ keeps registers in front of read ports (`synth -nordff`), and the netlist of
 run 014 is proved equal to the RTL.
 
 Release 1.0 stays the hand-off set of record and the only signed-off one. Run
-014's database carries the mends, but it is not signed off while the parity
-run fails, so it is not a release.
+014's database carries the mends, but it misses the timing and slew figures
+above and the parity run fails, so it is not a release.
 
 | Target | Specification | Run 014 | Release 1.0 (run 010) | Status |
 | --- | --- | --- | --- | --- |
-TABLE_ROWS
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 33 ps, SRAM delays and checks derated 10% | 920 MHz (1.087 ns) | -0.05 ps on one endpoint (TT +238.6, FF +330.3) | +15.2 ps, SRAM checks not derated | open |
+| Hold at SS, TT and FF, 8 ps | no violation | +9.6, +7.5 and +4.5 ps | +17.3, +16.1 and +5.5 ps | met |
+| Clock-pin slew at TT | at most 60 ps | 37.6 ps | 56.0 ps | met |
+| Signal slew | at most 320 ps (Liberty) | 30 pins of one net over, 370.9 ps at FF at the worst | 287.5, 307.4 ps | open |
+| Port registers near the mean clock arrival | within 5% of the period | 35.3 ps from the mean at SS (limit 54.35 ps) | 39.1 ps | met |
+| Placed cells | about 48,000 | 46,207 logic cells by the size check against the setting of 48,000 (50,025 synthesized); 49,166 placed before the tree, 56,702 with the tree and repairs | 45,667; 48,588 and 56,465 | met |
+| Outline and die area | about 2.5:1, at most 21,400 um2 | core 227.8 x 90.7 um, die 21,361 um2 | the same | met |
+| SLVT share | at most 25% | 0.71% | 0.77% | met |
+| Static IR drop | at most 3% per rail | 0.60% (4.17 mV) at 65.6 mW | 0.60% (4.23 mV) | met |
+| Routing, DRC, LVS | no violation | 0 router and 0 deck violations, LVS passes | the same | met |
+| Netlist against RTL (rtl check) | proved | passed: 4 of 36,396 compare points rest on random cycles, the rest proved | passed | met |
+| Offset between the clock roots tolerated | at least 10 ps each way at SS and FF | 19.2 and 49.4 ps at FF, 54.5 and 115.9 ps at SS | 5.5 and 39.1 ps at FF | met in run 014 |
+| Timing model against the flat block | no better than flat by more than 1 ps | -0.0 ps at every corner, check and port | -0.0 ps | met |
+| Planned power mesh | straps on M8 and M9 | M9 straps only | the same | open |
 
 Changes since release 1.0:
 
@@ -48,7 +65,7 @@ Changes since release 1.0:
 | The SRAM's own setup and hold checks are derated by 10%, as its delays are | constraints | sign-off timing |
 | Registers in front of a memory read port stay where the RTL has them (`synth -nordff`) | synthesis | sign-off rtl check |
 | 16 ps of extra hold margin on the paths between `clk` and `axi_clk` in the flow's hold repair | flow | `make clock-offset` |
-| One ECO round on the routed database for slew, setup (5 ps margin) and hold, routing only the nets it touches | flow | sign-off electrical and slack |
+| One ECO round on the routed database for slew, setup (5 ps margin) and hold, routing every net again | flow | not yet run to the end |
 | The bank 1 SRAM pair six sites east, so that the VSS strap at its edge gets its stacks | floorplan | no PDN-0110 warning |
 | The locked size setting is 48,000 cells | sign-off limits | size check |
 
@@ -109,9 +126,14 @@ run at commit ddc3c87 (`make eco1`, `signoff run signoff/rob_top_eco1.toml`).
 
 ## Open
 
+- Run 014's routed database misses setup at SS by 0.05 ps on one endpoint and
+  the slew limit on 30 pins of one 83-load net (370.9 ps at FF against 320).
+  The ECO round of commit 186d712 repairs them and routes every net again; its
+  round over kept wires (commit 4c57436) did not converge (1,061 violations
+  after two passes), and the full round has not been run to the end.
 - The parity run's two misses of the frame builder, and with them coverage,
   mutants and the gate-level bench (above). A release from run 014 waits on
-  them.
+  them and on the ECO round.
 - Bank intake (review finding R23): 0.5 hits per cycle with no readout and
   0.36 during a 150-hit readout when the free slots lie in one SRAM half,
   against 1 and 0.5 (`intake_rate` probe run). A bank whose own chain is being
@@ -142,7 +164,8 @@ run at commit ddc3c87 (`make eco1`, `signoff run signoff/rob_top_eco1.toml`).
 - F11: no bench run places an expiry read on the edge after a `LATENCY`
   write; the model accepts its outcome, and the Interface now states it.
 - Release 1.0 tolerates an offset of 5.5 ps between the clock roots with the
-  `axi_clk` root late at FF, under the 10 ps asked. OFFSET_SENTENCE
+  `axi_clk` root late at FF, under the 10 ps asked. Run 014's database
+  tolerates 19.2 ps with the flow's crossing margin, but is not released.
 
 ## Use
 
@@ -150,7 +173,7 @@ run at commit ddc3c87 (`make eco1`, `signoff run signoff/rob_top_eco1.toml`).
 | --- | --- |
 | `make ci` | the test command that CI runs: `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset simulation, the flow through placement, `signoff run --early` on the placed database, and the floorplan, SLVT and scan-shift checks |
 | `make place` | kit, synthesis, floorplan, power grid, scan swap, global placement, chain stitching and detailed placement into build/rob_top |
-| `make cts`, `make route`, `make eco`, `make finish`, `make views` | clock tree with scan reorder and timing repair, global and detailed routing with fill, the ECO stage on the routed database (extraction at SS, TT and FF, and, with ECO_ROUNDS above 0, a repair round for hold, slew, clock-pin slew or the nets named in ECO_REROUTE_NETS that routes the block again), the finished database and GDS, and the hand-off views of the database in VIEWS_FROM (late and early Liberty at SS, TT and FF, LEF, netlist, SDC, SPEF, pin orders) |
+| `make cts`, `make route`, `make eco`, `make finish`, `make views` | clock tree with scan reorder and timing repair, global and detailed routing with fill, the ECO stage on the routed database (extraction at SS, TT and FF, and ECO_ROUNDS repair rounds, one by default, for slew, setup, hold, clock-pin slew and the nets named in ECO_REROUTE_NETS, each routing the block again), the finished database and GDS, and the hand-off views of the database in VIEWS_FROM (late and early Liberty at SS, TT and FF, LEF, netlist, SDC, SPEF, pin orders) |
 | `make signoff` | every stage to GDS, `signoff run signoff/rob_top.toml` with `--record`, the project's own checks on the finished database (four-state reset, floorplan, SLVT, scan shift), the hand-off views with their read-back, and the offset between the clock roots; takes hours, outside CI |
 | `make latency-sweep` | the 40 points of LATENCY changes near a strobe (outside CI) |
 | `make views-readback` | the timing model of each corner read back into OpenSTA against the flat block of VIEWS_FROM, failing where it reads better by more than 1 ps, and the abstract against the pin orders (doc/integration.rst) |
