@@ -4,7 +4,7 @@
 Run 013 failed the sign-off's rtl check on 797 registers. This run found the
 cause in synthesis and built the same sources again from a clean clone with an
 empty build folder (threads pinned at THREADS 6 and ROUTE_THREADS 8). The
-routed database proved equal to the RTL, but missed setup by 0.05 ps and the
+routed database passed the rtl check, but missed setup by 0.05 ps and the
 slew limit on one net. The ECO round meant to repair them did not finish in
 this run.
 

@@ -31,7 +31,8 @@ Run 013's rtl check failed on 797 registers because synthesis merged each
 bank's output FIFO read pointer into the FIFO's read port and built it again
 as an unnamed copy, which the check could not pair with the RTL. Synthesis now
 keeps registers in front of read ports (`synth -nordff`), and the netlist of
-run 014 is proved equal to the RTL.
+run 014 passes the rtl check, with 4 of 36,396 compare points on random cycles
+and the rest proved.
 
 Release 1.0 stays the hand-off set of record and the only signed-off one. Run
 014's database carries the mends, but it misses the timing and slew figures
