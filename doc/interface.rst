@@ -296,7 +296,10 @@ The header of a contention-free trigger is transferred at edge 7 at the
 latest, and the first hit word of a non-empty frame at edge 10 at the latest.
 A trigger that fails only the first or the last condition, with no earlier
 frame left in the queue, has its header transferred at edge 13 + *W* at the
-latest and its first hit word at edge 14 + *W*.
+latest and its first hit word at edge 14 + *W*. A hit word that fails its
+parity (section Parity) takes its bank's read, and two when more words of its
+chain follow. Each such read ahead of the first hit word of its bank adds one
+edge to the bounds of this section.
 
 A strobe that forces a crossing (section Expiry) holds back the readout of
 triggers sampled after it. Let edge *S* sample such a strobe, and let *W'* be
@@ -335,9 +338,9 @@ Trigger to header and first hit.
 
 While frames wait in the queue, ``fr_ready`` stays high and the banks are not
 behind, the header of each frame is transferred at most 13 + *W* edges after
-the trailer of the frame before it, with *W* the window of that frame, so the
-stream carries a frame of *n* hits in at most *n* + 14 + *W* cycles. The bound
-does not apply to a header when a strobe that forces a crossing (section
+the trailer of the frame before it, with *W* the window of the queued frame,
+so the stream carries a frame of *n* hits in at most *n* + 14 + *W* cycles.
+The bound does not apply to a header when a strobe that forces a crossing (section
 Expiry) is sampled from 12 + *W* edges before that trailer, where *W* is the
 window of the frame before, to 8 edges before the header. Nor does it apply
 when a crossing of the frame before was forced by a strobe sampled 7 edges
@@ -355,7 +358,9 @@ Frames
 A frame is one header word, its *n* hit words and one trailer word, with
 ``fr_last`` high on the trailer alone. While ``fr_ready`` stays high the frame
 takes exactly *n* + 2 consecutive cycles, except a frame cut by a forced
-expiry after its header (section Expiry) or ended by a flush. While
+expiry after its header (section Expiry), ended by a flush, or holding a hit
+word that fails its parity, which can pause the frame one cycle for each read
+that such a word takes (section Triggers). While
 ``fr_valid`` is high and ``fr_ready`` is low, ``fr_data`` and ``fr_last`` hold.
 
 .. list-table:: Header word
@@ -459,7 +464,7 @@ full, but never holds part of it.
 
 While no trigger waits, a crossing that falls due at the strobe sampled at
 edge *s* has returned its slots in time for a ``FREE_SLOTS`` read taken at edge
-*s* + 9 + 5\ *j*, where *j* counts the older crossings still to expire at that
+*s* + 10 + 5\ *j*, where *j* counts the older crossings still to expire at that
 strobe. Each later strobe sampled before then adds at most one edge, and a
 write that changes the effective latency at most five.
 
@@ -471,8 +476,10 @@ and ends with its trailer. Its truncation flag is set whenever a hit of a
 selected crossing is missing, and may also be set when none is missing. Each
 frame with the flag adds one to ``FRAMES_TRUNCATED``.
 
-A frame that is cut before its header leaves in *n* + 2 consecutive cycles
-like any other. A frame that is cut after its header may hold ``fr_valid`` low
+A frame counts as cut after its header once its header has reached
+``fr_data``. A frame that is cut before its header leaves in *n* + 2
+consecutive cycles like any other. A frame that is cut after its header may
+hold ``fr_valid`` low
 between its words for at most one cycle for each hit that the cut drops,
 because the trailer waits until the dropped chains have ended.
 

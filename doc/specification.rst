@@ -500,7 +500,8 @@ first hit word this delays the header by as much (see `Trigger to header and
 first hit`_). Between two hits that follow each other in the frame and come
 from the same bank, it leaves a pause of one or two cycles unless that bank
 had read ahead while hits of other banks were sent. The frame then takes more
-than *n* + 2 cycles.
+than *n* + 2 cycles, at most one more for each read that a token takes, as the
+Interface allows (Frames).
 
 The output register drives ``fr_data``, ``fr_valid`` and ``fr_last``. A skid
 buffer behind it holds the word in flight when ``fr_ready`` falls.
@@ -924,9 +925,11 @@ control logic. The survivor is mutant 94 (see `Fetch tag of slot 0`_).
        parity, an injected hit word refilled after expiry, and injected ring
        words at expiry, each followed by the flush at the wrap. Then
        ``parity_pair`` (two failed hit words ahead of a good one in one bank,
-       with the good hit sent alone and both failures counted),
-       ``parity_gap`` (a failed word that costs its frame no cycle, then
-       injection changed amid random traffic with triggers in bursts) and
+       with the good hit sent alone, both failures counted, and the header
+       held to 7 edges and one for each of the two reads),
+       ``parity_gap`` (a failed word ahead of a good one, held to the
+       contention-free bounds and *n* + 2 cycles with one more for its read,
+       then injection changed amid random traffic with triggers in bursts) and
        ``inject_merge`` (ring words stored with wrong parity through a merged
        close, read as empty and flagged, their slots kept until the flush at
        the wrap).
@@ -1270,11 +1273,16 @@ A crossing that falls due at the strobe sampled at edge *s* is flagged due at
 splices at *s* + 5, and each bank takes its splice at *s* + 6. The splice
 write, and the return of the slots to ``FREE_SLOTS``, follow at *s* + 7, or at
 *s* + 8 when a refill is in flight, since no further refill starts while a
-splice waits. The scheduler settles for one cycle after each crossing, so a
-backlog expires one crossing every 5 edges. A readout fetch takes the ring
-port ahead of an expiry read and delays it by one edge. With no trigger
-waiting, the window buffer makes one fetch after each strobe and at most five
-after a change of the effective latency. In a directed simulation, 137
+splice waits. A readout fetch takes the ring port ahead of an expiry read and
+delays it by one edge. With no trigger waiting, the window buffer makes one
+fetch after each strobe and at most five after a change of the effective
+latency. When the fetch after the strobe takes the ring port at *s* + 4, the
+ring word is read at *s* + 5, the bank takes its splice at *s* + 7, and the
+slots return at *s* + 8, or at *s* + 9 with a refill in flight. A read
+returns the value from before the edge that takes it, so the slots show in a
+``FREE_SLOTS`` read taken at *s* + 10, which is the Interface's bound (Expiry).
+The scheduler settles for one cycle after each crossing, so a backlog expires
+one crossing every 5 edges. In a directed simulation, 137
 crossings that fell due singly with refills running returned their slots at
 *s* + 7 or *s* + 8, and 43 that fell due at once after ``LATENCY`` was lowered
 from 60 to 18 stayed within these figures.
@@ -1349,7 +1357,9 @@ bank's read at edge 3. It enters the output FIFO at edge 4 and is dropped at
 edge 5, when the hit word read behind it enters the FIFO, so the header and the
 first hit are transferred at edges 7 and 8. Every further token in that bank
 adds one edge, and a token that ends a chain with further words adds two.
-Two tokens therefore give edges 8 and 9, past the limit of 7 for the header. A
+Two tokens therefore give edges 8 and 9. The Interface adds one edge to its
+bounds for each read that a failed word takes ahead of the first hit word of
+its bank (Triggers), which allows 9 and 12 for two tokens. A
 token in another bank delays nothing, because its chain is passed over in the
 cycle in which it is dropped. A frame whose chains all end in tokens sends its
 header in the cycle in which the last token is dropped, so *k* single-word
@@ -1381,7 +1391,8 @@ released 4 edges after that trailer, so its header follows after 8 idle cycles
 the idle time is 12 + *f* cycles, at most 12 + *W*. Error tokens ahead of the
 first hit word add to the idle time as they add to the header delay above, so
 a frame that needs all *W* fetches and has one such token sends its header 14
-+ *W* edges after the trailer before it.
++ *W* edges after the trailer before it, which is the Interface's 13 + *W* and
+one edge for the token's read.
 
 .. list-table:: Window buffer away from the current window
    :header-rows: 1

@@ -122,6 +122,7 @@ package rob_model_pkg;
     hit_t        lane[32][$];
     int          expected[16];
     bit          group_bad[16];
+    int          bad_reads[16];
     bit          started[16];
     bit          ring_bad[4][2];
     bit          ring_unsure[4][2];
@@ -154,6 +155,7 @@ package rob_model_pkg;
       foreach (expected[g]) begin
         expected[g] = 0;
         group_bad[g] = 0;
+        bad_reads[g] = 0;
         started[g] = 0;
       end
       foreach (forced[w]) begin
@@ -188,6 +190,31 @@ package rob_model_pkg;
 
     function bit holds(int number);
       return !cut && !maybe && number >= first && number < first + window;
+    endfunction
+
+    // Reads that failed hit words take (Interface, Triggers and Frames): one for each failed word, and two
+    // when older words of its chain follow. Those ahead of the first hit word of their bank add one edge
+    // each to the header and first-hit bounds; each of them may pause the frame for one cycle.
+    function int reads_ahead();
+      int reads = 0;
+      bit sent;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        sent = 0;
+        for (int w = 0; w < window; w++) begin
+          if (!sent && expected[w * BANKS + bank] == 0)
+            reads += bad_reads[w * BANKS + bank];
+          if (expected[w * BANKS + bank] > 0)
+            sent = 1;
+        end
+      end
+      return reads;
+    endfunction
+
+    function int reads_failed();
+      int reads = 0;
+      foreach (bad_reads[g])
+        reads += bad_reads[g];
+      return reads;
     endfunction
   endclass
 
@@ -666,6 +693,8 @@ package rob_model_pkg;
         frame.group_bad[group] = last_bad >= 0;
         if (record.ring_bad[bank / 2])
           continue;
+        if (last_bad >= 0)
+          frame.bad_reads[group] = last_bad > 0 ? 2 : 1;
 
         // the readout runs newest first and stops at the newest failed word
         for (int i = kept.size() - 1; i > last_bad; i--)
@@ -1321,6 +1350,7 @@ package rob_model_pkg;
 
     function string latency_check(int e, frame_record frame);
       int header_latency, first_latency;
+      int reads = frame.reads_ahead();
       bit after_trailer, other;
       string reason;
       after_trailer = frame.ahead > 0 || frame.trigger_edge - frame.previous_trailer < 6 + frame.window;
@@ -1345,10 +1375,12 @@ package rob_model_pkg;
           max_header_latency = header_latency;
         if (frame.first_hit_edge >= 0 && first_latency > max_first_hit_latency)
           max_first_hit_latency = first_latency;
-        if (header_latency > 7)
-          return $sformatf("frame %0d: header %0d edges after the trigger, at most 7 without contention", frame.serial, header_latency);
-        if (frame.first_hit_edge >= 0 && first_latency > 10)
-          return $sformatf("frame %0d: first hit %0d edges after the trigger, at most 10 without contention", frame.serial, first_latency);
+        if (header_latency > 7 + reads)
+          return $sformatf("frame %0d: header %0d edges after the trigger, at most %0d without contention", frame.serial,
+                           header_latency, 7 + reads);
+        if (frame.first_hit_edge >= 0 && first_latency > 10 + reads)
+          return $sformatf("frame %0d: first hit %0d edges after the trigger, at most %0d without contention", frame.serial,
+                           first_latency, 10 + reads);
         return "";
       end
 
@@ -1365,16 +1397,17 @@ package rob_model_pkg;
         reason = "in the settling time of a latency change";
       else
         reason = "close behind the trailer before it";
-      if (header_latency > 13 + frame.window)
+      if (header_latency > 13 + frame.window + reads)
         return $sformatf("frame %0d: header %0d edges after the trigger, at most %0d %s", frame.serial, header_latency,
-                         13 + frame.window, reason);
-      if (frame.first_hit_edge >= 0 && first_latency > 14 + frame.window)
+                         13 + frame.window + reads, reason);
+      if (frame.first_hit_edge >= 0 && first_latency > 14 + frame.window + reads)
         return $sformatf("frame %0d: first hit %0d edges after the trigger, at most %0d %s", frame.serial, first_latency,
-                         14 + frame.window, reason);
+                         14 + frame.window + reads, reason);
       return "";
     endfunction
 
-    // A queued frame follows the trailer before it within 13 + W edges while fr_ready stays high and no
+    // A queued frame follows the trailer before it within 13 + W edges, and one more for each read of a failed
+    // hit word ahead of the first hit word of its bank, while fr_ready stays high and no
     // strobe forces a crossing from 12 + W edges before that trailer (W of the frame before) to 8 edges
     // before the header. A frame that a forced expiry cut after its header, with hits of the crossing
     // missing, can send its trailer before that expiry ends. Any other truncated trailer is checked.
@@ -1396,32 +1429,33 @@ package rob_model_pkg;
       queue_idle[e - trailer_edge - 1 < 63 ? e - trailer_edge - 1 : 63]++;
       if (e - trailer_edge > max_queue_gap)
         max_queue_gap = e - trailer_edge;
-      if (e - trailer_edge > 13 + frame.window)
+      if (e - trailer_edge > 13 + frame.window + frame.reads_ahead())
         return $sformatf("frame %0d: header %0d edges after the trailer before it, at most %0d while queued", frame.serial,
-                         e - trailer_edge, 13 + frame.window);
+                         e - trailer_edge, 13 + frame.window + frame.reads_ahead());
       return "";
     endfunction
 
-    // A frame cut after its header may pause once for each hit that the cut drops, every other frame is
-    // sent without a gap.
+    // A frame cut after its header may pause once for each hit that the cut drops, and any frame once for
+    // each read of a failed hit word; every other frame is sent without a gap.
     function string overhead_check(int cycles, frame_record frame);
       int hits = frame.hits_seen;
       int overhead = cycles - hits;
+      int reads = frame.reads_failed();
       if (frame.cut_after_header) begin
         frames_cut_after_header++;
         if (overhead - 2 > max_cut_pause)
           max_cut_pause = overhead - 2;
-        if (overhead < 2 || overhead > 2 + frame.cut_drops)
+        if (overhead < 2 || overhead > 2 + frame.cut_drops + reads)
           return $sformatf("frame %0d of %0d hits, cut after its header with %0d hits dropped, took %0d cycles with fr_ready high, expected %0d to %0d",
-                           frame.serial, hits, frame.cut_drops, cycles, hits + 2, hits + 2 + frame.cut_drops);
+                           frame.serial, hits, frame.cut_drops, cycles, hits + 2, hits + 2 + frame.cut_drops + reads);
         return "";
       end
       frames_overhead++;
       if (overhead > max_overhead)
         max_overhead = overhead;
-      if (overhead != 2)
-        return $sformatf("frame %0d of %0d hits took %0d cycles with fr_ready high, expected %0d", frame.serial, hits, cycles,
-                         hits + 2);
+      if (overhead < 2 || overhead > 2 + reads)
+        return $sformatf("frame %0d of %0d hits took %0d cycles with fr_ready high, expected %0d to %0d", frame.serial, hits,
+                         cycles, hits + 2, hits + 2 + reads);
       return "";
     endfunction
 

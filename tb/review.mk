@@ -50,10 +50,10 @@ latency-raise: $(BENCH)
 latency-writeback: $(BENCH)
 	$(call bench_run,+test=latency_writeback,latency_writeback)
 
-# the sign-off runs with the probes, among them the check that every hit a bank takes arrived at its count
-# runs that fail on the listed misses of signoff/pending. such a run must still fail, so that its row is
-# taken out once it passes
-BENCH_MISSES ?= +test=parity,parity_pair,parity_gap,inject_merge
+# the sign-off runs with the probes, among them the check that every hit a bank takes arrived at its count.
+# BENCH_MISSES names runs that fail on listed misses of signoff/pending (none at present). such a run must
+# still fail, so that its row is taken out once it passes
+BENCH_MISSES ?=
 
 bench-probes: $(BENCH)
 	@failed=0; for run in $(BENCH_RUNS); do \

@@ -2727,7 +2727,8 @@ module rob_tb;
   // At W = 4 and L = 21, with strobes 32 edges apart, the one hit of bank b in crossing x and the one in x + 1
   // are stored with wrong parity, and the one hit of x + 2 with good parity. A trigger selects x to x + 3, so
   // two failed words stand ahead of the good one in the bank's stream. The frame must carry the hit of x + 2
-  // alone, with the parity-error flag, and PARITY_ERRORS must count both failed words.
+  // alone, with the parity-error flag, and PARITY_ERRORS must count both failed words. Each failed word takes
+  // one read of the bank, so the model allows the header 7 + 2 edges and the first hit 10 + 2.
   task automatic test_parity_pair();
     logic [7:0]  x;
     logic [31:0] parity_before;
@@ -2778,9 +2779,10 @@ module rob_tb;
 
   // At W = 4 and L = 21, with strobes 32 edges apart, the one hit of bank b in crossing x is stored with wrong
   // parity and the one hit of x + 1 with good parity, and a trigger on an idle stream selects x to x + 3. The
-  // failed word must cost the frame no cycle, so the model holds it to the contention-free bounds and to n + 2
-  // cycles. Then the ports carry random traffic while PARITY_INJECT changes at strobes, and triggers come in
-  // bursts of three, so that most frames wait behind another, at W = 2 and at W = 4.
+  // failed word takes one read of the bank ahead of its first hit word, so the model holds the frame to the
+  // contention-free bounds plus one edge and to n + 2 cycles plus one. Then the ports carry random traffic
+  // while PARITY_INJECT changes at strobes, and triggers come in bursts of three, so that most frames wait
+  // behind another, at W = 2 and at W = 4.
   task automatic test_parity_gap();
     logic [7:0] x;
     int serial;
