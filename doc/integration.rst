@@ -98,31 +98,31 @@ output delay, the late arrival for ``-max`` and the early one for ``-min``.
      - Late
    * - ``clk``
      - SS
-     - 283.2
-     - 328.5
+     - 273.3
+     - 315.7
    * - ``clk``
      - TT
-     - 208.8
-     - 239.2
+     - 199.6
+     - 231.1
    * - ``clk``
      - FF
-     - 165.6
-     - 190.8
+     - 159.0
+     - 183.4
    * - ``axi_clk``
      - SS
-     - 307.6
-     - 350.4
+     - 287.0
+     - 328.0
    * - ``axi_clk``
      - TT
-     - 226.9
-     - 257.8
+     - 211.6
+     - 241.1
    * - ``axi_clk``
      - FF
-     - 181.0
-     - 205.2
+     - 167.5
+     - 190.2
 
-These arrivals are those of release 1.0's build of run 010, and the read-back
-report of each set gives its own.
+These arrivals are those of release 1.1, the build of run 015, and the
+read-back report of each set gives its own.
 
 Limits of the written model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -135,16 +135,16 @@ the tool:
 * The setup and hold checks of the inputs are written without derates or
   on-chip variation, although the session that writes them has the derates of
   the constraints set, and the derates of the top level scale only the
-  model's delay arcs. The inputs therefore read 13 to 42 ps better at setup
-  and 12 to 36 ps better at hold.
+  model's delay arcs. In the build of run 015 the inputs therefore read 12 to
+  39 ps better at setup and 12 to 37 ps better at hold.
 * Each output has one clock to output delay for each edge, the late one, so
-  the hold of the outputs reads 9 to 20 ps better in each group. At a single
-  output whose earliest path is much shorter than its latest, it reads up to
-  240 ps better (``cd_ready[7]`` at SS).
+  the hold of the outputs reads 10 to 21 ps better in each group in run 015.
+  At a single output whose earliest path is much shorter than its latest, it
+  reads up to 273 ps better (``cd_ready[6]`` at SS).
 * ``rst_n`` and ``axi_rst_n`` are bounded by ``set_max_delay
   -ignore_clock_latency``. The model folds the clock tree into the setup check
   of these pins, and the bound cannot take it off, so they read better by
-  about the insertion delay (179 to 321 ps).
+  about the insertion delay (167 to 297 ps in run 015).
 * Given two arcs of the same type between the same pins, OpenSTA times both
   with the tables of the first, so an early clock to output arc can't be
   given beside the late one in one library.
@@ -176,7 +176,7 @@ The margins are measured again at every ``make views``, and each set carries
 those of its own database. A top level that times ``rst_n`` and ``axi_rst_n``
 as synchronous inputs sees them pessimistic by their margin.
 
-.. list-table:: Margins of the ports, smallest to largest, release 1.0's build of run 010 (ps)
+.. list-table:: Margins of the ports, smallest to largest, release 1.1, the build of run 015 (ps)
    :header-rows: 1
 
    * - Check
@@ -190,29 +190,29 @@ as synchronous inputs sees them pessimistic by their margin.
      - input to register
      - ``clk``
      - 675
-     - 24.9
-     - 18.2 to 21.1
-     - 13.2 to 19.0
+     - 13.5 to 20.9
+     - 12.5 to 18.2
+     - 11.7 to 16.3
    * - setup
      - input to register
      - ``axi_clk``
      - 34
-     - 41.6 to 42.1
-     - 29.4 to 29.5
-     - 22.8
+     - 38.6
+     - 27.5 to 29.2
+     - 21.4
    * - setup
      - reset to synchronizer
      - none
      - 2
-     - 285.8 to 321.1
-     - 217.8 to 237.0
-     - 179.0 to 187.6
+     - 263.5 to 296.6
+     - 201.8 to 218.8
+     - 166.7 to 173.2
    * - setup
      - register to output
      - ``clk``
      - 281
-     - 6.5 to 6.8
-     - 1.6 to 1.7
+     - 6.5
+     - 1.6
      - 0
    * - setup
      - register to output
@@ -225,30 +225,30 @@ as synchronous inputs sees them pessimistic by their margin.
      - input to register
      - ``clk``
      - 675
-     - 36.4 to 40.9
-     - 22.5 to 27.0
-     - 15.7 to 19.7
+     - 37.1 to 40.3
+     - 23.1 to 26.2
+     - 16.6 to 18.7
    * - hold
      - input to register
      - ``axi_clk``
      - 34
-     - 20.8 to 28.6
-     - 15.4 to 20.7
-     - 12.2 to 16.4
+     - 21.0 to 26.3
+     - 15.6 to 19.1
+     - 12.1 to 14.8
    * - hold
      - register to output
      - ``clk``
      - 281
-     - 11.6 to 252.7
-     - 10.8 to 187.9
-     - 9.3 to 153.3
+     - 12.8 to 287.1
+     - 11.6 to 209.7
+     - 10.5 to 166.4
    * - hold
      - register to output
      - ``axi_clk``
      - 40
-     - 21.2 to 76.3
-     - 14.3 to 53.4
-     - 10.8 to 40.5
+     - 22.1 to 89.1
+     - 15.0 to 63.3
+     - 10.8 to 48.2
 
 Read-back
 ~~~~~~~~~
@@ -277,18 +277,15 @@ above. The difference is the model's slack less the flat slack, once with the
 derates of the constraints and once with no derate on either side. The limit
 applies to the first.
 
-The figures below come from release 1.0's build of run 010 (finished DEF MD5
-71fcba35...), whose database was copied into ``build/eco1`` and made into
-views at this commit. The model as written is the one that ``make views``
-measures for its margins, and it is the same file as release 1.0's model.
-``make views`` took about 4 minutes with two sessions at a time, and the
-read-back about 5 minutes on one thread.
+The figures below come from release 1.1, the build of run 015 (finished DEF
+MD5 020d6bc9...), made into views in its own folder ``build/rob_top``. The
+model as written is the one that ``make views`` measures for its margins, kept
+in ``views_model``. ``make views`` took about 14 minutes with one session at a
+time (``THREADS=6``), and the read-back about 6 minutes on one thread.
 
-The same target on ECO 1's database of run 011 also passed, with every
-difference at -0.0 ps or less over 1,032 setup and 1,030 hold ports at each
-corner. That database fails the equivalence check of its sign-off and is not
-released, so the hand-off set of record, and the figures below, remain those
-of release 1.0.
+The hand-off set of record is release 1.1. The same target on ECO 1's database
+of run 011 also passed, but that database failed the equivalence check of its
+sign-off and was never released.
 
 .. list-table:: Abstract read back
    :header-rows: 1
@@ -308,7 +305,7 @@ of release 1.0.
    * - pins off the edge or off the pin orders
      - 0
 
-.. list-table:: Worst port slack in func, and the model's slack less the flat slack, release 1.0's build of run 010 (ps)
+.. list-table:: Worst port slack in func, and the model's slack less the flat slack, release 1.1, the build of run 015 (ps)
    :header-rows: 1
 
    * - Corner
@@ -322,189 +319,189 @@ of release 1.0.
      - setup
      - input to register
      - ``clk``
-     - 147.1
-     - 24.8
-     - -0.1
+     - 206.5
+     - 13.5
+     - -0.0
    * - SS
      - setup
      - input to register
      - ``axi_clk``
-     - 556.4
-     - 41.5
-     - -0.1
+     - 592.1
+     - 38.6
+     - -0.0
    * - SS
      - setup
      - reset to synchronizer
      - none
-     - 1038.4
-     - 285.8
-     - 0.0
+     - 1031.4
+     - 263.4
+     - -0.1
    * - SS
      - setup
      - register to output
      - ``clk``
-     - 99.0
-     - 6.8
-     - 0.0
+     - 86.3
+     - 6.7
+     - -0.1
    * - SS
      - setup
      - register to output
      - ``axi_clk``
-     - 905.0
+     - 896.3
      - -6.7
      - -6.7
    * - SS
      - hold
      - input to register
      - ``clk``
-     - 44.4
-     - 36.3
-     - -0.1
+     - 44.5
+     - 37.1
+     - -0.0
    * - SS
      - hold
      - input to register
      - ``axi_clk``
-     - 17.3
-     - 20.8
-     - 0.0
-   * - SS
-     - hold
-     - register to output
-     - ``clk``
-     - 93.6
-     - 11.0
-     - 0.0
-   * - SS
-     - hold
-     - register to output
-     - ``axi_clk``
-     - 90.7
-     - 20.1
-     - -0.1
-   * - TT
-     - setup
-     - input to register
-     - ``clk``
-     - 294.5
-     - 18.1
-     - -0.1
-   * - TT
-     - setup
-     - input to register
-     - ``axi_clk``
-     - 729.4
-     - 29.4
-     - 0.0
-   * - TT
-     - setup
-     - reset to synchronizer
-     - none
-     - 1053.2
-     - 217.7
-     - -0.1
-   * - TT
-     - setup
-     - register to output
-     - ``clk``
-     - 247.5
-     - 1.7
-     - 0.0
-   * - TT
-     - setup
-     - register to output
-     - ``axi_clk``
-     - 978.2
-     - -4.8
-     - -4.8
-   * - TT
-     - hold
-     - input to register
-     - ``clk``
-     - 29.0
-     - 22.4
-     - -0.1
-   * - TT
-     - hold
-     - input to register
-     - ``axi_clk``
-     - 16.3
-     - 15.4
-     - 0.0
-   * - TT
-     - hold
-     - register to output
-     - ``clk``
-     - 63.3
-     - 10.2
-     - -0.1
-   * - TT
-     - hold
-     - register to output
-     - ``axi_clk``
-     - 61.5
-     - 13.6
-     - 0.0
-   * - FF
-     - setup
-     - input to register
-     - ``clk``
-     - 352.7
-     - 13.2
-     - 0.0
-   * - FF
-     - setup
-     - input to register
-     - ``axi_clk``
-     - 824.5
-     - 22.7
-     - -0.1
-   * - FF
-     - setup
-     - reset to synchronizer
-     - none
-     - 1060.9
-     - 178.9
-     - -0.1
-   * - FF
-     - setup
-     - register to output
-     - ``clk``
-     - 331.8
-     - -0.7
-     - -0.7
-   * - FF
-     - setup
-     - register to output
-     - ``axi_clk``
-     - 1021.5
-     - -3.8
-     - -3.8
-   * - FF
-     - hold
-     - input to register
-     - ``clk``
-     - 14.6
-     - 15.7
-     - 0.0
-   * - FF
-     - hold
-     - input to register
-     - ``axi_clk``
-     - 15.9
-     - 12.2
-     - 0.0
-   * - FF
-     - hold
-     - register to output
-     - ``clk``
      - 46.5
-     - 8.8
+     - 20.9
+     - -0.1
+   * - SS
+     - hold
+     - register to output
+     - ``clk``
+     - 82.5
+     - 12.1
+     - -0.0
+   * - SS
+     - hold
+     - register to output
+     - ``axi_clk``
+     - 85.8
+     - 20.9
+     - -0.1
+   * - TT
+     - setup
+     - input to register
+     - ``clk``
+     - 303.2
+     - 12.5
+     - -0.0
+   * - TT
+     - setup
+     - input to register
+     - ``axi_clk``
+     - 752.7
+     - 27.4
+     - -0.1
+   * - TT
+     - setup
+     - reset to synchronizer
+     - none
+     - 1049.2
+     - 201.8
+     - -0.0
+   * - TT
+     - setup
+     - register to output
+     - ``clk``
+     - 240.3
+     - 1.6
+     - -0.1
+   * - TT
+     - setup
+     - register to output
+     - ``axi_clk``
+     - 973.9
+     - -4.8
+     - -4.8
+   * - TT
+     - hold
+     - input to register
+     - ``clk``
+     - 27.6
+     - 23.0
+     - -0.1
+   * - TT
+     - hold
+     - input to register
+     - ``axi_clk``
+     - 30.5
+     - 15.5
+     - -0.1
+   * - TT
+     - hold
+     - register to output
+     - ``clk``
+     - 56.3
+     - 11.0
+     - -0.0
+   * - TT
+     - hold
+     - register to output
+     - ``axi_clk``
+     - 57.9
+     - 14.2
+     - -0.1
+   * - FF
+     - setup
+     - input to register
+     - ``clk``
+     - 354.6
+     - 11.7
+     - -0.0
+   * - FF
+     - setup
+     - input to register
+     - ``axi_clk``
+     - 841.1
+     - 21.3
+     - -0.1
+   * - FF
+     - setup
+     - reset to synchronizer
+     - none
+     - 1058.0
+     - 166.7
+     - -0.0
+   * - FF
+     - setup
+     - register to output
+     - ``clk``
+     - 326.7
+     - -0.8
+     - -0.8
+   * - FF
+     - setup
+     - register to output
+     - ``axi_clk``
+     - 1017.1
+     - -3.8
+     - -3.8
+   * - FF
+     - hold
+     - input to register
+     - ``clk``
+     - 19.2
+     - 16.5
+     - -0.1
+   * - FF
+     - hold
+     - input to register
+     - ``axi_clk``
+     - 18.0
+     - 12.0
      - -0.1
    * - FF
      - hold
      - register to output
+     - ``clk``
+     - 39.8
+     - 9.9
+     - -0.0
+   * - FF
+     - hold
+     - register to output
      - ``axi_clk``
-     - 42.4
+     - 41.3
      - 10.2
      - -0.1
 
@@ -513,15 +510,15 @@ any port (the largest difference is -0.0 ps), and the report ends with
 ``views read-back PASS``. Every port was compared, 1,032 at setup and 1,030 at
 hold at each corner. The model reads worse by up to 6.7 ps on the outputs of
 ``axi_clk`` at setup, where the written model was already pessimistic and
-keeps a margin of 0. With no derate on either side, its inputs read 12 to 41
-ps worse than the flat block, which is the on-chip variation that the margins
-carry.
+keeps a margin of 0. With no derate on either side, its clocked inputs read
+11.5 to 38.0 ps worse than the flat block, which is the on-chip variation that
+the margins carry.
 
 Release 1.0's own set, one library a corner without margins, was read back
-against the same database with ``make views-readback VIEWS_FROM`` set to a
-folder that holds it. The target failed with 32 problems: 23 groups and six
-corner and check pairs with ports that read better by more than 1 ps, and
-three corners without an early library::
+against release 1.0's database of run 010 with ``make views-readback
+VIEWS_FROM`` set to a folder that holds it. The target failed with 32
+problems: 23 groups and six corner and check pairs with ports that read better
+by more than 1 ps, and three corners without an early library::
 
    model less flat at most 285.8 ps (SS setup in2reg bound), allowed 1.0 ps
    FAIL timing SS setup in2reg axi_clk: the model reads 41.5 ps better than the flat block
@@ -530,17 +527,21 @@ three corners without an early library::
    FAIL model SS: no early model beside build/rel10/views/rob_top_SS.lib
    views read-back FAIL, problems: 32
 
+These figures are still those of release 1.0's build of run 010 and were not
+measured again on run 015's build.
+
 No path runs from an input port to an output port in either view. Where the
-run 010 sign-off reports the same path, the flat figures agree with it (99.0
-and 331.8 ps output setup at SS and FF, 42.4 ps output hold at FF, 352.7 ps
-setup from ``bx_sync`` at FF).
+run 015 sign-off reports the same path, the flat figures agree with it (86.3
+and 326.7 ps output setup at SS and FF, 41.3 ps output hold at FF, 354.6 ps
+setup from ``bx_strobe`` at FF).
 
 Of the written model's differences, the part that stays with no derate on
-either side was not separated further. It is up to 14.1 ps on the inputs at
-SS hold. The model was written with an ideal edge at every input and clock
-pin, while the flat block has the board driver on each pin, which is the
-likely cause. The margins cover it, since they are measured with the derates
-and the board drivers in place.
+either side was not separated further. In run 015 it is up to 15.3 ps on the
+inputs at SS hold (``fo_in[25]``), as worked out from the per-port slacks
+that ``make views`` keeps in ``views_model/measured``. The model was written
+with an ideal edge at every input and clock pin, while the flat block has the
+board driver on each pin, which is the likely cause. The margins cover it,
+since they are measured with the derates and the board drivers in place.
 
 Clocks
 ------
@@ -552,7 +553,7 @@ paths between the two domains as synchronous within one ``clk`` period. Any
 offset left between the roots comes off the setup and hold margins of those
 paths. In scan shift both clocks run at 100 MHz.
 
-.. list-table:: Clock insertion delay inside the block, rising edges (ps)
+.. list-table:: Clock insertion delay inside the block, rising edges, release 1.1, the build of run 015 (ps)
    :header-rows: 1
 
    * - Clock
@@ -565,56 +566,57 @@ paths. In scan shift both clocks run at 100 MHz.
    * - ``clk``
      - SS
      - 244.2
-     - 374.1
-     - 305.9
-     - 243.0
-     - 341.6
+     - 352.8
+     - 294.5
+     - 242.8
+     - 322.2
    * - ``clk``
      - TT
-     - 179.1
-     - 281.2
-     - 224.0
-     - 181.4
-     - 260.4
+     - 178.4
+     - 259.8
+     - 215.3
+     - 180.6
+     - 240.9
    * - ``clk``
      - FF
-     - 142.3
-     - 229.4
-     - 178.2
-     - 146.2
-     - 214.7
+     - 141.4
+     - 207.9
+     - 171.2
+     - 145.2
+     - 194.9
    * - ``axi_clk``
      - SS
-     - 305.3
-     - 354.7
-     - 330.5
-     - 318.5
-     - 334.5
+     - 281.5
+     - 329.5
+     - 306.0
+     - 293.5
+     - 310.5
    * - ``axi_clk``
      - TT
+     - 207.8
+     - 242.5
      - 225.3
-     - 261.2
-     - 243.4
-     - 235.2
-     - 246.5
+     - 216.7
+     - 228.8
    * - ``axi_clk``
      - FF
-     - 178.3
-     - 206.3
-     - 192.3
-     - 186.4
-     - 195.0
+     - 164.5
+     - 191.7
+     - 178.1
+     - 171.9
+     - 181.1
 
-The minimum and maximum are over every clock sink of the flat block of run 010,
+The minimum and maximum are over every clock sink of the flat block of run 015,
 with the derates, and the mean is that of the registers, as the port budgets
 use it. The model columns are what the top level sees from the Liberty model
 with the board driver on the clock pin, from the same read-back. The latest
-``clk`` arrival is an SRAM clock pin, which has a buffer of its own beside the
-leaf buffer nearest to it. The model's range is narrower because its clock
-tree carries no derate. Against the registers of the flat block with no
-derate it is 1.3 to 14.1 ps early, most at SS on ``clk``. Routing left
-``axi_clk`` 25 ps later than ``clk`` at SS, which the block's own timing of the
-paths between the domains includes.
+``clk`` arrival is a register of an ingress FIFO at every corner, and every
+SRAM clock pin lies within the range of the registers. The model's range is
+narrower because its clock tree carries no derate. Against the registers of
+the flat block with no derate it is 1.3 to 14.2 ps early, most at SS on
+``clk``. On the mean of the registers, ``axi_clk`` arrives 11.5 ps later than
+``clk`` at SS, which the block's own timing of the paths between the domains
+includes.
 
 Offset between the clock roots
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -639,7 +641,7 @@ reads the database, the libraries, the SPEF and the constraints that the run's
 timing check named for that corner, and the check fails unless the session's
 worst setup and hold slack agree with the run's within 0.5 ps.
 
-.. list-table:: Paths between the domains in func, release 1.0's build of run 010 (ps)
+.. list-table:: Paths between the domains in func, release 1.1, the build of run 015 (ps)
    :header-rows: 1
 
    * - Corner
@@ -653,51 +655,51 @@ worst setup and hold slack agree with the run's within 0.5 ps.
      - ``clk``
      - ``axi_clk``
      - 32
-     - 573.4
+     - 649.5
    * - SS
      - setup
      - ``axi_clk``
      - ``clk``
      - 23
-     - 167.4
+     - 164.8
    * - SS
      - hold
      - ``clk``
      - ``axi_clk``
      - 32
-     - 30.3
+     - 56.3
    * - SS
      - hold
      - ``axi_clk``
      - ``clk``
      - 23
-     - 110.9
+     - 118.4
    * - FF
      - setup
      - ``clk``
      - ``axi_clk``
      - 32
-     - 793.5
+     - 841.3
    * - FF
      - setup
      - ``axi_clk``
      - ``clk``
      - 23
-     - 591.0
+     - 591.2
    * - FF
      - hold
      - ``clk``
      - ``axi_clk``
      - 32
-     - 5.5
+     - 20.0
    * - FF
      - hold
      - ``axi_clk``
      - ``clk``
      - 23
-     - 39.1
+     - 50.9
 
-.. list-table:: Offset between the roots tolerated, release 1.0's build of run 010 (ps)
+.. list-table:: Offset between the roots tolerated, release 1.1, the build of run 015 (ps)
    :header-rows: 1
 
    * - Root of ``axi_clk``
@@ -705,27 +707,24 @@ worst setup and hold slack agree with the run's within 0.5 ps.
      - FF
      - Limited by
    * - later than ``clk``
-     - 30.3
-     - 5.5
+     - 56.3
+     - 20.0
      - hold from ``clk`` to ``axi_clk``
    * - earlier than ``clk``
-     - 110.9
-     - 39.1
+     - 118.4
+     - 50.9
      - hold from ``axi_clk`` to ``clk``
 
-The build of run 014 has 16 ps of extra hold margin on these paths in the
-flow's hold repair (CROSSING_HOLD_MARGIN). It tolerates the
-root of ``axi_clk`` 19.2 ps later and 49.4 ps earlier than ``clk`` at FF, and
-54.5 and 115.9 ps at SS. That build is not
-released, so the figures of release 1.0 above still bind the top level.
+Run 015 was made from the routed database of run 014, whose hold repair gave
+these paths 16 ps of hold margin over the 8 ps of the constraints
+(``CROSSING_HOLD_MARGIN``).
 
 The worst paths from ``clk`` to ``axi_clk`` end at the read data register of
 the AXI4-Lite slave (``s_axi_rdata``), and the worst hold path at both corners
-starts at the counter bit ``hits_dropped[16]``. This path is
-also the worst hold path of the whole block at FF. The top level must
-therefore deliver the root of ``axi_clk`` no more than 5.5 ps after and no
-more than 39.1 ps before that of ``clk`` at FF, and within 30.3 ps and 110.9
-ps at SS. TT was not timed.
+starts at the counter bit ``parity_errors[7]``. The top level must therefore
+deliver the root of ``axi_clk`` no more than 20.0 ps after and no more than
+50.9 ps before that of ``clk`` at FF, and within 56.3 ps and 118.4 ps at SS.
+TT was not timed.
 
 Resets and crossing synchronization
 -----------------------------------
@@ -824,21 +823,21 @@ The limit of 3% per rail applies from the chip supply to every cell. The drop
 of the top-level grid and the drop inside the block add, so the limit is shared
 between the two levels. The block is analysed as fed over its straps at the
 typical corner (0.7 V), with the activity of the workload run, and its drop is
-its share. In run 010 the block drew 65.3 mW in the workload run and its share
+its share. In run 015 the block drew 65.6 mW in the workload run and its share
 is 0.60% of the 3%. The top level must hold the drop of its own grid, up to the
 straps, within the rest. The SRAM figures, 2.5 mW for each SRAM in the drop and
 the SRAM part of the workload power, come from typical-only views and are
 estimates.
 
-.. list-table:: Static drop inside the block (run 010, sign-off of commit d471fbb, 65.3 mW)
+.. list-table:: Static drop inside the block (run 015, sign-off of commit a2d4611, 65.6 mW)
    :header-rows: 1
 
    * - Rail
      - Worst drop (mV)
      - Share of the supply (%)
    * - VDD
-     - 4.10
-     - 0.59
+     - 4.09
+     - 0.58
    * - VSS
-     - 4.23
+     - 4.17
      - 0.60

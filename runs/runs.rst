@@ -218,8 +218,19 @@ deck's from run 007.
      - 0
      - 9,042
      - 56,702 with tree and repairs
+   * - 015
+     - ECO stage of 186d712 on run 014's routed database, signed off at
+       a2d4611 (release 1.1)
+     - sign-off of the finished database, SIGNOFF PASS with 29 checks passed
+     - +0.0050
+     - 0
+     - +0.0117 (FF)
+     - 0
+     - 0
+     - 9,042
+     - 56,704 with tree and repairs
 
-Timing of run 004 is at global route after repair. Runs 005, 007, 008, 010, 011a, 012, 013 and 014 give
+Timing of run 004 is at global route after repair. Runs 005, 007, 008, 010, 011a, 012, 013, 014 and 015 give
 the sign-off command's timing, and run 006 the flow's own, on extracted
 parasitics.
 

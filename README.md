@@ -10,48 +10,46 @@ ASAP7 at 920 MHz, with ten fakeram7_128x64 SRAMs and about 48,000 placed cells.
 
 ![rob_top after routing](doc/images/rob_top_route.png)
 
-The routed design of run 014, the build of these sources. The placed design
-is in doc/images/rob_top_place.png.
+The routed design of run 015, release 1.1. The placed design is in
+doc/images/rob_top_place.png.
 
-## Sources and layout
+## Release 1.1
 
-The sources of this commit are release 1.0's RTL with ECO 1's sequencer change
-(F9) and the mends below. Run 014 (runs/014_register_names_and_eco_round.rst)
-built them from a clean clone of commit 6d1d2e9 with an empty build folder,
-and `signoff run signoff/rob_top.toml --record` on its routed database, with
-the pending rows of commit 8a31053, printed `SIGNOFF FAIL rob_top: 23 passed; failed: slack, electrical; open: bench, coverage, mutants, gatesim`. The routed database
-misses setup by 0.05 ps on one endpoint and the 320 ps slew limit on 30 pins of
-one net. The flow's ECO stage now has a repair round for both (commit 186d712,
-which routes the whole block again), but that round had not finished when
-these figures were taken, so both misses are listed in signoff/pending. The
-other open checks are the parity run's listed misses below. The commits after
-186d712 change documents, pictures and pending rows only.
+Release 1.1, commit 336dd1c, is the hand-off set of record. Its database is run 015
+(runs/015_eco_round_release_1_1.rst): the flow's ECO stage of commit 186d712
+(one repair round for slew, setup with a 5 ps margin and hold, then every net
+routed again from its guides) on run 014's routed database, which a clean
+clone of commit 6d1d2e9 built with an empty build folder. `signoff run
+signoff/rob_top.toml --record` on the finished database, with the sources and
+pending rows of commit 336dd1c, printed `SIGNOFF PASS rob_top: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, record`, and `signoff run
+--release` on the same build passed as well (see the run record). The
+project's own checks passed on it: four-state reset 14 of 14, floorplan 32 of
+32, SLVT share 0.71% and scan shift through all 16 chains. The views read back
+at -0.0 ps or less at every corner and port, and the block tolerates an offset
+of 20.0 ps (root of `axi_clk` late) and 50.9 ps (early) between the clock
+roots at FF. The figures below are run 015's. The commits after 336dd1c change
+documents and records only.
 
-Run 013's rtl check failed on 797 registers because synthesis merged each
-bank's output FIFO read pointer into the FIFO's read port and built it again
-as an unnamed copy, which the check could not pair with the RTL. Synthesis now
-keeps registers in front of read ports (`synth -nordff`), and the netlist of
-run 014 passes the rtl check, with 4 of 36,396 compare points on random cycles
-and the rest proved.
+The sources are release 1.0's RTL with ECO 1's sequencer change (F9) and the
+mends listed below. The rtl check proves the netlist equal to the RTL except
+for the next states of 4 of 11,791 registers, which rest on 64 random runs of
+20,000 cycles with no difference.
 
-Release 1.0 stays the hand-off set of record and the only signed-off one. Run
-014's database carries the mends, but it misses the timing and slew figures
-above and the parity run fails, so it is not a release.
-
-| Target | Specification | Run 014 | Release 1.0 (run 010) | Status |
+| Target | Specification | Release 1.1 (run 015) | Release 1.0 (run 010) | Status |
 | --- | --- | --- | --- | --- |
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 33 ps, SRAM delays and checks derated 10% | 920 MHz (1.087 ns) | -0.05 ps on one endpoint (TT +238.6, FF +330.3) | +15.2 ps, SRAM checks not derated | open |
-| Hold at SS, TT and FF, 8 ps | no violation | +9.6, +7.5 and +4.5 ps | +17.3, +16.1 and +5.5 ps | met |
-| Clock-pin slew at TT | at most 60 ps | 37.6 ps | 56.0 ps | met |
-| Signal slew | at most 320 ps (Liberty) | 30 pins of one net over, 370.9 ps at FF at the worst | 287.5, 307.4 ps | open |
-| Port registers near the mean clock arrival | within 5% of the period | 35.3 ps from the mean at SS (limit 54.35 ps) | 39.1 ps | met |
-| Placed cells | about 48,000 | 46,207 logic cells by the size check against the setting of 48,000 (50,025 synthesized); 49,166 placed before the tree, 56,702 with the tree and repairs | 45,667; 48,588 and 56,465 | met |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 33 ps, SRAM delays and checks derated 10% | 920 MHz (1.087 ns) | +5.0 ps (TT +233.6, FF +339.4) | +15.2 ps, SRAM checks not derated | met |
+| Hold at SS, TT and FF, 8 ps | no violation | +29.9, +20.5 and +11.7 ps | +17.3, +16.1 and +5.5 ps | met |
+| Clock-pin slew at TT | at most 60 ps | 36.8 ps | 56.0 ps | met |
+| Signal slew | at most 320 ps (Liberty) | 288.1 ps at FF at the worst | 287.5, 307.4 ps | met |
+| Port registers near the mean clock arrival | within 5% of the period | 34.6 ps from the mean at SS (limit 54.35 ps) | 39.1 ps | met |
+| Placed cells | about 48,000 | 46,207 logic cells by the size check against the setting of 48,000 (50,025 synthesized); 56,704 placed with the tree and repairs | 45,667 and 56,465 | met |
 | Outline and die area | about 2.5:1, at most 21,400 um2 | core 227.8 x 90.7 um, die 21,361 um2 | the same | met |
 | SLVT share | at most 25% | 0.71% | 0.77% | met |
 | Static IR drop | at most 3% per rail | 0.60% (4.17 mV) at 65.6 mW | 0.60% (4.23 mV) | met |
 | Routing, DRC, LVS | no violation | 0 router and 0 deck violations, LVS passes | the same | met |
-| Netlist against RTL (rtl check) | proved | passed: 4 of 36,396 compare points rest on random cycles, the rest proved | passed | met |
-| Offset between the clock roots tolerated | at least 10 ps each way at SS and FF | 19.2 and 49.4 ps at FF, 54.5 and 115.9 ps at SS | 5.5 and 39.1 ps at FF | met in run 014 |
+| Netlist against RTL (rtl check) | proved | passed, 4 registers on random cycles | passed | met |
+| Offset between the clock roots tolerated | at least 10 ps each way at SS and FF | 20.0 and 50.9 ps at FF, 56.3 and 118.4 ps at SS | 5.5 and 39.1 ps at FF | met |
 | Timing model against the flat block | no better than flat by more than 1 ps | -0.0 ps at every corner, check and port | -0.0 ps | met |
 | Planned power mesh | straps on M8 and M9 | M9 straps only | the same | open |
 
@@ -66,7 +64,7 @@ Changes since release 1.0:
 | The SRAM's own setup and hold checks are derated by 10%, as its delays are | constraints | sign-off timing |
 | Registers in front of a memory read port stay where the RTL has them (`synth -nordff`) | synthesis | sign-off rtl check |
 | 16 ps of extra hold margin on the paths between `clk` and `axi_clk` in the flow's hold repair | flow | `make clock-offset` |
-| One ECO round on the routed database for slew, setup (5 ps margin) and hold, routing every net again | flow | not yet run to the end |
+| One ECO round on the routed database for slew, setup (5 ps margin) and hold, routing every net again | flow | run 015 |
 | The bank 1 SRAM pair six sites east, so that the VSS strap at its edge gets its stacks | floorplan | no PDN-0110 warning |
 | The locked size setting is 48,000 cells | sign-off limits | size check |
 
@@ -96,7 +94,7 @@ frame to those bounds, so the parity run checks them like any other run.
 
 ## Release 1.0
 
-Release 1.0 is commit d471fbb. `make signoff` of a clean clone of it with an
+Release 1.0, the earlier hand-off set, is commit d471fbb. `make signoff` of a clean clone of it with an
 empty build folder (run 010) gave SIGNOFF PASS, 29 checks passed, and the
 project's own checks passed on its finished database: four-state reset,
 floorplan (32 items), SLVT share (0.77%), scan shift through all 16 chains,
@@ -119,14 +117,6 @@ run at commit ddc3c87 (`make eco1`, `signoff run signoff/rob_top_eco1.toml`).
 
 ## Open
 
-- Run 014's routed database misses setup at SS by 0.05 ps on one endpoint and
-  the slew limit on 30 pins of one 83-load net (370.9 ps at FF against 320).
-  The ECO round of commit 186d712 repairs them and routes every net again; its
-  round over kept wires (commit 4c57436) did not converge (1,061 violations
-  after two passes), and the full round has not been run to the end.
-- The parity run's two misses of the frame builder, and with them coverage,
-  mutants and the gate-level bench (above). A release from run 014 waits on
-  them and on the ECO round.
 - Bank intake (review finding R23): 0.5 hits per cycle with no readout and
   0.36 during a 150-hit readout when the free slots lie in one SRAM half,
   against 1 and 0.5 (`intake_rate` probe run). A bank whose own chain is being
@@ -158,9 +148,6 @@ run at commit ddc3c87 (`make eco1`, `signoff run signoff/rob_top_eco1.toml`).
   forced by the testbench at the forced age.
 - F11: no bench run places an expiry read on the edge after a `LATENCY`
   write; the model accepts its outcome, and the Interface now states it.
-- Release 1.0 tolerates an offset of 5.5 ps between the clock roots with the
-  `axi_clk` root late at FF, under the 10 ps asked. Run 014's database
-  tolerates 19.2 ps with the flow's crossing margin, but is not released.
 
 ## Use
 
