@@ -298,8 +298,8 @@ A trigger that fails only the first or the last condition, with no earlier
 frame left in the queue, has its header transferred at edge 13 + *W* at the
 latest and its first hit word at edge 14 + *W*. A hit word that fails its
 parity (section Parity) takes its bank's read, and two when more words of its
-chain follow. Each such read ahead of the first hit word of its bank adds one
-edge to the bounds of this section.
+chain follow. Each such read ahead of the first hit word of its bank, or in a
+bank that sends no hit word, adds one edge to the bounds of this section.
 
 A strobe that forces a crossing (section Expiry) holds back the readout of
 triggers sampled after it. Let edge *S* sample such a strobe, and let *W'* be

@@ -193,8 +193,9 @@ package rob_model_pkg;
     endfunction
 
     // Reads that failed hit words take (Interface, Triggers and Frames): one for each failed word, and two
-    // when older words of its chain follow. Those ahead of the first hit word of their bank add one edge
-    // each to the header and first-hit bounds; each of them may pause the frame for one cycle.
+    // when older words of its chain follow. Those ahead of the first hit word of their bank, or in a bank
+    // that sends no hit word, add one edge each to the header and first-hit bounds; each of them may pause
+    // the frame for one cycle.
     function int reads_ahead();
       int reads = 0;
       bit sent;
@@ -1407,9 +1408,9 @@ package rob_model_pkg;
     endfunction
 
     // A queued frame follows the trailer before it within 13 + W edges, and one more for each read of a failed
-    // hit word ahead of the first hit word of its bank, while fr_ready stays high and no
-    // strobe forces a crossing from 12 + W edges before that trailer (W of the frame before) to 8 edges
-    // before the header. A frame that a forced expiry cut after its header, with hits of the crossing
+    // hit word ahead of the first hit word of its bank or in a bank that sends no hit word, while fr_ready
+    // stays high and no strobe forces a crossing from 12 + W edges before that trailer (W of the frame before)
+    // to 8 edges before the header. A frame that a forced expiry cut after its header, with hits of the crossing
     // missing, can send its trailer before that expiry ends. Any other truncated trailer is checked.
     function string queue_gap_check(int e, frame_record frame);
       bit behind = frame.backlog;

@@ -84,7 +84,7 @@ frame to those bounds, so the parity run checks them like any other run.
 | Target | Specification | Measured on these sources | Status |
 | --- | --- | --- | --- |
 | Lost hits at average occupancy | 0 | 0 | met (bench) |
-| Trigger to header | at most 7 cycles without contention, one more for each read of a failed hit word ahead of the first hit word of its bank | 6 in the workload run; at most 8 without contention in the parity run, with two failed words ahead in one bank (allowed 9) | met (bench) |
+| Trigger to header | at most 7 cycles without contention, one more for each read of a failed hit word ahead of the first hit word of its bank, or in a bank that sends no hit word | 6 in the workload run; at most 8 without contention in the parity run, with two failed words ahead in one bank (allowed 9) | met (bench) |
 | Trigger to first hit | at most 10 cycles, with the same allowance | 7 in the workload run; the parity run within its allowance | met (bench) |
 | Frame overhead | 2 cycles, one more for each read of a failed hit word | 2 in the workload run; the parity run's 112 checked frames within their allowance | met (bench) |
 | Offered load | 0.75 hits per port per crossing | 0.75 | met (bench) |
