@@ -1356,15 +1356,15 @@ An error token read ahead of the first hit word in the same bank takes that
 bank's read at edge 3. It enters the output FIFO at edge 4 and is dropped at
 edge 5, when the hit word read behind it enters the FIFO, so the header and the
 first hit are transferred at edges 7 and 8. Every further token in that bank
-adds one edge, and a token that ends a chain with further words adds two.
-Two tokens therefore give edges 8 and 9. The Interface adds one edge to its
-bounds for each read that a failed word takes ahead of the first hit word of
-its bank, or in a bank that sends no hit word (Triggers), which allows 9 and 12
-for two tokens. A single token in another bank delays nothing, because its
-chain is passed over in the cycle in which it is dropped. Each further token of
-that bank ahead of the first hit word adds at most one edge. A frame whose chains all end in tokens sends its
-header in the cycle in which the last token is dropped, so *k* single-word
-chains in one bank give the header at edge 5 + *k*.
+adds one edge, and a token that ends a chain with further words adds two. Two
+tokens therefore give edges 8 and 9. The Interface adds one edge to its bounds
+for each read that a failed word takes ahead of the first hit word of its bank,
+or in a bank that sends no hit word (Triggers), which allows 9 and 12 for two
+tokens. A single token in another bank delays nothing, because its chain is
+passed over in the cycle in which it is dropped. Each further token of that
+bank ahead of the first hit word adds at most one edge. A frame whose chains
+all end in tokens sends its header in the cycle in which the last token is
+dropped, so *k* single-word chains in one bank give the header at edge 5 + *k*.
 
 A frame is released when its description enters the frame builder's waiting
 register, which is edge 1 in the table. With the banks idle and ``fr_ready``
