@@ -28,7 +28,9 @@ project's own checks passed on it: four-state reset 14 of 14, floorplan 32 of
 32, SLVT share 0.71% and scan shift through all 16 chains. The views read back
 at -0.0 ps or less at every corner and port, and the block tolerates an offset
 of 20.0 ps (root of `axi_clk` late) and 50.9 ps (early) between the clock
-roots at FF. The figures below are run 015's. The commits after 336dd1c change
+roots at FF. Run 015 is not the run that the requirements take as sign-off: no
+`make signoff` of a clean checkout has built this database (see Open). The
+figures below are run 015's. The commits after 336dd1c change
 documents and records only.
 
 The sources are release 1.0's RTL with ECO 1's sequencer change (F9) and the
@@ -117,6 +119,10 @@ run at commit ddc3c87 (`make eco1`, `signoff run signoff/rob_top_eco1.toml`).
 
 ## Open
 
+- Release 1.1 has not been rebuilt and signed off from a clean checkout.
+  Run 015 took a copy of run 014's routed database through the ECO stage; no
+  `make signoff` of a clean clone of a commit with release 1.1's flow inputs
+  has run to the end.
 - Bank intake (review finding R23): 0.5 hits per cycle with no readout and
   0.36 during a 150-hit readout when the free slots lie in one SRAM half,
   against 1 and 0.5 (`intake_rate` probe run). A bank whose own chain is being
