@@ -278,10 +278,14 @@ derates of the constraints and once with no derate on either side. The limit
 applies to the first.
 
 The figures below come from release 1.1, the build of run 015 (finished DEF
-MD5 020d6bc9...), made into views in its own folder ``build/rob_top``. The
-model as written is the one that ``make views`` measures for its margins, kept
-in ``views_model``. ``make views`` took about 14 minutes with one session at a
-time (``THREADS=6``), and the read-back about 6 minutes on one thread.
+MD5 020d6bc9...), made into views in its own folder ``build/rob_top``. Run 016
+built the same finished DEF from a clean checkout of commit 917e86d; the
+figures of its read-back and clock-offset reports that were set against this
+chapter's tables (the arrivals, the worst port slacks of the flat block at SS
+and the offsets tolerated) are the same. The model as written is the one that
+``make views`` measures for its margins, kept in ``views_model``.
+``make views`` took about 14 minutes with one session at a time
+(``THREADS=6``), and the read-back about 6 minutes on one thread.
 
 The hand-off set of record is release 1.1. The same target on ECO 1's database
 of run 011 also passed, but that database failed the equivalence check of its

@@ -229,10 +229,22 @@ deck's from run 007.
      - 0
      - 9,042
      - 56,704 with tree and repairs
+   * - 016
+     - 917e86d, clean clone and empty build folder, ``make signoff``
+       (release 1.1)
+     - sign-off of the finished database, SIGNOFF PASS with 28 checks passed;
+       the same finished DEF as run 015
+     - +0.0050
+     - 0
+     - +0.0117 (FF)
+     - 0
+     - 0
+     - 9,042
+     - 56,704 with tree and repairs
 
-Timing of run 004 is at global route after repair. Runs 005, 007, 008, 010, 011a, 012, 013, 014 and 015 give
-the sign-off command's timing, and run 006 the flow's own, on extracted
-parasitics.
+Timing of run 004 is at global route after repair. Runs 005, 007, 008, 010,
+011a, 012, 013, 014, 015 and 016 give the sign-off command's timing, and run
+006 the flow's own, on extracted parasitics.
 
 Each run has a record of its own, titled with its number. Runs 002a to 002c
 are recorded with run 002.

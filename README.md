@@ -10,35 +10,34 @@ ASAP7 at 920 MHz, with ten fakeram7_128x64 SRAMs and about 48,000 placed cells.
 
 ![rob_top after routing](doc/images/rob_top_route.png)
 
-The routed design of run 015, release 1.1. The placed design is in
+The routed design of run 016, release 1.1. The placed design is in
 doc/images/rob_top_place.png.
 
 ## Release 1.1
 
-Release 1.1, commit 336dd1c, is the hand-off set of record. Its database is run 015
-(runs/015_eco_round_release_1_1.rst): the flow's ECO stage of commit 186d712
-(one repair round for slew, setup with a 5 ps margin and hold, then every net
-routed again from its guides) on run 014's routed database, which a clean
-clone of commit 6d1d2e9 built with an empty build folder. `signoff run
-signoff/rob_top.toml --record` on the finished database, with the sources and
-pending rows of commit 336dd1c, printed `SIGNOFF PASS rob_top: 29 passed; not
-applicable: frozen, antenna, rebuilt, levels, record`, and `signoff run
---release` on the same build passed as well (see the run record). The
-project's own checks passed on it: four-state reset 14 of 14, floorplan 32 of
-32, SLVT share 0.71% and scan shift through all 16 chains. The views read back
-at -0.0 ps or less at every corner and port, and the block tolerates an offset
-of 20.0 ps (root of `axi_clk` late) and 50.9 ps (early) between the clock
-roots at FF. Run 015 is not the run that the requirements take as sign-off: no
-`make signoff` of a clean checkout has built this database (see Open). The
-figures below are run 015's. The commits after 336dd1c change
-documents and records only.
+Release 1.1 is commit 917e86d, built by run 016
+(runs/016_clean_rebuild_release_1_1.rst): `make signoff` of a clean clone of
+that commit with an empty build folder ran every stage to GDS, the ECO round
+included, and printed `SIGNOFF PASS rob_top: 28 passed; not applicable: lock,
+frozen, antenna, rebuilt, levels, record`. The lock item does not apply in a
+folder with no limits file beside it; `signoff run --release` on the same
+build, with the limits beside it, ran every item and printed `SIGNOFF PASS
+rob_top: 30 passed; not applicable: frozen, antenna, rebuilt, levels`. The project's own checks passed on the finished database:
+four-state reset 14 of 14, floorplan 32 of 32, SLVT share 0.71% and scan shift
+through all 16 chains. The views read back at -0.0 ps or less at every corner
+and port, and the block tolerates an offset of 20.0 ps (root of `axi_clk`
+late) and 50.9 ps (early) between the clock roots at FF. The finished
+database and DEF equal those of run 015 byte for byte, which took run 014's
+routed database through the ECO stage at commit 336dd1c; the flow inputs of
+917e86d are those of 336dd1c. The figures below are run 016's. The commits
+after 917e86d change documents and records only.
 
 The sources are release 1.0's RTL with ECO 1's sequencer change (F9) and the
 mends listed below. The rtl check proves the netlist equal to the RTL except
 for the next states of 4 of 11,791 registers, which rest on 64 random runs of
 20,000 cycles with no difference.
 
-| Target | Specification | Release 1.1 (run 015) | Release 1.0 (run 010) | Status |
+| Target | Specification | Release 1.1 (run 016) | Release 1.0 (run 010) | Status |
 | --- | --- | --- | --- | --- |
 | Core clock, setup at SS 0.63 V 100 C, 5% OCV, 33 ps, SRAM delays and checks derated 10% | 920 MHz (1.087 ns) | +5.0 ps (TT +233.6, FF +339.4) | +15.2 ps, SRAM checks not derated | met |
 | Hold at SS, TT and FF, 8 ps | no violation | +29.9, +20.5 and +11.7 ps | +17.3, +16.1 and +5.5 ps | met |
@@ -66,7 +65,7 @@ Changes since release 1.0:
 | The SRAM's own setup and hold checks are derated by 10%, as its delays are | constraints | sign-off timing |
 | Registers in front of a memory read port stay where the RTL has them (`synth -nordff`) | synthesis | sign-off rtl check |
 | 16 ps of extra hold margin on the paths between `clk` and `axi_clk` in the flow's hold repair | flow | `make clock-offset` |
-| One ECO round on the routed database for slew, setup (5 ps margin) and hold, routing every net again | flow | run 015 |
+| One ECO round on the routed database for slew, setup (5 ps margin) and hold, routing every net again | flow | runs 015 and 016 |
 | The bank 1 SRAM pair six sites east, so that the VSS strap at its edge gets its stacks | floorplan | no PDN-0110 warning |
 | The locked size setting is 48,000 cells | sign-off limits | size check |
 
@@ -119,10 +118,6 @@ run at commit ddc3c87 (`make eco1`, `signoff run signoff/rob_top_eco1.toml`).
 
 ## Open
 
-- Release 1.1 has not been rebuilt and signed off from a clean checkout.
-  Run 015 took a copy of run 014's routed database through the ECO stage; no
-  `make signoff` of a clean clone of a commit with release 1.1's flow inputs
-  has run to the end.
 - Bank intake (review finding R23): 0.5 hits per cycle with no readout and
   0.36 during a 150-hit readout when the free slots lie in one SRAM half,
   against 1 and 0.5 (`intake_rate` probe run). A bank whose own chain is being
